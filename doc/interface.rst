@@ -124,12 +124,14 @@ The router sends a flit when ``rx_valid`` is 1 at a rising edge of ``noc_clk``.
 It sends only while it holds a credit, and each flit spends one. The block
 returns a credit in each cycle where ``rx_credit`` is 1. After ``noc_rst_n``
 the router holds no credit, and the block returns one credit a cycle until the
-router holds 16. While ``noc_rst_n`` is low, ``rx_valid`` is ignored and
-``rx_credit`` is 0.
+router holds 16, or as many as the ingress FIFO has free entries if records
+from before the reset are still waiting in it. While ``noc_rst_n`` is low,
+``rx_valid`` is ignored and ``rx_credit`` is 0.
 
 A packet is a header flit (``rx_head`` = 1) followed by one or more data flits.
 ``rx_tail`` marks the last data flit. A header with ``rx_tail`` = 1 is
-malformed.
+malformed. A header that arrives while a packet is still open ends the open
+packet as a cut packet (see Resets in traffic) and starts a new one.
 
 Header flit
 ~~~~~~~~~~~
@@ -287,9 +289,12 @@ check it.
   or one of the group's admitted hashes.
 * The dumped hashes are exactly the distinct hashes admitted to the group since
   its last clear that lie below the dumped theta.
-* The count in a status reply equals the number of those hashes.
-* Without a rebuild the count never exceeds 960; after a rebuild it is at
-  least 512 until the next clear.
+* The count in a status reply equals the number of distinct hashes retained
+  in the table. A union lowers theta without recounting, so until the next
+  rebuild the count can also include hashes at or above the lowered theta,
+  which a dump does not show.
+* The count never exceeds 960. A rebuild that starts with at least 513 hashes
+  below theta leaves exactly 512 below the new theta.
 
 While no rebuild has happened, the outcome is fully determined by the items:
 theta is the smallest union theta or 2^63 - 1, and the table holds every
@@ -336,8 +341,8 @@ bits 63:0. Every reply item has bit 63 clear. A lane that holds no item is all
 ones, and only the last data flit before the end packet can have such lanes.
 
 A reply ends with its end packet: a header with ``end`` = 1 and one data flit,
-whose item 0 is the number of items in the reply and whose other lanes are all
-ones.
+whose item 0 is the number of items in the reply, theta included, and whose
+other lanes are all ones.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +352,7 @@ ones.
    * - dump
      - theta, then every retained hash below theta in any order
    * - intersect
-     - theta, then each item of the request that is retained in the group, in any order
+     - theta in force when the reply starts, then each item of the request that is retained in the group and below the theta in force when the item is filtered, in any order
    * - status
      - theta, then {enable, count} with enable in bit 16 and the count in bits 10:0, then seed bits 63:32, then seed bits 31:0
 
@@ -389,9 +394,9 @@ the next packet header.
 sketches. The link side keeps its framing. While the core side is in reset the
 block returns no ingress credit and discards every packet that overlaps the
 reset. Once the core side is out of reset it returns the credits of what it
-discarded. On the egress link, a packet that is open when the core side enters
-reset is closed with one abort flit: a data flit with ``tx_tail`` = 1 whose
-lanes are all ones.
+discarded. On the egress link, replies still waiting in the block are lost, and
+a packet that is open when the core side enters reset is closed with one abort
+flit: a data flit with ``tx_tail`` = 1 whose lanes are all ones.
 
 Slice partition
 ---------------

@@ -1,0 +1,998 @@
+Lorcha-TSE plan
+===============
+
+Lorcha-TSE keeps 24 theta sketches and runs update, union, intersect and dump
+on them at up to four items a cycle. It is built in ASAP7 as one engine top,
+``tse_engine``, around eight placements of one hardened slice, ``tse_slice``.
+Each slice holds three groups, eight table SRAMs and one queue SRAM. The
+engine carries 72 SRAMs and about 208,000 placed cells. The base revision runs
+``core_clk`` at 800 MHz. A timing ECO on the frozen database takes the second
+revision to 830 MHz.
+
+This document is the specification of the design behind the ports. What you
+see at the ports, the packet formats and the sketch rules are given in
+Lorcha-TSE interface, and this document refers to it rather than repeating
+them. The requirements are in Lorcha-TSE requirements, and the findings of the
+architecture review and their fixes are listed in Lorcha-TSE design review.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off name
+     - instances
+     - planned cells (placed)
+     - SRAMs
+   * - engine top
+     - ``tse_engine``
+     - ``engine``
+     - 1
+     - 16,000 (estimate, see `Cell and flop estimates`_)
+     - none
+   * - slice
+     - ``tse_slice``
+     - ``slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 24,000 (estimate)
+     - eight ``fakeram_256x128``, one ``fakeregfile_64x64``
+
+The eight slice instances are written out by hand in ``tse_engine`` so that
+their names stay flat. Slice ``s`` serves groups ``3*s`` to ``3*s+2`` as local
+groups 0 to 2. One slice layout, one slice timing model and one slice ECO
+serve all eight placements.
+
+The sizing parameter is ``PROBES``, the number of in-flight probes in each
+slice. It is 8, and any value from 4 to 12 is accepted. It is set after the
+trial placement so that the placed slice, with its repair and hold buffers,
+comes nearest 24,000 cells. `Rebuild`_ shows that values below 6 put the
+rebuild goal at risk.
+
+Data flow
+---------
+
+A packet arrives on the ingress link in ``noc_clk``. ``noc_rx`` registers the
+link at the pins, checks the header, and writes one record for each data flit
+into the ingress FIFO. A record is the data flit with the packet's opcode,
+group, item count and first and last flags (269 bits). On the ``core_clk``
+side ``dispatch`` pops one record a cycle and broadcasts it on the spine to all
+eight slices, with a one-hot valid that selects the slice of the group.
+
+A slice takes one item a cycle from its record buffer. Update items pass
+through the hash, union and intersect items bypass it with the same latency,
+and every item then meets its group's theta in the filter. Admitted items
+become probes into the group's table region. Intersect matches, dump contents
+and status replies leave the slice one item a cycle on its ``egr_`` port.
+
+``collector`` packs the items of each slice four to a flit and sends whole
+flits round robin over the slices, as packets of up to eight data flits. The
+egress FIFO carries the flits to ``noc_tx`` in ``noc_clk``, which sends one
+whenever it holds a router credit.
+
+Engine units
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``noc_rx``
+     - ``noc_clk``
+     - link registers at the pins, header parse and check, one record for each
+       data flit into the ingress FIFO, ingress credits, discard count
+   * - ``cdc_fifo`` (ingress)
+     - both
+     - 16 records of 269 bits, written on ``noc_clk``, Gray pointers
+   * - ``dispatch``
+     - ``core_clk``
+     - one record a cycle onto the spine, a credit count of
+       ``INGRESS_CREDITS`` (8) for each slice, abort records after a NoC reset
+   * - ``spine_stage``
+     - ``core_clk``
+     - one register stage for the north row, forward and return
+   * - ``collector``
+     - ``core_clk``
+     - an input buffer of ``EGRESS_CREDITS`` (8) items and a four-item packing
+       register for each slice, round-robin flit selection, end packets
+   * - ``cdc_fifo`` (egress)
+     - both
+     - 8 records of 258 bits, written on ``core_clk``
+   * - ``noc_tx``
+     - ``noc_clk``
+     - link output registers, router credit count, abort flit
+   * - ``status``
+     - ``core_clk``
+     - ``stat_ready``, ``stat_busy``, ``stat_rebuild``, ``stat_discards``,
+       registered next to the west edge
+
+``noc_rx`` discards a malformed packet whole and returns its credits at once.
+It returns the credit of a header flit at once too, because a header writes no
+record. Credits for records are returned as ``dispatch`` frees FIFO entries,
+and the credits that the router holds never exceed the free FIFO entries.
+``stat_discards`` counts in ``noc_clk`` and crosses to ``core_clk`` as a Gray
+code.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``slice_ingress``
+     - record buffer of ``INGRESS_CREDITS`` (8) entries with one credit for
+       each freed entry, one item a cycle into the hash, config decode (seed
+       and enable of each group, status read, clear)
+   * - ``hash_mixer``
+     - seed XOR, XOR-shift, multiply, XOR-shift, multiply, XOR-shift, in four
+       pipeline stages
+   * - ``theta_filter``
+     - 63-bit theta and 11-bit retained count for each group, rebuild request
+       at a count of 960
+   * - ``probe_engine``
+     - ``PROBES`` entries, double hashing over a 1,024-slot region, in-flight
+       hash match, word lock
+   * - ``bank_arbiter``
+     - one grant a cycle for each of the eight SRAM ports
+   * - ``table_bank`` (four)
+     - two ``sram_256x128`` wrappers with their input and output registers and
+       the slot compare
+   * - ``rebuild_unit``
+     - radix select of the new theta, move into the free region, region switch,
+       survivor replay, clear of the old region
+   * - ``survivor_queue``
+     - 64 entries in one ``sram_64x64_2p`` wrapper
+   * - ``slice_egress``
+     - one item a cycle to the collector against ``EGRESS_CREDITS`` (8)
+       credits
+
+The first item of a union packet is the source theta. ``slice_ingress`` hands
+it to the filter, which lowers the group's theta to the smaller of the two,
+and the remaining items follow as hashes. Dump, status read and clear wait
+for earlier work as Lorcha-TSE interface, Replies states, and the slice takes
+no further record until a dump has read its last slot.
+
+The two multipliers of ``hash_mixer`` multiply by odd constants. Each is a
+hand-written carry-save tree of its partial products (41 and 35 rows) with a
+delay-balanced reduction and no Booth recoding, after "A High-Speed Modulo
+(2^n-2^p-1) Multiplier Design", section 1. Stages 1 and 3 end in the
+carry-save pair of a tree, and stages 2 and 4 hold the carry-propagate adders
+and the XOR-shifts.
+
+The filter closes the compare and the count update in one cycle, so that two
+items of a group in consecutive cycles see each other. The count takes one
+from an admitted insert and gives one back when the probe engine reports a
+duplicate in the same cycle. Lookups never change the count.
+
+Table organisation
+~~~~~~~~~~~~~~~~~~
+
+The table holds 4,096 slots of 64 bits in four regions of 1,024. Group ``g``
+owns region ``g`` after reset and region 3 is free. Slot bits choose the bank
+first, so the probes of one group spread over all four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits
+   * - bank
+     - slot ``s[1:0]``
+   * - slot in the word
+     - ``s[2]``
+   * - SRAM of the bank
+     - region ``r[1]``
+   * - SRAM address
+     - ``{r[0], s[9:3]}``
+   * - first slot of a hash
+     - ``hash[9:0]``
+   * - stride (odd)
+     - ``{hash[18:10], 1}``
+
+A region therefore takes half of one SRAM in every bank, and a region clear
+writes 128 words into each of four SRAMs.
+
+Probe step
+~~~~~~~~~~
+
+A probe step takes four cycles without contention, with a register at every
+cycle boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - ends in
+     - budget
+   * - 1
+     - arbitration and next-slot address
+     - SRAM input register
+     - 70% of the period
+   * - 2
+     - SRAM access
+     - SRAM array
+     - input register to SRAM pins and SRAM setup
+   * - 3
+     - SRAM clock-to-output
+     - SRAM output register
+     - 218 ps typical, 240 ps with the 10% derate, and nothing else
+   * - 4
+     - slot compare, in-flight match, insert-or-advance decision
+     - probe entry
+     - 875 ps at 800 MHz, 843 ps at 830 MHz (70%)
+
+The in-flight match works on hashes at entry and on word addresses during the
+step. A new insert equal to an in-flight insert of the same group ends at once
+as a duplicate, and a new lookup equal to one ends as a match. An insert never
+ends as a duplicate of a lookup. A probe reads a word only while no other probe
+holds it, from that probe's read until its write enters the SRAM input
+register. This word lock is what lets an insert write the whole 128-bit word
+without losing the other slot. The ordering rules were checked in the Murphi
+models described in Lorcha-TSE model checking, and the decisions taken there
+are binding here.
+
+Design the RTL to the 830 MHz figure of 843 ps, so that the second revision
+keeps the same margin without a change of function.
+
+Timing budgets
+--------------
+
+Every deep path is pipelined in the RTL to about 70% of the period. The other
+30% (375 ps at 800 MHz, 361 ps at 830 MHz) pays for the 36 ps setup
+uncertainty, 5% OCV, clock skew and the wires that placement adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 800 MHz
+     - budget at 830 MHz
+   * - hash stage (each of four)
+     - 875 ps
+     - 843 ps
+   * - theta compare and count update
+     - 875 ps
+     - 843 ps
+   * - probe cycle 4
+     - 875 ps
+     - 843 ps
+   * - probe cycle 3
+     - 240 ps of SRAM clock-to-output
+     - 240 ps of SRAM clock-to-output
+
+The port budgets of the engine are those of Lorcha-TSE requirements (link
+350 ps in and 400 ps out on ``noc_clk``, status 55% and reset 50% of the core
+period). They are met by registers a few microns from their pins.
+
+Every functional slice port is registered next to its pin. Each path across
+the slice boundary therefore runs from a register on one side to a register on
+the other. Inside the slice, the path from a pin to its register, or from a
+register to its pin, must fit 30% of the period less the uncertainty. The
+engine has the other 70% for the clock-to-output of its own register and up
+to 300 um of buffered wire to the farthest slice pin, which is about 280 ps
+with skew and derate (22% of the period). The slice constraints therefore
+carry input and output delays of 70% of the period. The scan ports are not registered, because a register
+on ``scan_en`` would turn the first shift pulse into a capture. They are timed
+at 50% of the 10 ns shift period.
+
+The SRAM inputs need 55 ps of hold with the derate, and 63 ps with the hold
+uncertainty, while a scan flop gives about 32 ps at the fast corner. The SRAM
+clock pins are fed from a branch of the tree that arrives about 50 ps before
+the register leaves. This covers the hold shortfall and the OCV on the skew,
+and costs 50 ps in cycle 2, which has over 900 ps of slack. Should the clock
+tree not reach that skew, hold buffers go into the pin channels next to the
+input registers. About three buffers for each of the 1,182 SRAM inputs of a
+slice, some 3,500 cells and 200 um2, fit there (see `Slice floorplan`_).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - enters
+     - ``func``
+     - ``shift``
+     - uncertainty (setup, hold)
+   * - ``core_clk``
+     - west edge
+     - 1.25 ns, then 1.2048 ns in the ECO revision
+     - 10 ns
+     - 36 ps, 8 ps
+   * - ``noc_clk``
+     - south edge
+     - 1.0 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 30 ps, 8 ps
+
+In shift mode the tester pulses both clocks at 100 MHz with ``scan_en`` high.
+Lockup latches are not needed because no chain mixes the two clocks. Every crossing
+between the clocks goes through a ``sync_bit`` pair or a Gray pointer, and is
+bounded by one ``noc_clk`` period as a maximum delay.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable. They sit on the wide register banks that load
+rarely (record buffer entries, probe entries, seeds, candidate buffer, FIFO
+entries, packing registers), and synthesis may infer more.
+
+Throughput
+----------
+
+The block reaches four items a cycle when consecutive packets go to four
+different slices, each slice filtering one item a cycle. Two limits set the
+packet length for that. The stated window is in Lorcha-TSE interface,
+Throughput, and it is derived here.
+
+The link is the lower limit. A header flit costs a link cycle but no core
+cycle, so a packet of ``L`` data flits delivers ``4L/(L+1)`` items per link
+cycle. In core cycles that is ``5L/(L+1)`` at 800 MHz and ``4.82L/(L+1)`` at
+830 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data flits ``L``
+     - items per core cycle at 800 MHz
+     - items per core cycle at 830 MHz
+   * - 3
+     - 3.75
+     - 3.61
+   * - 4
+     - 4.00
+     - 3.86
+   * - 5
+     - 4.17
+     - 4.02
+   * - 8
+     - 4.44
+     - 4.28
+
+At least 4 data flits a packet are needed at 800 MHz and 5 at 830 MHz. At
+5 flits and 830 MHz the margin is under 1%, and the throughput workload
+therefore uses packets of 8 data flits.
+
+The slice record buffer is the upper limit. ``dispatch`` sends the ``L``
+records of a packet in ``L`` consecutive cycles, and a slice drains one record
+in 4 cycles. Each slice therefore receives a burst every ``4L`` cycles. The credit of
+a record comes back to ``dispatch`` one loop time ``T`` after its entry frees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register in the ingress credit loop
+     - north row
+     - south row
+   * - ``dispatch`` output
+     - 1
+     - 1
+   * - ``spine_stage`` forward
+     - 1
+     -
+   * - slice input register
+     - 1
+     - 1
+   * - record buffer entry
+     - 1
+     - 1
+   * - slice ``ing_credit`` output register
+     - 1
+     - 1
+   * - ``spine_stage`` return
+     - 1
+     -
+   * - ``dispatch`` credit count
+     - 1
+     - 1
+   * - loop ``T`` in cycles
+     - 7
+     - 5
+
+At the last record of a burst ``dispatch`` holds the ``L`` records of that
+burst plus the records of the previous burst whose credits are still on their
+way, which are about ``(T - L)/4``. Full rate therefore needs
+``3L + T <= 4 * INGRESS_CREDITS``. With 8 entries the north row allows
+``L <= 8.3`` and the south row ``L <= 9``. The buffer bounds the packet at
+8 data flits. The window for four items a cycle is 5 to 8 data flits at both
+speeds. The buffer of four entries in the first plan gave about 3.5 items a
+cycle at ``L = 4``, which is design review finding DR-4.
+
+The egress loop from a slice through ``spine_stage`` to the collector buffer
+and back is also 7 registers for the north row. ``EGRESS_CREDITS`` of 8 keep a
+slice sending one item a cycle.
+
+The ingress FIFO covers the link loop. From a pop on the core side the read
+pointer takes one ``core_clk`` register and three ``noc_clk`` cycles through
+the synchroniser, then one cycle to ``rx_credit``, two cycles in the router
+(an assumption, see Lorcha-TSE integration notes), and two cycles to write the
+flit. The write pointer then takes three ``core_clk`` cycles back. The loop is
+about 13 ``noc_clk`` cycles, which the 16 entries cover at the full link rate.
+
+Head-of-line blocking
+~~~~~~~~~~~~~~~~~~~~~
+
+The ingress FIFO is one queue for all slices. A record whose slice has no
+credit waits at the head of the FIFO, and every record behind it waits too.
+Note that this stops all slices whenever one slice stops taking records. The
+long case is a slice whose survivor queue is full during a rebuild. With
+distinct keys all three groups of a slice can reach 960 within a few cycles,
+rebuild one after another, and hold the slice for about 2,800 cycles, and with
+it the whole engine. A holding queue for each slice at ``dispatch`` would
+avoid this at a cost of about 2,000 flops in the top, for the fill phase
+alone, so it was not added (DR-11). The throughput figure is taken after the
+fill phase, and ``bench_rebuild_cycles`` counts one rebuild from its own first
+select pass. Waiting for another group's rebuild is not part of it.
+
+Rebuild
+-------
+
+A group whose count reaches 960 requests a rebuild. One rebuild runs at a time
+in a slice, and it needs the free region. A group that reaches 960 while the
+free region is still being cleared stalls the slice input until the clear ends.
+
+At the request the group's probes that hold no claimed word are cancelled, and
+their hashes go to the survivor queue. Probes that hold a claim finish their
+write. Items of the group that arrive during the rebuild also wait in the
+survivor queue, and the slice input stalls while the queue is full. The select
+then counts a fixed set of hashes (DR-6).
+
+The select is a 16-bin radix select. The first pass bins the hashes below the
+current theta on the four bits starting at theta's leading one, and each later
+pass bins the chosen bin on the next four bits. Hashes at or above the current
+theta are never counted, so stale hashes that a union left above theta never
+become the new theta (DR-5). When the chosen bin holds 16 hashes or fewer, the
+next pass collects them into the candidate buffer, and they are ranked one
+candidate a cycle. The new theta is the smaller of the current theta and the
+selected hash. If fewer than 513 hashes lie below the current theta, theta is
+kept.
+
+The move reads the old region and inserts every hash below the new theta into
+the free region through the probe engine. The unit then switches the group to
+the new region, sets the count and puts the new theta in force. After that it
+replays the survivor queue through the filter and clears the old region, which
+becomes the free region.
+
+A pass reads 128 words in each of the four SRAMs of the region, 8 slots a
+cycle. The move feeds at most one insert a cycle into the probe engine. At a
+load of up to one half in the new region, an insert takes about 1.4 probe
+steps of 4 cycles and one write, so an entry is busy about 6.5 cycles and the
+engine moves ``PROBES/6.5`` hashes a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles (estimate)
+     - counted in ``bench_rebuild_cycles``
+   * - wait for claimed probes
+     - up to about 8
+     - no
+   * - select passes 1 and 2
+     - 256
+     - yes
+   * - collect pass
+     - 128
+     - yes
+   * - rank
+     - up to 16
+     - yes
+   * - move of 512 hashes (``PROBES`` = 8)
+     - about 530
+     - yes
+   * - switch and new theta in force
+     - about 8
+     - yes
+   * - survivor replay
+     - up to 64
+     - no
+   * - clear of the old region
+     - 128
+     - no
+
+The counted part comes to about 940 cycles, against the goal of
+``bench_rebuild_cycles`` at most 1,100. The replay runs during the clear, so
+the rebuild holds the free region for about 1,070 cycles in all. The
+measured figure is the high time of ``stat_rebuild``, as Lorcha-TSE interface,
+Status outputs defines it. Bank conflicts with the other two groups' probes
+will add to the move, and the run records hold the measured figure.
+
+For 960 hashes from the hash, the chosen bin after two passes holds about 4 to
+8, and three passes are the rule. A fourth pass, needed in well under 1% of
+rebuilds, gives about 1,070 counted cycles. Hashes that a union supplies can be
+clustered, and then each pass resolves only four bits, up to 16 passes in
+all. Such a rebuild is correct but can last about 2,700 cycles. The move sets
+the lower bound on ``PROBES``. At 6 the move takes about 560 cycles, at 5
+about 670 and at 4 about 840, which would put the counted part near 1,250.
+Keep ``PROBES`` at 6 or more.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``core_rst_n`` and ``noc_rst_n``
+are each registered once at the west end of the south strip, on their own
+clock. ``core_rst_n`` is registered once more in every slice. Each side sees
+the other side's reset through a two-stage synchroniser. What each reset does
+at the ports is given in Lorcha-TSE interface, Clocks and resets and Resets in
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - cleared
+     - kept
+   * - ``core_rst_n`` alone
+     - every slice and its sketches, ``dispatch``, ``spine_stage``,
+       ``collector``, ``status``, the core side of both FIFOs
+     - link framing and both credit counts, which belong to ``noc_clk``
+   * - ``noc_rst_n`` alone
+     - ``noc_rx``, ``noc_tx``, the NoC side of both FIFOs, link credits,
+       ``stat_discards``
+     - every sketch, records already in the ingress FIFO
+   * - both
+     - everything, and both FIFOs' pointers are cleared under the handshake
+     -
+
+A pointer that crosses between the clocks is cleared only while its side also
+sees the other side in reset. The clear is a request and acknowledge through
+the synchronisers, and each side sends its reset and clear state as a two-bit
+Gray code so that the steps are seen in order. Until the handshake has ended a
+side treats its FIFO as empty (reader) or full (writer), so a torn Gray value
+is never used (DR-2). When the other side is not in reset, the pointers are
+kept and the reader empties the FIFO one Gray step at a time.
+
+During a core reset alone, the core side empties the ingress FIFO one record a
+cycle, and ``noc_rx`` discards every packet that overlaps the reset. The NoC
+side empties the egress FIFO, and ``noc_tx`` closes an open packet with the
+abort flit when it next holds a credit.
+
+During a NoC reset alone, the core side takes the write pointer that it sees
+two cycles after it has seen the reset. That pointer marks the cut. When
+``dispatch`` has popped up to it, it sends an abort record (opcode 7, last
+flag set) to every slice whose packet is still open, and the slice finishes
+that packet as if its last record had come (DR-1). After the reset ``noc_tx``
+drops egress records up to the next packet start.
+
+The minimum lengths are 32 cycles of each clock, as Lorcha-TSE interface,
+Clocks and resets states. They cover the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` alone (``core_clk`` cycles)
+     - cycles
+   * - west-edge register
+     - 1
+   * - NoC side sees the reset and stops writing (three ``noc_clk`` cycles)
+     - 3
+   * - last write pointer crosses back
+     - 3
+   * - ingress FIFO emptied, one record a cycle
+     - 16
+   * - total, against 32
+     - 23
+
+The slice register adds one cycle in parallel with the FIFO, and every slice
+pipeline clears in its first cycle in reset. The egress FIFO is emptied on the
+NoC side in about 14 ``noc_clk`` cycles, also in parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``noc_rst_n`` alone (``noc_clk`` cycles)
+     - cycles
+   * - west-edge register
+     - 1
+   * - core side sees the reset (three ``core_clk`` cycles)
+     - 4
+   * - cut pointer taken (two more ``core_clk`` cycles)
+     - 3
+   * - total, against 32
+     - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - both resets (``core_clk`` cycles, the slower clock)
+     - cycles
+   * - west-edge registers
+     - 1
+   * - each side sees the other in reset
+     - 3
+   * - request and acknowledge cross
+     - 6
+   * - pointers cleared, synchronisers refilled
+     - 3
+   * - total, against 32 (about 16 ``noc_clk`` cycles, against 32)
+     - 13
+
+The resets may start and end in any order. A side that leaves reset before it
+has taken part in the clear makes both sides keep their pointers, and the
+FIFOs then behave as for a reset of one side alone.
+
+After ``core_rst_n`` rises each slice clears its whole table. All eight SRAMs
+are written in parallel, 256 words each, and the clear takes 256 cycles. The
+slice then raises ``sts_ready``, and ``stat_ready`` follows through the north
+row's ``spine_stage`` and the ``status`` register, about 262 cycles after the
+reset ends. Lorcha-TSE interface, Clocks and resets gives the bound that you
+can rely on. Records that arrive during the clear wait in the record buffer.
+
+Slice floorplan
+---------------
+
+The slice is a rectangle of about 155 x 184 um (1.19 to 1, within the 1.5 to 1
+limit), about 28,500 um2. All its ports are on the south edge. Signals use M1
+to M6.
+
+The four banks stand in columns, each two SRAMs high. Each ``fakeram_256x128``
+is 16.72 x 84 um with all its pins on M4 along one long edge, and a column is
+168 um tall. Banks 0 and 1 stand on the west side and banks 2 and 3 on the
+east side. Every SRAM is turned so that its pins face a place where its
+registers can sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column from west
+     - x (um)
+     - width (um)
+     - contents
+     - orientation
+   * - bank 0
+     - 0.0
+     - 16.72
+     - SRAMs 0 and 1 of bank 0
+     - MY, pins east
+   * - pin channel
+     - 16.72
+     - 8.0
+     - registers and compare of bank 0
+     -
+   * - bank 1
+     - 24.72
+     - 16.72
+     - SRAMs 0 and 1 of bank 1
+     - MY, pins east
+   * - central column
+     - 41.44
+     - 72.0
+     - hash, filter, probe engine, arbiter, rebuild unit, queue SRAM,
+       registers of banks 1 and 2 on its edges
+     -
+   * - bank 2
+     - 113.44
+     - 16.72
+     - SRAMs 0 and 1 of bank 2
+     - R0, pins west
+   * - pin channel
+     - 130.16
+     - 8.0
+     - registers and compare of bank 3
+     -
+   * - bank 3
+     - 138.16
+     - 16.72
+     - SRAMs 0 and 1 of bank 3
+     - R0, pins west
+
+The width is ``4 x 16.72 + 2 x 8 + 72 = 154.9`` um. The SRAM columns run from
+16 um to 184 um. Below them a south strip of 16 um holds the port registers,
+the record buffer and ``slice_egress``, about 1,000 um2 of cells in 2,480 um2.
+The die is snapped to the placement grid, 155.52 x 184.68 um.
+The ``fakeregfile_64x64`` (8.36 x 28 um) sits at the north end of the central
+column, in R0 with its pins facing west into the column.
+
+The outer banks' wires cross the inner bank on M6, the free horizontal layer
+above the SRAM's M1 to M4 obstruction, with M5 for the vertical steps. One
+SRAM needs 266 signals (138 in, 128 out) across its 84 um, which has 1,312 M6
+tracks. After the M6 supply straps that is about 25% of the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area item
+     - um2
+   * - eight ``fakeram_256x128`` at 1,404.48
+     - 11,235.8
+   * - one ``fakeregfile_64x64``
+     - 234.1
+   * - 24,000 cells at 0.14 (estimate)
+     - 3,360
+   * - total
+     - 14,830
+   * - die 155 x 184
+     - 28,520
+   * - utilisation counting macros
+     - 52.0%
+
+The height is fixed by the two SRAMs and the south strip. The width follows
+from the cell area so that utilisation stays at 52%,
+``W = (11,470 + A_cells) / (0.52 x 184)``. The outline joins the limits at
+RTL freeze, from the synthesised cell area. Every 100 um2 of cells adds about
+1 um of width, all of it to the central column. With 4,400 um2 of cells, the
+figure that the flop estimate below points to, the slice becomes about
+166 x 184 um and the engine grows by 44 um in width.
+
+Outside the macros the cell density is about 20%. The densest place is the
+south strip at about 40%, then the pin channels (532 registers, about 200 um2,
+in 1,344 um2 each) at about 15%, or 20% with hold buffers. The placement
+keeps every region under 65% at the trial placement.
+
+The 8 um pin channels contain rows shorter than 14 um beside a macro, which
+the stock tap insertion leaves without taps. The floorplan script places the
+taps in those rows itself. Placement keep-outs are 1 um around each SRAM on
+its sides without pins, and none on the pin side, where the registers sit.
+
+Slice pins
+~~~~~~~~~~
+
+The slice has 377 signal pins, all on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``ing_`` inputs
+     - 266
+   * - ``ing_credit``
+     - 1
+   * - ``egr_`` outputs and ``egr_credit``
+     - 72
+   * - ``sts_``
+     - 3
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - 3
+   * - ``scan_in``, ``scan_out``
+     - 32
+   * - total
+     - 377
+
+They are on M5 under the central column, 377 pins in 72 um at about 0.19 um
+(four tracks). The port registers sit beside them, and the record buffer
+spreads from there along the south strip. The supply pins are the M6 straps.
+
+Engine floorplan
+----------------
+
+The engine is about 664 x 418 um (1.59 to 1), about 277,550 um2, with its long
+south edge against the router. Signals use M1 to M7, and M8 and M9 carry power
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower-left corner (um)
+     - size (um)
+   * - south strip
+     - (0, 0)
+     - 664 x 30
+   * - ``u_slice0`` to ``u_slice3`` (south row, west to east)
+     - (6, 34), (173, 34), (340, 34), (507, 34)
+     - 155 x 184 each
+   * - channel between the rows
+     - (6, 218)
+     - 656 x 12
+   * - ``u_slice4`` to ``u_slice7`` (north row, west to east)
+     - (6, 230), (173, 230), (340, 230), (507, 230)
+     - 155 x 184 each
+   * - vertical channels
+     - x = 161, 328, 495
+     - 12 wide
+
+The width is ``6 + 4 x 155 + 3 x 12 + 2 = 664`` um, with a 6 um west margin
+for the west-edge wires and 2 um on the east. The height is
+``30 + 4 + 184 + 12 + 184 + 4 = 418`` um, where the 4 um above the strip
+leaves room to reach the south row's pins. Both rows use the same orientation
+(R0), and the north row's pins face the channel between the rows. The channels
+are 12 um, the limit of Lorcha-TSE requirements, and their rows are shorter
+than 14 um where they meet the slices. The floorplan script places their taps
+as in the slice.
+
+The strip holds ``noc_rx``, ``noc_tx``, both FIFOs, ``dispatch``,
+``collector`` and ``status``. Under the link pins it is laid out by bit. The
+column under ``rx_data[i]`` and ``tx_data[i]`` holds the link registers, the
+24 FIFO bits and the collector's packing bits of that bit. The NoC-side
+registers thus sit within a few microns of their pins. A bit column is 1.15 um wide
+and about half full.
+
+The spine leaves the strip on M7. The bundle for each north-row slice is 267
+wires up (the broadcast record, its valid and ``egr_credit``) and 75 down
+(``ing_credit``, ``egr_`` and ``sts_``), 342 in all. The three vertical
+channels offer about 1,300 tracks on M5 and M7 before power, too few for the
+1,368 wires of four bundles. The bundles therefore cross the south-row slice
+below on M7, where a slice width offers 2,420 tracks and a bundle takes about
+18% of them after the M7 straps. The ``spine_stage`` registers of each
+north-row slice sit in the channel between the rows, under that slice's pins.
+
+Engine pins
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer and pitch
+   * - south
+     - ``rx_valid``, ``rx_head``, ``rx_tail``, ``rx_data[255:0]``,
+       ``rx_credit``, ``tx_valid``, ``tx_head``, ``tx_tail``,
+       ``tx_data[255:0]``, ``tx_credit``, ``noc_clk``
+     - 521
+     - M5, 0.576 um, 300 um centred (x 182 to 482)
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``noc_rst_n``, ``stat_ready``,
+       ``stat_busy``, ``stat_rebuild[7:0]``, ``stat_discards[7:0]``,
+       ``scan_en``, ``scan_in[151:0]``, ``scan_out[151:0]``
+     - 326
+     - M4, see below
+   * - north, east
+     - none
+     - 0
+     -
+
+The south pins follow the router's bit order, read from the pin-order file,
+with each ``rx_data`` bit beside the same ``tx_data`` bit. 521 pins at
+0.576 um (12 M5 tracks) fill 45% of the 664 um edge.
+
+On the west edge, from south to north, the resets, the status outputs and the
+engine's 24 scan chains are at the strip (68 pins at 0.384 um). The scan pins
+of slices 0 to 3 lie beside the south row (128 pins at 1.2 um), ``core_clk``
+and ``scan_en`` at the channel between the rows, and the scan pins of slices 4
+to 7 beside the north row (128 pins at 1.2 um). The wires run in the 6 um
+west margin to the strip or the channel, at most 128 of its 219 vertical
+tracks.
+
+Cell and flop estimates
+-----------------------
+
+The flops dominate the cell area and set the scan chains. These counts come
+from the data widths above and are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice item
+     - flops (estimate)
+   * - port registers
+     - 343
+   * - record buffer, 8 x 265
+     - 2,120
+   * - SRAM input and output registers, 8 x 266
+     - 2,128
+   * - probe entries, 8 x about 160
+     - 1,280
+   * - candidate buffer and bins
+     - 1,250
+   * - hash pipeline
+     - 550
+   * - seeds, thetas, counts, ingress control
+     - 630
+   * - queue, arbiter, egress, rebuild control
+     - 500
+   * - total
+     - about 8,800
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine item
+     - clock
+     - flops (estimate)
+   * - link registers, parser, ``noc_tx``
+     - ``noc_clk``
+     - 580
+   * - ingress FIFO, 16 x 269
+     - ``noc_clk``
+     - 4,330
+   * - egress FIFO, 8 x 258
+     - ``core_clk``
+     - 2,080
+   * - ``dispatch``
+     - ``core_clk``
+     - 320
+   * - ``spine_stage``, four bundles
+     - ``core_clk``
+     - 1,370
+   * - ``collector``, 8 x (8 x 70 + 266)
+     - ``core_clk``
+     - 6,600
+   * - ``status``, resets, synchronisers
+     - both
+     - 80
+   * - total
+     - both
+     - about 15,400
+
+A scan flop is 0.36 um2 and the other cells average about 0.075 um2, so an
+average of 0.14 um2 over 24,000 cells holds only while the slice has about
+5,400 flops. At 8,800 the slice cell area is nearer 4,400 um2, and the slice
+width grows as `Slice floorplan`_ shows. The engine's storage and its read
+multiplexers put the top near 22,000 cells rather than 16,000, still under its
+ceiling of 32,000. Both are confirmed at the first synthesis,
+and the outline and ``PROBES`` are set from those counts.
+
+Scan
+----
+
+Chains hold at most 500 flops and never mix clocks. The plan has 16 chains in
+each slice, and 12 on ``core_clk`` and 12 on ``noc_clk`` in the engine, 152
+in all, as the scan ports in Lorcha-TSE interface, Ports carry them. The
+counts are derived again from the first synthesis as ``ceil(flops / 500)`` for
+each clock of each level. On the estimates above the slice needs 18 chains and
+the engine's ``core_clk`` side (about 10,400 flops) 21, while 12 hold the
+``noc_clk`` side (about 4,900). Expect ``SLICE_CHAINS`` and the engine's
+``core_clk`` chain count to rise, and the scan port width and the chain map
+with them.
+
+The flow swaps the flops for scan flops after the floorplan and stitches the
+chains by location after a first global placement. Each slice stitches its own
+chains, and the eight placements keep one layout. ``scan_en`` gets its own
+buffer tree at both levels.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails, M5 straps over the whole slice and M6
+straps that are also its supply pins. Both strap layers have a pitch of
+5.4 um. The M5 straps meet the SRAMs' M4 supply bars
+over the macros. The M6 straps take under 15% of the M6 tracks to leave room
+for the wires that cross the inner banks.
+
+The engine grid is an M8 and M9 mesh fed from bumps, with M7 straps down to the
+slices' M6 pins and to the M5 and M6 straps of the strip and the channels. The
+M7 straps leave about 80% of the M7 tracks for the spine bundles.
+
+The static drop limit is 3% of the supply on each rail, and it is shared out
+because the drops of the two levels add at a slice cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the drop
+     - at 0.63 V
+     - power counted
+   * - slice
+     - 1.0%
+     - 6.3 mV
+     - 2.5 mW for each ``fakeram_256x128``, 0.8 mW for the
+       ``fakeregfile_64x64`` (20.8 mW), and the cells at the workload's
+       activity
+   * - engine
+     - 2.0%
+     - 12.6 mV
+     - eight slices and the top's cells
+
+The cells of a slice are estimated at about 10 mW. A slice then draws about
+31 mW and the engine about 260 mW (estimates). The check uses the power of the
+throughput workload.
+
+Vt and the 830 MHz revision
+---------------------------
+
+SLVT cells may make up at most 32% of each level's cells. Function, floorplan,
+macros, pins, power grid and clock tree structure freeze at netlist freeze,
+and the 830 MHz revision is reached by ECO rounds alone. A round may resize
+cells, swap Vt within the cap, insert buffers and move cells, on up to 3% of a
+level's instances, and there are at most four rounds for each level. One slice
+ECO serves all eight placements.
+
+Four rounds touch at most 12% of the instances. Keep SLVT at or under 20% of
+each level's cells at netlist freeze, so that even a swap of every touched
+cell stays within the cap. Keep placement room as well. The 20% cell density
+of the slice outside its macros and the 65% ceiling for any region at the
+trial placement leave space near every path for the buffers and larger cells
+of four rounds, about 300 um2 in a slice.
+
+The deep paths are designed to 70% of the 830 MHz period. The ECO rounds then
+deal with placement and wire effects rather than logic depth.
