@@ -99,9 +99,9 @@ Ports
      - both
      - scan chain inputs and outputs
 
-``SCAN_CHAINS`` is 152: 16 chains in each of the eight slices (bits 0 to 127,
-slice ``s`` on bits ``16*s`` to ``16*s+15``), then 12 chains of the engine on
-``core_clk`` (bits 128 to 139) and 12 on ``noc_clk`` (bits 140 to 151). No
+``SCAN_CHAINS`` is 209: 22 chains in each of the eight slices (bits 0 to 175,
+slice ``s`` on bits ``22*s`` to ``22*s+21``), then 22 chains of the engine on
+``core_clk`` (bits 176 to 197) and 11 on ``noc_clk`` (bits 198 to 208). No
 chain mixes the two clocks.
 
 Clocks and resets
@@ -483,7 +483,7 @@ inside the slice next to its pin. The scan ports are not.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16
+     - 22
      - scan chains
 
 An abort record carries no items and has ``ing_last`` = 1. The slice may send

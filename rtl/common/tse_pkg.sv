@@ -10,7 +10,7 @@ package tse_pkg;
   localparam int PROBES = 8;
 
   // Hash pipeline depth, from in_valid to out_valid
-  localparam int HASH_LATENCY = 4;
+  localparam int HASH_LATENCY = 5;
 
   // Credit loops
   localparam int INGRESS_CREDITS = 8;
@@ -18,9 +18,9 @@ package tse_pkg;
   localparam int LINK_CREDITS = 16;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 16;
-  localparam int ENGINE_CORE_CHAINS = 12;
-  localparam int ENGINE_NOC_CHAINS = 12;
+  localparam int SLICE_CHAINS = 22;
+  localparam int ENGINE_CORE_CHAINS = 22;
+  localparam int ENGINE_NOC_CHAINS = 11;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + ENGINE_CORE_CHAINS + ENGINE_NOC_CHAINS;
 
   // Opcodes
