@@ -1,0 +1,527 @@
+// Rebuild unit
+module rebuild_unit
+  import tse_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Requests from the filter and the clear command
+  input  logic [2:0]   request_pending,
+  input  logic [2:0]   request_rebuild,
+  output logic         take_valid,
+  output logic [1:0]   take_group,
+  input  logic         clear_valid,
+  input  logic [1:0]   clear_group,
+
+  // Slice state
+  input  logic         pipeline_empty,
+  input  logic         queue_empty,
+  input  logic [1:0]   queue_group,
+  input  logic [2:0]   group_busy,
+  input  logic         move_busy,
+  input  logic [188:0] theta_all,
+
+  // Control of the rest of the slice
+  output logic         hold,
+  output logic         divert_active,
+  output logic [1:0]   divert_group,
+  output logic         cancel_active,
+  output logic         rebuilding,
+  output logic         ready,
+  output logic         busy,
+  output logic [5:0]   group_region,
+  output logic         finish_valid,
+  output logic [1:0]   finish_group,
+  output logic [62:0]  finish_theta,
+  output logic [10:0]  finish_count,
+
+  // Maintenance port of each bank
+  output logic [3:0]   maint_request,
+  output logic [3:0]   maint_write,
+  output logic [35:0]  maint_address,
+  input  logic [3:0]   maint_grant,
+  input  logic [3:0]   response_valid,
+  input  logic [511:0] response_data,
+
+  // Region reader for the move
+  output logic         reader_start,
+  output logic [1:0]   reader_region,
+  output logic [62:0]  reader_mask,
+  output logic [62:0]  reader_bound,
+  input  logic         reader_busy,
+  output logic [62:0]  reader_limit,
+  input  logic [1:0]   capture_valid,
+  input  logic [125:0] capture_value,
+  output logic [1:0]   move_region,
+  input  logic         move_taken,
+
+  // Moves of the ranked candidates
+  output logic         candidate_move_valid,
+  output logic [62:0]  candidate_move_hash,
+  input  logic         candidate_move_ready,
+
+  input  logic         scan_en
+);
+
+  typedef enum logic [3:0] {
+    STATE_INIT,
+    STATE_IDLE,
+    STATE_DRAIN,
+    STATE_CANCEL,
+    STATE_PASS,
+    STATE_FLUSH,
+    STATE_SELECT,
+    STATE_MOVE_DRAIN,
+    STATE_MOVE,
+    STATE_RANK_COMPARE,
+    STATE_RANK_CHECK,
+    STATE_MOVE_CANDIDATES,
+    STATE_FINISH,
+    STATE_CLEAR_OLD,
+    STATE_CLEAR,
+    STATE_CLEAR_FINISH
+  } rebuild_state_t;
+
+  localparam int SELECT_RANK = KEEP_COUNT + 1;
+  localparam int CANDIDATES = 16;
+
+  rebuild_state_t state;
+
+  logic [1:0]  region [3];
+  logic [1:0]  free_region;
+  logic [1:0]  old_region;
+  logic [1:0]  group;
+  logic        mode_rebuild;
+  logic        mode_select;
+  logic        reader_started;
+
+  logic [62:0] theta_latched;
+  logic [62:0] theta_group;
+  logic [3:0]  first_digit;
+  logic [62:0] first_mask;
+
+  // Bank walk for clears and select passes
+  logic [9:0]  bank_pointer [4];
+  logic [9:0]  bank_limit;
+  logic [1:0]  walk_region;
+  logic        walk_all;
+  logic        walk_write;
+  logic [3:0]  bank_done;
+  logic [2:0]  flush_count;
+
+  // Select pass
+  logic [3:0]  pass_digit;
+  logic [62:0] prefix_mask;
+  logic [62:0] prefix_value;
+  logic [10:0] rank;
+  logic [3:0]  select_index;
+  logic [10:0] bin_count [16];
+  logic [7:0]  slot_counted;
+  logic [3:0]  slot_digit [8];
+  logic [10:0] selected_bin;
+  logic [62:0] digit_mask_now;
+  logic [62:0] digit_value_now;
+
+  logic [62:0] new_theta;
+  logic [10:0] moved_count;
+
+  // Candidate buffer of the chosen bin
+  logic [62:0]           candidate [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_clock;
+  logic [CANDIDATES-1:0] candidate_below;
+  logic [4:0]            candidate_count;
+  logic [3:0]            candidate_index;
+  logic [CANDIDATES-1:0] candidate_less;
+  logic [4:0]            candidate_rank;
+
+  logic        pending_any;
+  logic [1:0]  pending_group;
+
+  // Digit d covers bits 62-4d down to 59-4d, and the last digit bits 2 to 0
+  function automatic logic [3:0] digit_of(input logic [62:0] value, input logic [3:0] digit);
+    logic [3:0] result;
+    result = {1'b0, value[2:0]};
+    for (int d = 0; d < 15; d++) begin
+      if (digit == 4'(d)) begin
+        result = value[62-4*d -: 4];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [62:0] digit_mask(input logic [3:0] digit);
+    logic [62:0] result;
+    result = 63'h7;
+    for (int d = 0; d < 15; d++) begin
+      if (digit == 4'(d)) begin
+        result = 63'hf << (59 - 4 * d);
+      end
+    end
+    return result;
+  endfunction
+
+  // Find the first digit of theta that is not zero, values below it are zero above that digit
+  always_comb begin
+    theta_group = theta_all[63*group +: 63];
+    first_digit = 4'd15;
+    first_mask = {{60{1'b1}}, 3'b000};
+    for (int d = 14; d >= 0; d--) begin
+      if (theta_group[62-4*d -: 4] != 4'd0) begin
+        first_digit = 4'(d);
+        first_mask = (d == 0) ? '0 : ~({63{1'b1}} >> (4 * d));
+      end
+    end
+  end
+
+  // Take a group whose survivors still wait only when the queue holds nothing else
+  always_comb begin
+    pending_any = |request_pending;
+    pending_group = request_pending[0] ? 2'd0 : (request_pending[1] ? 2'd1 : 2'd2);
+    if (!queue_empty) begin
+      pending_group = queue_group;
+    end
+  end
+
+  assign take_valid = state == STATE_IDLE && !clear_valid && request_pending[pending_group] && (queue_empty || pending_group == queue_group);
+  assign take_group = pending_group;
+
+  // Walk the region of every bank, one word a bank a cycle
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_done[b] = bank_pointer[b] == bank_limit;
+      maint_request[b] = (state == STATE_INIT || state == STATE_CLEAR_OLD || state == STATE_CLEAR || state == STATE_PASS) && !bank_done[b];
+      maint_write[b] = walk_write;
+      maint_address[9*b +: 9] = walk_all ? bank_pointer[b][8:0] : {walk_region, bank_pointer[b][6:0]};
+    end
+  end
+
+  // Count the slots of this pass below theta and under the prefix
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        logic [63:0] value;
+        value = response_data[128*b + 64*s +: 64];
+        slot_counted[2*b+s] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b] && value[63]
+                                && value[62:0] < theta_latched && ((value[62:0] ^ prefix_value) & prefix_mask) == '0;
+        slot_digit[2*b+s] <= digit_of(value[62:0], pass_digit);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      logic [3:0] hits;
+      hits = '0;
+      for (int k = 0; k < 8; k++) begin
+        hits = hits + 4'(slot_counted[k] && slot_digit[k] == 4'(j));
+      end
+      if (!(state inside {STATE_PASS, STATE_FLUSH, STATE_SELECT}) || (state == STATE_PASS && bank_pointer[0] == '0 && bank_pointer[1] == '0 && bank_pointer[2] == '0 && bank_pointer[3] == '0)) begin
+        bin_count[j] <= '0;
+      end
+      else begin
+        bin_count[j] <= bin_count[j] + 11'(hits);
+      end
+    end
+  end
+
+  assign selected_bin = bin_count[select_index];
+  assign digit_mask_now = digit_mask(pass_digit);
+  assign digit_value_now = (63'(select_index) << (pass_digit == 4'd15 ? 0 : 59 - 4 * int'(pass_digit))) & digit_mask_now;
+
+  // Sequence the rebuild
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_INIT;
+      region[0] <= 2'd0;
+      region[1] <= 2'd1;
+      region[2] <= 2'd2;
+      free_region <= 2'd3;
+      divert_active <= 1'b0;
+      rebuilding <= 1'b0;
+      ready <= 1'b0;
+      finish_valid <= 1'b0;
+      reader_start <= 1'b0;
+      bank_limit <= 10'd512;
+      walk_all <= 1'b1;
+      walk_write <= 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        bank_pointer[b] <= '0;
+      end
+    end
+    else begin
+      finish_valid <= 1'b0;
+      reader_start <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        if (maint_request[b] && maint_grant[b]) begin
+          bank_pointer[b] <= bank_pointer[b] + 10'd1;
+        end
+      end
+
+      case (state)
+        STATE_INIT: begin
+          if (&bank_done) begin
+            ready <= 1'b1;
+            state <= STATE_IDLE;
+          end
+        end
+
+        STATE_IDLE: begin
+          if (clear_valid) begin
+            group <= clear_group;
+            walk_region <= region[clear_group];
+            walk_all <= 1'b0;
+            walk_write <= 1'b1;
+            bank_limit <= 10'd128;
+            for (int b = 0; b < 4; b++) begin
+              bank_pointer[b] <= '0;
+            end
+            state <= STATE_CLEAR;
+          end
+          else if (take_valid) begin
+            group <= pending_group;
+            mode_rebuild <= request_rebuild[pending_group];
+            divert_active <= 1'b1;
+            state <= STATE_DRAIN;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (pipeline_empty) begin
+            state <= STATE_CANCEL;
+          end
+        end
+
+        // Latch theta once the group's last probe has finished or gone to the queue
+        STATE_CANCEL: begin
+          if (!group_busy[group]) begin
+            theta_latched <= theta_group;
+            old_region <= region[group];
+            rebuilding <= 1'b1;
+            mode_select <= 1'b0;
+            moved_count <= '0;
+            pass_digit <= first_digit;
+            prefix_mask <= first_mask;
+            prefix_value <= '0;
+            rank <= 11'(SELECT_RANK);
+            walk_region <= region[group];
+            walk_all <= 1'b0;
+            walk_write <= 1'b0;
+            bank_limit <= 10'd128;
+            for (int b = 0; b < 4; b++) begin
+              bank_pointer[b] <= '0;
+            end
+            state <= mode_rebuild ? STATE_PASS : STATE_MOVE_DRAIN;
+          end
+        end
+
+        STATE_PASS: begin
+          if (&bank_done) begin
+            flush_count <= 3'd5;
+            state <= STATE_FLUSH;
+          end
+        end
+
+        STATE_FLUSH: begin
+          flush_count <= flush_count - 3'd1;
+          if (flush_count == 3'd0) begin
+            select_index <= '0;
+            state <= STATE_SELECT;
+          end
+        end
+
+        // Walk the bin_count for the one that holds the wanted rank
+        STATE_SELECT: begin
+          if (rank <= selected_bin) begin
+            prefix_value <= prefix_value | digit_value_now;
+            prefix_mask <= prefix_mask | digit_mask_now;
+            if (selected_bin <= 11'(CANDIDATES) || pass_digit == 4'd15) begin
+              mode_select <= 1'b1;
+              state <= STATE_MOVE_DRAIN;
+            end
+            else begin
+              pass_digit <= pass_digit + 4'd1;
+              for (int b = 0; b < 4; b++) begin
+                bank_pointer[b] <= '0;
+              end
+              state <= STATE_PASS;
+            end
+          end
+          else begin
+            rank <= rank - selected_bin;
+            select_index <= select_index + 4'd1;
+            if (select_index == 4'd15) begin
+              state <= STATE_MOVE_DRAIN;
+            end
+          end
+        end
+
+        STATE_MOVE_DRAIN: begin
+          if (pipeline_empty) begin
+            reader_start <= 1'b1;
+            reader_started <= 1'b0;
+            new_theta <= theta_latched;
+            state <= STATE_MOVE;
+          end
+        end
+
+        STATE_MOVE: begin
+          reader_started <= 1'b1;
+          if (move_taken) begin
+            moved_count <= moved_count + 11'd1;
+          end
+          if (reader_started && !reader_busy && !move_busy && !move_taken) begin
+            candidate_index <= '0;
+            state <= mode_select ? STATE_RANK_COMPARE : STATE_FINISH;
+          end
+        end
+
+        // Rank one candidate every two cycles against all of them
+        STATE_RANK_COMPARE: begin
+          state <= STATE_RANK_CHECK;
+        end
+
+        STATE_RANK_CHECK: begin
+          if (candidate_rank == 5'(rank - 11'd1)) begin
+            new_theta <= candidate[candidate_index];
+          end
+          candidate_index <= candidate_index + 4'd1;
+          if (5'(candidate_index) + 5'd1 == candidate_count) begin
+            candidate_index <= '0;
+            state <= STATE_MOVE_CANDIDATES;
+          end
+          else begin
+            state <= STATE_RANK_COMPARE;
+          end
+        end
+
+        // Move the candidates below the selected one
+        STATE_MOVE_CANDIDATES: begin
+          if (!candidate_below[candidate_index] || candidate_move_ready) begin
+            candidate_index <= candidate_index + 4'd1;
+            if (5'(candidate_index) + 5'd1 == candidate_count) begin
+              state <= STATE_FINISH;
+            end
+          end
+          if (candidate_move_valid && candidate_move_ready) begin
+            moved_count <= moved_count + 11'd1;
+          end
+        end
+
+        // Put the new theta in force once the last move has written, and swap the regions
+        STATE_FINISH: begin
+          if (move_busy) begin
+            state <= STATE_FINISH;
+          end
+          else begin
+          finish_valid <= 1'b1;
+          finish_group <= group;
+          finish_theta <= new_theta;
+          finish_count <= moved_count;
+          region[group] <= free_region;
+          free_region <= old_region;
+          rebuilding <= 1'b0;
+          walk_region <= old_region;
+          walk_all <= 1'b0;
+          walk_write <= 1'b1;
+          bank_limit <= 10'd128;
+          for (int b = 0; b < 4; b++) begin
+            bank_pointer[b] <= '0;
+          end
+          state <= STATE_CLEAR_OLD;
+          end
+        end
+
+        // Release the group once the filter holds its new theta
+        STATE_CLEAR_OLD: begin
+          divert_active <= 1'b0;
+          if (&bank_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+
+        STATE_CLEAR: begin
+          if (&bank_done) begin
+            state <= STATE_CLEAR_FINISH;
+          end
+        end
+
+        STATE_CLEAR_FINISH: begin
+          finish_valid <= 1'b1;
+          finish_group <= group;
+          finish_theta <= THETA_MAX;
+          finish_count <= '0;
+          state <= STATE_IDLE;
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Move the hashes below the new bound into the free region
+  assign reader_region = old_region;
+  assign reader_mask = mode_select ? prefix_mask : {63{1'b1}};
+  assign reader_bound = mode_select ? prefix_value : theta_latched;
+  assign reader_limit = theta_latched;
+
+  // Collect the candidates, two slots a cycle at most
+  always_ff @(posedge clk) begin
+    if (state == STATE_MOVE_DRAIN) begin
+      candidate_count <= '0;
+    end
+    else if (state == STATE_MOVE) begin
+      candidate_count <= candidate_count + 5'(capture_valid[0]) + 5'(capture_valid[1]);
+    end
+  end
+
+  for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
+    logic take_low;
+    logic take_high;
+    assign take_low = state == STATE_MOVE && capture_valid[0] && candidate_count == 5'(k);
+    assign take_high = state == STATE_MOVE && capture_valid[1] && candidate_count + 5'(capture_valid[0]) == 5'(k);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(take_low || take_high),
+      .scan_en(scan_en),
+      .gated_clk(candidate_clock[k])
+    );
+
+    always_ff @(posedge candidate_clock[k]) begin
+      candidate[k] <= take_low ? capture_value[62:0] : capture_value[125:63];
+    end
+  end
+
+  // Compare the candidate under rank with every candidate
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      candidate_less[k] <= 5'(k) < candidate_count && candidate[k] < candidate[candidate_index];
+    end
+  end
+
+  always_comb begin
+    candidate_rank = '0;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      candidate_rank = candidate_rank + 5'(candidate_less[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_RANK_CHECK) begin
+      candidate_below[candidate_index] <= candidate_rank < 5'(rank - 11'd1);
+    end
+  end
+
+  assign candidate_move_valid = state == STATE_MOVE_CANDIDATES && candidate_below[candidate_index];
+  assign candidate_move_hash = candidate[candidate_index];
+  assign move_region = free_region;
+
+  assign hold = pending_any || state inside {STATE_DRAIN, STATE_CANCEL, STATE_MOVE_DRAIN, STATE_MOVE};
+  assign cancel_active = state == STATE_CANCEL;
+  assign divert_group = group;
+  assign busy = state != STATE_IDLE;
+  assign group_region = {region[2], region[1], region[0]};
+
+endmodule

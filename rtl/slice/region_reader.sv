@@ -1,0 +1,147 @@
+// Region reader
+module region_reader (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic [1:0]   start_region,
+  input  logic [62:0]  start_mask,
+  input  logic [62:0]  start_bound,
+  input  logic [62:0]  start_limit,
+  input  logic         start_owner,
+  output logic         busy,
+  output logic         reading,
+  output logic         owner,
+
+  // Maintenance reads, one word a cycle
+  output logic         maint_request,
+  output logic [1:0]   maint_bank,
+  output logic [8:0]   maint_address,
+  input  logic         maint_grant,
+  input  logic [3:0]   response_valid,
+  input  logic [511:0] response_data,
+
+  // Slots below the bound, one a cycle
+  output logic         item_valid,
+  output logic [62:0]  item_value,
+  input  logic         item_ready,
+
+  // Slots equal to the bound under the mask and below the limit
+  output logic [1:0]   capture_valid,
+  output logic [125:0] capture_value
+);
+
+  localparam int DEPTH = 8;
+
+  logic [1:0]  region;
+  logic [62:0] mask;
+  logic [62:0] bound;
+  logic [62:0] limit;
+  logic        active;
+  logic [9:0]  word_pointer;
+  logic [3:0]  outstanding;
+
+  logic [127:0] response_word;
+  logic         response_any;
+  logic [1:0]   keep;
+  logic [1:0]   capture;
+
+  logic [1:0]   buffer_keep [DEPTH];
+  logic [127:0] buffer_word [DEPTH];
+  logic [2:0]   buffer_head;
+  logic [2:0]   buffer_tail;
+  logic [3:0]   buffer_count;
+  logic         push;
+  logic         pop;
+  logic         head_high;
+  logic         take;
+
+  // Latch the scan at its start
+  always_ff @(posedge clk) begin
+    if (start) begin
+      region <= start_region;
+      mask <= start_mask;
+      bound <= start_bound;
+      limit <= start_limit;
+      owner <= start_owner;
+    end
+  end
+
+  assign reading = active && (word_pointer != 10'd512 || outstanding != '0);
+  assign busy = active;
+
+  // Read words in bank order while the buffer has room for them
+  assign maint_request = active && word_pointer != 10'd512 && (buffer_count + outstanding) < 4'(DEPTH);
+  assign maint_bank = word_pointer[1:0];
+  assign maint_address = {region, word_pointer[8:2]};
+
+  // Compare both slots of the returned word
+  always_comb begin
+    response_word = '0;
+    response_any = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (response_valid[b]) begin
+        response_word = response_word | response_data[128*b +: 128];
+        response_any = 1'b1;
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      keep[s] = response_any && response_word[64*s+63] && (response_word[64*s +: 63] & mask) < bound;
+      capture[s] = response_any && response_word[64*s+63] && (response_word[64*s +: 63] & mask) == bound && response_word[64*s +: 63] < limit;
+    end
+  end
+
+  assign push = active && |keep;
+
+  // Hand out the kept slots, low slot first
+  assign head_high = !buffer_keep[buffer_head][0];
+  assign item_valid = buffer_count != '0;
+  assign item_value = head_high ? buffer_word[buffer_head][126:64] : buffer_word[buffer_head][62:0];
+  assign take = item_valid && item_ready;
+  assign pop = take && (head_high || !buffer_keep[buffer_head][1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      word_pointer <= '0;
+      outstanding <= '0;
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+      capture_valid <= '0;
+    end
+    else begin
+      if (start) begin
+        active <= 1'b1;
+        word_pointer <= '0;
+      end
+      else if (active && !reading && buffer_count == '0) begin
+        active <= 1'b0;
+      end
+      else if (maint_request && maint_grant) begin
+        word_pointer <= word_pointer + 10'd1;
+      end
+      outstanding <= outstanding + 4'(maint_request && maint_grant) - 4'(active && response_any);
+      if (push) begin
+        buffer_tail <= buffer_tail + 3'd1;
+      end
+      if (pop) begin
+        buffer_head <= buffer_head + 3'd1;
+      end
+      buffer_count <= buffer_count + 4'(push) - 4'(pop);
+      capture_valid <= active ? capture : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer_keep[buffer_tail] <= keep;
+      buffer_word[buffer_tail] <= response_word;
+    end
+    if (take && !pop) begin
+      buffer_keep[buffer_head][0] <= 1'b0;
+    end
+    capture_value <= {response_word[126:64], response_word[62:0]};
+  end
+
+endmodule
