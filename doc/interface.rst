@@ -275,6 +275,9 @@ Each group keeps a theta, a retained count and a table of distinct hashes.
   stay below it. Hashes at or above the new theta are discarded. If fewer than
   513 hashes lie below the current theta, theta is kept and only the hashes
   below it stay.
+* A union that lowers the theta of a group that retains hashes starts a
+  rebuild that keeps the new theta and discards the hashes at or above it, so
+  the count always equals the hashes that a dump would return.
 * Theta never rises, except by the clear command.
 * Items of the group that arrive during a rebuild wait in the slice, and are
   filtered against the new theta when it is in force.
@@ -289,10 +292,7 @@ check it.
   or one of the group's admitted hashes.
 * The dumped hashes are exactly the distinct hashes admitted to the group since
   its last clear that lie below the dumped theta.
-* The count in a status reply equals the number of distinct hashes retained
-  in the table. A union lowers theta without recounting, so until the next
-  rebuild the count can also include hashes at or above the lowered theta,
-  which a dump does not show.
+* The count in a status reply equals the number of those hashes.
 * The count never exceeds 960. A rebuild that starts with at least 513 hashes
   below theta leaves exactly 512 below the new theta.
 

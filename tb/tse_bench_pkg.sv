@@ -1,0 +1,276 @@
+// Lorcha-TSE testbench scoreboard
+
+`timescale 1ns / 1ps
+
+package tse_bench_pkg;
+
+  localparam logic [63:0] ALL_ONES = '1;
+  localparam logic [63:0] THETA_MAX = 64'h7fff_ffff_ffff_ffff;
+  localparam int GROUPS = 24;
+  localparam int SLICES = 8;
+  localparam int REBUILD_COUNT = 960;
+  localparam int KEEP = 512;
+
+  // Distinct count at which a rebuild becomes possible, allowing for in-flight duplicates
+  localparam int REBUILD_MARGIN_COUNT = 950;
+
+  localparam int OP_UPDATE = 0;
+  localparam int OP_UNION = 1;
+  localparam int OP_INTERSECT = 2;
+  localparam int OP_DUMP = 3;
+  localparam int OP_CONFIG = 4;
+
+  localparam int CMD_SEED = 0;
+  localparam int CMD_ENABLE = 1;
+  localparam int CMD_STATUS = 2;
+  localparam int CMD_CLEAR = 3;
+
+  localparam int KIND_DUMP = 0;
+  localparam int KIND_INTERSECT = 1;
+  localparam int KIND_STATUS = 2;
+
+  localparam byte SURE = 1;
+  localparam byte MAYBE = 2;
+
+  typedef struct packed {
+    logic head;
+    logic tail;
+    logic [255:0] data;
+  } flit_t;
+
+  function automatic logic [62:0] mix_hash(logic [63:0] key, logic [63:0] seed);
+    logic [63:0] x;
+    x = key ^ seed;
+    x = x ^ (x >> 33);
+    x = x * 64'hff51_afd7_ed55_8ccd;
+    x = x ^ (x >> 33);
+    x = x * 64'hc4ce_b9fe_1a85_ec53;
+    x = x ^ (x >> 33);
+    return x[63:1];
+  endfunction
+
+  function automatic logic [63:0] lane(logic [255:0] data, int index);
+    return data[64*index +: 64];
+  endfunction
+
+  function automatic logic [255:0] header(int opcode, int group, int last_items);
+    logic [255:0] word;
+    word = '0;
+    word[2:0] = 3'(opcode);
+    word[12:8] = 5'(group);
+    word[17:16] = 2'(last_items);
+    return word;
+  endfunction
+
+  function automatic logic [255:0] pack4(logic [63:0] a, logic [63:0] b, logic [63:0] c, logic [63:0] d);
+    return {d, c, b, a};
+  endfunction
+
+  // Scoreboard state of one group
+  class GroupModel;
+    logic [63:0] seeds[$];
+    bit enables[$];
+    int config_version;
+    logic [63:0] theta_bound;
+    bit union_thetas[logic [63:0]];
+    byte offered[logic [62:0]];
+    int below;
+    int max_below;
+    bit exact;
+    bit unknown;
+    int epoch;
+    logic [63:0] last_theta;
+    int last_epoch;
+
+    function new();
+      seeds = {64'd0};
+      enables = {1'b1};
+      config_version = 0;
+      epoch = 0;
+      last_epoch = -1;
+      max_below = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      theta_bound = THETA_MAX;
+      union_thetas.delete();
+      offered.delete();
+      below = 0;
+      exact = 1;
+      unknown = 0;
+      epoch++;
+    endfunction
+
+    function void recount();
+      below = offered.size();
+    endfunction
+
+    function void admit(logic [62:0] h, byte how);
+      if ({1'b0, h} >= theta_bound)
+        return;
+      if (offered.exists(h)) begin
+        if (how == SURE)
+          offered[h] = SURE;
+        return;
+      end
+      offered[h] = how;
+      below++;
+      if (below > max_below)
+        max_below = below;
+      if (below >= REBUILD_MARGIN_COUNT)
+        exact = 0;
+    endfunction
+
+    // Insert a hash through the enable, which may itself be uncertain
+    function void insert(logic [63:0] item, byte how);
+      bit any_on;
+      bit all_on;
+      if (item[63])
+        return;
+      any_on = 0;
+      all_on = 1;
+      foreach (enables[i]) begin
+        any_on |= enables[i];
+        all_on &= enables[i];
+      end
+      if (!any_on)
+        return;
+      admit(item[62:0], (all_on && how == SURE) ? SURE : MAYBE);
+    endfunction
+
+    function void update(logic [63:0] key, byte how);
+      if (seeds.size() == 1) begin
+        insert({1'b0, mix_hash(key, seeds[0])}, how);
+      end else begin
+        foreach (seeds[i])
+          insert({1'b0, mix_hash(key, seeds[i])}, MAYBE);
+      end
+    endfunction
+
+    function void lower_theta(logic [63:0] source, byte how);
+      bit any_on;
+      bit all_on;
+      any_on = 0;
+      all_on = 1;
+      foreach (enables[i]) begin
+        any_on |= enables[i];
+        all_on &= enables[i];
+      end
+      if (!any_on)
+        return;
+      union_thetas[source] = 1;
+      if (all_on && how == SURE) begin
+        if (source < theta_bound)
+          theta_bound = source;
+      end else begin
+        exact = 0;
+      end
+    endfunction
+
+    function void write_seed(logic [63:0] value, byte how);
+      config_version++;
+      if (how == SURE) begin
+        seeds = {value};
+      end else begin
+        seeds.push_back(value);
+      end
+    endfunction
+
+    function void write_enable(bit value, byte how);
+      config_version++;
+      if (how == SURE) begin
+        enables = {value};
+      end else begin
+        enables.push_back(value);
+      end
+    endfunction
+  endclass
+
+  // One reply that the scoreboard expects, with the group state it must match
+  class Expect;
+    int kind;
+    int group;
+    bit optional;
+    int serial;
+    GroupModel source;
+    bit exact;
+    bit unknown;
+    logic [63:0] theta_bound;
+    bit union_thetas[logic [63:0]];
+    byte offered[logic [62:0]];
+    int epoch;
+    int config_version;
+    logic [63:0] seeds[$];
+    bit enables[$];
+    logic [63:0] request[$];
+    byte request_how[$];
+    int received;
+
+    function new(int kind, int group, GroupModel model, int serial);
+      this.kind = kind;
+      this.group = group;
+      this.serial = serial;
+      optional = 0;
+      source = model;
+      exact = model.exact;
+      unknown = model.unknown;
+      theta_bound = model.theta_bound;
+      union_thetas = model.union_thetas;
+      epoch = model.epoch;
+      config_version = model.config_version;
+      seeds = model.seeds;
+      enables = model.enables;
+      offered = model.offered;
+      received = 0;
+    endfunction
+  endclass
+
+  // A reply as it arrives on the egress link
+  class Reply;
+    int kind;
+    int group;
+    logic [63:0] items[$];
+    bit padded;
+    bit damaged;
+    bit orphan;
+    int packets;
+    Expect entry;
+
+    function new(int kind, int group);
+      this.kind = kind;
+      this.group = group;
+      padded = 0;
+      damaged = 0;
+      orphan = 0;
+      packets = 0;
+      entry = null;
+    endfunction
+  endclass
+
+  // A packet waiting in the ingress driver
+  class Packet;
+    flit_t flits[$];
+    int tag;
+
+    function new(int tag = 0);
+      this.tag = tag;
+    endfunction
+
+    function void add(logic head, logic tail, logic [255:0] data);
+      flit_t flit;
+      flit.head = head;
+      flit.tail = tail;
+      flit.data = data;
+      flits.push_back(flit);
+    endfunction
+  endclass
+
+  // A reply from a case file
+  class FileReply;
+    int kind;
+    int group;
+    logic [63:0] items[$];
+  endclass
+
+endpackage

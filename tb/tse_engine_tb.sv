@@ -1,0 +1,1893 @@
+// Lorcha-TSE engine testbench
+
+`timescale 1ns / 1ps
+
+module tse_engine_tb;
+
+  import tse_bench_pkg::*;
+
+  localparam int SCAN_CHAINS = tse_pkg::SCAN_CHAINS;
+  localparam int ROUTER_CREDITS = 16;
+  localparam int TX_CREDITS = 16;
+  localparam int RESET_CYCLES = 32;
+  localparam int READY_CYCLES = 600;
+  localparam real NOC_PERIOD = 1.0;
+
+  // Noc cycles after a core reset starts in which the link side may still act on old state
+  localparam int CORE_RESET_GRACE = 16;
+
+  // Flits accepted this many noc cycles before a noc reset may be lost with the reset
+  localparam int NOC_CUT_WINDOW = 4;
+
+  localparam int STIM_DEPTH = 8192;
+  localparam int REPLY_DEPTH = 16384;
+
+  // Ports
+  logic core_clk;
+  logic core_rst_n;
+  logic noc_clk;
+  logic noc_rst_n;
+  logic rx_valid;
+  logic rx_head;
+  logic rx_tail;
+  logic [255:0] rx_data;
+  logic rx_credit;
+  logic tx_valid;
+  logic tx_head;
+  logic tx_tail;
+  logic [255:0] tx_data;
+  logic tx_credit;
+  logic stat_ready;
+  logic stat_busy;
+  logic [7:0] stat_rebuild;
+  logic [7:0] stat_discards;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  tse_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .noc_clk(noc_clk),
+    .noc_rst_n(noc_rst_n),
+    .rx_valid(rx_valid),
+    .rx_head(rx_head),
+    .rx_tail(rx_tail),
+    .rx_data(rx_data),
+    .rx_credit(rx_credit),
+    .tx_valid(tx_valid),
+    .tx_head(tx_head),
+    .tx_tail(tx_tail),
+    .tx_data(tx_data),
+    .tx_credit(tx_credit),
+    .stat_ready(stat_ready),
+    .stat_busy(stat_busy),
+    .stat_rebuild(stat_rebuild),
+    .stat_discards(stat_discards),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  bit tx_stall;
+  bit trace;
+  real access_delay;
+  longint max_core_cycles;
+
+  // Bench state
+  int errors;
+  bit finished;
+  longint core_cycle;
+  longint noc_cycle;
+  logic [63:0] random_state;
+
+  // Clocks
+  initial begin
+    core_clk = 0;
+    noc_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    #(0.37 + 0.05 * (seed % 7));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.11;
+    forever #(NOC_PERIOD / 2.0) noc_clk = ~noc_clk;
+  end
+
+  // Failure report
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL at %0t ns (core cycle %0d, noc cycle %0d): %s", $realtime, core_cycle, noc_cycle, message);
+    if (errors == 1000) begin
+      $display("BENCH FAIL: too many errors, stopping");
+      $finish;
+    end
+  endfunction
+
+  function automatic void info(string message);
+    $display("[%0t ns, core %0d] %s", $realtime, core_cycle, message);
+  endfunction
+
+  // Keys from a 64-bit xorshift generator, so every simulator gives the same traffic
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  logic [63:0] stall_state = 64'h1234_5678_9abc_def1;
+
+  function automatic int stall_random();
+    stall_state ^= stall_state << 13;
+    stall_state ^= stall_state >> 7;
+    stall_state ^= stall_state << 17;
+    return int'(stall_state[1:0]);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+
+  GroupModel groups[GROUPS];
+  Expect expects[SLICES][$];
+  FileReply file_expected[SLICES][$];
+  bit file_mode;
+  int expect_serial;
+  int replies_checked;
+  int replies_compared;
+  int replies_damaged;
+  int aborts_seen;
+
+  function automatic void reset_groups();
+    foreach (groups[g])
+      groups[g] = new();
+  endfunction
+
+  function automatic void expect_reply(int kind, int group, byte how, logic [63:0] request[$], byte request_how[$]);
+    Expect entry;
+    entry = new(kind, group, groups[group], expect_serial++);
+    entry.optional = how == MAYBE;
+    entry.request = request;
+    entry.request_how = request_how;
+    expects[group / 3].push_back(entry);
+  endfunction
+
+  // Apply one packet as the block must; hows marks each data flit as surely or possibly received
+  function automatic void apply_packet(logic [255:0] head, logic [255:0] flits[$], byte hows[$], bit cut);
+    int opcode;
+    int group;
+    int last_items;
+    int lanes;
+    GroupModel model;
+    logic [63:0] items[$];
+    byte item_how[$];
+    logic [63:0] none[$];
+    byte none_how[$];
+    bit any_sure;
+
+    opcode = int'(head[2:0]);
+    group = int'(head[12:8]);
+    last_items = int'(head[17:16]) + 1;
+    model = groups[group];
+    if (trace)
+      info($sformatf("trace: apply opcode %0d group %0d, %0d flits%s", opcode, group, flits.size(), cut ? ", cut" : ""));
+
+    foreach (flits[i]) begin
+      lanes = (i == flits.size() - 1 && !cut) ? last_items : 4;
+      for (int l = 0; l < lanes; l++) begin
+        items.push_back(lane(flits[i], l));
+        item_how.push_back(hows[i]);
+      end
+    end
+
+    case (opcode)
+      OP_UPDATE: begin
+        foreach (items[i])
+          model.update(items[i], item_how[i]);
+      end
+      OP_UNION: begin
+        if (items.size() > 0)
+          model.lower_theta(items[0], item_how[0]);
+        for (int i = 1; i < items.size(); i++)
+          model.insert(items[i], item_how[i]);
+      end
+      OP_INTERSECT: begin
+        any_sure = 0;
+        foreach (hows[i])
+          any_sure |= hows[i] == SURE;
+        if (flits.size() > 0)
+          expect_reply(KIND_INTERSECT, group, any_sure ? SURE : MAYBE, items, item_how);
+      end
+      OP_DUMP: begin
+        foreach (flits[i])
+          expect_reply(KIND_DUMP, group, hows[i], none, none_how);
+      end
+      OP_CONFIG: begin
+        foreach (flits[i]) begin
+          case (int'(flits[i][1:0]))
+            CMD_SEED: model.write_seed(lane(flits[i], 1), hows[i]);
+            CMD_ENABLE: model.write_enable(flits[i][64], hows[i]);
+            CMD_STATUS: expect_reply(KIND_STATUS, group, hows[i], none, none_how);
+            default: begin
+              if (hows[i] == SURE)
+                model.clear();
+              else
+                model.unknown = 1;
+            end
+          endcase
+        end
+      end
+      default: fail("bench applied an undefined opcode");
+    endcase
+  endfunction
+
+  // Theta rules of a reply, with the group state at its request
+  function automatic bit check_theta(Expect entry, logic [63:0] theta, string label);
+    bit from_hash;
+    GroupModel source;
+    from_hash = 0;
+    if (theta > entry.theta_bound)
+      fail($sformatf("%s: theta %h above the smallest union theta %h", label, theta, entry.theta_bound));
+    if (entry.exact && theta != entry.theta_bound)
+      fail($sformatf("%s: theta %h, expected %h (no rebuild possible)", label, theta, entry.theta_bound));
+    if (theta != THETA_MAX && !entry.union_thetas.exists(theta)) begin
+      if (theta[63] || !entry.offered.exists(theta[62:0]))
+        fail($sformatf("%s: theta %h is not the maximum, a union theta or an admitted hash", label, theta));
+      else
+        from_hash = 1;
+    end
+    source = entry.source;
+    if (source.last_epoch == entry.epoch && theta > source.last_theta)
+      fail($sformatf("%s: theta rose from %h to %h", label, source.last_theta, theta));
+    if (source.last_epoch <= entry.epoch) begin
+      source.last_theta = theta;
+      source.last_epoch = entry.epoch;
+    end
+    return from_hash;
+  endfunction
+
+  function automatic void check_dump(Reply reply, Expect entry, logic [63:0] theta, bit from_hash, string label);
+    bit seen[logic [62:0]];
+    logic [63:0] h;
+    GroupModel source;
+    for (int i = 1; i < reply.items.size(); i++) begin
+      h = reply.items[i];
+      if (seen.exists(h[62:0]))
+        fail($sformatf("%s: hash %h dumped twice", label, h));
+      else if (h >= theta)
+        fail($sformatf("%s: hash %h at or above theta %h", label, h, theta));
+      else if (!entry.offered.exists(h[62:0]))
+        fail($sformatf("%s: hash %h was not admitted before the request%s", label, h,
+                       entry.source.offered.exists(h[62:0]) ? " (a later request admits it)" : ""));
+      seen[h[62:0]] = 1;
+    end
+    if (reply.damaged)
+      return;
+    foreach (entry.offered[k]) begin
+      if ({1'b0, k} < theta && entry.offered[k] == SURE && !seen.exists(k))
+        fail($sformatf("%s: admitted hash %h below theta %h is missing", label, k, theta));
+    end
+    if (from_hash && seen.size() < KEEP)
+      fail($sformatf("%s: %0d hashes below a rebuilt theta, at least %0d expected", label, seen.size(), KEEP));
+
+    // Resolve hashes that were only possibly admitted
+    source = entry.source;
+    if (source.epoch == entry.epoch) begin
+      foreach (entry.offered[k]) begin
+        if (entry.offered[k] == MAYBE && {1'b0, k} < theta && source.offered.exists(k) && source.offered[k] == MAYBE) begin
+          if (seen.exists(k)) begin
+            source.offered[k] = SURE;
+          end else begin
+            source.offered.delete(k);
+            source.recount();
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_status(Reply reply, Expect entry, logic [63:0] theta, bit from_hash, string label);
+    logic [63:0] word;
+    logic [63:0] seed_value;
+    int count;
+    int sure_below;
+    int maybe_below;
+    bit enable;
+    bit found;
+    if (reply.items.size() != 4) begin
+      fail($sformatf("%s: status reply holds %0d items", label, reply.items.size()));
+      return;
+    end
+    word = reply.items[1];
+    if ((word & ~64'h1_07ff) != 0)
+      fail($sformatf("%s: status word %h has bits outside enable and count", label, word));
+    if (reply.items[2][63:32] != 0 || reply.items[3][63:32] != 0)
+      fail($sformatf("%s: status seed items %h %h wider than 32 bits", label, reply.items[2], reply.items[3]));
+    enable = word[16];
+    count = int'(word[10:0]);
+    seed_value = {reply.items[2][31:0], reply.items[3][31:0]};
+
+    found = 0;
+    foreach (entry.enables[i])
+      found |= entry.enables[i] == enable;
+    if (!found)
+      fail($sformatf("%s: enable %0d not written", label, enable));
+    found = 0;
+    foreach (entry.seeds[i])
+      found |= entry.seeds[i] == seed_value;
+    if (!found)
+      fail($sformatf("%s: seed %h, expected %h", label, seed_value, entry.seeds[0]));
+
+    // Without a rebuild every admitted hash is still in the table, even above a lowered theta
+    sure_below = 0;
+    maybe_below = 0;
+    foreach (entry.offered[k]) begin
+      if (entry.exact || {1'b0, k} < theta) begin
+        if (entry.offered[k] == SURE)
+          sure_below++;
+        else
+          maybe_below++;
+      end
+    end
+    if (count < sure_below || count > entry.offered.size())
+      fail($sformatf("%s: count %0d, expected %0d to %0d (theta %h)", label, count, sure_below, entry.offered.size(), theta));
+    if (count > REBUILD_COUNT)
+      fail($sformatf("%s: count %0d above %0d", label, count, REBUILD_COUNT));
+    if (from_hash && count < KEEP)
+      fail($sformatf("%s: count %0d below %0d after a rebuild", label, count, KEEP));
+
+    if (entry.source.config_version == entry.config_version) begin
+      entry.source.seeds = {seed_value};
+      entry.source.enables = {enable};
+    end
+  endfunction
+
+  function automatic void check_intersect(Reply reply, Expect entry, logic [63:0] theta, string label);
+    int most[logic [63:0]];
+    int least[logic [63:0]];
+    int got[logic [63:0]];
+    logic [63:0] h;
+    foreach (entry.request[i]) begin
+      h = entry.request[i];
+      if (!h[63] && h < theta && entry.offered.exists(h[62:0])) begin
+        most[h] = most.exists(h) ? most[h] + 1 : 1;
+        // A rebuild during the request can lower theta under later items, so only an exact group has a lower bound
+        if (entry.offered[h[62:0]] == SURE && entry.request_how[i] == SURE && entry.exact)
+          least[h] = least.exists(h) ? least[h] + 1 : 1;
+      end
+    end
+    for (int i = 1; i < reply.items.size(); i++) begin
+      h = reply.items[i];
+      got[h] = got.exists(h) ? got[h] + 1 : 1;
+    end
+    foreach (got[k]) begin
+      if (!most.exists(k))
+        fail($sformatf("%s: %h is not a retained item of the request", label, k));
+      else if (got[k] > most[k])
+        fail($sformatf("%s: %h returned %0d times, at most %0d", label, k, got[k], most[k]));
+    end
+    if (reply.damaged)
+      return;
+    foreach (least[k]) begin
+      if (!got.exists(k) || got[k] < least[k])
+        fail($sformatf("%s: match %h missing (%0d of %0d)", label, k, got.exists(k) ? got[k] : 0, least[k]));
+    end
+  endfunction
+
+  function automatic void compare_file(Reply reply, int slice, string label);
+    FileReply expected;
+    logic [63:0] mine[$];
+    logic [63:0] theirs[$];
+    if (file_expected[slice].size() == 0) begin
+      fail($sformatf("%s: the case expects no further reply from slice %0d", label, slice));
+      return;
+    end
+    expected = file_expected[slice].pop_front();
+    replies_compared++;
+    if (expected.kind != reply.kind || expected.group != reply.group) begin
+      fail($sformatf("%s: the case expects kind %0d group %0d", label, expected.kind, expected.group));
+      return;
+    end
+    if (expected.items.size() != reply.items.size()) begin
+      fail($sformatf("%s: %0d items, the case expects %0d", label, reply.items.size(), expected.items.size()));
+      return;
+    end
+    if (reply.kind == KIND_STATUS) begin
+      mine = reply.items;
+      theirs = expected.items;
+    end else begin
+      for (int i = 1; i < reply.items.size(); i++)
+        mine.push_back(reply.items[i]);
+      mine.sort();
+      mine.push_front(reply.items[0]);
+      theirs = expected.items;
+    end
+    foreach (mine[i]) begin
+      if (mine[i] != theirs[i]) begin
+        fail($sformatf("%s: item %0d is %h, the case expects %h", label, i, mine[i], theirs[i]));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void finish_reply(Reply reply);
+    Expect entry;
+    string label;
+    logic [63:0] theta;
+    bit from_hash;
+    entry = reply.entry;
+    label = $sformatf("reply kind %0d group %0d (request %0d)", reply.kind, reply.group, entry.serial);
+    replies_checked++;
+    if (trace)
+      info($sformatf("trace: %s, %0d items%s", label, reply.items.size(), reply.damaged ? ", damaged" : ""));
+    if (reply.damaged)
+      replies_damaged++;
+    if (reply.orphan || entry.unknown)
+      return;
+    if (reply.items.size() == 0) begin
+      fail($sformatf("%s: no theta", label));
+      return;
+    end
+    theta = reply.items[0];
+    from_hash = check_theta(entry, theta, label);
+    case (reply.kind)
+      KIND_DUMP: check_dump(reply, entry, theta, from_hash, label);
+      KIND_STATUS: check_status(reply, entry, theta, from_hash, label);
+      default: check_intersect(reply, entry, theta, label);
+    endcase
+    if (file_mode && !reply.damaged)
+      compare_file(reply, reply.group / 3, label);
+  endfunction
+
+  // Take the next expected reply of a slice; optional ones that did not come are passed over
+  function automatic Expect take_expect(int slice, int kind, int group);
+    Expect entry;
+    while (expects[slice].size() > 0) begin
+      entry = expects[slice][0];
+      if (entry.kind == kind && entry.group == group) begin
+        void'(expects[slice].pop_front());
+        return entry;
+      end
+      if (!entry.optional)
+        break;
+      void'(expects[slice].pop_front());
+    end
+    if (expects[slice].size() > 0)
+      fail($sformatf("reply kind %0d group %0d out of order: slice %0d expects kind %0d group %0d next",
+                     kind, group, slice, expects[slice][0].kind, expects[slice][0].group));
+    else
+      fail($sformatf("unexpected reply kind %0d group %0d", kind, group));
+    return null;
+  endfunction
+
+  function automatic int mandatory_pending();
+    int count;
+    count = 0;
+    foreach (expects[s])
+      foreach (expects[s][i])
+        if (!expects[s][i].optional)
+          count++;
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ingress link: router model, driver and monitor
+
+  Packet normal_packets[$];
+  Packet urgent_packets[$];
+  Packet current;
+  int current_index;
+  bit current_urgent;
+  realtime urgent_time;
+  int router_credits;
+  int reserve_credits;
+  bit hold_normal;
+  longint flits_accepted;
+  longint items_accepted;
+  longint marks[int];
+  longint mark_items[int];
+  int tag_accepted;
+  longint tag_flits;
+
+  // Ingress parser of the scoreboard
+  bit in_packet;
+  bit packet_discard;
+  bit packet_overlap;
+  logic [255:0] packet_head;
+  logic [255:0] packet_flits[$];
+  longint packet_cycles[$];
+  int discards_sent;
+
+  // Core reset seen from the link side
+  bit core_in_reset;
+  realtime core_assert_time;
+  realtime core_release_time;
+  int core_reset_serial;
+  int grace_left;
+
+  // Egress link state
+  int block_credits;
+  int credits_given;
+  bit link_open;
+  int link_slice;
+  int link_kind;
+  int link_group;
+  bit link_end;
+  int link_data;
+  bit link_abort_ok;
+  bit link_dead;
+  Reply open_reply[SLICES];
+  bit orphan_ok[SLICES];
+  longint tx_flits;
+  longint last_tx_cycle;
+  int dump_data_flits;
+
+  // Reset drive requests
+  int core_reset_left;
+  bit core_release_next;
+  int noc_reset_left;
+  bit noc_release_next;
+  bit noc_prev_rst;
+  bit noc_checks;
+  int noc_reset_serial;
+  longint noc_assert_cycle;
+  longint noc_release_cycle;
+  bit first_credit_seen;
+  bit first_flit_seen;
+
+  function automatic void noc_reset_cut();
+    byte hows[$];
+    if (trace)
+      info($sformatf("trace: noc reset, ingress packet open %b, egress packet open %b with %0d data flits", in_packet, link_open, link_data));
+    if (in_packet && !packet_discard && !packet_overlap) begin
+      foreach (packet_cycles[i])
+        hows.push_back((noc_cycle - packet_cycles[i] <= NOC_CUT_WINDOW) ? MAYBE : SURE);
+      apply_packet(packet_head, packet_flits, hows, 1);
+    end
+    in_packet = 0;
+
+    if (link_open) begin
+      if (open_reply[link_slice] != null) begin
+        open_reply[link_slice].damaged = 1;
+        // Without its first item the reply has no known theta, so only its framing is checked
+        if (open_reply[link_slice].items.size() == 0)
+          open_reply[link_slice].orphan = 1;
+      end
+      link_open = 0;
+    end
+    foreach (orphan_ok[s])
+      orphan_ok[s] = 1;
+
+    if (current != null) begin
+      current = null;
+    end
+    router_credits = 0;
+    block_credits = 0;
+    discards_sent = 0;
+    noc_reset_serial++;
+    noc_assert_cycle = core_cycle;
+  endfunction
+
+  function automatic void ingress_flit(logic head, logic tail, logic [255:0] data);
+    int opcode;
+    int group;
+    byte hows[$];
+    flits_accepted++;
+    if (head) begin
+      // A header inside an open packet cuts it
+      if (in_packet && !packet_discard && !packet_overlap) begin
+        foreach (packet_flits[i])
+          hows.push_back(SURE);
+        apply_packet(packet_head, packet_flits, hows, 1);
+      end
+      in_packet = 0;
+      opcode = int'(data[2:0]);
+      group = int'(data[12:8]);
+      if (tail || opcode > OP_CONFIG || group >= GROUPS) begin
+        discards_sent++;
+        in_packet = !tail;
+        packet_discard = 1;
+        return;
+      end
+      in_packet = 1;
+      packet_discard = 0;
+      packet_overlap = core_in_reset;
+      if (current_urgent && !core_in_reset && $realtime - core_release_time < 4 * core_period)
+        info($sformatf("first access after the core reset: opcode %0d group %0d, %0.2f ns after the release", opcode, group, $realtime - core_release_time));
+      packet_head = data;
+      packet_flits.delete();
+      packet_cycles.delete();
+      return;
+    end
+    if (!in_packet)
+      return;
+    if (core_in_reset)
+      packet_overlap = 1;
+    if (!packet_discard) begin
+      packet_flits.push_back(data);
+      packet_cycles.push_back(noc_cycle);
+      if (int'(packet_head[2:0]) <= OP_INTERSECT)
+        items_accepted += tail ? int'(packet_head[17:16]) + 1 : 4;
+    end
+    if (tail) begin
+      in_packet = 0;
+      if (!packet_discard && !packet_overlap) begin
+        foreach (packet_flits[i])
+          hows.push_back(SURE);
+        apply_packet(packet_head, packet_flits, hows, 0);
+      end
+    end
+  endfunction
+
+  // Pick the next flit to drive, or none
+  function automatic bit next_flit(output flit_t flit);
+    Packet candidate;
+    if (current == null) begin
+      while (normal_packets.size() > 0 && normal_packets[0].flits.size() == 0) begin
+        candidate = normal_packets.pop_front();
+        marks[-candidate.tag] = core_cycle;
+        mark_items[-candidate.tag] = items_accepted;
+      end
+      if (urgent_packets.size() > 0 && $realtime + NOC_PERIOD > urgent_time) begin
+        current = urgent_packets.pop_front();
+        current_urgent = 1;
+        current_index = 0;
+      end else if (!hold_normal && normal_packets.size() > 0 &&
+                   (reserve_credits == 0 || router_credits >= normal_packets[0].flits.size() + reserve_credits)) begin
+        current = normal_packets.pop_front();
+        current_urgent = 0;
+        current_index = 0;
+      end
+    end
+    if (current == null || router_credits == 0)
+      return 0;
+    flit = current.flits[current_index];
+    current_index++;
+    if (current_index == current.flits.size()) begin
+      tag_accepted = current.tag;
+      current = null;
+    end
+    return 1;
+  endfunction
+
+  // Egress flits
+  function automatic void egress_header(logic [255:0] data);
+    int kind;
+    int group;
+    int slice;
+    bit first;
+    Reply reply;
+    if (link_open) begin
+      if (link_dead)
+        fail("egress packet cut by a core reset was not closed by an abort flit");
+      else
+        fail("egress header inside a packet");
+    end
+    kind = int'(data[1:0]);
+    group = int'(data[12:8]);
+    first = data[16];
+    if ((data & ~256'h3_1f03) != 0)
+      fail($sformatf("egress header with reserved bits set: %h", data));
+    if (kind > KIND_STATUS || group >= GROUPS) begin
+      fail($sformatf("egress header with kind %0d group %0d", kind, group));
+      link_open = 1;
+      link_dead = 1;
+      link_abort_ok = 1;
+      return;
+    end
+    slice = group / 3;
+    if (trace)
+      info($sformatf("trace: egress header kind %0d group %0d first %b end %b", kind, group, first, data[17]));
+    link_open = 1;
+    link_slice = slice;
+    link_kind = kind;
+    link_group = group;
+    link_end = data[17];
+    link_data = 0;
+    link_dead = 0;
+    link_abort_ok = core_in_reset || grace_left > 0;
+
+    if (first) begin
+      if (link_end)
+        fail($sformatf("end packet of group %0d marked first", group));
+      if (open_reply[slice] != null) begin
+        if (open_reply[slice].damaged || open_reply[slice].orphan)
+          open_reply[slice] = null;
+        else
+          fail($sformatf("reply of group %0d starts before reply kind %0d group %0d of its slice ended",
+                         group, open_reply[slice].kind, open_reply[slice].group));
+      end
+      reply = new(kind, group);
+      reply.entry = take_expect(slice, kind, group);
+      if (reply.entry == null) begin
+        reply.orphan = 1;
+        reply.entry = new(kind, group, groups[group], -1);
+      end
+      open_reply[slice] = reply;
+      orphan_ok[slice] = 0;
+    end else if (open_reply[slice] == null) begin
+      if (!orphan_ok[slice])
+        fail($sformatf("continuation packet kind %0d group %0d without an open reply", kind, group));
+      reply = new(kind, group);
+      reply.orphan = 1;
+      reply.damaged = 1;
+      reply.entry = take_expect(slice, kind, group);
+      if (reply.entry == null)
+        reply.entry = new(kind, group, groups[group], -1);
+      open_reply[slice] = reply;
+    end else if (open_reply[slice].kind != kind || open_reply[slice].group != group) begin
+      fail($sformatf("packet kind %0d group %0d inside reply kind %0d group %0d of the same slice",
+                     kind, group, open_reply[slice].kind, open_reply[slice].group));
+      link_dead = 1;
+      link_abort_ok = 1;
+    end
+    if (open_reply[slice] != null)
+      open_reply[slice].packets++;
+  endfunction
+
+  function automatic void egress_data(logic tail, logic [255:0] data);
+    Reply reply;
+    logic [63:0] item;
+    bit empty;
+    if (!link_open) begin
+      fail("egress data flit outside a packet");
+      return;
+    end
+    link_data++;
+    if (link_data > 8)
+      fail("egress packet longer than eight data flits");
+
+    // Abort flit
+    if (data == '1) begin
+      if (!tail)
+        fail("all-ones egress flit without tail");
+      if (!link_abort_ok)
+        fail($sformatf("abort flit in packet of group %0d without a core reset", link_group));
+      aborts_seen++;
+      if (open_reply[link_slice] != null)
+        open_reply[link_slice] = null;
+      link_open = 0;
+      link_dead = 0;
+      return;
+    end
+    if (link_dead) begin
+      fail("egress flit of a packet after it was cut by a core reset");
+      if (tail)
+        link_open = 0;
+      return;
+    end
+    reply = open_reply[link_slice];
+    if (reply == null) begin
+      fail("egress data flit of a dropped reply");
+      if (tail)
+        link_open = 0;
+      return;
+    end
+
+    if (link_end) begin
+      if (!tail || link_data != 1)
+        fail($sformatf("end packet of group %0d is not one data flit", link_group));
+      if (data[255:64] != '1)
+        fail($sformatf("end packet of group %0d: lanes 1 to 3 are not all ones", link_group));
+      if (!reply.damaged && data[63:0] != 64'(reply.items.size()))
+        fail($sformatf("reply kind %0d group %0d: end count %0d, %0d items received",
+                       reply.kind, reply.group, data[63:0], reply.items.size()));
+      open_reply[link_slice] = null;
+      finish_reply(reply);
+    end else begin
+      if (reply.kind == KIND_DUMP)
+        dump_data_flits++;
+      if (reply.padded)
+        fail($sformatf("reply kind %0d group %0d: items after a padded flit", reply.kind, reply.group));
+      empty = 0;
+      for (int l = 0; l < 4; l++) begin
+        item = lane(data, l);
+        if (item == ALL_ONES) begin
+          empty = 1;
+          reply.padded = 1;
+        end else if (empty) begin
+          fail($sformatf("reply group %0d: item after an empty lane", reply.group));
+        end else if (item[63]) begin
+          fail($sformatf("reply group %0d: item %h with bit 63 set", reply.group, item));
+        end else begin
+          reply.items.push_back(item);
+        end
+      end
+    end
+    if (tail)
+      link_open = 0;
+  endfunction
+
+  // Link side of a core reset after its grace time: earlier requests and replies are gone
+  function automatic void core_reset_flush();
+    foreach (expects[s])
+      expects[s].delete();
+    foreach (open_reply[s]) begin
+      if (open_reply[s] != null && link_open && link_slice == s)
+        link_dead = 1;
+      open_reply[s] = null;
+    end
+  endfunction
+
+  // Noc clock domain
+  always @(posedge noc_clk) begin
+    flit_t flit;
+    logic rst_next;
+    noc_cycle++;
+    if (!noc_rst_n) begin
+      if (noc_prev_rst && noc_checks && tx_valid === 1'b1)
+        info($sformatf("egress flit (head %b tail %b) on the link at the first noc reset edge, not taken", tx_head, tx_tail));
+      if (noc_prev_rst)
+        noc_reset_cut();
+      else if (noc_checks) begin
+        if (rx_credit !== 1'b0)
+          fail("rx_credit is not 0 during noc reset");
+        if (tx_valid !== 1'b0)
+          fail("tx_valid is not 0 during noc reset");
+      end
+      noc_prev_rst = 0;
+      router_credits = 0;
+      block_credits = 0;
+    end else begin
+      if (!noc_prev_rst) begin
+        noc_release_cycle = noc_cycle;
+        first_credit_seen = 0;
+        first_flit_seen = 0;
+      end
+      noc_prev_rst = 1;
+      if (noc_checks && !first_credit_seen && rx_credit === 1'b1) begin
+        first_credit_seen = 1;
+        info($sformatf("first ingress credit %0d noc cycles after the noc reset", noc_cycle - noc_release_cycle));
+      end
+      if (noc_checks && !first_flit_seen && rx_valid) begin
+        first_flit_seen = 1;
+        info($sformatf("first access %0d noc cycles after the noc reset", noc_cycle - noc_release_cycle));
+      end
+
+      // Egress flit and credits
+      if (noc_checks && (tx_valid !== 1'b0 && tx_valid !== 1'b1))
+        fail("tx_valid unknown");
+      if (tx_valid === 1'b1) begin
+        tx_flits++;
+        last_tx_cycle = noc_cycle;
+        if (block_credits <= 0)
+          fail("block sent an egress flit without a credit");
+        block_credits--;
+        if (tx_head)
+          egress_header(tx_data);
+        else
+          egress_data(tx_tail, tx_data);
+      end
+      if (tx_credit)
+        block_credits++;
+
+      // Ingress flit and credits
+      if (rx_valid)
+        ingress_flit(rx_head, rx_tail, rx_data);
+      if (noc_checks && (rx_credit !== 1'b0 && rx_credit !== 1'b1))
+        fail("rx_credit unknown");
+      if (rx_credit === 1'b1) begin
+        router_credits++;
+        if (router_credits > ROUTER_CREDITS)
+          fail($sformatf("router holds %0d ingress credits, more than %0d", router_credits, ROUTER_CREDITS));
+        if (core_in_reset && $realtime - core_assert_time > CORE_RESET_GRACE * NOC_PERIOD)
+          fail("ingress credit returned while the core side is in reset");
+      end
+    end
+
+    if (grace_left > 0) begin
+      grace_left--;
+      if (grace_left == 0)
+        core_reset_flush();
+    end
+
+    // Drive the reset
+    rst_next = noc_rst_n;
+    if (noc_reset_left > 0) begin
+      rst_next = 0;
+      noc_reset_left--;
+      noc_release_next = noc_reset_left == 0;
+    end else if (noc_release_next) begin
+      rst_next = 1;
+      noc_release_next = 0;
+    end
+    noc_rst_n <= rst_next;
+
+    // Drive the next ingress flit
+    if (noc_rst_n && rst_next && next_flit(flit)) begin
+      router_credits--;
+      rx_valid <= 1;
+      rx_head <= flit.head;
+      rx_tail <= flit.tail;
+      rx_data <= flit.data;
+    end else begin
+      rx_valid <= 0;
+      rx_head <= 0;
+      rx_tail <= 0;
+      rx_data <= '0;
+    end
+
+    // Return egress credits; the first goes out with the reset release
+    if (rst_next && block_credits < TX_CREDITS && !(tx_stall && stall_random() < 2))
+      tx_credit <= 1;
+    else
+      tx_credit <= 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core clock domain: status outputs
+
+  bit core_prev_rst;
+  int core_low_cycles;
+  longint since_release;
+  bit ready_seen;
+  bit core_checks;
+  int rebuild_high[SLICES];
+  int rebuild_longest;
+  int rebuilds_seen;
+  logic [7:0] discards_seen;
+  longint discards_settle;
+
+  function automatic bit slice_near_rebuild(int slice);
+    for (int g = 3 * slice; g < 3 * slice + 3; g++) begin
+      if (groups[g].max_below >= 900 || groups[g].unknown || !groups[g].exact)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (max_core_cycles > 0 && core_cycle > max_core_cycles && !finished) begin
+      fail($sformatf("watchdog: run longer than %0d core cycles", max_core_cycles));
+      finish_run();
+    end
+
+    if (!core_rst_n) begin
+      if (core_prev_rst) begin
+        core_in_reset = 1;
+        core_assert_time = $realtime;
+        core_reset_serial++;
+        grace_left = CORE_RESET_GRACE;
+        if (in_packet)
+          packet_overlap = 1;
+        if (link_open)
+          link_abort_ok = 1;
+        reset_groups();
+      end
+      core_low_cycles++;
+      if (core_checks && core_low_cycles > 4 && stat_ready !== 1'b0)
+        fail("stat_ready is not 0 during core reset");
+      core_prev_rst = 0;
+      ready_seen = 0;
+      since_release = 0;
+      foreach (rebuild_high[s])
+        rebuild_high[s] = 0;
+    end else begin
+      if (!core_prev_rst) begin
+        core_in_reset = 0;
+        core_release_time = $realtime;
+        if (core_checks)
+          info("core reset released");
+        core_low_cycles = 0;
+        discards_settle = core_cycle + 32;
+      end
+      core_prev_rst = 1;
+      since_release++;
+
+      // Ready within its limit and held
+      if (stat_ready === 1'b1)
+        ready_seen = 1;
+      else if (core_checks && ready_seen)
+        fail("stat_ready fell without a core reset");
+      if (core_checks && since_release == READY_CYCLES + 1 && stat_ready !== 1'b1)
+        fail($sformatf("stat_ready not 1 within %0d cycles of the core reset", READY_CYCLES));
+
+      // Rebuild times
+      if (core_checks && ready_seen) begin
+        if ($isunknown(stat_rebuild) || $isunknown(stat_busy) || $isunknown(stat_discards))
+          fail("status output unknown");
+        for (int s = 0; s < SLICES; s++) begin
+          if (stat_rebuild[s] === 1'b1) begin
+            if (rebuild_high[s] == 0) begin
+              rebuilds_seen++;
+              if (!slice_near_rebuild(s))
+                fail($sformatf("slice %0d rebuilds with no group near %0d hashes", s, REBUILD_COUNT));
+            end
+            rebuild_high[s]++;
+          end else begin
+            if (rebuild_high[s] > rebuild_longest)
+              rebuild_longest = rebuild_high[s];
+            rebuild_high[s] = 0;
+          end
+        end
+      end
+
+      // Discard count follows the link side, never ahead of it
+      if (core_checks && ready_seen && noc_rst_n && core_cycle > discards_settle) begin
+        if (stat_discards != discards_seen) begin
+          if (8'(stat_discards - discards_seen) > 8'(8'(discards_sent) - discards_seen))
+            fail($sformatf("stat_discards moved from %0d to %0d with %0d discards sent", discards_seen, stat_discards, discards_sent));
+          discards_seen = stat_discards;
+        end
+      end else begin
+        discards_seen = stat_discards;
+      end
+    end
+    if (!noc_rst_n)
+      discards_settle = core_cycle + 32;
+
+    // Drive the reset
+    if (core_reset_left > 0) begin
+      core_rst_n <= 0;
+      core_reset_left--;
+      core_release_next = core_reset_left == 0;
+      if (core_reset_left == 10)
+        hold_normal = 1;
+    end else if (core_release_next) begin
+      core_rst_n <= 1;
+      core_release_next = 0;
+      urgent_time = $realtime + core_period + access_delay;
+    end
+  end
+
+  // Assertions
+  property no_egress_in_reset;
+    @(posedge noc_clk) disable iff (!noc_checks) !noc_rst_n && !$past(noc_rst_n) |-> !tx_valid && !rx_credit;
+  endproperty
+  assert property (no_egress_in_reset) else fail("noc outputs active during noc reset");
+
+  property ready_low_in_reset;
+    @(posedge core_clk) disable iff (!core_checks) !core_rst_n && $past(!core_rst_n, 5) |-> !stat_ready;
+  endproperty
+  assert property (ready_low_in_reset) else fail("stat_ready high during core reset");
+
+  property status_known;
+    @(posedge core_clk) disable iff (!core_checks) ready_seen |-> !$isunknown({stat_ready, stat_busy});
+  endproperty
+  assert property (status_known) else fail("stat_ready or stat_busy unknown");
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+
+  function automatic void push(Packet packet);
+    normal_packets.push_back(packet);
+  endfunction
+
+  function automatic void push_mark(int number);
+    Packet marker;
+    marker = new(-number);
+    normal_packets.push_back(marker);
+  endfunction
+
+  function automatic Packet item_packet(int opcode, int group, logic [63:0] items[$], int tag = 0);
+    Packet packet;
+    int flits;
+    int last;
+    logic [63:0] lanes[4];
+    packet = new(tag);
+    flits = (items.size() + 3) / 4;
+    last = items.size() - 4 * (flits - 1);
+    packet.add(1, 0, header(opcode, group, last - 1));
+    for (int f = 0; f < flits; f++) begin
+      for (int l = 0; l < 4; l++)
+        lanes[l] = (4 * f + l < items.size()) ? items[4 * f + l] : random64();
+      packet.add(0, f == flits - 1, pack4(lanes[0], lanes[1], lanes[2], lanes[3]));
+    end
+    return packet;
+  endfunction
+
+  function automatic void send_items(int opcode, int group, logic [63:0] items[$], int tag = 0);
+    logic [63:0] chunk[$];
+    for (int i = 0; i < items.size(); i += 32) begin
+      chunk = items[i:((i + 31 < items.size()) ? i + 31 : items.size() - 1)];
+      push(item_packet(opcode, group, chunk, tag));
+    end
+  endfunction
+
+  function automatic void new_keys(int count, ref logic [63:0] keys[$]);
+    keys.delete();
+    for (int i = 0; i < count; i++)
+      keys.push_back(random64());
+  endfunction
+
+  function automatic void send_updates(int group, int count, int tag = 0);
+    logic [63:0] keys[$];
+    new_keys(count, keys);
+    send_items(OP_UPDATE, group, keys, tag);
+  endfunction
+
+  function automatic Packet config_packet(int group, int command, logic [63:0] value);
+    Packet packet;
+    packet = new();
+    packet.add(1, 0, header(OP_CONFIG, group, 0));
+    packet.add(0, 1, pack4(64'(command), value, 0, 0));
+    return packet;
+  endfunction
+
+  function automatic void send_config(int group, int command, logic [63:0] value);
+    push(config_packet(group, command, value));
+  endfunction
+
+  function automatic Packet dump_packet(int group, int requests = 1);
+    Packet packet;
+    packet = new();
+    packet.add(1, 0, header(OP_DUMP, group, 0));
+    for (int i = 0; i < requests; i++)
+      packet.add(0, i == requests - 1, '0);
+    return packet;
+  endfunction
+
+  function automatic void send_union(int group, logic [63:0] theta, logic [63:0] hashes[$]);
+    hashes.push_front(theta);
+    push(item_packet(OP_UNION, group, hashes));
+  endfunction
+
+  // Retained hashes of a group as the scoreboard knows them, for intersect requests
+  function automatic void known_hashes(int group, int count, ref logic [63:0] hashes[$]);
+    GroupModel model;
+    model = groups[group];
+    hashes.delete();
+    foreach (model.offered[h]) begin
+      if (hashes.size() >= count)
+        break;
+      if ({1'b0, h} < model.theta_bound && model.offered[h] == SURE)
+        hashes.push_back({1'b0, h});
+    end
+  endfunction
+
+  function automatic bit link_busy();
+    return normal_packets.size() > 0 || urgent_packets.size() > 0 || current != null;
+  endfunction
+
+  function automatic bit replies_open();
+    foreach (open_reply[s])
+      if (open_reply[s] != null)
+        return 1;
+    return link_open;
+  endfunction
+
+  task automatic wait_sent();
+    while (link_busy())
+      @(posedge noc_clk);
+  endtask
+
+  task automatic wait_quiet(string label, int timeout = 40000);
+    int stable;
+    int waited;
+    stable = 0;
+    waited = 0;
+    while (stable < 64) begin
+      @(posedge core_clk);
+      waited++;
+      if (link_busy() || in_packet || mandatory_pending() > 0 || replies_open() || stat_busy !== 1'b0 ||
+          router_credits != ROUTER_CREDITS || noc_cycle - last_tx_cycle < 64 || !noc_rst_n || !core_rst_n ||
+          core_reset_left > 0 || noc_reset_left > 0 || stat_rebuild != 0)
+        stable = 0;
+      else
+        stable++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: not quiet after %0d cycles: %0d packets to send, %0d replies outstanding, open reply %0d, stat_busy %b, stat_rebuild %b, router credits %0d",
+                       label, timeout, normal_packets.size() + urgent_packets.size() + (current != null),
+                       mandatory_pending(), replies_open(), stat_busy, stat_rebuild, router_credits));
+        foreach (expects[s])
+          if (expects[s].size() > 0)
+            info($sformatf("slice %0d waits for kind %0d group %0d and %0d more", s, expects[s][0].kind, expects[s][0].group, expects[s].size() - 1));
+        finish_run();
+      end
+    end
+
+    // Optional replies that did not come
+    foreach (expects[s])
+      expects[s].delete();
+    foreach (orphan_ok[s])
+      orphan_ok[s] = 0;
+  endtask
+
+  task automatic check_discards(int expected);
+    if (stat_discards !== 8'(expected))
+      fail($sformatf("stat_discards %0d, expected %0d", stat_discards, expected));
+    if (discards_sent != expected)
+      fail($sformatf("bench counted %0d malformed packets, the case %0d", discards_sent, expected));
+  endtask
+
+  task automatic audit(string label, int first_group = 0, int last_group = GROUPS - 1);
+    for (int g = first_group; g <= last_group; g++) begin
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    wait_quiet(label);
+    for (int g = first_group; g <= last_group; g++) begin
+      if (groups[g].unknown) begin
+        send_config(g, CMD_CLEAR, 0);
+      end
+    end
+    wait_quiet(label);
+  endtask
+
+  // Reset requests; each holds its reset low for the given cycles
+  // Keep two credits back so the first access after the release can go at once
+  task automatic keep_reserve();
+    reserve_credits = 2;
+    while (router_credits < 2 + (current != null ? current.flits.size() - current_index : 0))
+      @(posedge noc_clk);
+  endtask
+
+  task automatic core_reset(int cycles, Packet access);
+    keep_reserve();
+    if (access != null)
+      urgent_packets.push_back(access);
+    urgent_time = 1.0e12;
+    core_reset_left = cycles;
+    while (core_reset_left > 0 || core_release_next)
+      @(posedge core_clk);
+    while (urgent_packets.size() > 0 || current_urgent && current != null)
+      @(posedge noc_clk);
+    reserve_credits = 0;
+    hold_normal = 0;
+  endtask
+
+  task automatic noc_reset(int cycles, Packet access);
+    noc_reset_left = cycles;
+    while (noc_reset_left > 0)
+      @(posedge noc_clk);
+    urgent_time = 0;
+    if (access != null)
+      urgent_packets.push_back(access);
+    while (noc_release_next)
+      @(posedge noc_clk);
+    while (urgent_packets.size() > 0 || current_urgent && current != null)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic both_reset(int cycles, Packet access);
+    if (access != null)
+      urgent_packets.push_back(access);
+    urgent_time = 1.0e12;
+    core_reset_left = cycles;
+    noc_reset_left = cycles;
+    while (core_reset_left > 0 || core_release_next || noc_reset_left > 0 || noc_release_next)
+      @(posedge core_clk);
+    while (urgent_packets.size() > 0 || current_urgent && current != null)
+      @(posedge noc_clk);
+    reserve_credits = 0;
+    hold_normal = 0;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (stat_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2 * READY_CYCLES) begin
+        fail("stat_ready never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case files from the model
+
+  logic [263:0] stimulus [STIM_DEPTH];
+  logic [71:0] replies_file [REPLY_DEPTH];
+
+  task automatic run_case(string name);
+    string path;
+    FileReply expected;
+    Packet packet;
+    int remaining;
+    int op;
+    logic [263:0] record;
+    int slice;
+
+    foreach (stimulus[i])
+      stimulus[i] = '0;
+    foreach (replies_file[i])
+      replies_file[i] = '0;
+    path = {"tests/cases/", name, ".stim.hex"};
+    $readmemh(path, stimulus);
+    path = {"tests/cases/", name, ".reply.hex"};
+    $readmemh(path, replies_file);
+
+    // Expected replies, split by slice
+    remaining = 0;
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
+      if (replies_file[i][71:64] == 8'h01) begin
+        expected = new();
+        expected.kind = int'(replies_file[i][1:0]);
+        expected.group = int'(replies_file[i][12:8]);
+        remaining = int'(replies_file[i][47:32]);
+        file_expected[expected.group / 3].push_back(expected);
+      end else if (replies_file[i][71:64] == 8'h02) begin
+        if (remaining == 0)
+          fail($sformatf("%s: reply file has a stray item at line %0d", name, i));
+        else
+          expected.items.push_back(replies_file[i][63:0]);
+        remaining--;
+      end else if (replies_file[i][71:64] == 8'h0f) begin
+        break;
+      end else begin
+        fail($sformatf("%s: reply file unreadable at entry %0d", name, i));
+        finish_run();
+      end
+    end
+    remaining = 0;
+    foreach (file_expected[s])
+      remaining += file_expected[s].size();
+    if (remaining == 0)
+      fail($sformatf("%s: no expected replies", name));
+    file_mode = 1;
+    info($sformatf("case %s loaded", name));
+
+    packet = null;
+    for (int i = 0; i < STIM_DEPTH; i++) begin
+      record = stimulus[i];
+      op = int'(record[263:260]);
+      if (op == 1) begin
+        if (record[259] && packet != null)
+          push(packet);
+        if (record[259] || packet == null)
+          packet = new();
+        packet.add(record[259], record[258], record[255:0]);
+        if (record[258] || !record[259] && packet.flits.size() == 1 && packet.flits[0].head == 0) begin
+          push(packet);
+          packet = null;
+        end
+        while (normal_packets.size() > 64)
+          @(posedge noc_clk);
+      end else if (packet != null) begin
+        push(packet);
+        packet = null;
+      end
+      if (op == 1) begin
+      end else if (op == 2) begin
+        wait_sent();
+        repeat (int'(record[31:0])) @(posedge noc_clk);
+      end else if (op == 3) begin
+        wait_quiet({name, " quiet"});
+        info($sformatf("case %s: quiet at record %0d, %0d replies checked", name, i, replies_checked));
+      end else if (op == 4) begin
+        check_discards(int'(record[7:0]));
+      end else if (op == 5) begin
+        push_mark(int'(record[31:0]));
+      end else if (op == 15) begin
+        break;
+      end else begin
+        fail($sformatf("%s: stimulus record %0d unreadable", name, i));
+        finish_run();
+      end
+    end
+    if (op != 15)
+      fail($sformatf("%s: stimulus has no end record", name));
+    wait_quiet({name, " end"});
+    foreach (file_expected[s]) begin
+      if (file_expected[s].size() > 0)
+        fail($sformatf("%s: %0d expected replies of slice %0d never came", name, file_expected[s].size(), s));
+    end
+    info($sformatf("case %s: %0d replies compared with the model", name, replies_compared));
+    file_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  function automatic int rate(longint items, longint cycles);
+    return cycles > 0 ? int'(items * 1000 / cycles) : 0;
+  endfunction
+
+  task automatic run_workload();
+    int fill_groups[4] = '{0, 3, 6, 9};
+    int fill_packets;
+    longint fill_start;
+    longint fill_items;
+    longint window_items;
+    longint window_cycles;
+    realtime window_start_time;
+    realtime window_end_time;
+
+    if (!$value$plusargs("fill_packets=%d", fill_packets))
+      fill_packets = 375;
+
+    // Fill four slices until theta is low
+    info($sformatf("workload: fill, %0d packets of 32 keys to each of groups 0, 3, 6, 9", fill_packets));
+    fill_start = core_cycle;
+    fill_items = items_accepted;
+    for (int p = 0; p < fill_packets; p++) begin
+      foreach (fill_groups[i])
+        send_updates(fill_groups[i], 32);
+      while (normal_packets.size() > 32)
+        @(posedge noc_clk);
+    end
+    wait_sent();
+    info($sformatf("INFO fill_items_per_kcycle %0d", rate(items_accepted - fill_items, core_cycle - fill_start)));
+    wait_quiet("workload fill");
+    foreach (fill_groups[i])
+      send_config(fill_groups[i], CMD_STATUS, 0);
+    wait_quiet("workload fill status");
+
+    // Sustained traffic, measured after it settles
+    info("workload: sustained traffic");
+    for (int p = 0; p < 24; p++)
+      foreach (fill_groups[i])
+        send_updates(fill_groups[i], 32);
+    repeat (400) @(posedge core_clk);
+    push_mark(1);
+    for (int p = 0; p < 150; p++) begin
+      foreach (fill_groups[i])
+        send_updates(fill_groups[i], 32);
+      while (normal_packets.size() > 32)
+        @(posedge noc_clk);
+    end
+    push_mark(2);
+    for (int p = 0; p < 8; p++)
+      foreach (fill_groups[i])
+        send_updates(fill_groups[i], 32);
+    wait_sent();
+    window_items = mark_items[2] - mark_items[1];
+    info($sformatf("window from core cycle %0d to %0d, %0d rebuilds seen before its end", marks[1], marks[2], rebuilds_seen));
+    window_cycles = marks[2] - marks[1];
+    wait_quiet("workload traffic");
+
+    foreach (fill_groups[i]) begin
+      send_config(fill_groups[i], CMD_STATUS, 0);
+      push(dump_packet(fill_groups[i]));
+    end
+    wait_quiet("workload dumps");
+    $display("FIGURE items_per_kcycle %0d", rate(window_items, window_cycles));
+    $display("FIGURE rebuild_cycles %0d", rebuild_longest);
+    info($sformatf("window of %0d core cycles, %0d items, %0d rebuilds seen", window_cycles, window_items, rebuilds_seen));
+  endtask
+
+  task automatic run_union();
+    logic [63:0] hashes[$];
+    logic [63:0] quarter;
+
+    // Union then rebuild (group 2)
+    info("union: union then rebuild");
+    send_updates(2, 700);
+    send_config(2, CMD_STATUS, 0);
+    quarter = THETA_MAX >> 2;
+    hashes.delete();
+    for (int i = 0; i < 20; i++)
+      hashes.push_back({1'b0, random64() >> 1});
+    send_union(2, quarter, hashes);
+    send_config(2, CMD_STATUS, 0);
+    wait_quiet("union lowered");
+    send_updates(2, 3600);
+    send_config(2, CMD_STATUS, 0);
+    push(dump_packet(2));
+    wait_quiet("union then rebuild");
+
+    // Union during a rebuild (groups 7 and 10), below and above the new theta
+    info("union: union during a rebuild");
+    send_updates(7, 960);
+    send_updates(10, 960);
+    hashes.delete();
+    for (int i = 0; i < 12; i++)
+      hashes.push_back({2'b0, random64() >> 2});
+    send_union(7, THETA_MAX / 10 * 3, hashes);
+    send_union(10, THETA_MAX / 10 * 7, hashes);
+    send_updates(7, 64);
+    send_updates(10, 64);
+    send_config(7, CMD_STATUS, 0);
+    send_config(10, CMD_STATUS, 0);
+    push(dump_packet(7));
+    push(dump_packet(10));
+    wait_quiet("union during rebuild");
+
+    // A union after the rebuild cannot raise theta
+    send_union(10, THETA_MAX, hashes);
+    send_config(10, CMD_STATUS, 0);
+    send_updates(7, 2000);
+    send_config(7, CMD_STATUS, 0);
+    push(dump_packet(7));
+    push(dump_packet(10));
+    wait_quiet("union after rebuild");
+  endtask
+
+  task automatic run_probes_busy();
+    logic [63:0] keys13[$];
+    logic [63:0] keys14[$];
+    logic [63:0] keys12[$];
+    logic [63:0] chunk[$];
+
+    // Two groups of slice 4 at a load of 0.91, then group 12 through a rebuild among their probes
+    info("probes_busy: load groups 13 and 14");
+    new_keys(930, keys13);
+    new_keys(930, keys14);
+    send_items(OP_UPDATE, 13, keys13);
+    send_items(OP_UPDATE, 14, keys14);
+    wait_quiet("probes_busy load");
+
+    info("probes_busy: group 12 to its rebuild with duplicates of 13 and 14 in flight");
+    new_keys(1400, keys12);
+    for (int i = 0; i < 1400; i += 32) begin
+      chunk = keys12[i:(i + 31 < 1400 ? i + 31 : 1399)];
+      send_items(OP_UPDATE, 12, chunk);
+      if (i % 96 == 0) begin
+        chunk = keys13[(i % 900):(i % 900) + 31];
+        send_items(OP_UPDATE, 13, chunk);
+        chunk = keys14[(i % 900):(i % 900) + 31];
+        send_items(OP_UPDATE, 14, chunk);
+      end
+    end
+    for (int g = 12; g <= 14; g++) begin
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    wait_quiet("probes_busy rebuild");
+
+    // A second rebuild of the same group, started by a burst of single-flit packets
+    new_keys(600, keys12);
+    for (int i = 0; i < 600; i += 4) begin
+      chunk = keys12[i:i + 3];
+      push(item_packet(OP_UPDATE, 12, chunk));
+    end
+    send_config(12, CMD_STATUS, 0);
+    push(dump_packet(12));
+    wait_quiet("probes_busy second rebuild");
+  endtask
+
+  task automatic run_three_rebuild();
+    longint last_flit_cycle;
+    longint gap;
+    longint stall;
+    longint accepted_before;
+    int other_groups[3] = '{18, 21, 23};
+
+    // Distinct keys round robin to groups 15, 16 and 17, so all three reach 960 together
+    info("three_rebuild: groups 15, 16, 17 with traffic to slices 6 and 7");
+    stall = 0;
+    for (int p = 0; p < 40; p++) begin
+      for (int g = 15; g <= 17; g++)
+        send_updates(g, 32);
+      send_updates(other_groups[p % 3], 8);
+    end
+    last_flit_cycle = core_cycle;
+    accepted_before = flits_accepted;
+    while (link_busy()) begin
+      @(posedge core_clk);
+      if (flits_accepted != accepted_before) begin
+        gap = core_cycle - last_flit_cycle;
+        if (gap > stall)
+          stall = gap;
+        last_flit_cycle = core_cycle;
+        accepted_before = flits_accepted;
+      end
+    end
+    info($sformatf("INFO ingress_stall_cycles %0d", stall));
+    for (int g = 15; g <= 17; g++) begin
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    foreach (other_groups[i])
+      push(dump_packet(other_groups[i]));
+    wait_quiet("three_rebuild");
+    info($sformatf("three_rebuild: %0d rebuilds seen, longest %0d cycles", rebuilds_seen, rebuild_longest));
+  endtask
+
+  // Random traffic on a few groups, for the reset runs
+  function automatic void random_traffic(int packets, int group_base);
+    int group;
+    int choice;
+    logic [63:0] hashes[$];
+    for (int p = 0; p < packets; p++) begin
+      group = group_base + 4 * random_below(3);
+      choice = random_below(16);
+      if (choice < 8) begin
+        send_updates(group, 1 + random_below(32));
+      end else if (choice < 10) begin
+        known_hashes(group, 1 + random_below(12), hashes);
+        hashes.push_back(random64() >> 1);
+        send_items(OP_INTERSECT, group, hashes);
+      end else if (choice < 11) begin
+        push(dump_packet(group, 1 + random_below(2)));
+      end else if (choice < 13) begin
+        send_config(group, CMD_STATUS, 0);
+      end else if (choice < 14) begin
+        send_config(group, CMD_SEED, random64());
+      end else if (choice < 15) begin
+        send_config(group, CMD_ENABLE, random_below(4) != 0);
+      end else begin
+        if (random_below(4) == 0)
+          send_config(group, CMD_CLEAR, 0);
+        else
+          send_union(group, THETA_MAX - (random64() >> 4), hashes);
+      end
+    end
+  endfunction
+
+  task automatic reset_kind(int kind, Packet access);
+    case (kind)
+      0: core_reset(RESET_CYCLES, access);
+      1: noc_reset(RESET_CYCLES, access);
+      default: both_reset(RESET_CYCLES, access);
+    endcase
+  endtask
+
+  task automatic after_reset(string label, int group_base);
+    wait_ready();
+    wait_quiet({label, " after reset"});
+    for (int g = group_base; g < group_base + 12; g += 4) begin
+      send_config(g, CMD_ENABLE, 1);
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    wait_quiet({label, " audit"});
+    for (int g = group_base; g < group_base + 12; g += 4)
+      if (groups[g].unknown)
+        send_config(g, CMD_CLEAR, 0);
+    wait_quiet({label, " clear"});
+  endtask
+
+  task automatic run_reset_alone();
+    logic [63:0] hashes[$];
+    Packet access;
+    int target;
+
+    info("reset_alone: setup");
+    send_updates(1, 600);
+    send_updates(4, 300);
+    send_config(7, CMD_SEED, 64'h5eed_5eed_5eed_5eed);
+    hashes = {64'd1};
+    push(item_packet(6, 10, hashes));
+    wait_quiet("reset_alone setup");
+    check_discards(1);
+
+    // Core reset in a dump and in an ingress packet
+    info("reset_alone: core reset during a dump and an update packet");
+    push(dump_packet(1));
+    for (int p = 0; p < 40; p++)
+      send_updates(4 + 6 * (p % 2), 32);
+    target = dump_data_flits + 40;
+    while (dump_data_flits < target)
+      @(posedge noc_clk);
+    while (current == null || current_index < 3)
+      @(posedge noc_clk);
+    core_reset(RESET_CYCLES, config_packet(4, CMD_STATUS, 0));
+    info("reset_alone: core reset done");
+    for (int p = 0; p < 8; p++)
+      send_updates(4 + 6 * (p % 2), 32);
+    wait_ready();
+    wait_quiet("reset_alone core");
+    if (stat_discards !== 8'd1)
+      fail($sformatf("stat_discards %0d after a core reset, expected 1", stat_discards));
+    audit("reset_alone core audit", 0, 11);
+
+    // Noc reset in a dump and in an update packet
+    info("reset_alone: noc reset during a dump and an update packet");
+    send_updates(13, 600);
+    wait_quiet("reset_alone refill");
+    push(dump_packet(13));
+    for (int p = 0; p < 40; p++)
+      send_updates(16, 32);
+    target = dump_data_flits + 40;
+    while (dump_data_flits < target)
+      @(posedge noc_clk);
+    while (current == null || current_index < 4)
+      @(posedge noc_clk);
+    noc_reset(RESET_CYCLES, config_packet(13, CMD_STATUS, 0));
+    for (int p = 0; p < 4; p++)
+      send_updates(16, 32);
+    wait_quiet("reset_alone noc");
+    if (stat_discards !== 8'd0)
+      fail($sformatf("stat_discards %0d after a noc reset, expected 0", stat_discards));
+
+    // Noc reset in an intersect packet
+    info("reset_alone: noc reset during an intersect packet");
+    known_hashes(13, 64, hashes);
+    push(item_packet(OP_INTERSECT, 13, hashes, 7));
+    for (int i = 0; i < 8; i++)
+      hashes[i] = random64() >> 1;
+    while (current == null || current.tag != 7 || current_index < 9)
+      @(posedge noc_clk);
+    noc_reset(RESET_CYCLES, dump_packet(13));
+    send_items(OP_INTERSECT, 13, hashes);
+    wait_quiet("reset_alone intersect");
+    audit("reset_alone noc audit", 12, 17);
+  endtask
+
+  task automatic run_reset_random();
+    int trials;
+    int kind;
+    string label;
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 6;
+    for (int t = 0; t < trials; t++) begin
+      kind = random_below(3);
+      label = $sformatf("reset_random trial %0d kind %0d", t, kind);
+      info(label);
+      random_traffic(20 + random_below(40), t % 4);
+      repeat (100 + random_below(1500)) @(posedge core_clk);
+      reset_kind(kind, config_packet(t % 4 + 4 * random_below(3), CMD_STATUS, 0));
+      random_traffic(4, t % 4);
+      after_reset(label, t % 4);
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    int kinds;
+    int first;
+    int last;
+    int step;
+    longint accepted;
+    longint start;
+    int latency;
+    string label;
+    Packet packet;
+    logic [63:0] keys[$];
+
+    if (!$value$plusargs("sweep_first=%d", first))
+      first = 0;
+    if (!$value$plusargs("sweep_last=%d", last))
+      last = 9;
+
+    if (!$value$plusargs("sweep_kinds=%d", kinds))
+      kinds = 3;
+
+    // Ingress: reset start swept over the cycles that carry an update packet into the core
+    for (int kind = 3 - kinds; kind < 3; kind++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        label = $sformatf("reset_sweep ingress kind %0d offset %0d", kind, offset);
+        if (trace)
+          info(label);
+        random_traffic(2 + random_below(6), offset % 4);
+        wait_sent();
+        new_keys(24, keys);
+        packet = item_packet(OP_UPDATE, offset % 4, keys, 9);
+        push(packet);
+        push(config_packet(4 + offset % 4, CMD_SEED, random64()));
+        push(dump_packet(8 + offset % 4));
+        while (tag_accepted != 9 && !(current != null && current.tag == 9))
+          @(posedge noc_clk);
+        if (kind == 0)
+          repeat (offset) @(posedge core_clk);
+        else
+          repeat (offset) @(posedge noc_clk);
+        reset_kind(kind, config_packet(offset % 4, CMD_STATUS, 0));
+        tag_accepted = 0;
+        after_reset(label, offset % 4);
+      end
+    end
+
+    // Egress: reset start swept around the first flits of a reply
+    send_updates(2, 40);
+    wait_quiet("reset_sweep egress fill");
+    push(dump_packet(2));
+    wait_sent();
+    start = noc_cycle;
+    accepted = tx_flits;
+    while (tx_flits == accepted)
+      @(posedge noc_clk);
+    latency = int'(noc_cycle - start);
+    info($sformatf("reset_sweep: dump reply starts %0d noc cycles after its request", latency));
+    wait_quiet("reset_sweep calibrate");
+    for (int kind = 3 - kinds; kind < 3; kind++) begin
+      for (int offset = latency - 6; offset <= latency + 6; offset += 3) begin
+        label = $sformatf("reset_sweep egress kind %0d offset %0d", kind, offset);
+        if (trace)
+          info(label);
+        if (groups[2].below < 20) begin
+          send_updates(2, 40);
+          wait_quiet({label, " refill"});
+        end
+        push(dump_packet(2));
+        wait_sent();
+        if (kind == 0)
+          repeat (int'(offset / core_period)) @(posedge core_clk);
+        else
+          repeat (offset) @(posedge noc_clk);
+        reset_kind(kind, dump_packet(2));
+        after_reset(label, 2);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    info($sformatf("%0d replies checked (%0d damaged by resets), %0d aborts, %0d ingress flits, %0d egress flits",
+                   replies_checked, replies_damaged, aborts_seen, flits_accepted, tx_flits));
+    info($sformatf("longest rebuild %0d core cycles, %0d rebuilds", rebuild_longest, rebuilds_seen));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    logic [62:0] check_hash;
+    $timeformat(-9, 2, "", 10);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    tx_stall = $test$plusargs("tx_stall");
+    trace = $test$plusargs("trace");
+
+    // Diagnostic only: delay the first access after a core reset by this many ns
+    if (!$value$plusargs("access_delay_ns=%f", access_delay))
+      access_delay = 0.0;
+    if (!$value$plusargs("max_cycles=%d", max_core_cycles))
+      max_core_cycles = 2000000;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+    foreach (test_name[i])
+      random_state = random_state * 64'd31 + 64'(test_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+    reset_groups();
+    info($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+
+    // Hash values of the specification
+    check_hash = mix_hash(64'h1, 64'h0);
+    if (check_hash != 63'h5a2b5e7e1a616596) fail("bench hash wrong");
+    check_hash = mix_hash(64'h1, 64'h5eed5eed5eed5eed);
+    if (check_hash != 63'h13456904c71d8a45) fail("bench hash wrong with seed");
+
+    // Initial reset of both sides
+    core_rst_n = 0;
+    noc_rst_n = 0;
+    rx_valid = 0;
+    rx_head = 0;
+    rx_tail = 0;
+    rx_data = '0;
+    tx_credit = 0;
+    scan_en = 0;
+    scan_in = '0;
+    noc_prev_rst = 0;
+    core_prev_rst = 0;
+    core_in_reset = 1;
+    noc_reset_left = 40;
+    core_reset_left = 40;
+    repeat (45) @(posedge core_clk);
+    hold_normal = 0;
+    core_checks = 1;
+    noc_checks = 1;
+    wait_ready();
+    info("ready");
+
+    case (test_name)
+      "workload": run_workload();
+      "reset_alone": run_reset_alone();
+      "reset_random": run_reset_random();
+      "reset_sweep": run_reset_sweep();
+      "repeat": run_case("repeat");
+      "union": run_union();
+      "probes_busy": run_probes_busy();
+      "three_rebuild": run_three_rebuild();
+      "self_intersect": begin
+        run_case("self_intersect");
+        info($sformatf("INFO intersect_items_per_kcycle %0d", rate(mark_items[2] - mark_items[1], marks[2] - marks[1])));
+      end
+      "malformed": run_case("malformed");
+      "config": run_case("config");
+      "dump": begin
+        // Hold back egress credits at random so replies meet backpressure
+        tx_stall = 1;
+        run_case("dump");
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_quiet("end of run");
+    finish_run();
+  end
+
+endmodule
