@@ -13,7 +13,7 @@ module cdc_fifo #(
   output logic [$clog2(DEPTH):0]     write_free,
 
   input  logic                       read_clk,
-  input  logic                       read_rst_n,
+  input  logic                       read_drain,
   output logic                       read_valid,
   output logic [WIDTH-1:0]           read_data,
   input  logic                       read_pop
@@ -71,9 +71,12 @@ module cdc_fifo #(
   );
 
   // Write side
-  // Both pointers are cleared only through this handshake, started by the
-  // writer while it is in reset and sees the reader in reset. The request is
-  // held until acknowledged, so a barely overlapping reset still clears both.
+  // Both pointers are cleared only through this handshake, which the writer
+  // starts while it is in reset and sees the reader in reset. The request is
+  // held until acknowledged, so a barely overlapping reset still clears both
+  // sides. The reader clears its pointer when it sees the request and keeps
+  // its acknowledge until the cleared write pointer has crossed, and neither
+  // side moves data while its window is open.
   logic                     write_window;
   logic                     write_clear;
   logic                     write_accept;
@@ -129,18 +132,16 @@ module cdc_fifo #(
   end
 
   // Read side
-  // A reader in reset empties the FIFO one Gray step a cycle instead of
-  // clearing its pointer, so the writer never sees the pointer jump.
+  // A reader that must discard what it holds empties the FIFO one Gray step
+  // a cycle instead of clearing its pointer, so the writer never sees the
+  // pointer jump.
   logic read_window;
   logic read_step;
 
   assign read_window = clear_request_seen | clear_ack;
   assign read_valid = ~read_window & (read_gray != write_gray_seen);
-  assign read_step = read_valid & (read_pop | ~read_rst_n);
+  assign read_step = read_valid & (read_pop | read_drain);
   assign read_data = storage[read_pointer[ADDRESS_WIDTH-1:0]];
-
-  // Checks
-  assert property (@(posedge write_clk) disable iff (!write_rst_n) write_valid |-> write_free != '0);
 
   always_ff @(posedge read_clk) begin
     clear_ack <= clear_request_seen | (clear_ack & (write_gray_seen != '0));
@@ -153,5 +154,8 @@ module cdc_fifo #(
       read_gray <= binary_to_gray(read_pointer + POINTER_WIDTH'(read_step));
     end
   end
+
+  // Checks
+  assert property (@(posedge write_clk) disable iff (!write_rst_n) write_valid |-> write_free != '0);
 
 endmodule

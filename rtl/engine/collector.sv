@@ -53,7 +53,7 @@ module collector
     logic [1:0]                group;
     logic [1:0]                kind;
     logic                      first;
-    logic                      last;
+    logic                      end_flit;
 
     // Store each arriving item
     for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
@@ -121,7 +121,7 @@ module collector
         group <= head_group;
         kind <= head_kind;
         first <= head_first;
-        last <= head_end;
+        end_flit <= head_end;
       end
     end
 
@@ -158,7 +158,7 @@ module collector
     assign flit_group[s] = group;
     assign flit_kind[s] = kind;
     assign flit_first[s] = first;
-    assign flit_end[s] = last;
+    assign flit_end[s] = end_flit;
     assign slice_holding[s] = (count != '0) | (fill != 3'd0);
 
     assert property (@(posedge core_clk) disable iff (!core_rst_n) item_valid[s] |-> count != (BUFFER_ADDRESS+1)'(BUFFER_DEPTH) || take);

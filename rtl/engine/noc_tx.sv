@@ -31,7 +31,9 @@ module noc_tx
 
   // Send, drop or abort
   // While the core side is in reset every record is stale, so the FIFO is
-  // emptied and an open packet is closed with one abort flit.
+  // emptied and an open packet is closed with one abort flit. After a link
+  // reset the rest of a cut packet is dropped up to the next header, and
+  // whole packets behind it wait for credits.
   logic have_credit;
   logic core_reset;
   logic drop;

@@ -90,7 +90,7 @@ module tse_engine
     .write_data(ingress_write_record),
     .write_free(ingress_free),
     .read_clk(core_clk),
-    .read_rst_n(core_reset_n),
+    .read_drain(~core_reset_n),
     .read_valid(ingress_valid),
     .read_data(ingress_record),
     .read_pop(ingress_pop)
@@ -203,8 +203,8 @@ module tse_engine
     .sts_busy(sts_busy[0]),
     .sts_rebuild(sts_rebuild[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:0]),
-    .scan_out(scan_out[15:0])
+    .scan_in(scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[0] = {egr_end_0, egr_first_0, egr_kind_0, egr_group_0, egr_item_0};
@@ -237,8 +237,8 @@ module tse_engine
     .sts_busy(sts_busy[1]),
     .sts_rebuild(sts_rebuild[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:16]),
-    .scan_out(scan_out[31:16])
+    .scan_in(scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[1] = {egr_end_1, egr_first_1, egr_kind_1, egr_group_1, egr_item_1};
@@ -271,8 +271,8 @@ module tse_engine
     .sts_busy(sts_busy[2]),
     .sts_rebuild(sts_rebuild[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:32]),
-    .scan_out(scan_out[47:32])
+    .scan_in(scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[2] = {egr_end_2, egr_first_2, egr_kind_2, egr_group_2, egr_item_2};
@@ -305,8 +305,8 @@ module tse_engine
     .sts_busy(sts_busy[3]),
     .sts_rebuild(sts_rebuild[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[63:48]),
-    .scan_out(scan_out[63:48])
+    .scan_in(scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[3] = {egr_end_3, egr_first_3, egr_kind_3, egr_group_3, egr_item_3};
@@ -340,8 +340,8 @@ module tse_engine
     .sts_busy(sts_busy[4]),
     .sts_rebuild(sts_rebuild[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[79:64]),
-    .scan_out(scan_out[79:64])
+    .scan_in(scan_in[4*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[4*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[4] = {egr_end_4, egr_first_4, egr_kind_4, egr_group_4, egr_item_4};
@@ -374,8 +374,8 @@ module tse_engine
     .sts_busy(sts_busy[5]),
     .sts_rebuild(sts_rebuild[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[95:80]),
-    .scan_out(scan_out[95:80])
+    .scan_in(scan_in[5*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[5*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[5] = {egr_end_5, egr_first_5, egr_kind_5, egr_group_5, egr_item_5};
@@ -408,8 +408,8 @@ module tse_engine
     .sts_busy(sts_busy[6]),
     .sts_rebuild(sts_rebuild[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[111:96]),
-    .scan_out(scan_out[111:96])
+    .scan_in(scan_in[6*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[6] = {egr_end_6, egr_first_6, egr_kind_6, egr_group_6, egr_item_6};
@@ -442,8 +442,8 @@ module tse_engine
     .sts_busy(sts_busy[7]),
     .sts_rebuild(sts_rebuild[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[127:112]),
-    .scan_out(scan_out[127:112])
+    .scan_in(scan_in[7*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(scan_out[7*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[7] = {egr_end_7, egr_first_7, egr_kind_7, egr_group_7, egr_item_7};
@@ -493,7 +493,7 @@ module tse_engine
     .write_data(egress_write_flit),
     .write_free(egress_free),
     .read_clk(noc_clk),
-    .read_rst_n(noc_rst_n),
+    .read_drain(1'b0),
     .read_valid(egress_valid),
     .read_data(egress_flit),
     .read_pop(egress_pop)
