@@ -1,0 +1,28 @@
+# Team tools and their options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VT := LVT RVT SLVT
+SYNTH_LEAK_PRICE := 0.04
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_OPTIONS = $(SYNTH_VT) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE)
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR := laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+
+# Pictures and other open-tool steps
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config
