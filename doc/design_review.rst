@@ -28,7 +28,7 @@ model or run record that covers it. Testbench runs are named by their
        credit and discards whole packets, then returns their credits.
        ``noc_tx`` closes an open packet with an abort flit. After a NoC reset
        ``dispatch`` sends an abort record to every slice with a cut packet.
-     - ``+test=reset_core`` and ``+test=reset_noc``, each reset alone in the
+     - ``+test=reset_alone``, each reset alone in the
        middle of packets on both links, with an access in the first cycle
        after the reset
    * - DR-2
@@ -48,7 +48,7 @@ model or run record that covers it. Testbench runs are named by their
      - high
      - A probe that ends on a match in the table or in flight returns a
        decrement into the filter's one-cycle count update.
-     - ``+test=duplicates`` against the reference model, and
+     - ``+test=repeat`` against the reference model, and
        ``model/probe_pipeline.m``
    * - DR-4
      - Packets of 8 data flits round robin over four slices with four-record
@@ -77,7 +77,7 @@ model or run record that covers it. Testbench runs are named by their
        the survivor queue, and probes with a claim finish before the first
        pass.
      - ``model/table_messages.m`` with a probe in flight at the request, and
-       ``+test=busy_rebuild``
+       ``+test=probes_busy``
    * - DR-7
      - A sketch intersected with itself across four slices gives four matches
        a cycle, but the collector served one slice packet at a time, so the
@@ -119,7 +119,7 @@ model or run record that covers it. Testbench runs are named by their
        for each slice would cost about 2,000 flops in the top for the fill
        phase alone. ``bench_rebuild_cycles`` counts one rebuild from its own
        first pass.
-     - ``+test=triple_rebuild``, results checked and the stall recorded
+     - ``+test=three_rebuild``, results checked and the stall recorded
    * - DR-12
      - The cell ceiling is twice each level's estimate, and the size check
        allows half as much again, so a slice of 65,000 cells would pass.

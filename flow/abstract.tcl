@@ -1,0 +1,16 @@
+# Block abstract and timing view of one corner
+# Read the constraints without their driving cells, which the view would
+# otherwise count into every arc, and load one corner only, so that each view
+# gets its own clock-to-output times.
+set ::env(SDC_NO_DRIVING_CELL) 1
+source flow/common.tcl
+load_stage 7_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+file mkdir $build/views
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}
+set view [string tolower $corner]
+write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib

@@ -1,0 +1,34 @@
+# Engine pins
+# The router's links, credits and clock stand centred on the south edge in
+# the order of the pin-order file, one pin a line from west to east. All
+# other ports go on the west edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_right [lindex $die_area 2]
+set die_top [lindex $die_area 3]
+
+set order {}
+set file [open $south_pin_order]
+foreach line [split [read $file] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "#*" $name]} continue
+  lappend order $name
+}
+close $file
+
+set south_layer [lindex $pin_layers 1]
+set track_offset 0.012
+set start [expr {floor((($die_right - ([llength $order] - 1) * $south_pin_pitch) / 2) / 0.048) * 0.048 + $track_offset}]
+set index 0
+foreach name $order {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin order names $name, which is no port"
+  }
+  set x [expr {$start + $index * $south_pin_pitch}]
+  place_pin -pin_name $name -layer $south_layer -location [list $x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+  incr index
+}
+puts "placed $index pins on the south edge from [format %.3f $start] um"
+
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers $south_layer \
+  -exclude top:* -exclude right:* -exclude bottom:*

@@ -1,0 +1,57 @@
+# Engine layout settings
+set design tse_engine
+set netlist $build/synth.v
+set sdc constraints/engine_func.sdc
+set vt_list {LVT RVT SLVT}
+set macro_lefs [list build/slice/views/tse_slice.lef]
+# Read the SRAM views too, since the constraints derate them, as sign-off does
+set macro_libs [list build/slice/views/tse_slice_ss.lib $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Floorplan
+set die_area {0 0 664.2 418.5}
+set aspect_limit 1.65
+set core_margin 0.54
+# The slices take 83% of the core, so the limit leaves the strip and channels at about 40%
+set utilisation_limit 0.90
+set slice_master tse_slice
+set slice_pattern {u_slice(\d)}
+set slice_columns 4
+set channel_width 12.0
+set south_strip 32.4
+set macro_halo {1.08 0.54}
+set south_pin_order constraints/engine_south_pins.txt
+set south_pin_pitch 0.192
+set pin_edge left
+set pin_layers {M4 M5}
+
+# Power grid
+set rail_layers {M1 M2}
+set straps {
+  {M7 0.544 0.256 10.8 2.0}
+  {M8 1.6 1.6 21.6 4.0}
+  {M9 1.6 1.6 21.6 8.0}
+}
+set grid_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+set macro_connects {{M6 M7 0.078}}
+set macro_grid_halo {0.5 0.5}
+set supply_pin_layer M9
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set slice_scan_bits [expr {[package_value SLICES] * [package_value SLICE_CHAINS]}]
+set core_chains [package_value ENGINE_CORE_CHAINS]
+set noc_chains [package_value ENGINE_NOC_CHAINS]
+set scan_groups [list [list core_clk $slice_scan_bits $core_chains] [list noc_clk [expr {$slice_scan_bits + $core_chains}] $noc_chains]]
+set scan_chain_limit 500
+
+# Placement
+set place_density 0.50
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Reports
+set picture_width 3000

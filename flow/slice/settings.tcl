@@ -1,0 +1,51 @@
+# Slice layout settings
+set design tse_slice
+set netlist $build/synth.v
+set sdc constraints/slice_func.sdc
+set vt_list {LVT RVT SLVT}
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_64x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Floorplan
+set die_area {0 0 155.52 184.68}
+set aspect_limit 1.5
+set core_margin 0.54
+# Utilisation target of the slice, macros included
+set utilisation_limit 0.52
+set table_master fakeram_256x128
+set queue_master fakeregfile_64x64
+set bank_pattern {bank\D*?(\d)}
+set ram_pattern {sram_(low|high)}
+set ram_rows {low high}
+set channel_width 8.0
+set macro_halo {1.08 0.54}
+set pin_edge bottom
+set pin_layers {M4 M5}
+
+# Power grid
+set rail_layers {M1 M2}
+set straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_connects {{M4 M5}}
+set macro_grid_halo {0.5 0.5}
+set supply_pin_layer M6
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_groups [list [list core_clk 0 [package_value SLICE_CHAINS]]]
+set scan_chain_limit 500
+
+# Placement
+set place_density 0.60
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Reports
+set picture_width 1000

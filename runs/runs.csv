@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilisation_pct,slvt_pct,note
+slice-synth-1,slice,synthesis,-78,,,,,5411,35934,,,first synthesis of the complete RTL; 8720 registers; slack is the synthesis estimate
+slice-place-1,slice,place,80.3,0.0,15.4,0,not routed,6502.4,38121,63.4,5.1,first placement of the complete RTL; 16 chains of 546 flops over the limit of 500
+engine-synth-1,engine,synthesis,11,,,,,5426,24776,,,first synthesis with the slice as a black box; 14621 registers; slack is the synthesis estimate
+engine-place-1,engine,place,9.0,0.0,15.7,992,not routed,7387.5,34331,85.7,4.0,on the abstract of slice-place-1; 12 core chains of 810 flops over the limit of 500
+slice-place-2,slice,place,80.9,0.0,15.3,0,not routed,7827.3,46495,68.1,5.0,22 chains of 490 and 491 flops; utilisation over the 56% limit
+engine-place-2,engine,place,-22.8,-97.4,15.7,580,not routed,7421.0,34564,85.7,4.6,slice and engine chains from the RTL package; scan outputs of slices 3 and 7 miss by 22 ps
+slice-place-3,slice,place,61.4,0.0,9.1,0,not routed,7916.2,47360,68.4,6.6,scan ports budgeted at 85% outside for the engine's west-edge scan pins; proved equal to the RTL
+engine-place-3,engine,place,62.2,0.0,14.4,289,not routed,7401.2,34496,85.7,4.6,"on slice-place-3, whose scan ports keep 15% of the period inside the slice"

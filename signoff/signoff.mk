@@ -1,0 +1,15 @@
+# Sign-off runs
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: function-slice function-engine function
+
+# Check the bench and its mutants at one level, in a folder of its own
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+
+function: function-slice function-engine
+
+CI_TARGETS += function
