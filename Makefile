@@ -158,9 +158,16 @@ slice-early: build/slice/6_stitch.odb
 engine-early: build/engine/synth.v build/slice/views/tse_slice_ss.lib build/slice/views/tse_slice_tt.lib build/slice/views/tse_slice_ff.lib
 	signoff run signoff/engine.toml --early build/engine/synth.v
 
-# Continuous integration: other makefiles add their own targets to CI_TARGETS
+# Continuous integration, cheapest first: the model and the case files, the
+# bench and its mutants at both levels, the slice through global placement with
+# its checks and proof, then the early sign-off of both levels
 .PHONY: ci
-ci: ci-slice slice-early engine-early $(CI_TARGETS)
+ci:
+	$(MAKE) model-test vectors-check
+	$(MAKE) function
+	$(MAKE) ci-slice
+	$(MAKE) slice-early engine-early
+	@echo "ci: every step passed"
 
 # Engine, with the placed slice's abstract
 build/engine/stamps/synth.sha: FORCE
