@@ -82,8 +82,10 @@ def test_union_lowers_theta_and_rebuild_keeps_it():
         group.update(key)
     union_theta = m.THETA_MAX // 4
     group.lower_theta(union_theta)
-    assert group.count == 700
-    assert len(group.retained) < 700
+    assert group.union_rebuilds == 1
+    assert group.rebuilds == 0
+    assert group.theta == union_theta
+    assert group.count == len(group.retained) < 700
     for key in keys(4000, seed=9):
         group.update(key)
     assert group.theta <= union_theta
@@ -146,7 +148,7 @@ def test_intersect_ignores_hashes_above_union_theta():
     engine.send_packet(m.intersect_packet(9, hashes))
     assert engine.replies[-1].items == [hashes[2]] + hashes[:2]
     engine.send_packet(m.config_packet(9, [(m.CMD_STATUS, 0)]))
-    assert engine.replies[-1].items[1] == (1 << 16) | 4
+    assert engine.replies[-1].items[1] == (1 << 16) | 2
     engine.send_packet(m.dump_packet(9))
     assert engine.replies[-1].items == [hashes[2]] + hashes[:2]
 
@@ -201,20 +203,71 @@ def test_header_inside_a_packet_cuts_it():
     assert sorted(engine.replies[1].items[1:]) == sorted(m.mix_hash(k, 0) for k in keys[:4])
 
 
-def test_union_count_includes_hashes_above_theta_until_rebuild():
+def test_union_rebuild_discards_hashes_above_theta():
+    group = m.Group()
+    inserted = keys(900)
+    for key in inserted:
+        group.update(key)
+    union_theta = m.THETA_MAX // 2
+    group.lower_theta(union_theta)
+    below = sorted(h for h in (m.mix_hash(key, 0) for key in inserted) if h < union_theta)
+    assert group.union_rebuilds == 1
+    assert group.theta == union_theta
+    assert group.count == len(below)
+    assert group.retained == below
+    assert group.dump_items() == [union_theta] + below
+
+
+def test_rebuild_after_union_keeps_512():
     group = m.Group()
     for key in keys(900):
         group.update(key)
     group.lower_theta(m.THETA_MAX // 2)
-    assert group.count == 900
     fresh = keys(3000, seed=8)
     for key in fresh:
         group.update(key)
         if group.rebuilds:
             break
     assert group.rebuilds == 1
+    assert group.count == m.KEEP
     assert all(h < group.theta for h in group.table)
-    assert group.theta <= m.THETA_MAX // 2
+    assert group.theta < m.THETA_MAX // 2
+
+
+def test_union_that_keeps_theta_does_not_rebuild():
+    group = m.Group()
+    for key in keys(50):
+        group.update(key)
+    group.lower_theta(m.THETA_MAX // 2)
+    group.lower_theta(m.THETA_MAX // 2)
+    group.lower_theta(m.THETA_MAX)
+    assert group.union_rebuilds == 1
+    assert group.theta == m.THETA_MAX // 2
+
+
+def test_union_to_empty_group_does_not_rebuild():
+    group = m.Group()
+    group.lower_theta(m.THETA_MAX // 2)
+    assert group.union_rebuilds == 0
+    assert group.theta == m.THETA_MAX // 2
+    group.update(1)
+    assert group.count == int(m.mix_hash(1, 0) < m.THETA_MAX // 2)
+
+
+def test_status_count_matches_dump_after_unions():
+    engine = m.Engine()
+    rng = random.Random(21)
+    for packet in m.update_packets(6, keys(400, seed=4)):
+        engine.send_packet(packet)
+    for union_theta, theta in ((m.THETA_MAX // 3, m.THETA_MAX // 3), (m.THETA_MAX // 5, m.THETA_MAX // 5),
+                               (m.THETA_MAX // 4, m.THETA_MAX // 5)):
+        engine.send_packet(m.union_packet(6, union_theta, [rng.getrandbits(63) for _ in range(9)]))
+        engine.send_packet(m.config_packet(6, [(m.CMD_STATUS, 0)]))
+        engine.send_packet(m.dump_packet(6))
+        status_reply, dump_reply = engine.replies[-2:]
+        assert status_reply.items[0] == dump_reply.items[0] == theta
+        assert status_reply.items[1] & 0x7FF == len(dump_reply.items) - 1
+    assert engine.groups[6].union_rebuilds == 2
 
 
 def test_stray_data_flit_is_not_counted():
@@ -243,8 +296,25 @@ def test_reply_parser_rejects_bad_count():
         m.parse_replies(flits)
 
 
-def test_generated_cases_have_no_rebuild():
+def test_generated_cases_have_no_rebuild_at_threshold():
+    union_rebuilds = 0
     for make in m.CASES:
         case = make()
         assert all(group.rebuilds == 0 for group in case.engine.groups), case.name
         assert case.engine.replies
+        union_rebuilds += sum(group.union_rebuilds for group in case.engine.groups)
+    assert union_rebuilds > 0
+
+
+def test_lookup_then_insert_of_the_same_hash():
+    engine = m.Engine()
+    fresh = keys(12, seed=30)
+    hashes = [m.mix_hash(key, 0) for key in fresh]
+    engine.send_packet(m.intersect_packet(3, hashes))
+    engine.send_packet(m.item_packet(m.OP_UPDATE, 3, fresh))
+    engine.send_packet(m.config_packet(3, [(m.CMD_STATUS, 0)]))
+    engine.send_packet(m.dump_packet(3))
+    intersect_reply, status_reply, dump_reply = engine.replies
+    assert intersect_reply.items == [m.THETA_MAX]
+    assert status_reply.items[1] == (1 << 16) | 12
+    assert sorted(dump_reply.items[1:]) == sorted(hashes)

@@ -84,6 +84,7 @@ class Group:
         self.seed = 0
         self.enable = 1
         self.rebuilds = 0
+        self.union_rebuilds = 0
         self.clear()
 
     def clear(self):
@@ -96,7 +97,6 @@ class Group:
 
     @property
     def count(self):
-        """Distinct hashes in the table, including any left above a theta that a union lowered."""
         return len(self.table)
 
     def insert(self, hash_value):
@@ -123,8 +123,14 @@ class Group:
         self.insert(mix_hash(key, self.seed))
 
     def lower_theta(self, source_theta):
-        if self.enable:
-            self.theta = min(self.theta, source_theta)
+        if not self.enable or source_theta >= self.theta:
+            return
+        self.theta = source_theta
+
+        # Rebuild at once to drop the hashes above the new theta
+        if self.table:
+            self.table = set(self.retained)
+            self.union_rebuilds += 1
 
     def lookup(self, item):
         if item >> 63:
@@ -499,6 +505,19 @@ def case_self_intersect():
     for group in groups:
         case.send(dump_packet(group))
     case.quiet()
+
+    # Lookups of new hashes, each followed at once by an update that inserts it
+    for group, size in ((1, 1), (1, 4), (5, 7), (5, 32), (0, 32), (4, 20)):
+        fresh = distinct_keys(rng, size, used)
+        case.send(intersect_packet(group, [mix_hash(key, 0) for key in fresh]))
+        case.send(item_packet(OP_UPDATE, group, fresh))
+    fresh = distinct_keys(rng, 8, used)
+    case.send(intersect_packet(8, [mix_hash(key, 0) for key in fresh] * 2))
+    case.send_all(update_packets(8, fresh[::-1] + fresh))
+    for group in (0, 1, 4, 5, 8):
+        case.send(status(group))
+        case.send(dump_packet(group))
+    case.quiet()
     return case
 
 
@@ -590,18 +609,40 @@ def case_config():
     case.send_all(update_packets(12, distinct_keys(rng, 60, used)))
     case.send(dump_packet(12))
 
-    # Union lowers theta and hides retained hashes above it
+    # Union lowers theta and discards the retained hashes above it
     case.send_all(update_packets(15, distinct_keys(rng, 300, used)))
+    case.send(status(15))
+    dropped = [h for h in case.engine.groups[15].table if h >= 1 << 61][:8]
     union_hashes = [rng.getrandbits(61) for _ in range(20)] + [(1 << 63) | 5, rng.getrandbits(63)]
     case.send(union_packet(15, 1 << 61, union_hashes))
     case.send(status(15))
-    hidden = [h for h in case.engine.groups[15].table if h >= 1 << 61][:8]
-    shown = case.engine.groups[15].retained[:8]
-    case.send(intersect_packet(15, hidden + shown))
+    kept = case.engine.groups[15].retained[:8]
+    case.send(intersect_packet(15, dropped + kept))
     case.send(union_packet(15, 1 << 62, []))
     case.send(status(15))
     case.send_all(update_packets(15, distinct_keys(rng, 200, used)))
     case.send(dump_packet(15))
+
+    # Unions in the middle of updates to two groups of a slice, two of them back to back
+    keys = distinct_keys(rng, 240, used)
+    case.send_all(update_packets(16, keys[:120]))
+    case.send_all(update_packets(17, keys[120:]))
+    case.send(union_packet(16, 3 << 61, [rng.getrandbits(63) for _ in range(6)]))
+    case.send_all(update_packets(16, distinct_keys(rng, 40, used)))
+    case.send(union_packet(17, 1 << 62, [rng.getrandbits(62) for _ in range(5)]))
+    case.send(union_packet(17, 1 << 60, [rng.getrandbits(60) for _ in range(5)]))
+    case.send_all(update_packets(17, distinct_keys(rng, 80, used)))
+    for group in (16, 17):
+        case.send(status(group))
+        case.send(dump_packet(group))
+
+    # Union to an empty group lowers theta with nothing to discard
+    case.send(union_packet(22, 1 << 59, []))
+    case.send(status(22))
+    case.send_all(update_packets(22, distinct_keys(rng, 64, used)))
+    case.send(union_packet(22, 1 << 59, [rng.getrandbits(63) for _ in range(7)]))
+    case.send(status(22))
+    case.send(dump_packet(22))
 
     # Clear in the middle of traffic, with the seed kept
     case.send(config_packet(18, [(CMD_SEED, seeds[2])]))
@@ -657,9 +698,12 @@ def write_cases(folder):
         for path in case.write(folder):
             print(f"wrote {path}")
         print(f"  {case.name}: {len(case.records)} records, {len(case.engine.replies)} replies, "
-              f"{sum(g.rebuilds for g in case.engine.groups)} rebuilds")
+              f"{sum(g.rebuilds for g in case.engine.groups)} rebuilds at {REBUILD_COUNT}, "
+              f"{sum(g.union_rebuilds for g in case.engine.groups)} after a union")
+
+        # Refuse rebuilds at the threshold only, because a union rebuild has a fixed outcome
         if any(g.rebuilds for g in case.engine.groups):
-            raise SystemExit(f"case {case.name} rebuilds a group, so its outcome depends on timing")
+            raise SystemExit(f"case {case.name} rebuilds a group at {REBUILD_COUNT}, so its outcome depends on timing")
 
 
 def main(argv=None):

@@ -1,6 +1,6 @@
 # Testbench build, runs and case files
 
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_RUNS := workload reset_alone reset_random reset_sweep repeat union probes_busy three_rebuild \
 	self_intersect malformed config dump
 BENCH_PERIOD ?= 1.25

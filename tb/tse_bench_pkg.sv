@@ -81,6 +81,9 @@ package tse_bench_pkg;
     int epoch;
     logic [63:0] last_theta;
     int last_epoch;
+    int union_rebuilds;
+    longint union_start;
+    longint rebuild_due;
 
     function new();
       seeds = {64'd0};
@@ -89,6 +92,9 @@ package tse_bench_pkg;
       epoch = 0;
       last_epoch = -1;
       max_below = 0;
+      union_rebuilds = 0;
+      union_start = 0;
+      rebuild_due = -1;
       clear();
     endfunction
 
@@ -148,21 +154,52 @@ package tse_bench_pkg;
       end
     endfunction
 
+    function bit any_enable();
+      foreach (enables[i])
+        if (enables[i])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit all_enable();
+      foreach (enables[i])
+        if (!enables[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit any_sure();
+      foreach (offered[h])
+        if (offered[h] == SURE)
+          return 1;
+      return 0;
+    endfunction
+
+    // A union may start a rebuild if it may lower theta while the group may retain hashes
+    function bit union_may_rebuild(logic [63:0] source);
+      return any_enable() && source < theta_bound && offered.size() > 0;
+    endfunction
+
+    function bit union_must_rebuild(logic [63:0] source, byte how);
+      return all_enable() && how == SURE && exact && !unknown && source < theta_bound && any_sure();
+    endfunction
+
+    // A union that surely lowers theta also drops every hash at or above it
     function void lower_theta(logic [63:0] source, byte how);
-      bit any_on;
-      bit all_on;
-      any_on = 0;
-      all_on = 1;
-      foreach (enables[i]) begin
-        any_on |= enables[i];
-        all_on &= enables[i];
-      end
-      if (!any_on)
+      logic [62:0] above[$];
+      if (!any_enable())
         return;
       union_thetas[source] = 1;
-      if (all_on && how == SURE) begin
-        if (source < theta_bound)
+      if (all_enable() && how == SURE) begin
+        if (source < theta_bound) begin
           theta_bound = source;
+          foreach (offered[h])
+            if ({1'b0, h} >= theta_bound)
+              above.push_back(h);
+          foreach (above[i])
+            offered.delete(above[i]);
+          recount();
+        end
       end else begin
         exact = 0;
       end

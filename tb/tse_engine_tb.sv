@@ -151,6 +151,10 @@ module tse_engine_tb;
   int replies_damaged;
   int aborts_seen;
 
+  // Replies kept for a directed check
+  bit watch[GROUPS];
+  Reply watched[$];
+
   function automatic void reset_groups();
     foreach (groups[g])
       groups[g] = new();
@@ -199,6 +203,8 @@ module tse_engine_tb;
           model.update(items[i], item_how[i]);
       end
       OP_UNION: begin
+        if (items.size() > 0 && model.union_must_rebuild(items[0], item_how[0]))
+          model.rebuild_due = model.union_start;
         if (items.size() > 0)
           model.lower_theta(items[0], item_how[0]);
         for (int i = 1; i < items.size(); i++)
@@ -331,19 +337,19 @@ module tse_engine_tb;
     if (!found)
       fail($sformatf("%s: seed %h, expected %h", label, seed_value, entry.seeds[0]));
 
-    // Without a rebuild every admitted hash is still in the table, even above a lowered theta
+    // Count exactly the admitted hashes below the reply's theta, as a dump would return them
     sure_below = 0;
     maybe_below = 0;
     foreach (entry.offered[k]) begin
-      if (entry.exact || {1'b0, k} < theta) begin
+      if ({1'b0, k} < theta) begin
         if (entry.offered[k] == SURE)
           sure_below++;
         else
           maybe_below++;
       end
     end
-    if (count < sure_below || count > entry.offered.size())
-      fail($sformatf("%s: count %0d, expected %0d to %0d (theta %h)", label, count, sure_below, entry.offered.size(), theta));
+    if (count < sure_below || count > sure_below + maybe_below)
+      fail($sformatf("%s: count %0d, expected %0d to %0d (theta %h)", label, count, sure_below, sure_below + maybe_below, theta));
     if (count > REBUILD_COUNT)
       fail($sformatf("%s: count %0d above %0d", label, count, REBUILD_COUNT));
     if (from_hash && count < KEEP)
@@ -450,6 +456,8 @@ module tse_engine_tb;
     endcase
     if (file_mode && !reply.damaged)
       compare_file(reply, reply.group / 3, label);
+    if (watch[reply.group] && !reply.damaged)
+      watched.push_back(reply);
   endfunction
 
   // Take the next expected reply of a slice; optional ones that did not come are passed over
@@ -565,6 +573,12 @@ module tse_engine_tb;
         // Without its first item the reply has no known theta, so only its framing is checked
         if (open_reply[link_slice].items.size() == 0)
           open_reply[link_slice].orphan = 1;
+
+        // Close the reply when its end packet was cut, because nothing more of it will come
+        if (link_end) begin
+          finish_reply(open_reply[link_slice]);
+          open_reply[link_slice] = null;
+        end
       end
       link_open = 0;
     end
@@ -579,6 +593,22 @@ module tse_engine_tb;
     discards_sent = 0;
     noc_reset_serial++;
     noc_assert_cycle = core_cycle;
+  endfunction
+
+  // A header on the link at the first noc reset edge is lost, and the block drops the rest of
+  // its packet, so the reply it continues loses items and may never see its end packet.
+  function automatic void egress_header_lost(logic [255:0] data);
+    Reply reply;
+    if (int'(data[12:8]) >= GROUPS)
+      return;
+    reply = open_reply[int'(data[12:8]) / 3];
+    if (reply == null || reply.kind != int'(data[1:0]) || reply.group != int'(data[12:8]))
+      return;
+    reply.damaged = 1;
+    if (data[17]) begin
+      finish_reply(reply);
+      open_reply[int'(data[12:8]) / 3] = null;
+    end
   endfunction
 
   function automatic void ingress_flit(logic head, logic tail, logic [255:0] data);
@@ -619,6 +649,13 @@ module tse_engine_tb;
     if (!packet_discard) begin
       packet_flits.push_back(data);
       packet_cycles.push_back(noc_cycle);
+
+      // Allow a rebuild from the theta item on, since the slice can start it before the tail arrives
+      if (packet_flits.size() == 1 && int'(packet_head[2:0]) == OP_UNION && !packet_overlap) begin
+        groups[int'(packet_head[12:8])].union_start = core_cycle;
+        if (groups[int'(packet_head[12:8])].union_may_rebuild(lane(data, 0)))
+          groups[int'(packet_head[12:8])].union_rebuilds++;
+      end
       if (int'(packet_head[2:0]) <= OP_INTERSECT)
         items_accepted += tail ? int'(packet_head[17:16]) + 1 : 4;
     end
@@ -830,6 +867,8 @@ module tse_engine_tb;
     if (!noc_rst_n) begin
       if (noc_prev_rst && noc_checks && tx_valid === 1'b1)
         info($sformatf("egress flit (head %b tail %b) on the link at the first noc reset edge, not taken", tx_head, tx_tail));
+      if (noc_prev_rst && tx_valid === 1'b1 && tx_head === 1'b1)
+        egress_header_lost(tx_data);
       if (noc_prev_rst)
         noc_reset_cut();
       else if (noc_checks) begin
@@ -941,12 +980,38 @@ module tse_engine_tb;
   logic [7:0] discards_seen;
   longint discards_settle;
 
+  longint rise_cycle[SLICES];
+  int union_rises;
+
   function automatic bit slice_near_rebuild(int slice);
     for (int g = 3 * slice; g < 3 * slice + 3; g++) begin
-      if (groups[g].max_below >= 900 || groups[g].unknown || !groups[g].exact)
+      if (groups[g].max_below >= 900 || groups[g].unknown)
         return 1;
     end
     return 0;
+  endfunction
+
+  // A rebuild starts at 960 hashes or after a union that lowered theta; each union allows one
+  function automatic bit rebuild_allowed(int slice);
+    for (int g = 3 * slice; g < 3 * slice + 3; g++) begin
+      if (groups[g].union_rebuilds > 0) begin
+        groups[g].union_rebuilds--;
+        union_rises++;
+        return 1;
+      end
+    end
+    return slice_near_rebuild(slice);
+  endfunction
+
+  // Once the block is quiet, every union that surely started a rebuild must have raised stat_rebuild
+  function automatic void check_union_rebuilds(string label);
+    foreach (groups[g]) begin
+      if (groups[g].rebuild_due >= 0 && rise_cycle[g / 3] < groups[g].rebuild_due)
+        fail($sformatf("%s: a union lowered theta of group %0d, which retains hashes, but stat_rebuild[%0d] did not rise after core cycle %0d",
+                       label, g, g / 3, groups[g].rebuild_due));
+      groups[g].rebuild_due = -1;
+      groups[g].union_rebuilds = 0;
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -1004,8 +1069,9 @@ module tse_engine_tb;
           if (stat_rebuild[s] === 1'b1) begin
             if (rebuild_high[s] == 0) begin
               rebuilds_seen++;
-              if (!slice_near_rebuild(s))
-                fail($sformatf("slice %0d rebuilds with no group near %0d hashes", s, REBUILD_COUNT));
+              rise_cycle[s] = core_cycle;
+              if (!rebuild_allowed(s))
+                fail($sformatf("slice %0d rebuilds with no group near %0d hashes and no union that lowered theta", s, REBUILD_COUNT));
             end
             rebuild_high[s]++;
           end else begin
@@ -1165,37 +1231,55 @@ module tse_engine_tb;
       @(posedge noc_clk);
   endtask
 
+  // Serve every quiet wait from one process, because the simulator copies a task's body into each caller
+  string quiet_label;
+  int quiet_timeout;
+  bit quiet_request;
+
   task automatic wait_quiet(string label, int timeout = 40000);
+    quiet_label = label;
+    quiet_timeout = timeout;
+    quiet_request = 1;
+    wait (!quiet_request);
+  endtask
+
+  initial begin
     int stable;
     int waited;
-    stable = 0;
-    waited = 0;
-    while (stable < 64) begin
-      @(posedge core_clk);
-      waited++;
-      if (link_busy() || in_packet || mandatory_pending() > 0 || replies_open() || stat_busy !== 1'b0 ||
-          router_credits != ROUTER_CREDITS || noc_cycle - last_tx_cycle < 64 || !noc_rst_n || !core_rst_n ||
-          core_reset_left > 0 || noc_reset_left > 0 || stat_rebuild != 0)
-        stable = 0;
-      else
-        stable++;
-      if (waited > timeout) begin
-        fail($sformatf("%s: not quiet after %0d cycles: %0d packets to send, %0d replies outstanding, open reply %0d, stat_busy %b, stat_rebuild %b, router credits %0d",
-                       label, timeout, normal_packets.size() + urgent_packets.size() + (current != null),
-                       mandatory_pending(), replies_open(), stat_busy, stat_rebuild, router_credits));
-        foreach (expects[s])
-          if (expects[s].size() > 0)
-            info($sformatf("slice %0d waits for kind %0d group %0d and %0d more", s, expects[s][0].kind, expects[s][0].group, expects[s].size() - 1));
-        finish_run();
+    forever begin
+      wait (quiet_request);
+      stable = 0;
+      waited = 0;
+      while (stable < 64) begin
+        @(posedge core_clk);
+        waited++;
+        if (link_busy() || in_packet || mandatory_pending() > 0 || replies_open() || stat_busy !== 1'b0 ||
+            router_credits != ROUTER_CREDITS || noc_cycle - last_tx_cycle < 64 || !noc_rst_n || !core_rst_n ||
+            core_reset_left > 0 || noc_reset_left > 0 || stat_rebuild != 0)
+          stable = 0;
+        else
+          stable++;
+        if (waited > quiet_timeout) begin
+          fail($sformatf("%s: not quiet after %0d cycles: %0d packets to send, %0d replies outstanding, open reply %0d, stat_busy %b, stat_rebuild %b, router credits %0d",
+                         quiet_label, quiet_timeout, normal_packets.size() + urgent_packets.size() + (current != null),
+                         mandatory_pending(), replies_open(), stat_busy, stat_rebuild, router_credits));
+          foreach (expects[s])
+            if (expects[s].size() > 0)
+              info($sformatf("slice %0d waits for kind %0d group %0d and %0d more", s, expects[s][0].kind, expects[s][0].group, expects[s].size() - 1));
+          finish_run();
+        end
       end
-    end
 
-    // Optional replies that did not come
-    foreach (expects[s])
-      expects[s].delete();
-    foreach (orphan_ok[s])
-      orphan_ok[s] = 0;
-  endtask
+      check_union_rebuilds(quiet_label);
+
+      // Optional replies that did not come
+      foreach (expects[s])
+        expects[s].delete();
+      foreach (orphan_ok[s])
+        orphan_ok[s] = 0;
+      quiet_request = 0;
+    end
+  end
 
   task automatic check_discards(int expected);
     if (stat_discards !== 8'(expected))
@@ -1455,6 +1539,8 @@ module tse_engine_tb;
 
   task automatic run_union();
     logic [63:0] hashes[$];
+    logic [63:0] keys[$];
+    logic [63:0] lookups[$];
     logic [63:0] quarter;
 
     // Union then rebuild (group 2)
@@ -1498,9 +1584,43 @@ module tse_engine_tb;
     push(dump_packet(7));
     push(dump_packet(10));
     wait_quiet("union after rebuild");
+
+    // Union rebuilds with updates of the group still in flight (group 4), and an intersect behind one
+    info("union: unions among updates in flight");
+    new_keys(320, keys);
+    send_items(OP_UPDATE, 4, keys);
+    send_union(4, THETA_MAX >> 1, hashes);
+    lookups.delete();
+    for (int i = 0; i < 32; i++)
+      lookups.push_back({1'b0, mix_hash(keys[i], 0)});
+    send_items(OP_INTERSECT, 4, lookups);
+    send_updates(4, 160);
+    send_config(4, CMD_STATUS, 0);
+    push(dump_packet(4));
+
+    // Two lowering unions back to back, then one that keeps theta (group 5)
+    send_updates(5, 300);
+    send_union(5, THETA_MAX >> 1, hashes);
+    send_config(5, CMD_STATUS, 0);
+    send_union(5, THETA_MAX >> 2, hashes);
+    send_union(5, THETA_MAX >> 1, hashes);
+    send_updates(5, 100);
+    send_config(5, CMD_STATUS, 0);
+    push(dump_packet(5));
+
+    // A union rebuild takes the count back down, so 1340 distinct keys stay clear of 960 (group 8)
+    send_updates(8, 940);
+    send_config(8, CMD_STATUS, 0);
+    send_union(8, THETA_MAX >> 1, hashes);
+    send_updates(8, 400);
+    send_config(8, CMD_STATUS, 0);
+    push(dump_packet(8));
+    wait_quiet("union among updates");
   endtask
 
   task automatic run_probes_busy();
+    logic [63:0] hashes13[$];
+    logic [63:0] hashes19[$];
     logic [63:0] keys13[$];
     logic [63:0] keys14[$];
     logic [63:0] keys12[$];
@@ -1541,7 +1661,96 @@ module tse_engine_tb;
     send_config(12, CMD_STATUS, 0);
     push(dump_packet(12));
     wait_quiet("probes_busy second rebuild");
+
+    // Lookups queued behind inserts of the same hashes that a rebuild cancelled, in two slices at once
+    info("probes_busy: groups 13 and 19 to 960 with inserts in flight, then lookups of them");
+    send_config(13, CMD_CLEAR, 0);
+    wait_quiet("probes_busy clear");
+    watched.delete();
+    send_behind_rebuild(13, 0, hashes13);
+    send_behind_rebuild(19, 1, hashes19);
+    wait_quiet("probes_busy lookups");
+    check_behind_rebuild(13, 1, hashes13);
+    check_behind_rebuild(19, 8, hashes19);
   endtask
+
+  // Keys with hashes in the lowest eighth, which a rebuild of 960 hashes keeps below its theta
+  function automatic void low_keys(int group, int count, ref logic [63:0] keys[$], ref logic [63:0] hashes[$]);
+    logic [63:0] key;
+    logic [62:0] h;
+    keys.delete();
+    hashes.delete();
+    while (keys.size() < count) begin
+      key = random64();
+      h = mix_hash(key, groups[group].seeds[0]);
+      if ({1'b0, h} < (THETA_MAX >> 3)) begin
+        keys.push_back(key);
+        hashes.push_back({1'b0, h});
+      end
+    end
+  endfunction
+
+  // Send 960 distinct keys, the last eight with low hashes, so their inserts are in flight when the
+  // rebuild starts. Intersect those hashes at once, in one packet or one packet each, then dump.
+  function automatic void send_behind_rebuild(int group, bit single, ref logic [63:0] hashes[$]);
+    logic [63:0] keys[$];
+    logic [63:0] last_keys[$];
+    logic [63:0] one[$];
+    watch[group] = 1;
+    new_keys(952, keys);
+    low_keys(group, 8, last_keys, hashes);
+    foreach (last_keys[i])
+      keys.push_back(last_keys[i]);
+    send_items(OP_UPDATE, group, keys);
+    if (single) begin
+      foreach (hashes[i]) begin
+        one = {hashes[i]};
+        push(item_packet(OP_INTERSECT, group, one));
+      end
+    end else begin
+      send_items(OP_INTERSECT, group, hashes);
+    end
+    push(dump_packet(group));
+    send_config(group, CMD_STATUS, 0);
+  endfunction
+
+  // Every looked-up hash that the dump shows below the new theta must be in an intersect reply
+  function automatic void check_behind_rebuild(int group, int packets, logic [63:0] hashes[$]);
+    bit returned[logic [63:0]];
+    bit dumped[logic [63:0]];
+    int intersects;
+    int dumps;
+    int kept;
+    intersects = 0;
+    dumps = 0;
+    foreach (watched[r]) begin
+      if (watched[r].group != group)
+        continue;
+      if (watched[r].kind == KIND_INTERSECT) begin
+        intersects++;
+        for (int i = 1; i < watched[r].items.size(); i++)
+          returned[watched[r].items[i]] = 1;
+      end else if (watched[r].kind == KIND_DUMP) begin
+        dumps++;
+        if (watched[r].items.size() > 0 && watched[r].items[0] == THETA_MAX)
+          fail($sformatf("group %0d: theta still at the maximum after 960 distinct hashes", group));
+        for (int i = 1; i < watched[r].items.size(); i++)
+          dumped[watched[r].items[i]] = 1;
+      end
+    end
+    if (intersects != packets || dumps != 1)
+      fail($sformatf("group %0d: %0d intersect and %0d dump replies checked, expected %0d and 1", group, intersects, dumps, packets));
+    kept = 0;
+    foreach (hashes[i]) begin
+      if (dumped.exists(hashes[i])) begin
+        kept++;
+        if (!returned.exists(hashes[i]))
+          fail($sformatf("group %0d: lookup of %h missed the insert that was in flight when the rebuild started", group, hashes[i]));
+      end
+    end
+    watch[group] = 0;
+    info($sformatf("probes_busy: group %0d, %0d of %0d looked-up hashes below the new theta", group, kept, hashes.size()));
+  endfunction
 
   task automatic run_three_rebuild();
     longint last_flit_cycle;
@@ -1807,7 +2016,7 @@ module tse_engine_tb;
     finished = 1;
     info($sformatf("%0d replies checked (%0d damaged by resets), %0d aborts, %0d ingress flits, %0d egress flits",
                    replies_checked, replies_damaged, aborts_seen, flits_accepted, tx_flits));
-    info($sformatf("longest rebuild %0d core cycles, %0d rebuilds", rebuild_longest, rebuilds_seen));
+    info($sformatf("longest rebuild %0d core cycles, %0d rebuilds, %0d of them allowed by a union", rebuild_longest, rebuilds_seen, union_rises));
     if (errors == 0)
       $display("BENCH PASS");
     else
