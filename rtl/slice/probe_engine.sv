@@ -52,6 +52,7 @@ module probe_engine
   input  logic [3:0]                  maint_write,
   input  logic [35:0]                 maint_address,
   output logic [3:0]                  maint_grant,
+  output logic [3:0]                  write_busy,
 
   // Bank accesses and responses
   output logic [3:0]                  access_valid,
@@ -250,13 +251,16 @@ module probe_engine
       writer_valid <= writer_found;
       if (writer_found) begin
         writer_chosen <= writer_index;
+        writer_bank <= entry_slot[writer_index][1:0];
       end
     end
   end
 
   // Form the chosen write, which always wins its bank
   always_comb begin
-    writer_bank = entry_slot[writer_chosen][1:0];
+    for (int b = 0; b < 4; b++) begin
+      write_busy[b] = writer_valid && writer_bank == 2'(b);
+    end
     writer_address = {entry_region[writer_chosen], entry_slot[writer_chosen][9:3]};
     if (entry_slot[writer_chosen][2]) begin
       writer_data = {1'b1, entry_hash[writer_chosen], entry_other[writer_chosen]};

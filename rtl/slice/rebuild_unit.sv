@@ -97,7 +97,7 @@ module rebuild_unit
 
   logic [62:0] theta_latched;
   logic [62:0] theta_group;
-  logic [3:0]  first_digit;
+  logic [6:0]  first_top;
   logic [62:0] first_mask;
 
   // Bank walk for clears and select passes
@@ -110,15 +110,21 @@ module rebuild_unit
   logic [2:0]  flush_count;
 
   // Select pass
-  logic [3:0]  pass_digit;
+  logic [6:0]  window_top;
   logic [62:0] prefix_mask;
   logic [62:0] prefix_value;
   logic [10:0] rank;
   logic [3:0]  select_index;
   logic [10:0] bin_count [16];
+  logic [7:0]  slot_match;
+  logic [3:0]  slot_less [8];
+  logic [3:1]  slot_equal [8];
   logic [7:0]  slot_counted;
   logic [3:0]  slot_digit [8];
   logic [10:0] selected_bin;
+  logic [3:0]  index_pattern;
+  logic [67:0] window_mask;
+  logic [67:0] window_value;
   logic [62:0] digit_mask_now;
   logic [62:0] digit_value_now;
 
@@ -137,39 +143,36 @@ module rebuild_unit
   logic        pending_any;
   logic [1:0]  pending_group;
 
-  // Digit d covers bits 62-4d down to 59-4d, and the last digit bits 2 to 0
-  function automatic logic [3:0] digit_of(input logic [62:0] value, input logic [3:0] digit);
-    logic [3:0] result;
-    result = {1'b0, value[2:0]};
-    for (int d = 0; d < 15; d++) begin
-      if (digit == 4'(d)) begin
-        result = value[62-4*d -: 4];
+  // Bin on the four bits from bit top downwards of the value with five zeros
+  // appended, so a window can start at any bit. Taking the 8-bit field of the
+  // window's two nibbles first keeps the selection to 16 and then 4 ways.
+  function automatic logic [3:0] window_of(input logic [62:0] value, input logic [6:0] top);
+    logic [67:0] extended;
+    logic [7:0]  field;
+    extended = {value, 5'b0};
+    field = '0;
+    for (int q = 1; q <= 16; q++) begin
+      if (top[6:2] == 5'(q)) begin
+        field = extended[4*q+3 -: 8];
       end
     end
-    return result;
+    return field[4 + int'(top[1:0]) -: 4];
   endfunction
 
-  function automatic logic [62:0] digit_mask(input logic [3:0] digit);
-    logic [62:0] result;
-    result = 63'h7;
-    for (int d = 0; d < 15; d++) begin
-      if (digit == 4'(d)) begin
-        result = 63'hf << (59 - 4 * d);
-      end
-    end
-    return result;
-  endfunction
-
-  // Find the first digit of theta that is not zero, values below it are zero above that digit
+  // Start the first window at the leading one of theta, values below theta are
+  // zero above it. Smear the leading one downwards in six steps rather than a
+  // 63-bit priority chain, then count the smeared ones to place it.
   always_comb begin
+    logic [62:0] smear;
     theta_group = theta_all[63*group +: 63];
-    first_digit = 4'd15;
-    first_mask = {{60{1'b1}}, 3'b000};
-    for (int d = 14; d >= 0; d--) begin
-      if (theta_group[62-4*d -: 4] != 4'd0) begin
-        first_digit = 4'(d);
-        first_mask = (d == 0) ? '0 : ~({63{1'b1}} >> (4 * d));
-      end
+    smear = theta_group;
+    for (int step = 1; step < 63; step = step * 2) begin
+      smear = smear | (smear >> step);
+    end
+    first_mask = ~smear;
+    first_top = 7'd4;
+    for (int b = 0; b < 63; b++) begin
+      first_top = first_top + 7'(smear[b]);
     end
   end
 
@@ -195,19 +198,35 @@ module rebuild_unit
     end
   end
 
-  // Count the slots of this pass below theta and under the prefix
+  // Compare each slot with theta in four 16-bit pieces, joined in the bin
+  // cycle. A whole 63-bit compare after the SRAM output register left no slack.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < 2; s++) begin
         logic [63:0] value;
         value = response_data[128*b + 64*s +: 64];
-        slot_counted[2*b+s] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b] && value[63]
-                                && value[62:0] < theta_latched && ((value[62:0] ^ prefix_value) & prefix_mask) == '0;
-        slot_digit[2*b+s] <= digit_of(value[62:0], pass_digit);
+        slot_match[2*b+s] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b] && value[63]
+                              && ((value[62:0] ^ prefix_value) & prefix_mask) == '0;
+        slot_less[2*b+s][3] <= value[62:48] < theta_latched[62:48];
+        slot_equal[2*b+s][3] <= value[62:48] == theta_latched[62:48];
+        for (int piece = 0; piece < 3; piece++) begin
+          slot_less[2*b+s][piece] <= value[16*piece +: 16] < theta_latched[16*piece +: 16];
+        end
+        for (int piece = 1; piece < 3; piece++) begin
+          slot_equal[2*b+s][piece] <= value[16*piece +: 16] == theta_latched[16*piece +: 16];
+        end
+        slot_digit[2*b+s] <= window_of(value[62:0], window_top);
       end
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      slot_counted[k] = slot_match[k] && (slot_less[k][3] || slot_equal[k][3] && (slot_less[k][2] || slot_equal[k][2] && (slot_less[k][1] || slot_equal[k][1] && slot_less[k][0])));
+    end
+  end
+
+  // Count the slots of this pass below theta and under the prefix
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
       logic [3:0] hits;
@@ -224,9 +243,18 @@ module rebuild_unit
     end
   end
 
+  // Place the chosen bin under the window, the index repeats with the window's phase
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      index_pattern[j] = select_index[2'(j - int'(window_top[1:0]) - 1)];
+    end
+    window_mask = 68'hf << (window_top - 7'd3);
+    window_value = window_mask & {17{index_pattern}};
+  end
+
   assign selected_bin = bin_count[select_index];
-  assign digit_mask_now = digit_mask(pass_digit);
-  assign digit_value_now = (63'(select_index) << (pass_digit == 4'd15 ? 0 : 59 - 4 * int'(pass_digit))) & digit_mask_now;
+  assign digit_mask_now = window_mask[67:5];
+  assign digit_value_now = window_value[67:5];
 
   // Sequence the rebuild
   always_ff @(posedge clk) begin
@@ -299,7 +327,7 @@ module rebuild_unit
             rebuilding <= 1'b1;
             mode_select <= 1'b0;
             moved_count <= '0;
-            pass_digit <= first_digit;
+            window_top <= first_top;
             prefix_mask <= first_mask;
             prefix_value <= '0;
             rank <= 11'(SELECT_RANK);
@@ -334,12 +362,12 @@ module rebuild_unit
           if (rank <= selected_bin) begin
             prefix_value <= prefix_value | digit_value_now;
             prefix_mask <= prefix_mask | digit_mask_now;
-            if (selected_bin <= 11'(CANDIDATES) || pass_digit == 4'd15) begin
+            if (selected_bin <= 11'(CANDIDATES) || window_top <= 7'd8) begin
               mode_select <= 1'b1;
               state <= STATE_MOVE_DRAIN;
             end
             else begin
-              pass_digit <= pass_digit + 4'd1;
+              window_top <= window_top - 7'd4;
               for (int b = 0; b < 4; b++) begin
                 bank_pointer[b] <= '0;
               end

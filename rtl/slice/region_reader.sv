@@ -18,6 +18,7 @@ module region_reader (
   output logic [1:0]   maint_bank,
   output logic [8:0]   maint_address,
   input  logic         maint_grant,
+  input  logic [3:0]   write_busy,
   input  logic [3:0]   response_valid,
   input  logic [511:0] response_data,
 
@@ -38,7 +39,12 @@ module region_reader (
   logic [62:0] bound;
   logic [62:0] limit;
   logic        active;
-  logic [9:0]  word_pointer;
+  logic [7:0]  word_pointer [4];
+  logic [1:0]  next_bank;
+  logic [3:0]  bank_left;
+  logic        words_left;
+  logic        pick_found;
+  logic [1:0]  pick_bank;
   logic [3:0]  outstanding;
 
   logic [127:0] response_word;
@@ -67,13 +73,31 @@ module region_reader (
     end
   end
 
-  assign reading = active && (word_pointer != 10'd512 || outstanding != '0);
+  // Pick the next bank with words left whose port no probe write holds this cycle
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_left[b] = word_pointer[b] != 8'd128;
+    end
+    words_left = |bank_left;
+    pick_found = 1'b0;
+    pick_bank = next_bank;
+    for (int step = 0; step < 4; step++) begin
+      logic [1:0] bank;
+      bank = next_bank + 2'(step);
+      if (!pick_found && bank_left[bank] && !write_busy[bank]) begin
+        pick_found = 1'b1;
+        pick_bank = bank;
+      end
+    end
+  end
+
+  assign reading = active && (words_left || outstanding != '0);
   assign busy = active;
 
-  // Read words in bank order while the buffer has room for them
-  assign maint_request = active && word_pointer != 10'd512 && (buffer_count + outstanding) < 4'(DEPTH);
-  assign maint_bank = word_pointer[1:0];
-  assign maint_address = {region, word_pointer[8:2]};
+  // Read one word a cycle while the buffer has room for it
+  assign maint_request = active && pick_found && (buffer_count + outstanding) < 4'(DEPTH);
+  assign maint_bank = pick_bank;
+  assign maint_address = {region, word_pointer[pick_bank][6:0]};
 
   // Compare both slots of the returned word
   always_comb begin
@@ -103,7 +127,10 @@ module region_reader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      word_pointer <= '0;
+      next_bank <= '0;
+      for (int b = 0; b < 4; b++) begin
+        word_pointer[b] <= '0;
+      end
       outstanding <= '0;
       buffer_head <= '0;
       buffer_tail <= '0;
@@ -113,13 +140,16 @@ module region_reader (
     else begin
       if (start) begin
         active <= 1'b1;
-        word_pointer <= '0;
+        for (int b = 0; b < 4; b++) begin
+          word_pointer[b] <= '0;
+        end
       end
       else if (active && !reading && buffer_count == '0) begin
         active <= 1'b0;
       end
       else if (maint_request && maint_grant) begin
-        word_pointer <= word_pointer + 10'd1;
+        word_pointer[pick_bank] <= word_pointer[pick_bank] + 8'd1;
+        next_bank <= pick_bank + 2'd1;
       end
       outstanding <= outstanding + 4'(maint_request && maint_grant) - 4'(active && response_any);
       if (push) begin

@@ -105,7 +105,11 @@ module slice_egress
   end
 
   assign request_ready = state == STATE_IDLE;
-  assign scan_busy = state == STATE_DUMP_START || state == STATE_DUMP;
+
+  // Hold new records from the accepted request until the dump has read its
+  // last slot or the status count is queued. Theta and the count are read
+  // live, so an item that passed the filter in the meantime would leak in.
+  assign scan_busy = (state == STATE_THETA && kind != KIND_INTERSECT) || state == STATE_STATUS || state == STATE_DUMP_START || state == STATE_DUMP;
 
   // Matches reserve their room a cycle ahead, and push before the sequencer
   assign sequence_room = fifo_count < 4'(DEPTH) && !match_valid;

@@ -218,7 +218,7 @@ module slice_ingress
             pop = slice_idle && request_ready;
           end
           else begin
-            clear_valid = slice_idle;
+            clear_valid = slice_idle && !scan_busy;
           end
         end
         OP_ABORT: begin
@@ -243,7 +243,6 @@ module slice_ingress
       phase <= PHASE_HEAD;
       item_index <= '0;
       intersect_open <= 1'b0;
-      record_free <= 1'b0;
       enable <= 3'b111;
     end
     else begin
@@ -254,7 +253,6 @@ module slice_ingress
         read_pointer <= read_pointer + 1'b1;
       end
       stored <= stored + (POINTER_WIDTH+1)'(record_valid) - (POINTER_WIDTH+1)'(pop);
-      record_free <= pop;
 
       if (pop) begin
         item_index <= '0;
@@ -354,6 +352,9 @@ module slice_ingress
       end
     end
   end
+
+  // Free the entry straight to the credit pin register, which saves a cycle of the credit loop
+  assign record_free = pop;
 
   assign item_issue = replay_pop || issue;
   assign busy = stored != '0 || phase != PHASE_HEAD || item_valid;

@@ -31,6 +31,7 @@ module theta_filter
   output logic [1:0]   probe_group,
   output logic [62:0]  probe_hash,
   output logic         probe_lookup,
+  output logic         drop_valid,
   output logic         release_valid,
 
   // Survivors, bit 63 marks a union theta
@@ -147,9 +148,12 @@ module theta_filter
     end
   end
 
-  // Pass admitted items and lookups to the probes, survivors to the queue
-  assign release_valid = stage_valid && stage_action != ACTION_ADMIT && stage_action != ACTION_LOOKUP;
+  // Release a dropped item at the compare, so its probe credit returns a cycle
+  // early, and a survivor once it is staged for the queue
+  assign drop_valid = item_valid && action == ACTION_DROP;
+  assign release_valid = stage_valid && (stage_action == ACTION_DIVERT || stage_action == ACTION_DIVERT_THETA);
 
+  // Pass admitted items and lookups to the probes, survivors to the queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;

@@ -137,6 +137,7 @@ module tse_slice
   logic [1:0]   probe_group;
   logic [62:0]  probe_hash;
   logic         probe_lookup;
+  logic         filter_drop;
   logic         filter_release;
   logic         divert_valid;
   logic [63:0]  divert_entry;
@@ -161,6 +162,7 @@ module tse_slice
   logic [3:0]            maint_write;
   logic [35:0]           maint_address;
   logic [3:0]            maint_grant;
+  logic [3:0]            write_busy;
   logic [3:0]            access_valid;
   logic [3:0]            access_write;
   logic [35:0]           access_address;
@@ -220,7 +222,7 @@ module tse_slice
       pipeline_count <= '0;
     end
     else begin
-      pipeline_count <= pipeline_count + 5'(item_issue) - 5'(filter_release) - 5'(probe_release);
+      pipeline_count <= pipeline_count + 5'(item_issue) - 5'(filter_drop) - 5'(filter_release) - 5'(probe_release);
     end
   end
 
@@ -310,6 +312,7 @@ module tse_slice
     .probe_group(probe_group),
     .probe_hash(probe_hash),
     .probe_lookup(probe_lookup),
+    .drop_valid(filter_drop),
     .release_valid(filter_release),
     .divert_valid(divert_valid),
     .divert_entry(divert_entry),
@@ -349,6 +352,7 @@ module tse_slice
     .maint_write(maint_write),
     .maint_address(maint_address),
     .maint_grant(maint_grant),
+    .write_busy(write_busy),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
@@ -473,6 +477,7 @@ module tse_slice
     .maint_bank(reader_bank),
     .maint_address(reader_address),
     .maint_grant(maint_grant[reader_bank]),
+    .write_busy(write_busy),
     .response_valid(maint_response),
     .response_data(read_data),
     .item_valid(reader_item_valid),
