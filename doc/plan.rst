@@ -130,7 +130,7 @@ Slice units
        each freed entry, one item a cycle into the hash, config decode (seed
        and enable of each group, status read, clear)
    * - ``hash_mixer``
-     - seed XOR, XOR-shift, multiply, XOR-shift, multiply, XOR-shift, in four
+     - seed XOR, XOR-shift, multiply, XOR-shift, multiply, XOR-shift, in five
        pipeline stages
    * - ``theta_filter``
      - 63-bit theta and 11-bit retained count for each group, rebuild request
@@ -161,9 +161,11 @@ no further record until a dump has read its last slot.
 The two multipliers of ``hash_mixer`` multiply by odd constants. Each is a
 hand-written carry-save tree of its partial products (41 and 35 rows) with a
 delay-balanced reduction and no Booth recoding, after "A High-Speed Modulo
-(2^n-2^p-1) Multiplier Design", section 1. Stages 1 and 3 end in the
-carry-save pair of a tree, and stages 2 and 4 hold the carry-propagate adders
-and the XOR-shifts.
+(2^n-2^p-1) Multiplier Design", section 1. Stages 1 and 3 reduce a tree to
+four rows, stages 2 and 4 finish it and hold the carry-propagate adders, and
+stage 5 holds the last XOR-shift and the bypass select. Four stages met 875 ps
+only with a quarter of the unit's cells in SLVT, which the 830 MHz ECO needs
+as headroom, so a fifth stage was added.
 
 The filter closes the compare and the count update in one cycle, so that two
 items of a group in consecutive cycles see each other. The count takes one
@@ -254,7 +256,7 @@ uncertainty, 5% OCV, clock skew and the wires that placement adds.
    * - path
      - budget at 800 MHz
      - budget at 830 MHz
-   * - hash stage (each of four)
+   * - hash stage (each of five)
      - 875 ps
      - 843 ps
    * - theta compare and count update
@@ -924,15 +926,13 @@ and the outline and ``PROBES`` are set from those counts.
 Scan
 ----
 
-Chains hold at most 500 flops and never mix clocks. The plan has 16 chains in
-each slice, and 12 on ``core_clk`` and 12 on ``noc_clk`` in the engine, 152
-in all, as the scan ports in Lorcha-TSE interface, Ports carry them. The
-counts are derived again from the first synthesis as ``ceil(flops / 500)`` for
-each clock of each level. On the estimates above the slice needs 18 chains and
-the engine's ``core_clk`` side (about 10,400 flops) 21, while 12 hold the
-``noc_clk`` side (about 4,900). Expect ``SLICE_CHAINS`` and the engine's
-``core_clk`` chain count to rise, and the scan port width and the chain map
-with them.
+Chains hold at most 500 flops and never mix clocks. The counts are derived
+from the first synthesis as ``ceil(flops / 500)`` for each clock of each
+level, with a little room. The first synthesis gave about 10,800 flops in the
+slice, 9,700 on the engine's ``core_clk`` side and 4,900 on its ``noc_clk``
+side, so the slice has 22 chains, and the engine 22 on ``core_clk`` and 11 on
+``noc_clk``, 209 in all, as the scan ports in Lorcha-TSE interface, Ports
+carry them.
 
 The flow swaps the flops for scan flops after the floorplan and stitches the
 chains by location after a first global placement. Each slice stitches its own
