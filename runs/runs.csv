@@ -7,3 +7,5 @@ slice-place-2,slice,place,80.9,0.0,15.3,0,not routed,7827.3,46495,68.1,5.0,22 ch
 engine-place-2,engine,place,-22.8,-97.4,15.7,580,not routed,7421.0,34564,85.7,4.6,slice and engine chains from the RTL package; scan outputs of slices 3 and 7 miss by 22 ps
 slice-place-3,slice,place,61.4,0.0,9.1,0,not routed,7916.2,47360,68.4,6.6,scan ports budgeted at 85% outside for the engine's west-edge scan pins; proved equal to the RTL
 engine-place-3,engine,place,62.2,0.0,14.4,289,not routed,7401.2,34496,85.7,4.6,"on slice-place-3, whose scan ports keep 15% of the period inside the slice"
+slice-place-4,slice,place,51.1,0.0,4.5,0,not routed,7962.8,47824,68.5,5.8,"RTL of 58a9c05 (dump hold, probe credit at the compare, select from theta's leading one); 69.0% utilisation at the stitch stage"
+engine-place-4,engine,place,80.7,0.0,16.9,1088,not routed,7423.5,34514,85.7,5.5,"RTL of 58a9c05, on the abstract of slice-place-4"
