@@ -246,7 +246,9 @@ module rebuild_unit
   // Place the chosen bin under the window, the index repeats with the window's phase
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      index_pattern[j] = select_index[2'(j - int'(window_top[1:0]) - 1)];
+      // Cast the bit place to unsigned. A size cast keeps the sign of the int, so
+      // places 2 and 3 would be -2 and -1 and read out of range.
+      index_pattern[j] = select_index[unsigned'(2'(j - int'(window_top[1:0]) - 1))];
     end
     window_mask = 68'hf << (window_top - 7'd3);
     window_value = window_mask & {17{index_pattern}};
