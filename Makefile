@@ -164,7 +164,7 @@ engine-early: build/engine/synth.v build/slice/views/tse_slice_ss.lib build/slic
 .PHONY: ci
 ci:
 	$(MAKE) model-test vectors-check
-	$(MAKE) function
+	$(MAKE) -j 2 function SIGNOFF_CORES=7
 	$(MAKE) ci-slice
 	$(MAKE) slice-early engine-early
 	@echo "ci: every step passed"

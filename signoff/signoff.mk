@@ -12,4 +12,3 @@ function-%:
 
 function: function-slice function-engine
 
-CI_TARGETS += function
