@@ -9,3 +9,5 @@ slice-place-3,slice,place,61.4,0.0,9.1,0,not routed,7916.2,47360,68.4,6.6,scan p
 engine-place-3,engine,place,62.2,0.0,14.4,289,not routed,7401.2,34496,85.7,4.6,"on slice-place-3, whose scan ports keep 15% of the period inside the slice"
 slice-place-4,slice,place,51.1,0.0,4.5,0,not routed,7962.8,47824,68.5,5.8,"RTL of 58a9c05 (dump hold, probe credit at the compare, select from theta's leading one); 69.0% utilisation at the stitch stage"
 engine-place-4,engine,place,80.7,0.0,16.9,1088,not routed,7423.5,34514,85.7,5.5,"RTL of 58a9c05, on the abstract of slice-place-4"
+slice-place-5,slice,place,50.2,0.0,8.8,0,not routed,8051.1,47605,68.8,5.0,RTL of 92c3eb4 (unsigned select digit place); 68.9% utilisation at the stitch stage
+engine-place-5,engine,place,79.6,0.0,4.7,1575,not routed,7417.3,34450,85.7,7.6,"RTL of 92c3eb4, on the abstract of slice-place-5"
