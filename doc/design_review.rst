@@ -84,7 +84,10 @@ model or run record that covers it. Testbench runs are named by their
        input fell to about one item a cycle.
      - medium
      - A four-item packing register for each slice in the collector, whole
-       flits sent round robin as packets of up to eight data flits.
+       flits sent round robin as packets of up to eight data flits. Still
+       open: the collector as built sends one data flit a packet, so several
+       slices answering together get about two items a core cycle, and the
+       self-intersect run measures 1,678 input items per 1,000 cycles.
      - ``+test=self_intersect``, input rate measured and every match checked
    * - DR-8
      - A header for group 24 maps to a ninth slice that has no credit count,
