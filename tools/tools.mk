@@ -20,8 +20,9 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
 
-# Simulation
+# Simulation, four-state, through its Verilator-compatible front end
 SIM := poppy
+SIM_BUILD = $(SIM) verilate
 
 # Equivalence
 EQUIV := eqcheck
