@@ -10,6 +10,7 @@ package tse_bench_pkg;
   localparam int SLICES = 8;
   localparam int REBUILD_COUNT = 960;
   localparam int KEEP = 512;
+  localparam int PROBES = 8;
 
   // Distinct count at which a rebuild becomes possible, allowing for in-flight duplicates
   localparam int REBUILD_MARGIN_COUNT = 950;
@@ -72,6 +73,7 @@ package tse_bench_pkg;
     bit enables[$];
     int config_version;
     logic [63:0] theta_bound;
+    logic [63:0] theta_floor;
     bit union_thetas[logic [63:0]];
     byte offered[logic [62:0]];
     int below;
@@ -100,6 +102,7 @@ package tse_bench_pkg;
 
     function void clear();
       theta_bound = THETA_MAX;
+      theta_floor = 0;
       union_thetas.delete();
       offered.delete();
       below = 0;
@@ -124,8 +127,10 @@ package tse_bench_pkg;
       below++;
       if (below > max_below)
         max_below = below;
-      if (below >= REBUILD_MARGIN_COUNT)
+      if (below >= REBUILD_MARGIN_COUNT) begin
         exact = 0;
+        theta_floor = 0;
+      end
     endfunction
 
     // Insert a hash through the enable, which may itself be uncertain
@@ -190,6 +195,7 @@ package tse_bench_pkg;
       if (!any_enable())
         return;
       union_thetas[source] = 1;
+      theta_floor = 0;
       if (all_enable() && how == SURE) begin
         if (source < theta_bound) begin
           theta_bound = source;
@@ -203,6 +209,31 @@ package tse_bench_pkg;
       end else begin
         exact = 0;
       end
+    endfunction
+
+    // After a rebuild of known hashes, theta is the 513th-smallest of those that were not in flight,
+    // so it lies between the 513th- and 521st-smallest admitted hash. Drop what lies above that.
+    function bit settle_rebuild();
+      logic [62:0] kept[$];
+      logic [62:0] above[$];
+      foreach (offered[h]) begin
+        if (offered[h] != SURE)
+          return 0;
+        if ({1'b0, h} < theta_bound)
+          kept.push_back(h);
+      end
+      kept.sort();
+      if (kept.size() > KEEP) begin
+        theta_floor = {1'b0, kept[KEEP]};
+        theta_bound = {1'b0, kept[(kept.size() > KEEP + PROBES) ? KEEP + PROBES : kept.size() - 1]};
+        foreach (offered[h])
+          if ({1'b0, h} > theta_bound)
+            above.push_back(h);
+        foreach (above[i])
+          offered.delete(above[i]);
+      end
+      recount();
+      return 1;
     endfunction
 
     function void write_seed(logic [63:0] value, byte how);
@@ -234,6 +265,7 @@ package tse_bench_pkg;
     bit exact;
     bit unknown;
     logic [63:0] theta_bound;
+    logic [63:0] theta_floor;
     bit union_thetas[logic [63:0]];
     byte offered[logic [62:0]];
     int epoch;
@@ -253,6 +285,7 @@ package tse_bench_pkg;
       exact = model.exact;
       unknown = model.unknown;
       theta_bound = model.theta_bound;
+      theta_floor = model.theta_floor;
       union_thetas = model.union_thetas;
       epoch = model.epoch;
       config_version = model.config_version;
@@ -301,6 +334,11 @@ package tse_bench_pkg;
       flit.data = data;
       flits.push_back(flit);
     endfunction
+  endclass
+
+  // Items that wait to be sent to one group
+  class ItemList;
+    logic [63:0] items[$];
   endclass
 
   // A reply from a case file

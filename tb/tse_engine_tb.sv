@@ -19,6 +19,9 @@ module tse_engine_tb;
   // Flits accepted this many noc cycles before a noc reset may be lost with the reset
   localparam int NOC_CUT_WINDOW = 4;
 
+  // Longest stat_rebuild high time; a rebuild of clustered union hashes takes about 2,700 cycles
+  localparam int REBUILD_LIMIT = 3500;
+
   localparam int STIM_DEPTH = 8192;
   localparam int REPLY_DEPTH = 16384;
 
@@ -247,6 +250,8 @@ module tse_engine_tb;
     from_hash = 0;
     if (theta > entry.theta_bound)
       fail($sformatf("%s: theta %h above the smallest union theta %h", label, theta, entry.theta_bound));
+    if (theta < entry.theta_floor)
+      fail($sformatf("%s: theta %h below the 513th-smallest admitted hash %h", label, theta, entry.theta_floor));
     if (entry.exact && theta != entry.theta_bound)
       fail($sformatf("%s: theta %h, expected %h (no rebuild possible)", label, theta, entry.theta_bound));
     if (theta != THETA_MAX && !entry.union_thetas.exists(theta)) begin
@@ -981,6 +986,8 @@ module tse_engine_tb;
   longint discards_settle;
 
   longint rise_cycle[SLICES];
+  int rises[SLICES];
+  int rises_noted[SLICES];
   int union_rises;
 
   function automatic bit slice_near_rebuild(int slice);
@@ -1069,11 +1076,14 @@ module tse_engine_tb;
           if (stat_rebuild[s] === 1'b1) begin
             if (rebuild_high[s] == 0) begin
               rebuilds_seen++;
+              rises[s]++;
               rise_cycle[s] = core_cycle;
               if (!rebuild_allowed(s))
                 fail($sformatf("slice %0d rebuilds with no group near %0d hashes and no union that lowered theta", s, REBUILD_COUNT));
             end
             rebuild_high[s]++;
+            if (rebuild_high[s] == REBUILD_LIMIT)
+              fail($sformatf("slice %0d rebuilds for more than %0d cycles", s, REBUILD_LIMIT));
           end else begin
             if (rebuild_high[s] > rebuild_longest)
               rebuild_longest = rebuild_high[s];
@@ -1215,6 +1225,118 @@ module tse_engine_tb;
     end
   endfunction
 
+  // Items waiting to go out in turns, one packet of each group a turn, so the slices work in parallel
+  ItemList pending[GROUPS];
+
+  initial begin
+    foreach (pending[g])
+      pending[g] = new();
+  end
+
+  task automatic send_turns(int opcode);
+    logic [63:0] chunk[$];
+    int taken[GROUPS];
+    bit more;
+    foreach (taken[g])
+      taken[g] = 0;
+    do begin
+      more = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (taken[g] >= pending[g].items.size())
+          continue;
+        chunk.delete();
+        if (opcode == OP_UNION)
+          chunk.push_back(THETA_MAX);
+        while (chunk.size() < 32 && taken[g] < pending[g].items.size()) begin
+          chunk.push_back(pending[g].items[taken[g]]);
+          taken[g]++;
+        end
+        push(item_packet(opcode, g, chunk));
+        more = 1;
+      end
+      while (normal_packets.size() > 32)
+        @(posedge noc_clk);
+    end while (more);
+    foreach (pending[g])
+      pending[g].items.delete();
+  endtask
+
+  function automatic logic [63:0] key_hash(int group, logic [63:0] key);
+    return {1'b0, mix_hash(key, groups[group].seeds[0])};
+  endfunction
+
+  // Queue 960 distinct keys, then again the keys of the largest hashes that the rebuild keeps, which
+  // wait through it as duplicates
+  function automatic void queue_rebuild_keys(int group);
+    logic [63:0] keys[$];
+    logic [63:0] hashes[$];
+    logic [63:0] sorted[$];
+    new_keys(REBUILD_COUNT, keys);
+    foreach (keys[i])
+      hashes.push_back(key_hash(group, keys[i]));
+    sorted = hashes;
+    sorted.sort();
+    foreach (hashes[i])
+      if (hashes[i] < sorted[KEEP - 1] && hashes[i] >= sorted[KEEP - 12])
+        keys.push_back(keys[i]);
+    foreach (keys[i])
+      pending[group].items.push_back(keys[i]);
+  endfunction
+
+  // Queue union hashes for 960 whose 513th-smallest lies in a cluster of the given size within 2^20,
+  // so the last select pass collects that many candidates. The cluster's lower half follows again
+  // as duplicates.
+  function automatic void queue_cluster_hashes(int group, int size);
+    logic [63:0] base;
+    logic [63:0] swap;
+    logic [63:0] front[$];
+    logic [63:0] cluster[$];
+    int other;
+    base = ((random64() >> 3) + (THETA_MAX >> 2)) & ~64'hf_ffff;
+    for (int i = 0; i < KEEP - 8; i++)
+      front.push_back(random64() % base);
+    for (int i = 0; i < size; i++) begin
+      cluster.push_back(base + 64'(i << 16) + (random64() & 64'hffff));
+      front.push_back(cluster[i]);
+    end
+
+    // Shuffle the cluster in among the lower hashes
+    for (int i = front.size() - 1; i > 0; i--) begin
+      other = random_below(i + 1);
+      swap = front[i];
+      front[i] = front[other];
+      front[other] = swap;
+    end
+    for (int i = front.size(); i < REBUILD_COUNT; i++)
+      front.push_back(base + 64'h10_0000 + random64() % (THETA_MAX - base - 64'h10_0000));
+    for (int i = 0; i < 8; i++)
+      front.push_back(cluster[i]);
+    foreach (front[i])
+      pending[group].items.push_back(front[i]);
+  endfunction
+
+  function automatic void note_rises();
+    rises_noted = rises;
+  endfunction
+
+  // Once quiet, put the rebuilt theta range into the scoreboard and read the groups back. One
+  // rebuild leaves at most 520 hashes, so the duplicates that wait through it cannot start another.
+  task automatic check_rebuilt(string label, int targets[$]);
+    wait_quiet({label, " rebuild"});
+    foreach (targets[i]) begin
+      if (rises[targets[i] / 3] - rises_noted[targets[i] / 3] != 1)
+        fail($sformatf("%s: slice %0d rebuilt %0d times for 960 hashes of group %0d", label, targets[i] / 3,
+                       rises[targets[i] / 3] - rises_noted[targets[i] / 3], targets[i]));
+      if (!groups[targets[i]].settle_rebuild())
+        fail($sformatf("%s: group %0d has uncertain hashes, no exact check", label, targets[i]));
+      if (groups[targets[i]].theta_bound == THETA_MAX)
+        fail($sformatf("%s: the bench expects no rebuild in group %0d", label, targets[i]));
+      send_config(targets[i], CMD_STATUS, 0);
+      push(dump_packet(targets[i]));
+    end
+    wait_quiet({label, " readback"});
+  endtask
+
   function automatic bit link_busy();
     return normal_packets.size() > 0 || urgent_packets.size() > 0 || current != null;
   endfunction
@@ -1322,6 +1444,30 @@ module tse_engine_tb;
       @(posedge noc_clk);
     reserve_credits = 0;
     hold_normal = 0;
+  endtask
+
+  // Core reset at once, without the credits that the first access after it would need
+  task automatic core_reset_now(int cycles);
+    hold_normal = 1;
+    core_reset_left = cycles;
+    while (core_reset_left > 0 || core_release_next)
+      @(posedge core_clk);
+    hold_normal = 0;
+  endtask
+
+  // Wait until the router has held no credit for some cycles, so the ingress FIFO is full
+  task automatic wait_fifo_full();
+    int empty_cycles;
+    int waited;
+    empty_cycles = 0;
+    waited = 0;
+    while (empty_cycles < 24 && waited < 2000) begin
+      @(posedge noc_clk);
+      waited++;
+      empty_cycles = router_credits == 0 ? empty_cycles + 1 : 0;
+    end
+    if (empty_cycles < 24)
+      fail("the ingress FIFO never filled behind a dump");
   endtask
 
   task automatic noc_reset(int cycles, Packet access);
@@ -1538,6 +1684,7 @@ module tse_engine_tb;
   endtask
 
   task automatic run_union();
+    logic [63:0] none[$];
     logic [63:0] hashes[$];
     logic [63:0] keys[$];
     logic [63:0] lookups[$];
@@ -1616,6 +1763,25 @@ module tse_engine_tb;
     send_config(8, CMD_STATUS, 0);
     push(dump_packet(8));
     wait_quiet("union among updates");
+
+    // The first admitted item of an empty group, then at once a union theta below its hash, in
+    // every slice. Keys to the slice's local group 0, all dropped at theta 1, queue both records
+    // up so the two items meet the filter in consecutive cycles.
+    info("union: a lowering union right behind the first admitted item");
+    for (int s = 0; s < SLICES; s++) begin
+      send_config(3 * s + 2, CMD_CLEAR, 0);
+      send_union(3 * s, 64'd1, none);
+    end
+    wait_quiet("union clear");
+    for (int s = 0; s < SLICES; s++) begin
+      send_updates(3 * s, 32);
+      keys = {random64()};
+      push(item_packet(OP_UPDATE, 3 * s + 2, keys));
+      send_union(3 * s + 2, key_hash(3 * s + 2, keys[0]) >> 1, none);
+      send_config(3 * s + 2, CMD_STATUS, 0);
+      push(dump_packet(3 * s + 2));
+    end
+    wait_quiet("union behind an admitted item");
   endtask
 
   task automatic run_probes_busy();
@@ -1625,6 +1791,7 @@ module tse_engine_tb;
     logic [63:0] keys14[$];
     logic [63:0] keys12[$];
     logic [63:0] chunk[$];
+    int targets[$];
 
     // Two groups of slice 4 at a load of 0.91, then group 12 through a rebuild among their probes
     info("probes_busy: load groups 13 and 14");
@@ -1672,6 +1839,27 @@ module tse_engine_tb;
     wait_quiet("probes_busy lookups");
     check_behind_rebuild(13, 1, hashes13);
     check_behind_rebuild(19, 8, hashes19);
+
+    // Rebuilds while another group of each slice keeps its probes busy with duplicates to the end
+    info("probes_busy: rebuilds among a long stream of duplicates in slices 4 to 7");
+    for (int s = 4; s < SLICES; s++) begin
+      send_config(3 * s, CMD_CLEAR, 0);
+      send_config(3 * s + 2, CMD_CLEAR, 0);
+      targets.push_back(3 * s + 2);
+    end
+    wait_quiet("probes_busy stream clear");
+    note_rises();
+    foreach (targets[i])
+      queue_rebuild_keys(targets[i]);
+    send_turns(OP_UPDATE);
+    for (int s = 4; s < SLICES; s++) begin
+      new_keys(100, keys12);
+      for (int i = 0; i < 800; i++)
+        pending[3 * s].items.push_back(keys12[i % 100]);
+    end
+    send_turns(OP_UPDATE);
+    check_rebuilt("probes_busy stream", targets);
+    info($sformatf("probes_busy: longest rebuild %0d cycles", rebuild_longest));
   endtask
 
   // Keys with hashes in the lowest eighth, which a rebuild of 960 hashes keeps below its theta
@@ -1752,12 +1940,89 @@ module tse_engine_tb;
     info($sformatf("probes_busy: group %0d, %0d of %0d looked-up hashes below the new theta", group, kept, hashes.size()));
   endfunction
 
+  // Seeds, enables, status, updates, dumps and clears in every group, so each slice and local group
+  // is read back on its own
+  task automatic run_group_functions();
+    info("config: seeds in every group, written up and down");
+    for (int g = 0; g < GROUPS; g++)
+      send_config(g, CMD_SEED, random64());
+    for (int g = 0; g < GROUPS; g++)
+      send_config(g, CMD_STATUS, 0);
+    for (int g = GROUPS - 1; g >= 0; g--)
+      send_config(g, CMD_SEED, random64());
+    for (int g = 0; g < GROUPS; g++)
+      send_config(g, CMD_STATUS, 0);
+    wait_quiet("config seeds");
+
+    info("config: one local group disabled at a time");
+    for (int l = 0; l < 3; l++) begin
+      for (int s = 0; s < SLICES; s++)
+        send_config(3 * s + l, CMD_ENABLE, 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        send_config(g, CMD_STATUS, 0);
+        send_updates(g, 8);
+      end
+      for (int s = 0; s < SLICES; s++)
+        send_config(3 * s + l, CMD_ENABLE, 1);
+    end
+    wait_quiet("config enables");
+
+    info("config: updates and dumps in every group, then clears");
+    for (int g = 0; g < GROUPS; g++)
+      send_updates(g, 40);
+    for (int g = 0; g < GROUPS; g++) begin
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    wait_quiet("config dumps");
+    for (int g = 0; g < GROUPS; g++) begin
+      send_config(g, CMD_CLEAR, 0);
+      send_config(g, CMD_STATUS, 0);
+    end
+    wait_quiet("config clears");
+  endtask
+
   task automatic run_three_rebuild();
     longint last_flit_cycle;
     longint gap;
     longint stall;
     longint accepted_before;
     int other_groups[3] = '{18, 21, 23};
+
+    int targets[$];
+    int others[$];
+
+    // Exact rebuilds in every slice, the first after reset in local group 1 or 2, with new seeds
+    info("three_rebuild: exact rebuild of 960 keys in every slice");
+    for (int s = 0; s < SLICES; s++) begin
+      targets.push_back(3 * s + 1 + s % 2);
+      others.push_back(3 * s + 2 - s % 2);
+    end
+    foreach (targets[i])
+      send_config(targets[i], CMD_SEED, random64());
+    wait_quiet("three_rebuild seeds");
+    note_rises();
+    foreach (targets[i])
+      queue_rebuild_keys(targets[i]);
+    send_turns(OP_UPDATE);
+    check_rebuilt("three_rebuild keys", targets);
+
+    // Union hashes clustered around the new theta, so the last pass collects 13 to 16 candidates
+    info("three_rebuild: exact rebuild of clustered union hashes in every slice");
+    note_rises();
+    foreach (others[i])
+      queue_cluster_hashes(others[i], 13 + i % 4);
+    send_turns(OP_UNION);
+    check_rebuilt("three_rebuild clusters", others);
+
+    // Clear every group that rebuilt
+    foreach (targets[i]) begin
+      send_config(targets[i], CMD_CLEAR, 0);
+      send_config(others[i], CMD_CLEAR, 0);
+      send_config(targets[i], CMD_STATUS, 0);
+      send_config(others[i], CMD_STATUS, 0);
+    end
+    wait_quiet("three_rebuild clear");
 
     // Distinct keys round robin to groups 15, 16 and 17, so all three reach 960 together
     info("three_rebuild: groups 15, 16, 17 with traffic to slices 6 and 7");
@@ -1829,22 +2094,30 @@ module tse_engine_tb;
     endcase
   endtask
 
+  // Read back the groups behind whatever the reset left in flight, and clear the uncertain ones
   task automatic after_reset(string label, int group_base);
+    bit cleared;
     wait_ready();
-    wait_quiet({label, " after reset"});
     for (int g = group_base; g < group_base + 12; g += 4) begin
       send_config(g, CMD_ENABLE, 1);
       send_config(g, CMD_STATUS, 0);
       push(dump_packet(g));
     end
     wait_quiet({label, " audit"});
-    for (int g = group_base; g < group_base + 12; g += 4)
-      if (groups[g].unknown)
+    cleared = 0;
+    for (int g = group_base; g < group_base + 12; g += 4) begin
+      if (groups[g].unknown) begin
         send_config(g, CMD_CLEAR, 0);
-    wait_quiet({label, " clear"});
+        cleared = 1;
+      end
+    end
+    if (cleared)
+      wait_quiet({label, " clear"});
   endtask
 
   task automatic run_reset_alone();
+    int targets[$];
+    int waited;
     logic [63:0] hashes[$];
     Packet access;
     int target;
@@ -1909,6 +2182,56 @@ module tse_engine_tb;
     send_items(OP_INTERSECT, 13, hashes);
     wait_quiet("reset_alone intersect");
     audit("reset_alone noc audit", 12, 17);
+
+    // Records that wait in the ingress FIFO behind a dump are lost with a core reset
+    info("reset_alone: core reset with status reads waiting in the ingress FIFO");
+    send_updates(19, 120);
+    wait_quiet("reset_alone backlog fill");
+    push(dump_packet(19));
+    for (int i = 0; i < 30; i++)
+      send_config(18 + i % 3, CMD_STATUS, 0);
+    wait_fifo_full();
+    core_reset_now(RESET_CYCLES);
+    wait_ready();
+    wait_quiet("reset_alone backlog");
+    audit("reset_alone backlog audit", 18, 20);
+
+    // A noc reset cuts an intersect packet whose later records still wait behind a dump, and no
+    // packet follows, so only the abort record can close it
+    info("reset_alone: noc reset in an intersect packet held behind a dump");
+    send_updates(19, 120);
+    wait_quiet("reset_alone cut fill");
+    known_hashes(19, 60, hashes);
+    push(dump_packet(19));
+    push(item_packet(OP_INTERSECT, 19, hashes, 11));
+    while (current == null || current.tag != 11 || current_index < 12)
+      @(posedge noc_clk);
+    noc_reset(RESET_CYCLES, null);
+    wait_quiet("reset_alone cut behind a dump", 8000);
+
+    // Core reset in the middle of rebuilds, then exact rebuilds in another local group
+    info("reset_alone: core reset during rebuilds in slices 4 to 7");
+    for (int s = 4; s < SLICES; s++) begin
+      new_keys(REBUILD_COUNT, hashes);
+      pending[3 * s].items = hashes;
+    end
+    send_turns(OP_UPDATE);
+    waited = 0;
+    while (stat_rebuild[7:4] != 4'hf && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (150) @(posedge core_clk);
+    core_reset(RESET_CYCLES, config_packet(12, CMD_STATUS, 0));
+    wait_ready();
+    wait_quiet("reset_alone rebuild reset");
+    note_rises();
+    for (int s = 4; s < SLICES; s++) begin
+      targets.push_back(3 * s + 2);
+      queue_rebuild_keys(3 * s + 2);
+    end
+    send_turns(OP_UPDATE);
+    check_rebuilt("reset_alone after reset", targets);
   endtask
 
   task automatic run_reset_random();
@@ -1949,9 +2272,10 @@ module tse_engine_tb;
     if (!$value$plusargs("sweep_kinds=%d", kinds))
       kinds = 3;
 
-    // Ingress: reset start swept over the cycles that carry an update packet into the core
+    // Ingress: reset start swept over the cycles that carry an update packet into the core, every
+    // cycle for a core reset and every other cycle, in turn, for the other two kinds
     for (int kind = 3 - kinds; kind < 3; kind++) begin
-      for (int offset = first; offset <= last; offset++) begin
+      for (int offset = first + (kind == 2); offset <= last; offset += (kind == 0) ? 1 : 2) begin
         label = $sformatf("reset_sweep ingress kind %0d offset %0d", kind, offset);
         if (trace)
           info(label);
@@ -2087,7 +2411,10 @@ module tse_engine_tb;
         info($sformatf("INFO intersect_items_per_kcycle %0d", rate(mark_items[2] - mark_items[1], marks[2] - marks[1])));
       end
       "malformed": run_case("malformed");
-      "config": run_case("config");
+      "config": begin
+        run_case("config");
+        run_group_functions();
+      end
       "dump": begin
         // Hold back egress credits at random so replies meet backpressure
         tx_stall = 1;
