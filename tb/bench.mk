@@ -17,7 +17,7 @@ CASES_FRESH := $(BENCH_DIR)/cases
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) designs/engine.json $(BENCH_RTL)
 	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL files in designs/engine.json"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_engine_tb \
+	$(SIM_BUILD) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_engine_tb \
 		-Mdir $(BENCH_DIR)/obj -o tse_engine_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
