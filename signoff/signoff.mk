@@ -7,8 +7,7 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants
 .PHONY: function-slice function-engine function
 
 # Check the bench and its mutants at one level, in a folder of its own
-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+function-slice function-engine:
+	$(SIGNOFF) run signoff/$(@:function-%=%).toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$@
 
 function: function-slice function-engine
-
