@@ -336,13 +336,17 @@ the order of their requests.
      - ``end``
      - the end packet of a reply
 
-Other header bits are 0. Items fill the data flits four at a time, item 0 in
-bits 63:0. Every reply item has bit 63 clear. A lane that holds no item is all
-ones, and only the last data flit before the end packet can have such lanes.
+Other bits of lane 0 (bits 63:0) are 0. Lanes 1 to 3 of the header (bits
+255:64) carry up to three items of the packet, which come before the items of
+its data flits. Each data flit carries up to four items, item 0 in bits 63:0.
+Every reply item has bit 63 clear. A lane that holds no item is all ones. Such
+lanes can appear in any flit of a packet, and you skip them.
 
-A reply ends with its end packet: a header with ``end`` = 1 and one data flit,
-whose item 0 is the number of items in the reply, theta included, and whose
-other lanes are all ones.
+A reply ends with its end packet: a header with ``end`` = 1 whose lanes 1 to 3
+are all ones, and one data flit whose item 0 is the number of items in the
+reply, theta included, and whose other lanes are all ones. An end packet whose
+item 0 is all ones is an aborted end (see Resets in traffic), and the reply is
+incomplete.
 
 .. list-table::
    :header-rows: 1
@@ -387,16 +391,21 @@ Resets in traffic
 ``noc_rst_n`` alone resets the link framing and both credit counts. A packet
 that it cuts on the ingress link is closed on the core side: its slice finishes
 it as if the last flit had arrived, and sends any reply of it. On the egress
-link the block drops what is left of a packet that was cut and starts again at
-the next packet header.
+link the block drops the rest of every reply that had sent a packet before the
+reset. It does this for each slice: the packets of a slice are dropped up to
+that slice's next packet with ``first`` = 1. A reply is therefore either
+received whole after the reset or not at all.
 
 ``core_rst_n`` alone resets the core side and every slice, which lose their
 sketches. The link side keeps its framing. While the core side is in reset the
 block returns no ingress credit and discards every packet that overlaps the
 reset. Once the core side is out of reset it returns the credits of what it
-discarded. On the egress link, replies still waiting in the block are lost, and
-a packet that is open when the core side enters reset is closed with one abort
-flit: a data flit with ``tx_tail`` = 1 whose lanes are all ones.
+discarded. On the egress link, replies still waiting in the block are lost. A
+packet that is open when the core side enters reset is closed with one abort
+flit: a data flit with ``tx_tail`` = 1 whose lanes are all ones. Then every
+reply that has sent its first packet but not its end packet gets an aborted
+end packet of its kind and group, so that no reply is left open and a later
+reply of the same group is never joined to it.
 
 Slice partition
 ---------------

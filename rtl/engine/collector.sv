@@ -253,7 +253,7 @@ module collector
       flit = {1'b0, 1'b1, data_lane[3], data_lane[2], data_lane[1], data_lane[0]};
     end
     else begin
-      flit = {1'b1, 1'b0, 238'd0, header};
+      flit = {1'b1, 1'b0, {192{1'b1}}, 46'd0, header};
     end
   end
 
