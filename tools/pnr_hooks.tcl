@@ -2,3 +2,14 @@
 
 # Keep the reset gates of synthesis, so that the placed netlist stays easy to prove
 set_opt_config -keep_reset_gates 1
+
+# Even out the register tree as the timer sees it, before the SRAMs are hung on it
+proc after_clock_tree {} {
+  repair_clock_tree -max_skew $::clock_max_skew
+}
+
+# Repair what is left on extracted wires, routing again after each round
+proc after_detail_route {} {
+  repair_routed_timing -setup_margin 0 -hold_margin 0 \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}

@@ -27,3 +27,17 @@ SIM_BUILD = $(SIM) verilate
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# ---------------------------------------------------------------------------
+# Simulation checks (scan shift, four-state reset)
+# ---------------------------------------------------------------------------
+
+# Run from X in four states, one top and one file list a run
+SIM_CHECK_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ps/1ps
+SIM_CHECK_FILES = -f $(1) --top $(2)
+
+# Run netlists at zero delay, with the cell models' paths and timing checks off
+SIM_CHECK_NETLIST := -nospecify
+
+# Scan shift command; the check fills in its own file list and top
+SIM_SCAN_COMMAND = $(SIM_CHECK_RUN) $(SIM_CHECK_NETLIST) $(call SIM_CHECK_FILES,{files},{top})
