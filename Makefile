@@ -3,6 +3,8 @@
 -include tb/bench.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include scripts/layout_checks.mk
+-include scripts/simulation_checks.mk
 include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -10,6 +12,7 @@ export PLATFORM_DIR
 
 PYTHON ?= python3
 IMAGE_RESIZE ?= convert
+GDS_RUN ?= $(PYTHON_EXE)
 
 .PHONY: FORCE
 FORCE:
@@ -27,7 +30,7 @@ define layout_stage
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=build/$(1) PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) -log build/$(1)/logs/$(2).log flow/$(2).tcl \
 	  > /dev/null || { grep -B2 -A8 -m1 "Error" build/$(1)/logs/$(2).log; exit 1; }
-	@grep -h "^saved\|^chain\|Warning: .*flops\|^swapped" build/$(1)/logs/$(2).log || true
+	@grep -h "^saved\|^chain\|Warning: .*flops\|^swapped\|setup_wns_ps\|^took\|^clocked" build/$(1)/logs/$(2).log || true
 endef
 
 # Sources
@@ -69,6 +72,16 @@ build/$(1)/stamps/checks.sha: build/$(1)/stamps/stitch.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/checks.tcl)
 build/$(1)/stamps/place.sha: build/$(1)/stamps/stitch.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/place.tcl $(PNR_HOOKS))
+build/$(1)/stamps/cts.sha: build/$(1)/stamps/place.sha FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(PNR_HOOKS))
+build/$(1)/stamps/groute.sha: build/$(1)/stamps/cts.sha FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(PNR_HOOKS))
+build/$(1)/stamps/route.sha: build/$(1)/stamps/groute.sha FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/detail_route.tcl $(PNR_HOOKS))
+build/$(1)/stamps/finish.sha: build/$(1)/stamps/route.sha FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/finish.tcl)
+build/$(1)/stamps/gds.sha: build/$(1)/stamps/finish.sha FORCE
+	$$(call content_stamp,$$< flow/gds.py $(2))
 build/$(1)/stamps/report.sha: build/$(1)/stamps/place.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/report.tcl flow/picture.tcl)
 build/$(1)/stamps/abstract.sha: build/$(1)/stamps/place.sha FORCE
@@ -88,6 +101,21 @@ build/$(1)/6_stitch.odb: build/$(1)/stamps/stitch.sha build/$(1)/5_gplace.odb
 	$$(call layout_stage,$(1),scan_stitch)
 build/$(1)/7_place.odb: build/$(1)/stamps/place.sha build/$(1)/6_stitch.odb
 	$$(call layout_stage,$(1),place)
+build/$(1)/8_cts.odb: build/$(1)/stamps/cts.sha build/$(1)/7_place.odb
+	$$(call layout_stage,$(1),cts)
+build/$(1)/9_groute.odb: build/$(1)/stamps/groute.sha build/$(1)/8_cts.odb
+	$$(call layout_stage,$(1),global_route)
+build/$(1)/10_route.odb: build/$(1)/stamps/route.sha build/$(1)/9_groute.odb
+	$$(call layout_stage,$(1),detail_route)
+build/$(1)/final.odb: build/$(1)/stamps/finish.sha build/$(1)/10_route.odb
+	$$(call layout_stage,$(1),finish)
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
+
+# Merge the cells' and macros' layouts into the routed layout
+build/$(1)/final.gds: build/$(1)/stamps/gds.sha build/$(1)/final.def
+	LEVEL=$(1) BUILD_DIR=build/$(1) $$(GDS_RUN) flow/gds.py > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+	@tail -2 build/$(1)/logs/gds.log
+
 build/$(1)/reports/place.txt: build/$(1)/stamps/report.sha build/$(1)/7_place.odb
 	$$(call layout_stage,$(1),report)
 	LEVEL=$(1) BUILD_DIR=build/$(1) $$(VIEWER_RUN) flow/picture.tcl > build/$(1)/logs/picture.log 2>&1
@@ -100,6 +128,13 @@ build/$(1)/reports/checks.txt: build/$(1)/stamps/checks.sha build/$(1)/6_stitch.
 	@if grep -E "STA-0(354|363|364|365|366|367|471)" build/$(1)/logs/checks.log; then \
 	  echo "FAIL: a constraint matches nothing"; exit 1; fi
 	@grep "clean" build/$(1)/logs/checks.log > $$@
+
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds
+$(1)-cts: build/$(1)/8_cts.odb
+$(1)-groute: build/$(1)/9_groute.odb
+$(1)-route: build/$(1)/10_route.odb
+$(1)-finish: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
 
 .PHONY: $(1)-record $(1)-floorplan $(1)-pdn $(1)-tap $(1)-scan $(1)-gplace $(1)-stitch $(1)-place $(1)-report $(1)-check $(1)-checks
 $(1)-floorplan: build/$(1)/1_floorplan.odb

@@ -46,10 +46,12 @@ set column_orient(2) R0
 set column_orient(3) R0
 
 # Stack each bank against the top of the core, on the M4 track grid
-set stack_y [snap [expr {$core_top - 2 * $ram_height}] $track_pitch]
+# The two SRAMs of a bank stand a gap apart, because the top pin of the lower
+# one lies at its edge on M4 and would touch the upper one's obstruction.
+set stack_y [snap [expr {$core_top - 2 * $ram_height - $ram_gap}] $track_pitch]
 foreach entry $table_rams {
   lassign $entry bank ram inst
-  set y [expr {$stack_y + $ram * $ram_height}]
+  set y [expr {$stack_y + $ram * ($ram_height + $ram_gap)}]
   place_macro -macro_name [$inst getName] -location [list $column_x($bank) $y] -orientation $column_orient($bank) -exact
   $inst setPlacementStatus FIRM
   puts [format "bank %d sram %d %-40s at %8.3f %8.3f %s" $bank $ram [$inst getName] $column_x($bank) $y $column_orient($bank)]

@@ -8,7 +8,7 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/f
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Floorplan
-set die_area {0 0 155.52 184.68}
+set die_area {0 0 177.12 213.84}
 set aspect_limit 1.5
 set core_margin 0.54
 # Utilisation target of the slice, macros included
@@ -19,6 +19,7 @@ set bank_pattern {bank\D*?(\d)}
 set ram_pattern {sram_(low|high)}
 set ram_rows {low high}
 set channel_width 8.0
+set ram_gap 0.96
 set macro_halo {1.08 0.54}
 set pin_edge bottom
 set pin_layers {M4 M5}
@@ -49,3 +50,29 @@ set clock_layers M4-M6
 
 # Reports
 set picture_width 1000
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is well below the
+# platform's default clock estimate. The SRAMs come off the tree builder's
+# sinks and are clocked ahead of their input registers.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+# At SS a lead of 60 ps on the leaf buffers' output is about 35 ps at FF,
+# which with a register's clock to output covers the SRAMs' 50 ps of hold
+set macro_clock_lead 60
+set macro_clock_buffer_delay 25
+set clock_max_skew 30
+
+# Repair after the tree, at SS for setup and FF for hold
+set setup_margin 20
+set hold_margin 0
+# Setup repair keeps the tree, so that port and scan budgets hold
+set setup_repair_options -skip_last_gasp
+
+# Routing
+set route_layers {M2 M6}
+set route_adjustments {{M2 0.5} {M3 0.3} {M4 0.2} {M5 0.2} {M6 0.2}}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

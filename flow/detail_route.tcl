@@ -1,0 +1,21 @@
+# Detailed routing
+set corners {SS FF}
+source flow/common.tcl
+load_stage 9_groute
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+set reports $build/reports
+file mkdir $reports
+
+# Route on the level's layers and cure antennas
+detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+  -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas
+
+# Repair the last setup and hold misses on extracted wires
+run_hook after_detail_route
+check_antennas
+
+save_stage 10_route

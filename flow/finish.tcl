@@ -1,0 +1,26 @@
+# Fill, final checks and hand-off views
+set corners {SS FF}
+source flow/common.tcl
+load_stage 10_route
+set reports $build/reports
+file mkdir $reports
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the layout and its netlist
+# Extraction drops the router's patches, so the layout is written first.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+puts "saved final"
+
+# Time the routed layout on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $reports/final_setup.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/final_hold.txt
+puts [format "final setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
