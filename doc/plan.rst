@@ -127,30 +127,34 @@ Slice units
      - function
    * - ``slice_ingress``
      - record buffer of ``INGRESS_CREDITS`` (8) entries with one credit for
-       each freed entry, one item a cycle into the hash, config decode (seed
-       and enable of each group, status read, clear)
+       each freed entry, one item a cycle into the hash with the group's seed
+       XOR applied to an update key at the output register, config decode
+       (seed and enable of each group, status read, clear)
    * - ``hash_mixer``
-     - seed XOR, XOR-shift, multiply, XOR-shift, multiply, XOR-shift, in five
-       pipeline stages
+     - XOR-shift, multiply, XOR-shift, multiply, XOR-shift of the seeded key,
+       in five pipeline stages
    * - ``theta_filter``
      - 63-bit theta and 11-bit retained count for each group, rebuild request
        at a count of 960
    * - ``probe_engine``
      - ``PROBES`` entries, double hashing over a 1,024-slot region, in-flight
-       hash match, word lock
+       hash match, word lock, the write word register of each side
    * - ``bank_arbiter``
      - one grant a cycle for each of the eight SRAM ports
    * - ``table_bank`` (four)
      - two ``sram_256x128`` wrappers with their input and output registers and
        the slot compare
+   * - ``region_reader``
+     - one word a cycle of a region for a move or a dump, a buffer of six
+       words, capture of the chosen bin for the rank
    * - ``rebuild_unit``
      - radix select of the new theta, move into the free region, region switch,
        survivor replay, clear of the old region
    * - ``survivor_queue``
      - 64 entries in one ``sram_64x64_2p`` wrapper
    * - ``slice_egress``
-     - one item a cycle to the collector against ``EGRESS_CREDITS`` (8)
-       credits
+     - a reply FIFO of six items, one item a cycle to the collector against
+       ``EGRESS_CREDITS`` (8) credits
 
 The first item of a union packet is the source theta. ``slice_ingress`` hands
 it to the filter, which lowers the group's theta to the smaller of the two,
@@ -171,6 +175,20 @@ The filter closes the compare and the count update in one cycle, so that two
 items of a group in consecutive cycles see each other. The count takes one
 from an admitted insert and gives one back when the probe engine reports a
 duplicate in the same cycle. Lookups never change the count.
+
+Only one probe writes in a cycle, so the written word is registered once for
+the west banks (0 and 1) and once for the east banks (2 and 3), and each bank
+registers only the two slot valid bits of its access. A clear writes zero
+valid bits and leaves the other bits at whatever the write register holds.
+A free slot can therefore hold stale hash bits, and every reader of a slot
+must test its valid bit first. The slot compare in cycle 4 takes the probe's
+hash from its entry, selected by the tag that returns with the word.
+
+The region reader asks for a word while its buffer and the reads in flight
+leave room, and it counts a word that leaves the buffer in the same cycle as
+gone. Six words then keep a move at one word a cycle, and the compare values
+come live from the owner of the scan, which holds them until the reader is
+idle.
 
 Table organisation
 ~~~~~~~~~~~~~~~~~~
@@ -922,6 +940,42 @@ width grows as `Slice floorplan`_ shows. The engine's storage and its read
 multiplexers put the top near 22,000 cells rather than 16,000, still under its
 ceiling of 32,000. Both are confirmed at the first synthesis,
 and the outline and ``PROBES`` are set from those counts.
+
+Slice at synthesis
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the slice at 1.25 ns gives 35,820 cells, 9,434 of them
+registers, with the clock met by 2 ps in the synthesis estimate of the layout.
+The registers are counted by unit below. The slice is still about 1.5 times
+its planned 24,000 cells before placement adds its buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+   * - port registers (``tse_slice``)
+     - 348
+   * - ``slice_ingress``, with the record buffer of 8 x 265
+     - 2,402
+   * - ``probe_engine``, with two write words of 126
+     - 1,663
+   * - ``rebuild_unit``, with the candidate buffer of 16 x 63
+     - 1,625
+   * - ``region_reader``, with its buffer of 6 x 126
+     - 948
+   * - ``hash_mixer``
+     - 896
+   * - ``table_bank``, 4 x 156
+     - 624
+   * - ``slice_egress``, with its FIFO of 6 x 70
+     - 542
+   * - ``theta_filter``
+     - 366
+   * - ``survivor_queue``
+     - 20
+   * - total
+     - 9,434
 
 Scan
 ----

@@ -7,7 +7,6 @@ module hash_mixer #(
   input  logic                 in_valid,
   input  logic                 in_bypass,
   input  logic [63:0]          in_key,
-  input  logic [63:0]          in_seed,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [62:0]          out_hash,
@@ -18,7 +17,6 @@ module hash_mixer #(
   localparam logic [63:0] SECOND_CONSTANT = 64'hc4ceb9fe1a85ec53;
   localparam int SHIFT = 33;
 
-  logic [63:0] seeded;
   logic [63:0] first_input;
 
   logic             stage1_valid;
@@ -59,9 +57,8 @@ module hash_mixer #(
 
   logic [62:0] second_hash;
 
-  // Stage 1: seed, xor-shift, first tree down to four rows
-  assign seeded = in_key ^ in_seed;
-  assign first_input = seeded ^ (seeded >> SHIFT);
+  // Stage 1: xor-shift of the seeded key, first tree down to four rows
+  assign first_input = in_key ^ (in_key >> SHIFT);
 
   constant_multiplier #(
     .WIDTH(64),

@@ -58,9 +58,9 @@ module probe_engine
   output logic [3:0]                  access_valid,
   output logic [3:0]                  access_write,
   output logic [35:0]                 access_address,
-  output logic [511:0]                access_data,
+  output logic [7:0]                  access_slot_valid,
+  output logic [251:0]                write_word,
   output logic [4*TAG_WIDTH-1:0]      access_tag,
-  input  logic [4*TAG_WIDTH-1:0]      array_tag,
   output logic [251:0]                compare_hash,
   input  logic [3:0]                  read_valid,
   input  logic [4*TAG_WIDTH-1:0]      read_tag,
@@ -86,7 +86,6 @@ module probe_engine
   logic [1:0]   entry_group [ENTRIES];
   logic [1:0]   entry_region [ENTRIES];
   logic [9:0]   entry_slot [ENTRIES];
-  logic [9:0]   entry_stride [ENTRIES];
   logic         entry_lookup [ENTRIES];
   logic         entry_move [ENTRIES];
   logic [ENTRIES-1:0] entry_clock;
@@ -139,8 +138,9 @@ module probe_engine
   logic [3:0]             decide_advance;
   logic [3:0]             decide_insert;
   logic [3:0]             decide_duplicate;
+  logic [63:0]            other_slot [4];
   logic                   match_found;
-  logic [INDEX_WIDTH-1:0] match_index;
+  logic [1:0]             match_bank;
 
   logic [2:0]             decrement_next [3];
 
@@ -304,19 +304,29 @@ module probe_engine
       access_write[b] = write_grant[b] | (maint_grant[b] & maint_write[b]);
       if (write_grant[b]) begin
         access_address[9*b +: 9] = writer_address;
-        access_data[128*b +: 128] = writer_data;
+        access_slot_valid[2*b +: 2] = {writer_data[127], writer_data[63]};
         access_tag[TAG_WIDTH*b +: TAG_WIDTH] = {1'b0, writer_chosen};
       end
       else if (maint_grant[b]) begin
         access_address[9*b +: 9] = maint_address[9*b +: 9];
-        access_data[128*b +: 128] = '0;
+        access_slot_valid[2*b +: 2] = 2'b00;
         access_tag[TAG_WIDTH*b +: TAG_WIDTH] = {1'b1, INDEX_WIDTH'(0)};
       end
       else begin
         access_address[9*b +: 9] = read_address_pick;
-        access_data[128*b +: 128] = '0;
+        access_slot_valid[2*b +: 2] = 2'b00;
         access_tag[TAG_WIDTH*b +: TAG_WIDTH] = {1'b0, read_index_pick};
       end
+    end
+  end
+
+  // Register the written word once for each side, west banks 0 and 1 and east
+  // banks 2 and 3. A cycle has at most one probe write, and a clear only has to
+  // zero the slot valid bits, which each bank registers itself. A cleared slot
+  // therefore keeps stale hash bits behind its zero valid bit.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      write_word[126*side +: 126] <= {writer_data[126:64], writer_data[62:0]};
     end
   end
 
@@ -327,10 +337,10 @@ module probe_engine
     end
   end
 
-  // Choose the hash that each bank compares in its array cycle
+  // Choose the hash that each bank compares with its returned word
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      compare_hash[63*b +: 63] = entry_hash[array_tag[TAG_WIDTH*b +: INDEX_WIDTH]];
+      compare_hash[63*b +: 63] = entry_hash[read_tag[TAG_WIDTH*b +: INDEX_WIDTH]];
     end
   end
 
@@ -345,6 +355,7 @@ module probe_engine
       response_probe[b] = read_valid[b] && !read_tag[TAG_WIDTH*b + INDEX_WIDTH];
       found_hash[b] = read_match[2*b + int'(position)];
       found_empty[b] = read_empty[2*b + int'(position)];
+      other_slot[b] = position ? read_data[128*b +: 64] : read_data[128*b + 64 +: 64];
       lookup_hit[b] = response_probe[b] && entry_lookup[probe] && found_hash[b];
     end
   end
@@ -353,12 +364,12 @@ module probe_engine
   always_comb begin
     match_taken = '0;
     match_found = 1'b0;
-    match_index = '0;
+    match_bank = '0;
     for (int b = 0; b < 4; b++) begin
       if (!match_found && match_ready && lookup_hit[b]) begin
         match_taken[b] = 1'b1;
         match_found = 1'b1;
-        match_index = response_index[b];
+        match_bank = 2'(b);
       end
     end
   end
@@ -455,24 +466,34 @@ module probe_engine
       .gated_clk(entry_clock[i])
     );
 
+    logic [62:0] hash_value;
+    logic [1:0]  group_value;
+    logic [1:0]  region_value;
+    logic        lookup_value;
+    logic        move_value;
+
     always_ff @(posedge entry_clock[i]) begin
       if (allocate_item) begin
-        entry_hash[i] <= stage_hash;
-        entry_group[i] <= stage_group;
-        entry_region[i] <= group_region[2*stage_group +: 2];
-        entry_stride[i] <= {stage_hash[18:10], 1'b1};
-        entry_lookup[i] <= stage_lookup;
-        entry_move[i] <= 1'b0;
+        hash_value <= stage_hash;
+        group_value <= stage_group;
+        region_value <= group_region[2*stage_group +: 2];
+        lookup_value <= stage_lookup;
+        move_value <= 1'b0;
       end
       else begin
-        entry_hash[i] <= move_hash;
-        entry_group[i] <= move_group;
-        entry_region[i] <= move_region;
-        entry_stride[i] <= {move_hash[18:10], 1'b1};
-        entry_lookup[i] <= 1'b0;
-        entry_move[i] <= 1'b1;
+        hash_value <= move_hash;
+        group_value <= move_group;
+        region_value <= move_region;
+        lookup_value <= 1'b0;
+        move_value <= 1'b1;
       end
     end
+
+    assign entry_hash[i] = hash_value;
+    assign entry_group[i] = group_value;
+    assign entry_region[i] = region_value;
+    assign entry_lookup[i] = lookup_value;
+    assign entry_move[i] = move_value;
 
     // Keep the other slot of the word for the write
     clock_gate u_other_gate (
@@ -482,17 +503,21 @@ module probe_engine
       .gated_clk(other_clock[i])
     );
 
+    logic [63:0] other_value;
+
     always_ff @(posedge other_clock[i]) begin
-      entry_other[i] <= entry_slot[i][2] ? read_data[128*bank +: 64] : read_data[128*bank + 64 +: 64];
+      other_value <= other_slot[bank];
     end
 
-    // Start at the hash's slot, then step by the odd stride
+    assign entry_other[i] = other_value;
+
+    // Start at the hash's slot, then step by the odd stride from the hash
     always_ff @(posedge clk) begin
       if (load) begin
         entry_slot[i] <= allocate_item ? stage_hash[9:0] : move_hash[9:0];
       end
       else if (decide && decide_advance[bank]) begin
-        entry_slot[i] <= entry_slot[i] + entry_stride[i];
+        entry_slot[i] <= entry_slot[i] + {entry_hash[i][18:10], 1'b1};
       end
     end
   end
@@ -521,7 +546,7 @@ module probe_engine
   end
 
   always_ff @(posedge clk) begin
-    match_hash <= entry_hash[match_index];
+    match_hash <= compare_hash[63*match_bank +: 63];
     cancel_hash <= entry_hash[cancel_index];
   end
 

@@ -95,7 +95,6 @@ module rebuild_unit
   logic        mode_select;
   logic        reader_started;
 
-  logic [62:0] theta_latched;
   logic [62:0] theta_group;
   logic [6:0]  first_top;
   logic [62:0] first_mask;
@@ -129,7 +128,10 @@ module rebuild_unit
   logic [62:0] digit_value_now;
 
   logic [62:0] new_theta;
+  logic        new_theta_load;
+  logic        new_theta_clock;
   logic [10:0] moved_count;
+  logic        finish_clear;
 
   // Candidate buffer of the chosen bin
   logic [62:0]           candidate [CANDIDATES];
@@ -139,6 +141,9 @@ module rebuild_unit
   logic [3:0]            candidate_index;
   logic [CANDIDATES-1:0] candidate_less;
   logic [4:0]            candidate_rank;
+  logic [62:0]           capture_first;
+  logic [62:0]           capture_even;
+  logic [62:0]           capture_odd;
 
   logic        pending_any;
   logic [1:0]  pending_group;
@@ -207,13 +212,13 @@ module rebuild_unit
         value = response_data[128*b + 64*s +: 64];
         slot_match[2*b+s] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b] && value[63]
                               && ((value[62:0] ^ prefix_value) & prefix_mask) == '0;
-        slot_less[2*b+s][3] <= value[62:48] < theta_latched[62:48];
-        slot_equal[2*b+s][3] <= value[62:48] == theta_latched[62:48];
+        slot_less[2*b+s][3] <= value[62:48] < theta_group[62:48];
+        slot_equal[2*b+s][3] <= value[62:48] == theta_group[62:48];
         for (int piece = 0; piece < 3; piece++) begin
-          slot_less[2*b+s][piece] <= value[16*piece +: 16] < theta_latched[16*piece +: 16];
+          slot_less[2*b+s][piece] <= value[16*piece +: 16] < theta_group[16*piece +: 16];
         end
         for (int piece = 1; piece < 3; piece++) begin
-          slot_equal[2*b+s][piece] <= value[16*piece +: 16] == theta_latched[16*piece +: 16];
+          slot_equal[2*b+s][piece] <= value[16*piece +: 16] == theta_group[16*piece +: 16];
         end
         slot_digit[2*b+s] <= window_of(value[62:0], window_top);
       end
@@ -321,10 +326,11 @@ module rebuild_unit
           end
         end
 
-        // Latch theta once the group's last probe has finished or gone to the queue
+        // Start the select once the group's last probe has finished or gone to
+        // the queue. The group's theta is read live from here on, because the
+        // filter diverts the group's items and holds it until the finish.
         STATE_CANCEL: begin
           if (!group_busy[group]) begin
-            theta_latched <= theta_group;
             old_region <= region[group];
             rebuilding <= 1'b1;
             mode_select <= 1'b0;
@@ -389,7 +395,6 @@ module rebuild_unit
           if (pipeline_empty) begin
             reader_start <= 1'b1;
             reader_started <= 1'b0;
-            new_theta <= theta_latched;
             state <= STATE_MOVE;
           end
         end
@@ -411,9 +416,6 @@ module rebuild_unit
         end
 
         STATE_RANK_CHECK: begin
-          if (candidate_rank == 5'(rank - 11'd1)) begin
-            new_theta <= candidate[candidate_index];
-          end
           candidate_index <= candidate_index + 4'd1;
           if (5'(candidate_index) + 5'd1 == candidate_count) begin
             candidate_index <= '0;
@@ -444,9 +446,7 @@ module rebuild_unit
           end
           else begin
           finish_valid <= 1'b1;
-          finish_group <= group;
-          finish_theta <= new_theta;
-          finish_count <= moved_count;
+          finish_clear <= 1'b0;
           region[group] <= free_region;
           free_region <= old_region;
           rebuilding <= 1'b0;
@@ -477,9 +477,7 @@ module rebuild_unit
 
         STATE_CLEAR_FINISH: begin
           finish_valid <= 1'b1;
-          finish_group <= group;
-          finish_theta <= THETA_MAX;
-          finish_count <= '0;
+          finish_clear <= 1'b1;
           state <= STATE_IDLE;
         end
 
@@ -493,8 +491,8 @@ module rebuild_unit
   // Move the hashes below the new bound into the free region
   assign reader_region = old_region;
   assign reader_mask = mode_select ? prefix_mask : {63{1'b1}};
-  assign reader_bound = mode_select ? prefix_value : theta_latched;
-  assign reader_limit = theta_latched;
+  assign reader_bound = mode_select ? prefix_value : theta_group;
+  assign reader_limit = theta_group;
 
   // Collect the candidates, two slots a cycle at most
   always_ff @(posedge clk) begin
@@ -504,6 +502,15 @@ module rebuild_unit
     else if (state == STATE_MOVE) begin
       candidate_count <= candidate_count + 5'(capture_valid[0]) + 5'(capture_valid[1]);
     end
+  end
+
+  // Steer the two captures onto an even and an odd bus, so that each entry
+  // has one source. The first capture lands at candidate_count and the second
+  // one above it.
+  always_comb begin
+    capture_first = capture_valid[0] ? capture_value[62:0] : capture_value[125:63];
+    capture_even = candidate_count[0] ? capture_value[125:63] : capture_first;
+    capture_odd = candidate_count[0] ? capture_first : capture_value[125:63];
   end
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
@@ -519,9 +526,13 @@ module rebuild_unit
       .gated_clk(candidate_clock[k])
     );
 
+    logic [62:0] candidate_value;
+
     always_ff @(posedge candidate_clock[k]) begin
-      candidate[k] <= take_low ? capture_value[62:0] : capture_value[125:63];
+      candidate_value <= k % 2 == 0 ? capture_even : capture_odd;
     end
+
+    assign candidate[k] = candidate_value;
   end
 
   // Compare the candidate under rank with every candidate
@@ -544,6 +555,20 @@ module rebuild_unit
     end
   end
 
+  // Start the new theta at the old one and replace it with the candidate of the wanted rank
+  assign new_theta_load = rst_n && ((state == STATE_MOVE_DRAIN && pipeline_empty) || (state == STATE_RANK_CHECK && candidate_rank == 5'(rank - 11'd1)));
+
+  clock_gate u_theta_gate (
+    .clk(clk),
+    .enable(new_theta_load),
+    .scan_en(scan_en),
+    .gated_clk(new_theta_clock)
+  );
+
+  always_ff @(posedge new_theta_clock) begin
+    new_theta <= state == STATE_MOVE_DRAIN ? theta_group : candidate[candidate_index];
+  end
+
   assign candidate_move_valid = state == STATE_MOVE_CANDIDATES && candidate_below[candidate_index];
   assign candidate_move_hash = candidate[candidate_index];
   assign move_region = free_region;
@@ -551,6 +576,11 @@ module rebuild_unit
   assign hold = pending_any || state inside {STATE_DRAIN, STATE_CANCEL, STATE_MOVE_DRAIN, STATE_MOVE};
   assign cancel_active = state == STATE_CANCEL;
   assign divert_group = group;
+
+  // Hand the result to the filter, new_theta and moved_count hold until the next take
+  assign finish_group = group;
+  assign finish_theta = finish_clear ? THETA_MAX : new_theta;
+  assign finish_count = finish_clear ? '0 : moved_count;
   assign busy = state != STATE_IDLE;
   assign group_region = {region[2], region[1], region[0]};
 

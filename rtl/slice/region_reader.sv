@@ -2,16 +2,19 @@
 module region_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [1:0]   start_region,
-  input  logic [62:0]  start_mask,
-  input  logic [62:0]  start_bound,
-  input  logic [62:0]  start_limit,
   input  logic         start_owner,
   output logic         busy,
   output logic         reading,
   output logic         owner,
+
+  // Compare values, held by the owner until the scan ends
+  input  logic [62:0]  mask,
+  input  logic [62:0]  bound,
+  input  logic [62:0]  limit,
 
   // Maintenance reads, one word a cycle
   output logic         maint_request,
@@ -32,12 +35,11 @@ module region_reader (
   output logic [125:0] capture_value
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
 
   logic [1:0]  region;
-  logic [62:0] mask;
-  logic [62:0] bound;
-  logic [62:0] limit;
   logic        active;
   logic [7:0]  word_pointer [4];
   logic [1:0]  next_bank;
@@ -45,7 +47,7 @@ module region_reader (
   logic        words_left;
   logic        pick_found;
   logic [1:0]  pick_bank;
-  logic [3:0]  outstanding;
+  logic [COUNT_WIDTH-1:0] outstanding;
 
   logic [127:0] response_word;
   logic         response_any;
@@ -53,10 +55,11 @@ module region_reader (
   logic [1:0]   capture;
 
   logic [1:0]   buffer_keep [DEPTH];
-  logic [127:0] buffer_word [DEPTH];
-  logic [2:0]   buffer_head;
-  logic [2:0]   buffer_tail;
-  logic [3:0]   buffer_count;
+  logic [125:0] buffer_word [DEPTH];
+  logic [DEPTH-1:0] buffer_clock;
+  logic [POINTER_WIDTH-1:0] buffer_head;
+  logic [POINTER_WIDTH-1:0] buffer_tail;
+  logic [COUNT_WIDTH-1:0]   buffer_count;
   logic         push;
   logic         pop;
   logic         head_high;
@@ -66,9 +69,6 @@ module region_reader (
   always_ff @(posedge clk) begin
     if (start) begin
       region <= start_region;
-      mask <= start_mask;
-      bound <= start_bound;
-      limit <= start_limit;
       owner <= start_owner;
     end
   end
@@ -94,8 +94,9 @@ module region_reader (
   assign reading = active && (words_left || outstanding != '0);
   assign busy = active;
 
-  // Read one word a cycle while the buffer has room for it
-  assign maint_request = active && pick_found && (buffer_count + outstanding) < 4'(DEPTH);
+  // Read one word a cycle while the buffer has room for it, counting the
+  // word that leaves this cycle as gone
+  assign maint_request = active && pick_found && (COUNT_WIDTH+1)'(buffer_count) + (COUNT_WIDTH+1)'(outstanding) < (COUNT_WIDTH+1)'(DEPTH) + (COUNT_WIDTH+1)'(pop);
   assign maint_bank = pick_bank;
   assign maint_address = {region, word_pointer[pick_bank][6:0]};
 
@@ -120,7 +121,7 @@ module region_reader (
   // Hand out the kept slots, low slot first
   assign head_high = !buffer_keep[buffer_head][0];
   assign item_valid = buffer_count != '0;
-  assign item_value = head_high ? buffer_word[buffer_head][126:64] : buffer_word[buffer_head][62:0];
+  assign item_value = head_high ? buffer_word[buffer_head][125:63] : buffer_word[buffer_head][62:0];
   assign take = item_valid && item_ready;
   assign pop = take && (head_high || !buffer_keep[buffer_head][1]);
 
@@ -151,22 +152,38 @@ module region_reader (
         word_pointer[pick_bank] <= word_pointer[pick_bank] + 8'd1;
         next_bank <= pick_bank + 2'd1;
       end
-      outstanding <= outstanding + 4'(maint_request && maint_grant) - 4'(active && response_any);
+      outstanding <= outstanding + COUNT_WIDTH'(maint_request && maint_grant) - COUNT_WIDTH'(active && response_any);
       if (push) begin
-        buffer_tail <= buffer_tail + 3'd1;
+        buffer_tail <= buffer_tail == POINTER_WIDTH'(DEPTH - 1) ? '0 : buffer_tail + 1'b1;
       end
       if (pop) begin
-        buffer_head <= buffer_head + 3'd1;
+        buffer_head <= buffer_head == POINTER_WIDTH'(DEPTH - 1) ? '0 : buffer_head + 1'b1;
       end
-      buffer_count <= buffer_count + 4'(push) - 4'(pop);
+      buffer_count <= buffer_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
       capture_valid <= active ? capture : 2'b00;
     end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(push && buffer_tail == POINTER_WIDTH'(i)),
+      .scan_en(scan_en),
+      .gated_clk(buffer_clock[i])
+    );
+
+    logic [125:0] word_value;
+
+    always_ff @(posedge buffer_clock[i]) begin
+      word_value <= {response_word[126:64], response_word[62:0]};
+    end
+
+    assign buffer_word[i] = word_value;
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
       buffer_keep[buffer_tail] <= keep;
-      buffer_word[buffer_tail] <= response_word;
     end
     if (take && !pop) begin
       buffer_keep[buffer_head][0] <= 1'b0;

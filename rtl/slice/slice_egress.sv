@@ -51,7 +51,8 @@ module slice_egress
   localparam logic [1:0] REQUEST_DUMP = 2'd2;
   localparam logic [1:0] REQUEST_STATUS = 2'd3;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int ENTRY_WIDTH = 70;
 
   typedef enum logic [2:0] {
@@ -68,6 +69,7 @@ module slice_egress
   logic [1:0]  kind;
   logic [1:0]  request_kind;
   logic [63:0] seed;
+  logic        seed_clock;
   logic        enable;
   logic [1:0]  status_step;
   logic [31:0] reply_items;
@@ -79,8 +81,8 @@ module slice_egress
   // Output FIFO of reply items
   logic [ENTRY_WIDTH-1:0] fifo_entry [DEPTH];
   logic [DEPTH-1:0]       fifo_clock;
-  logic [2:0]  fifo_head;
-  logic [2:0]  fifo_tail;
+  logic [POINTER_WIDTH-1:0] fifo_head;
+  logic [POINTER_WIDTH-1:0] fifo_tail;
   logic [3:0]  fifo_count;
   logic [3:0]  credits;
 
@@ -164,7 +166,6 @@ module slice_egress
           if (request_valid) begin
             group <= request_group;
             kind <= request_kind;
-            seed <= request_seed;
             enable <= request_enable;
             status_step <= '0;
             state <= request_type == REQUEST_END ? STATE_END : STATE_THETA;
@@ -214,6 +215,18 @@ module slice_egress
     end
   end
 
+  // Take the seed of an accepted request on a gated clock
+  clock_gate u_seed_gate (
+    .clk(clk),
+    .enable(rst_n && state == STATE_IDLE && request_valid),
+    .scan_en(scan_en),
+    .gated_clk(seed_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
+    seed <= request_seed;
+  end
+
   assign reader_region = group_region[2*group +: 2];
   assign reader_bound = theta_group;
 
@@ -243,10 +256,10 @@ module slice_egress
     end
     else begin
       if (push) begin
-        fifo_tail <= fifo_tail + 3'd1;
+        fifo_tail <= fifo_tail == POINTER_WIDTH'(DEPTH - 1) ? '0 : fifo_tail + 1'b1;
       end
       if (send) begin
-        fifo_head <= fifo_head + 3'd1;
+        fifo_head <= fifo_head == POINTER_WIDTH'(DEPTH - 1) ? '0 : fifo_head + 1'b1;
       end
       fifo_count <= fifo_count + 4'(push) - 4'(send);
       credits <= credits + 4'(credit_return) - 4'(send);
@@ -256,14 +269,18 @@ module slice_egress
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     clock_gate u_gate (
       .clk(clk),
-      .enable(push && fifo_tail == 3'(i)),
+      .enable(push && fifo_tail == POINTER_WIDTH'(i)),
       .scan_en(scan_en),
       .gated_clk(fifo_clock[i])
     );
 
+    logic [ENTRY_WIDTH-1:0] entry_value;
+
     always_ff @(posedge fifo_clock[i]) begin
-      fifo_entry[i] <= {push_end, push_first, kind, group, push_item};
+      entry_value <= {push_end, push_first, kind, group, push_item};
     end
+
+    assign fifo_entry[i] = entry_value;
   end
 
   assign send_valid = send;

@@ -38,7 +38,6 @@ module slice_ingress
   output logic         item_valid,
   output logic         item_bypass,
   output logic [63:0]  item_key,
-  output logic [63:0]  item_seed,
   output logic [1:0]   item_group,
   output logic [1:0]   item_kind,
 
@@ -124,14 +123,28 @@ module slice_ingress
       .gated_clk(entry_clock[i])
     );
 
+    logic [2:0]   opcode_value;
+    logic [1:0]   group_value;
+    logic         first_value;
+    logic         last_value;
+    logic [1:0]   count_value;
+    logic [255:0] data_value;
+
     always_ff @(posedge entry_clock[i]) begin
-      entry_opcode[i] <= record_opcode;
-      entry_group[i] <= record_group;
-      entry_first[i] <= record_first;
-      entry_last[i] <= record_last;
-      entry_count[i] <= record_count;
-      entry_data[i] <= record_data;
+      opcode_value <= record_opcode;
+      group_value <= record_group;
+      first_value <= record_first;
+      last_value <= record_last;
+      count_value <= record_count;
+      data_value <= record_data;
     end
+
+    assign entry_opcode[i] = opcode_value;
+    assign entry_group[i] = group_value;
+    assign entry_first[i] = first_value;
+    assign entry_last[i] = last_value;
+    assign entry_count[i] = count_value;
+    assign entry_data[i] = data_value;
   end
 
   // Look at the head record
@@ -309,17 +322,21 @@ module slice_ingress
       .gated_clk(seed_clock[g])
     );
 
+    logic [63:0] seed_value;
+
     always_ff @(posedge seed_clock[g]) begin
       if (!rst_n) begin
-        seed[g] <= '0;
+        seed_value <= '0;
       end
       else begin
-        seed[g] <= head_data[127:64];
+        seed_value <= head_data[127:64];
       end
     end
+
+    assign seed[g] = seed_value;
   end
 
-  // Register the item for the hash
+  // Register the item for the hash, an update key with its seed applied
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
@@ -338,8 +355,7 @@ module slice_ingress
     end
     else if (issue) begin
       item_bypass <= head_opcode != OP_UPDATE;
-      item_key <= head_item;
-      item_seed <= seed[head_group];
+      item_key <= head_opcode == OP_UPDATE ? head_item ^ seed[head_group] : head_item;
       item_group <= head_group;
       if (head_opcode == OP_INTERSECT) begin
         item_kind <= KIND_LOOKUP;

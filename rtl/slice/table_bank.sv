@@ -8,10 +8,10 @@ module table_bank #(
   input  logic                 access_valid,
   input  logic                 access_write,
   input  logic [8:0]           access_address,
-  input  logic [127:0]         access_data,
+  input  logic [1:0]           access_slot_valid,
+  input  logic [125:0]         write_word,
   input  logic [TAG_WIDTH-1:0] access_tag,
 
-  output logic [TAG_WIDTH-1:0] array_tag,
   input  logic [62:0]          compare_hash,
 
   output logic                 read_valid,
@@ -25,16 +25,17 @@ module table_bank #(
   logic                 input_valid;
   logic                 input_write;
   logic [8:0]           input_address;
+  logic [1:0]           input_slot_valid;
   logic [127:0]         input_data;
   logic [TAG_WIDTH-1:0] input_tag;
 
   logic                 array_valid;
+  logic [TAG_WIDTH-1:0] array_tag;
   logic                 array_high;
   logic [8:0]           array_address;
 
   logic [127:0]         low_data;
   logic [127:0]         high_data;
-  logic [62:0]          read_hash;
 
   // Register the granted access at the SRAM inputs
   always_ff @(posedge clk) begin
@@ -49,9 +50,12 @@ module table_bank #(
   always_ff @(posedge clk) begin
     input_write <= access_write;
     input_address <= access_address;
-    input_data <= access_data;
+    input_slot_valid <= access_slot_valid;
     input_tag <= access_tag;
   end
+
+  // Take the slots from the shared write register and their valid bits from this bank
+  assign input_data = {input_slot_valid[1], write_word[125:63], input_slot_valid[0], write_word[62:0]};
 
   // Address bit 8 picks the SRAM, so regions 0 and 1 sit in the low one
   sram_256x128 u_sram_low (
@@ -88,7 +92,7 @@ module table_bank #(
     array_address <= input_address;
   end
 
-  // Register the word and the hash it is compared with
+  // Register the word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -102,13 +106,12 @@ module table_bank #(
     read_tag <= array_tag;
     read_address <= array_address;
     read_data <= array_high ? high_data : low_data;
-    read_hash <= compare_hash;
   end
 
-  // Compare both slots, bit 63 of a slot is its valid bit
+  // Compare both slots with the probe's hash, bit 63 of a slot is its valid bit
   assign read_empty[0] = ~read_data[63];
   assign read_empty[1] = ~read_data[127];
-  assign read_match[0] = read_data[63] & (read_data[62:0] == read_hash);
-  assign read_match[1] = read_data[127] & (read_data[126:64] == read_hash);
+  assign read_match[0] = read_data[63] & (read_data[62:0] == compare_hash);
+  assign read_match[1] = read_data[127] & (read_data[126:64] == compare_hash);
 
 endmodule

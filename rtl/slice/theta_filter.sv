@@ -66,6 +66,7 @@ module theta_filter
   logic [1:0]  stage_group;
   logic [62:0] stage_value;
   logic [2:0]  stage_action;
+  logic        divert_theta;
 
   logic [10:0] count_next [3];
   logic [2:0]  admit;
@@ -168,9 +169,12 @@ module theta_filter
   always_ff @(posedge clk) begin
     probe_group <= stage_group;
     probe_hash <= stage_value;
+    divert_theta <= stage_action == ACTION_DIVERT_THETA;
     probe_lookup <= stage_action == ACTION_LOOKUP;
-    divert_entry <= {stage_action == ACTION_DIVERT_THETA, stage_value};
   end
+
+  // Survivors share the admitted item's value register
+  assign divert_entry = {divert_theta, probe_hash};
 
   assign theta_all = {theta[2], theta[1], theta[0]};
   assign count_all = {count[2], count[1], count[0]};

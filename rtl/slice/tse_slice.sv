@@ -87,7 +87,6 @@ module tse_slice
   logic         item_valid;
   logic         item_bypass;
   logic [63:0]  item_key;
-  logic [63:0]  item_seed;
   logic [1:0]   item_group;
   logic [1:0]   item_kind;
   logic         request_valid;
@@ -166,9 +165,9 @@ module tse_slice
   logic [3:0]            access_valid;
   logic [3:0]            access_write;
   logic [35:0]           access_address;
-  logic [511:0]          access_data;
+  logic [7:0]            access_slot_valid;
+  logic [251:0]          write_word;
   logic [4*TAG_WIDTH-1:0] access_tag;
-  logic [4*TAG_WIDTH-1:0] array_tag;
   logic [251:0]          compare_hash;
   logic [3:0]            read_valid;
   logic [4*TAG_WIDTH-1:0] read_tag;
@@ -260,7 +259,6 @@ module tse_slice
     .item_valid(item_valid),
     .item_bypass(item_bypass),
     .item_key(item_key),
-    .item_seed(item_seed),
     .item_group(item_group),
     .item_kind(item_kind),
     .request_valid(request_valid),
@@ -283,7 +281,6 @@ module tse_slice
     .in_valid(item_valid),
     .in_bypass(item_bypass),
     .in_key(item_key),
-    .in_seed(item_seed),
     .in_tag({item_group, item_kind}),
     .out_valid(filter_valid),
     .out_hash(filter_value),
@@ -356,9 +353,9 @@ module tse_slice
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
-    .access_data(access_data),
+    .access_slot_valid(access_slot_valid),
+    .write_word(write_word),
     .access_tag(access_tag),
-    .array_tag(array_tag),
     .compare_hash(compare_hash),
     .read_valid(read_valid),
     .read_tag(read_tag),
@@ -378,9 +375,9 @@ module tse_slice
       .access_valid(access_valid[b]),
       .access_write(access_write[b]),
       .access_address(access_address[9*b +: 9]),
-      .access_data(access_data[128*b +: 128]),
+      .access_slot_valid(access_slot_valid[2*b +: 2]),
+      .write_word(write_word[126*(b/2) +: 126]),
       .access_tag(access_tag[TAG_WIDTH*b +: TAG_WIDTH]),
-      .array_tag(array_tag[TAG_WIDTH*b +: TAG_WIDTH]),
       .compare_hash(compare_hash[63*b +: 63]),
       .read_valid(read_valid[b]),
       .read_tag(read_tag[TAG_WIDTH*b +: TAG_WIDTH]),
@@ -454,25 +451,27 @@ module tse_slice
     .scan_en(scan_en)
   );
 
-  // Start the reader for a move or for a dump, which never overlap
+  // Start the reader for a move or for a dump, which never overlap. Each
+  // owner holds its compare values steady until the reader is idle.
   assign reader_start = unit_reader_start || egress_reader_start;
   assign reader_region = unit_reader_start ? unit_reader_region : egress_reader_region;
-  assign reader_mask = unit_reader_start ? unit_reader_mask : {63{1'b1}};
-  assign reader_bound = unit_reader_start ? unit_reader_bound : egress_reader_bound;
+  assign reader_mask = reader_owner ? unit_reader_mask : {63{1'b1}};
+  assign reader_bound = reader_owner ? unit_reader_bound : egress_reader_bound;
   assign reader_item_ready = reader_owner ? move_ready : egress_reader_ready;
 
   region_reader u_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(reader_start),
     .start_region(reader_region),
-    .start_mask(reader_mask),
-    .start_bound(reader_bound),
-    .start_limit(unit_reader_start ? reader_limit : {63{1'b1}}),
     .start_owner(unit_reader_start),
     .busy(reader_busy),
     .reading(reader_reading),
     .owner(reader_owner),
+    .mask(reader_mask),
+    .bound(reader_bound),
+    .limit(reader_limit),
     .maint_request(reader_request),
     .maint_bank(reader_bank),
     .maint_address(reader_address),
@@ -538,6 +537,8 @@ module tse_slice
     if (!rst_n) begin
       ing_credit <= 1'b0;
       egr_valid <= 1'b0;
+      egr_first <= 1'b0;
+      egr_end <= 1'b0;
       sts_ready <= 1'b0;
       sts_busy <= 1'b0;
       sts_rebuild <= 1'b0;
@@ -545,6 +546,8 @@ module tse_slice
     else begin
       ing_credit <= record_free;
       egr_valid <= send_valid;
+      egr_first <= send_valid & send_first;
+      egr_end <= send_valid & send_end;
       sts_ready <= ready;
       sts_busy <= record_valid || ingress_busy || pipeline_count != '0 || !probe_idle || unit_busy || request_pending != '0 || queue_count != '0 || reader_busy || egress_busy;
       sts_rebuild <= rebuilding;
@@ -555,8 +558,6 @@ module tse_slice
     egr_item <= send_item;
     egr_group <= send_group;
     egr_kind <= send_kind;
-    egr_first <= send_first;
-    egr_end <= send_end;
   end
 
 endmodule
