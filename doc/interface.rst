@@ -497,5 +497,5 @@ inside the slice next to its pin. The scan ports are not.
 
 An abort record carries no items and has ``ing_last`` = 1. The slice may send
 an ``egr_`` item only while it holds a collector credit. It holds
-``EGRESS_CREDITS`` (8) credits after reset, and the engine holds
+``EGRESS_CREDITS`` (5) credits after reset, and the engine holds
 ``INGRESS_CREDITS`` (8) for each slice.

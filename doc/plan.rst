@@ -67,10 +67,11 @@ and every item then meets its group's theta in the filter. Admitted items
 become probes into the group's table region. Intersect matches, dump contents
 and status replies leave the slice one item a cycle on its ``egr_`` port.
 
-``collector`` packs the items of each slice four to a flit and sends whole
-flits round robin over the slices, as packets of up to eight data flits. The
-egress FIFO carries the flits to ``noc_tx`` in ``noc_clk``, which sends one
-whenever it holds a router credit.
+``collector`` gathers the items of each slice into packets of a header and
+one data flit, up to seven items each, and writes whole packets into the
+egress FIFO round robin over the slices. The FIFO carries them to ``noc_tx``
+in ``noc_clk``, which sends one flit whenever it holds a router credit and
+adds each reply's end packet itself.
 
 Engine units
 ------------
@@ -97,14 +98,15 @@ Engine units
      - one register stage for the north row, forward and return
    * - ``collector``
      - ``core_clk``
-     - an input buffer of ``EGRESS_CREDITS`` (8) items and a four-item packing
-       register for each slice, round-robin flit selection, end packets
+     - an input buffer of ``EGRESS_CREDITS`` (5) items and a seven-item packet
+       register for each slice, round-robin packet selection
    * - ``cdc_fifo`` (egress)
      - both
      - 8 records of 258 bits, written on ``core_clk``
    * - ``noc_tx``
      - ``noc_clk``
-     - link output registers, router credit count, abort flit
+     - link output registers, router credit count, end packets, the egress
+       link's reset rules (abort flit, aborted ends, drops after a link reset)
    * - ``status``
      - ``core_clk``
      - ``stat_ready``, ``stat_busy``, ``stat_rebuild``, ``stat_discards``,
@@ -154,7 +156,7 @@ Slice units
      - 64 entries in one ``sram_64x64_2p`` wrapper
    * - ``slice_egress``
      - a reply FIFO of six items, one item a cycle to the collector against
-       ``EGRESS_CREDITS`` (8) credits
+       ``EGRESS_CREDITS`` (5) credits
 
 The first item of a union packet is the source theta. ``slice_ingress`` hands
 it to the filter, which lowers the group's theta to the smaller of the two,
@@ -424,16 +426,109 @@ way, which are about ``(T - L)/4``. Full rate therefore needs
 speeds. The buffer of four entries in the first plan gave about 3.5 items a
 cycle at ``L = 4``, which is design review finding DR-4.
 
-The egress loop from a slice through ``spine_stage`` to the collector buffer
-and back is also 7 registers for the north row. ``EGRESS_CREDITS`` of 8 keep a
-slice sending one item a cycle.
-
 The ingress FIFO covers the link loop. From a pop on the core side the read
 pointer takes one ``core_clk`` register and three ``noc_clk`` cycles through
 the synchroniser, then one cycle to ``rx_credit``, two cycles in the router
 (an assumption, see Lorcha-TSE integration notes), and two cycles to write the
 flit. The write pointer then takes three ``core_clk`` cycles back. The loop is
 about 13 ``noc_clk`` cycles, which the 16 entries cover at the full link rate.
+
+Egress
+~~~~~~
+
+The collector gathers each slice's items into packets of a header and one
+data flit. Header lanes 1 to 3 carry the first three items and the data flit
+the next four, so a full packet carries seven items in two FIFO records and
+two link flits. A packet closes when it is full or when it takes the reply
+count. The count goes into the lane after the last item, marked by bit 63,
+which no reply item has set. ``noc_tx`` finds that lane, sends it as all ones and adds
+the end packet after the packet's tail. A count that finds its packet full
+starts a packet of its own, which ``noc_tx`` sends as the end packet alone.
+A header record also carries its slice and local group in lane 0 bits 22:18
+for ``noc_tx``, which clears them on the link.
+
+The FIFO takes one record a core cycle and the link sends one flit a
+``noc_clk`` cycle. Take the reply of an intersect packet of 32 matching items
+as the case to size for. Its 33 items fill five packets, and its count rides
+in the fifth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per reply of 32 matches
+     - records or flits
+     - core cycles
+     - matches per 1000 core cycles
+   * - FIFO writes
+     - 10
+     - 10
+     - 3,200
+   * - link flits at 800 MHz (1.25 a core cycle)
+     - 12
+     - 9.6
+     - 3,333
+   * - link flits at 830 MHz (1.2048 a core cycle)
+     - 12
+     - 9.96
+     - 3,213
+
+The FIFO write port is therefore the bound, at about 3.2 matches a core
+cycle. No packing does much better. A record holds at most four items, so
+33 items need at least nine records, which caps the rate at 3,556 at either
+speed. The 3,600 of four slices answering one match a cycle needs an egress
+FIFO that takes more than one record a core cycle.
+
+Each slice has an input buffer of ``EGRESS_CREDITS`` entries and the packet
+register. The buffer returns a credit as an item moves into the packet
+register, so it only has to cover the credit loop while the packet register
+takes items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register in the egress credit loop
+     - north row
+     - south row
+   * - slice ``egr_`` output register
+     - 1
+     - 1
+   * - ``spine_stage`` forward
+     - 1
+     -
+   * - collector buffer entry
+     - 1
+     - 1
+   * - collector credit register
+     - 1
+     - 1
+   * - ``spine_stage`` return
+     - 1
+     -
+   * - slice ``egr_credit`` input register
+     - 1
+     - 1
+   * - slice credit count
+     - 1
+     - 1
+   * - loop in cycles
+     - 7
+     - 5
+
+Four slices at the FIFO bound each send 34 items in 40 cycles, 0.85 a cycle.
+With ``EGRESS_CREDITS`` at 5 a south-row slice sends one item a cycle and a
+north-row slice 5/7 of one, so four north-row slices reach about 2.7 matches
+a core cycle. A sixth credit would lift the north row to the bound for 552
+flops more, which the cell ceiling does not allow. A slice holds 5 items of
+69 bits in its buffer, the reply count flag sharing bit 63, and 7 of 64 bits
+in its packet register. With pointers, fill count and the packet's group,
+kind and first flag that is about 813 flops a slice and 6,540 for the
+collector, against 6,712 for the eight-entry buffer and four-lane packing
+register before.
+
+The bench's ``intersect_rate`` run measures 1,684 input items per 1,000 core
+cycles. The slices set that figure, not the egress. Every lookup holds a probe
+from its issue until its result, and with ``PROBES`` at 8 a slice issues
+about 0.42 lookups a cycle.
 
 Head-of-line blocking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -571,14 +666,21 @@ kept and the reader empties the FIFO one Gray step at a time.
 During a core reset alone, the core side empties the ingress FIFO one record a
 cycle, and ``noc_rx`` discards every packet that overlaps the reset. The NoC
 side empties the egress FIFO, and ``noc_tx`` closes an open packet with the
-abort flit when it next holds a credit.
+abort flit when it next holds a credit. ``noc_tx`` keeps the open reply of
+each slice (one at most, since a slice sends its replies in order), with its
+kind and local group, from the reply's first header to its end header. After
+the abort flit it sends every open reply an end header followed by another
+abort flit, which is the aborted end. Records written after the core reset
+wait until the last aborted end has gone.
 
 During a NoC reset alone, the core side takes the write pointer that it sees
 two cycles after it has seen the reset. That pointer marks the cut. When
 ``dispatch`` has popped up to it, it sends an abort record (opcode 7, last
 flag set) to every slice whose packet is still open, and the slice finishes
 that packet as if its last record had come (DR-1). After the reset ``noc_tx``
-drops egress records up to the next packet start.
+drops the data records up to the next header, and then every packet of a
+slice up to that slice's next header with ``first`` set. While ``noc_rst_n`` is
+low it pops no record, so nothing in the FIFO is lost to the reset itself.
 
 The minimum lengths are 32 cycles of each clock, as Lorcha-TSE interface,
 Clocks and resets states. They cover the following.
@@ -782,9 +884,9 @@ spreads from there along the south strip. The supply pins are the M6 straps.
 Engine floorplan
 ----------------
 
-The engine is about 664 x 418 um (1.59 to 1), about 277,550 um2, with its long
-south edge against the router. Signals use M1 to M7, and M8 and M9 carry power
-only.
+The engine is 752.49 x 476.55 um (1.58 to 1), about 358,600 um2, with its
+long south edge against the router. Signals use M1 to M7, and M8 and M9 carry
+power only.
 
 .. list-table::
    :header-rows: 1
@@ -794,44 +896,74 @@ only.
      - size (um)
    * - south strip
      - (0, 0)
-     - 664 x 30
+     - 752.49 x 32.83
    * - ``u_slice0`` to ``u_slice3`` (south row, west to east)
-     - (6, 34), (173, 34), (340, 34), (507, 34)
-     - 155 x 184 each
+     - (4.32, 32.83), (193.10, 32.83), (381.89, 32.83), (570.67, 32.83)
+     - 177.12 x 213.84 each
    * - channel between the rows
-     - (6, 218)
-     - 656 x 12
+     - (4.32, 246.67)
+     - 743.47 x 11.66
    * - ``u_slice4`` to ``u_slice7`` (north row, west to east)
-     - (6, 230), (173, 230), (340, 230), (507, 230)
-     - 155 x 184 each
+     - (4.32, 258.34), (193.10, 258.34), (381.89, 258.34), (570.67, 258.34)
+     - 177.12 x 213.84 each
    * - vertical channels
-     - x = 161, 328, 495
-     - 12 wide
+     - x = 181.44, 370.22, 559.01
+     - 11.66 wide
 
-The width is ``6 + 4 x 155 + 3 x 12 + 2 = 664`` um, with a 6 um west margin
-for the west-edge wires and 2 um on the east. The height is
-``30 + 4 + 184 + 12 + 184 + 4 = 418`` um, where the 4 um above the strip
-leaves room to reach the south row's pins. Both rows use the same orientation
-(R0), and the north row's pins face the channel between the rows. The channels
-are 12 um, the limit of Lorcha-TSE requirements, and their rows are shorter
-than 14 um where they meet the slices. The floorplan script places their taps
-as in the slice.
+The slice origins lie on a 0.432 um grid, which keeps the sites and the M5
+tracks of both levels in step. A slice and a 12 um channel make 189.12 um,
+which snaps down to a step of 188.784 um, so every channel is 11.664 um, inside
+the 12 um limit of Lorcha-TSE requirements. The width is
+``4.32 + 4 x 177.12 + 3 x 11.664 + 4.70 = 752.49`` um, a whole number of
+sites, with the two rows centred. The height is
+``32.83 + 213.84 + 11.664 + 213.84 + 4.37 = 476.55`` um, a whole number of
+rows, where the strip is 32.4 um above the core edge snapped to the grid.
+The slices cover 85% of the core, and with the top's cells the utilisation is
+87%, under the 90% limit in the settings. Both rows use the same orientation
+(R0), and the north row's pins face the channel between the rows.
 
 The strip holds ``noc_rx``, ``noc_tx``, both FIFOs, ``dispatch``,
 ``collector`` and ``status``. Under the link pins it is laid out by bit. The
 column under ``rx_data[i]`` and ``tx_data[i]`` holds the link registers, the
 24 FIFO bits and the collector's packing bits of that bit. The NoC-side
-registers thus sit within a few microns of their pins. A bit column is 1.15 um wide
-and about half full.
+registers thus sit within a few microns of their pins. A bit column is 1.15 um
+wide and about half full.
 
 The spine leaves the strip on M7. The bundle for each north-row slice is 267
 wires up (the broadcast record, its valid and ``egr_credit``) and 75 down
 (``ing_credit``, ``egr_`` and ``sts_``), 342 in all. The three vertical
 channels offer about 1,300 tracks on M5 and M7 before power, too few for the
 1,368 wires of four bundles. The bundles therefore cross the south-row slice
-below on M7, where a slice width offers 2,420 tracks and a bundle takes about
-18% of them after the M7 straps. The ``spine_stage`` registers of each
-north-row slice sit in the channel between the rows, under that slice's pins.
+below on M7, where a slice width offers 2,767 tracks and a bundle takes about
+15% of them after the M7 straps.
+
+Routing room
+~~~~~~~~~~~~
+
+Only the strip and the channels have the horizontal layers (M2, M4 and M6),
+because the slices block M1 to M6 and M8 carries power. Horizontal routing is
+therefore the scarce resource of the engine, while M7 over the slices is
+about 2% used. The record register of ``spine_stage`` is a single copy for
+the whole north row, so each of its 265 bits runs the length of the channel
+between the rows, with the repair buffers along it. That trunk takes about
+40% of the channel's horizontal tracks.
+
+Two rules keep the horizontal demand within reach:
+
+* The south pins must be spread over 300 um at 0.576 um. Squeezed into 100 um
+  at 0.192 um, the strip's logic piled up under them, spilled up the middle
+  vertical channel into the channel between the rows, and global routing
+  overflowed there by 1,575.
+* Global routing must keep the full capacity of M2 to M7 for the engine. The
+  usual cut of a quarter on every layer leaves thousands of overflows in the
+  channel between the rows.
+
+Fences for the spine registers, emptied vertical channels and other placement
+densities were tried at global route on the previous outline and did no
+better than the spread pins alone. The horizontal demand at the slices' pin
+rows stays high (the router puts its tightest tile at about 120% of what
+detailed routing can fill), so expect detailed routing to need its repair
+passes there.
 
 Engine pins
 ~~~~~~~~~~~
@@ -848,7 +980,7 @@ Engine pins
        ``rx_credit``, ``tx_valid``, ``tx_head``, ``tx_tail``,
        ``tx_data[255:0]``, ``tx_credit``, ``noc_clk``
      - 521
-     - M5, 0.576 um, 300 um centred (x 182 to 482)
+     - M5, 0.576 um, 300 um centred (x 226 to 526)
    * - west
      - ``core_clk``, ``core_rst_n``, ``noc_rst_n``, ``stat_ready``,
        ``stat_busy``, ``stat_rebuild[7:0]``, ``stat_discards[7:0]``,
@@ -862,15 +994,14 @@ Engine pins
 
 The south pins follow the router's bit order, read from the pin-order file,
 with each ``rx_data`` bit beside the same ``tx_data`` bit. 521 pins at
-0.576 um (12 M5 tracks) fill 45% of the 664 um edge.
+0.576 um (12 M5 tracks) fill 40% of the 752 um edge.
 
 On the west edge, from south to north, the resets, the status outputs and the
 engine's 24 scan chains are at the strip (68 pins at 0.384 um). The scan pins
 of slices 0 to 3 lie beside the south row (128 pins at 1.2 um), ``core_clk``
 and ``scan_en`` at the channel between the rows, and the scan pins of slices 4
-to 7 beside the north row (128 pins at 1.2 um). The wires run in the 6 um
-west margin to the strip or the channel, at most 128 of its 219 vertical
-tracks.
+to 7 beside the north row (128 pins at 1.2 um). The wires run in the 4.3 um
+west margin to the strip or the channel.
 
 Cell and flop estimates
 -----------------------
@@ -923,15 +1054,15 @@ from the data widths above and are estimates until the first synthesis.
    * - ``spine_stage``, four bundles
      - ``core_clk``
      - 1,370
-   * - ``collector``, 8 x (8 x 70 + 266)
+   * - ``collector``, 8 x (5 x 69 + 7 x 64 + 20)
      - ``core_clk``
-     - 6,600
+     - 6,540
    * - ``status``, resets, synchronisers
      - both
      - 80
    * - total
      - both
-     - about 15,400
+     - about 15,300
 
 A scan flop is 0.36 um2 and the other cells average about 0.075 um2, so an
 average of 0.14 um2 over 24,000 cells holds only while the slice has about
@@ -1002,9 +1133,13 @@ straps that are also its supply pins. Both strap layers have a pitch of
 over the macros. The M6 straps take under 15% of the M6 tracks to leave room
 for the wires that cross the inner banks.
 
-The engine grid is an M8 and M9 mesh fed from bumps, with M7 straps down to the
-slices' M6 pins and to the M5 and M6 straps of the strip and the channels. The
-M7 straps leave about 80% of the M7 tracks for the spine bundles.
+The engine grid is an M8 and M9 mesh fed from bumps, with M7 straps down to
+the slices' M6 pins and to the M1 and M2 rails of the strip and the channels.
+The M7 straps are 0.544 um wide in pairs every 10.8 um and leave about 85% of
+the M7 tracks for the spine bundles. M8 and M9 straps are 1.6 um wide in
+pairs every 21.6 um. The vias between M6 and M7 are cut at a pitch of
+0.078 um and those between M8 and M9 at 0.114 um, because the default via
+arrays break the kit's spacing rules above M6.
 
 The static drop limit is 3% of the supply on each rail, and it is shared out
 because the drops of the two levels add at a slice cell.
@@ -1030,6 +1165,69 @@ because the drops of the two levels add at a slice cell.
 The cells of a slice are estimated at about 10 mW. A slice then draws about
 31 mW and the engine about 260 mW (estimates). The check uses the power of the
 throughput workload.
+
+Engine bumps
+~~~~~~~~~~~~
+
+The engine draws about 260 mW on 0.359 mm2, or 0.73 W/mm2, which is 0.41 A
+on each rail. An ASAP7 mesh up to M9 at 1.6 W/mm2, fed by bumps 50 um apart
+on each rail with the source spread under a 16 um pad, has been measured at a
+1.3% drop. The mesh part of the drop grows with the current density and with
+the square of the bump pitch ``p``, so the engine's bump term is about
+``1.3% x (0.73 / 1.6) x (p / 50)^2 = 0.59% x (p / 50)^2``. Holding it to 1.2%
+leaves 0.8% of the 2.0% share for the M7 straps down to the slices and for the
+rails of the strip, and gives ``p`` of at most 71 um. The pitch is 64.8 um,
+three M9 strap pairs, which the same rule puts at 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - columns (x, um)
+     - rows (y, um)
+   * - VDD
+     - 96
+     - 12, from 11.74 to 724.54
+     - 8, from 11.48 to 465.08
+   * - VSS
+     - 88
+     - 11, from 51.74 to 699.74
+     - the same 8
+
+Both rails share the rows, and each VSS bump stands half a pitch east of a
+VDD bump, on the nearest strap of its net. Each net's bumps thus form a square
+grid of 64.8 um, and the bottom row lies over the south strip for both. With
+the VSS rows moved half a pitch north instead, the strip's nearest VSS bump
+was 60 um away and the drop on VSS rose to 2.24%.
+
+The sign-off command takes each bump as five points 3.2 um apart on its M9
+strap, within the 16 um pad. ``scripts/bump_sources.py`` writes them into the
+``[power]`` table of the engine's sign-off configuration from the DEF of the
+power grid stage, and it must be run again whenever the die or the grid
+changes.
+
+The layout tool's drop analysis of the placed engine gives the estimate
+below, with 31 mW in each slice, the top's cells at their default activity
+(9.6 mW), M8 and M9 at the extraction rules' resistance, and a 16 um source
+at each bump. The sign-off command uses the kit's resistances and the
+workload's power, so its figure is the one that counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - worst at a slice's supply pins
+     - place of the worst drop
+   * - VDD
+     - 6.6 mV (1.05%)
+     - 5.2 mV
+     - the strip's densest logic, at (333, 19) um
+   * - VSS
+     - 8.6 mV (1.36%)
+     - 7.7 mV
+     - the same place
 
 Vt and the 830 MHz revision
 ---------------------------

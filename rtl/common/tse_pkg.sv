@@ -14,7 +14,7 @@ package tse_pkg;
 
   // Credit loops
   localparam int INGRESS_CREDITS = 8;
-  localparam int EGRESS_CREDITS = 8;
+  localparam int EGRESS_CREDITS = 5;
   localparam int LINK_CREDITS = 16;
 
   // Scan chains

@@ -1,7 +1,8 @@
 // Clock-crossing FIFO
 module cdc_fifo #(
   parameter int WIDTH = 268,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter bit COMPLEMENT = 1'b0
 ) (
   input  logic                       scan_en,
 
@@ -111,6 +112,10 @@ module cdc_fifo #(
   end
 
   // Storage, one gated bank per entry
+  // With COMPLEMENT set each entry holds the complement, so a register that
+  // writes the FIFO directly needs no inverter on every bit.
+  localparam logic [WIDTH-1:0] ENTRY_INVERT = {WIDTH{COMPLEMENT}};
+
   logic [WIDTH-1:0] storage [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -125,10 +130,10 @@ module cdc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= write_data;
+      entry <= write_data ^ ENTRY_INVERT;
     end
 
-    assign storage[i] = entry;
+    assign storage[i] = entry ^ ENTRY_INVERT;
   end
 
   // Read side

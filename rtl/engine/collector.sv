@@ -1,7 +1,9 @@
 // Reply collector
 module collector
   import tse_pkg::*;
-(
+#(
+  parameter logic [SLICES-1:0] STAGED = '0
+) (
   input  logic               core_clk,
   input  logic               core_rst_n,
   input  logic               scan_en,
@@ -19,46 +21,64 @@ module collector
 
   localparam int BUFFER_DEPTH = EGRESS_CREDITS;
   localparam int BUFFER_ADDRESS = $clog2(BUFFER_DEPTH);
+  localparam int HEADER_LANES = 3;
+  localparam int PACKET_LANES = 7;
+
+  function automatic logic [BUFFER_ADDRESS-1:0] next_entry(input logic [BUFFER_ADDRESS-1:0] pointer);
+    next_entry = pointer == BUFFER_ADDRESS'(BUFFER_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
 
   // Packet sender state
-  logic       sending_data;
-  logic [2:0] current_slice;
-  logic       fifo_open;
-  logic [SLICES-1:0] flit_ready;
-  logic [SLICES-1:0] flit_sent;
+  // The slice whose data record is due is kept one-hot too, for the control
+  // logic, so the wide record mux alone loads the encoded copy.
+  logic              sending_data;
+  logic [2:0]        current_slice;
+  logic [SLICES-1:0] current;
+  logic              fifo_open;
+  logic [SLICES-1:0] header_sent;
+  logic [SLICES-1:0] data_sent;
+  logic [SLICES-1:0] pick;
+  logic              send_header;
 
   assign fifo_open = fifo_free != '0;
 
   always_comb begin
-    flit_sent = '0;
-    flit_sent[current_slice] = sending_data & fifo_open;
+    header_sent = pick & {SLICES{send_header}};
+    data_sent = current & {SLICES{sending_data & fifo_open}};
   end
 
-  // Input buffers and packing registers
-  logic [63:0] lane [SLICES][4];
+  // Input buffers and packet registers
+  logic [63:0] lane [SLICES][PACKET_LANES];
   logic [2:0]  lane_fill [SLICES];
-  logic [1:0]  flit_group [SLICES];
-  logic [1:0]  flit_kind [SLICES];
-  logic        flit_first [SLICES];
-  logic        flit_end [SLICES];
+  logic [1:0]  packet_group [SLICES];
+  logic [1:0]  packet_kind [SLICES];
+  logic        packet_first [SLICES];
+  logic [SLICES-1:0] packet_ready;
   logic [SLICES-1:0] slice_holding;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [69:0]               entry [BUFFER_DEPTH];
+    logic [68:0]               entry [BUFFER_DEPTH];
     logic [BUFFER_ADDRESS-1:0] write_pointer;
     logic [BUFFER_ADDRESS-1:0] read_pointer;
     logic [BUFFER_ADDRESS:0]   count;
     logic [2:0]                fill;
     logic                      ready;
-    logic [1:0]                group;
-    logic [1:0]                kind;
-    logic                      first;
-    logic                      end_flit;
+    logic                      data_held;
 
     // Store each arriving item
+    // A reply item has bit 63 clear, so bit 63 marks the reply count instead
+    // of a flag of its own. Items of a staged slice come straight from a
+    // spine register, whose inverted output the entries take as it is, so
+    // they hold the complement.
+    localparam logic [68:0] ENTRY_INVERT = {69{STAGED[s]}};
+
+    logic [68:0] arriving;
+
+    assign arriving = {item[s][68:64], item[s][63] | item[s][69], item[s][62:0]};
+
     for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
       logic        entry_clk;
-      logic [69:0] entry_data;
+      logic [68:0] entry_data;
 
       clock_gate u_entry_gate (
         .clk(core_clk),
@@ -68,10 +88,10 @@ module collector
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data <= item[s];
+        entry_data <= arriving ^ ENTRY_INVERT;
       end
 
-      assign entry[i] = entry_data;
+      assign entry[i] = entry_data ^ ENTRY_INVERT;
     end
 
     // Head of the buffer
@@ -82,25 +102,34 @@ module collector
     logic        head_end;
     logic        head_valid;
 
-    assign {head_end, head_first, head_kind, head_group, head_item} = entry[read_pointer];
+    assign {head_first, head_kind, head_group, head_item} = entry[read_pointer];
+    assign head_end = head_item[63];
     assign head_valid = count != '0;
 
-    // Pack items into lanes
-    // An end marker closes a partial flit first, and then takes lane 0 of an
-    // empty packing register as the end flit.
-    logic       packing_free;
+    // Gather a packet
+    // A packet takes up to three items for its header and four for its data
+    // flit. It closes when it is full or takes the reply count. Its header
+    // lanes refill once its header has gone, but its data lanes wait until
+    // the data record has gone too.
+    logic       header_free;
+    logic       data_free;
     logic [2:0] fill_now;
     logic       take;
-    logic       close;
 
-    assign packing_free = ~ready | flit_sent[s];
-    assign fill_now = flit_sent[s] ? 3'd0 : fill;
-    assign close = head_valid & packing_free & head_end & (fill_now != 3'd0);
-    assign take = head_valid & packing_free & ~close;
+    assign header_free = ~ready | header_sent[s];
+    assign data_free = ~(data_held & ~data_sent[s]);
+    assign fill_now = header_sent[s] ? 3'd0 : fill;
+    assign take = head_valid & header_free & (fill_now < 3'(HEADER_LANES) || data_free);
 
-    for (genvar j = 0; j < 4; j++) begin : g_lane
+    // Select the count late, since take is the deepest signal here
+    logic [BUFFER_ADDRESS:0] count_kept;
+
+    assign count_kept = count + (BUFFER_ADDRESS+1)'(item_valid[s]);
+
+    // Lanes hold the complement, which a south-row buffer's read mux gives without an inverter
+    for (genvar j = 0; j < PACKET_LANES; j++) begin : g_lane
       logic        lane_clk;
-      logic [63:0] lane_data;
+      logic [63:0] lane_data_n;
 
       clock_gate u_lane_gate (
         .clk(core_clk),
@@ -110,18 +139,17 @@ module collector
       );
 
       always_ff @(posedge lane_clk) begin
-        lane_data <= head_item;
+        lane_data_n <= ~head_item;
       end
 
-      assign lane[s][j] = lane_data;
+      assign lane[s][j] = ~lane_data_n;
     end
 
     always_ff @(posedge core_clk) begin
       if (take && fill_now == 3'd0) begin
-        group <= head_group;
-        kind <= head_kind;
-        first <= head_first;
-        end_flit <= head_end;
+        packet_group[s] <= head_group;
+        packet_kind[s] <= head_kind;
+        packet_first[s] <= head_first;
       end
     end
 
@@ -132,39 +160,42 @@ module collector
         count <= '0;
         fill <= '0;
         ready <= 1'b0;
+        data_held <= 1'b0;
         egress_credit[s] <= 1'b0;
       end
       else begin
-        write_pointer <= write_pointer + BUFFER_ADDRESS'(item_valid[s]);
-        read_pointer <= read_pointer + BUFFER_ADDRESS'(take);
-        count <= count + (BUFFER_ADDRESS+1)'(item_valid[s]) - (BUFFER_ADDRESS+1)'(take);
-        egress_credit[s] <= take;
+        if (item_valid[s]) begin
+          write_pointer <= next_entry(write_pointer);
+        end
         if (take) begin
-          fill <= fill_now + 3'd1;
-          ready <= head_end | (fill_now == 3'd3);
+          read_pointer <= next_entry(read_pointer);
         end
-        else if (close) begin
-          ready <= 1'b1;
+        count <= take ? count_kept - 1'b1 : count_kept;
+        egress_credit[s] <= take;
+        fill <= fill_now + 3'(take);
+        if (take) begin
+          ready <= head_end | (fill_now == 3'(PACKET_LANES - 1));
         end
-        else if (flit_sent[s]) begin
-          fill <= 3'd0;
+        else if (header_sent[s]) begin
           ready <= 1'b0;
+        end
+        if (header_sent[s]) begin
+          data_held <= fill > 3'(HEADER_LANES);
+        end
+        else if (data_sent[s]) begin
+          data_held <= 1'b0;
         end
       end
     end
 
-    assign flit_ready[s] = ready;
+    assign packet_ready[s] = ready;
     assign lane_fill[s] = fill;
-    assign flit_group[s] = group;
-    assign flit_kind[s] = kind;
-    assign flit_first[s] = first;
-    assign flit_end[s] = end_flit;
-    assign slice_holding[s] = (count != '0) | (fill != 3'd0);
+    assign slice_holding[s] = (count != '0) | (fill != 3'd0) | data_held;
 
     assert property (@(posedge core_clk) disable iff (!core_rst_n) item_valid[s] |-> count != (BUFFER_ADDRESS+1)'(BUFFER_DEPTH) || take);
   end
 
-  // Round robin between slices with a flit ready
+  // Round robin between slices with a packet ready
   // The choice is registered a cycle ahead of its header, and leaves out the
   // slice whose header or data is written now, so the wide record mux only
   // sees registered selects.
@@ -173,24 +204,19 @@ module collector
   logic [SLICES-1:0] choice;
   logic [2:0]        choice_slice;
   logic              choice_found;
-  logic [SLICES-1:0] pick;
   logic [2:0]        pick_slice;
   logic              pick_valid;
-  logic              send_header;
 
   assign send_header = ~sending_data & pick_valid & fifo_open;
 
   always_comb begin
-    leaving = '0;
-    if (send_header) begin
-      leaving = pick;
-    end
+    leaving = header_sent;
     if (sending_data) begin
-      leaving[current_slice] = 1'b1;
+      leaving = leaving | current;
     end
   end
 
-  assign candidate = flit_ready & ~leaving;
+  assign candidate = packet_ready & ~leaving;
 
   always_comb begin
     choice = '0;
@@ -218,34 +244,49 @@ module collector
     end
   end
 
-  // Header of the picked slice's flit
-  logic [17:0] header_field [SLICES];
-  logic [17:0] header;
+  // Header record of the picked slice
+  // Bits 22:18 carry the slice and local group to the link side, which
+  // clears them.
+  logic [63:0] header_lane [4];
+  logic        header_tail;
 
   always_comb begin
-    header = '0;
+    for (int j = 0; j < 4; j++) begin
+      header_lane[j] = '0;
+    end
+    header_tail = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      header_field[s] = '0;
-      header_field[s][1:0] = flit_kind[s];
-      header_field[s][12:8] = 5'(s * GROUPS_PER_SLICE) + 5'(flit_group[s]);
-      header_field[s][16] = flit_first[s];
-      header_field[s][17] = flit_end[s];
-      header = header | (header_field[s] & {18{pick[s]}});
+      if (pick[s]) begin
+        header_lane[0][1:0] = packet_kind[s];
+        header_lane[0][12:8] = 5'(s * GROUPS_PER_SLICE) + 5'(packet_group[s]);
+        header_lane[0][16] = packet_first[s];
+        header_lane[0][20:18] = 3'(s);
+        header_lane[0][22:21] = packet_group[s];
+        for (int j = 1; j < 4; j++) begin
+          header_lane[j] = lane[s][j-1] | {64{lane_fill[s] < 3'(j)}};
+        end
+        header_tail = lane_fill[s] <= 3'(HEADER_LANES);
+      end
+    end
+  end
+
+  // Data record of the slice whose header went last
+  logic [2:0]  data_fill;
+  logic [63:0] data_lane [4];
+
+  always_ff @(posedge core_clk) begin
+    if (send_header) begin
+      data_fill <= lane_fill[pick_slice];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      data_lane[j] = lane[current_slice][j + HEADER_LANES] | {64{data_fill <= 3'(j + HEADER_LANES)}};
     end
   end
 
   // Packet writer
-  // Each packet is a header record and the data record of one flit. The
-  // packing register empties as its flit is sent, so a slice never has a
-  // second flit ready to extend the packet.
-  logic [63:0] data_lane [4];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      data_lane[j] = lane[current_slice][j] | {64{lane_fill[current_slice] <= 3'(j)}};
-    end
-  end
-
   assign flit_valid = send_header | (sending_data & fifo_open);
 
   always_comb begin
@@ -253,7 +294,7 @@ module collector
       flit = {1'b0, 1'b1, data_lane[3], data_lane[2], data_lane[1], data_lane[0]};
     end
     else begin
-      flit = {1'b1, 1'b0, {192{1'b1}}, 46'd0, header};
+      flit = {1'b1, header_tail, header_lane[3], header_lane[2], header_lane[1], header_lane[0]};
     end
   end
 
@@ -261,10 +302,12 @@ module collector
     if (!core_rst_n) begin
       sending_data <= 1'b0;
       current_slice <= 3'(SLICES - 1);
+      current <= '0;
     end
     else if (send_header) begin
-      sending_data <= 1'b1;
+      sending_data <= ~header_tail;
       current_slice <= pick_slice;
+      current <= pick;
     end
     else if (sending_data && fifo_open) begin
       sending_data <= 1'b0;

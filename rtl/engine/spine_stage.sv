@@ -44,7 +44,10 @@ module spine_stage #(
   end
 
   // Record towards the north row
-  logic record_clk;
+  // The register holds the complement, so it takes the dispatcher's inverted
+  // output and drives the north row's pins without inverters.
+  logic                    record_clk;
+  logic [RECORD_WIDTH-1:0] record_out_n;
 
   clock_gate u_record_gate (
     .clk(core_clk),
@@ -54,8 +57,10 @@ module spine_stage #(
   );
 
   always_ff @(posedge record_clk) begin
-    record_out <= record_in;
+    record_out_n <= ~record_in;
   end
+
+  assign record_out = ~record_out_n;
 
   // Items back from the north row
   for (genvar s = 0; s < ROW_SLICES; s++) begin : g_item

@@ -80,7 +80,8 @@ module tse_engine
 
   cdc_fifo #(
     .WIDTH(268),
-    .DEPTH(16)
+    .DEPTH(16),
+    .COMPLEMENT(1'b1)
   ) u_ingress_fifo (
     .scan_en(scan_en),
     .write_clk(noc_clk),
@@ -463,7 +464,9 @@ module tse_engine
     assign collect_item[s+4] = staged_item[s];
   end
 
-  collector u_collector (
+  collector #(
+    .STAGED(8'hf0)
+  ) u_collector (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
