@@ -9,10 +9,10 @@ set macro_libs [list build/slice/views/tse_slice_ss.lib $platform/lib/NLDM/faker
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Floorplan
-set die_area {0 0 664.2 418.5}
+set die_area {0 0 752.49 476.55}
 set aspect_limit 1.65
 set core_margin 0.54
-# The slices take 83% of the core, so the limit leaves the strip and channels at about 40%
+# The slices take 85% of the core, so the limit leaves the strip and channels at about 34%
 set utilisation_limit 0.90
 set slice_master tse_slice
 set slice_pattern {u_slice(\d)}
@@ -21,7 +21,7 @@ set channel_width 12.0
 set south_strip 32.4
 set macro_halo {1.08 0.54}
 set south_pin_order constraints/engine_south_pins.txt
-set south_pin_pitch 0.192
+set south_pin_pitch 0.576
 set pin_edge left
 set pin_layers {M4 M5}
 
@@ -55,3 +55,21 @@ set clock_layers M4-M7
 
 # Reports
 set picture_width 3000
+
+# Clock tree
+# The engine's own tree script balances both clocks against the slices'
+# insertion delay; clock wires are estimated on M5 as in the slice.
+set clock_estimate_layer M5
+set clock_max_skew 30
+
+# Repair after the tree, at SS for setup and FF for hold
+set setup_margin 20
+set hold_margin 0
+set routed_hold_margin 5
+set setup_repair_options -skip_last_gasp
+
+# Routing
+# The global route keeps the full capacity of M2 to M7 (flow/engine/global_route.tcl)
+set route_layers {M2 M7}
+set route_adjustments {}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
