@@ -56,7 +56,7 @@ endef
 define level_stages
 $(1)_SETTINGS := flow/common.tcl flow/package.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 
-build/$(1)/stamps/floorplan.sha: build/$(1)/stamps/synth.sha $(2) $(3) FORCE
+build/$(1)/stamps/floorplan.sha: build/$(1)/stamps/synth.sha $(3) FORCE | $(2)
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(3))
 build/$(1)/stamps/pdn.sha: build/$(1)/stamps/floorplan.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/pdn.tcl)
@@ -81,11 +81,11 @@ build/$(1)/stamps/route.sha: build/$(1)/stamps/groute.sha FORCE
 build/$(1)/stamps/finish.sha: build/$(1)/stamps/route.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/finish.tcl)
 build/$(1)/stamps/gds.sha: build/$(1)/stamps/finish.sha FORCE
-	$$(call content_stamp,$$< flow/gds.py $(2))
+	$$(call content_stamp,$$< flow/gds.py $(2) $(if $(filter engine,$(1)),build/slice/final.gds))
 build/$(1)/stamps/report.sha: build/$(1)/stamps/place.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/report.tcl flow/picture.tcl)
-build/$(1)/stamps/abstract.sha: build/$(1)/stamps/place.sha FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/abstract.tcl)
+build/$(1)/stamps/abstract.sha: build/$(1)/stamps/$$(if $$(filter final,$$(VIEW_STAGE)),finish,place).sha FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/abstract.tcl,$$(VIEW_STAGE))
 
 build/$(1)/1_floorplan.odb: build/$(1)/stamps/floorplan.sha build/$(1)/synth.v
 	$$(call layout_stage,$(1),floorplan)
@@ -166,10 +166,12 @@ build/slice/synth.v: build/slice/stamps/synth.sha
 
 $(eval $(call level_stages,slice,,))
 
-# Write the abstract and a timing view for each corner, one corner a session
-build/slice/views/tse_slice.lef: build/slice/stamps/abstract.sha build/slice/7_place.odb
+# Write the abstract and a timing view for each corner, one corner a session,
+# from the routed slice, or from its placement for the early check in CI
+VIEW_STAGE ?= final
+build/slice/views/tse_slice.lef: build/slice/stamps/abstract.sha build/slice/$(VIEW_STAGE).odb
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner LEVEL=slice BUILD_DIR=build/slice $(PNR_RUN) -log build/slice/logs/abstract_$$corner.log \
+	  VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner LEVEL=slice BUILD_DIR=build/slice $(PNR_RUN) -log build/slice/logs/abstract_$$corner.log \
 	    flow/abstract.tcl > /dev/null || exit 1; \
 	done
 build/slice/views/tse_slice_ss.lib build/slice/views/tse_slice_tt.lib build/slice/views/tse_slice_ff.lib: build/slice/views/tse_slice.lef
@@ -201,7 +203,7 @@ ci:
 	$(MAKE) model-test vectors-check
 	$(MAKE) -j 2 function SIGNOFF_CORES=7
 	$(MAKE) ci-slice
-	$(MAKE) slice-early engine-early
+	$(MAKE) slice-early engine-early VIEW_STAGE=7_place
 	@echo "ci: every step passed"
 
 # Engine, with the placed slice's abstract

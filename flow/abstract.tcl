@@ -4,10 +4,17 @@
 # gets its own clock-to-output times.
 set ::env(SDC_NO_DRIVING_CELL) 1
 source flow/common.tcl
-load_stage 7_place
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set view_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
+load_stage $view_stage
+if {$view_stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
-estimate_parasitics -placement
 file mkdir $build/views
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef

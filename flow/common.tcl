@@ -66,7 +66,7 @@ proc save_stage {name} {
 # propagated clocks.
 proc load_stage {name} {
   read_db $::build/$name.odb
-  if {[regexp {^(\d+)_} $name -> number] && $number >= 8} {
+  if {![regexp {^(\d+)_} $name -> number] || $number >= 8} {
     set ::clock_tree_built 1
   }
   read_sdc $::sdc

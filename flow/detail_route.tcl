@@ -14,7 +14,11 @@ detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer
   -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas
 
-# Repair the last setup and hold misses on extracted wires
+# Repair the last setup and hold misses on extracted wires, with the port
+# budgets read again against the extracted tree as sign-off reads them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 run_hook after_detail_route
 check_antennas
 

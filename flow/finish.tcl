@@ -18,9 +18,12 @@ write_verilog $build/final.v
 write_sdc $build/final.sdc
 puts "saved final"
 
-# Time the routed layout on extracted wires
+# Time the routed layout on extracted wires, with the port budgets read
+# again against the extracted tree
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $reports/final_setup.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/final_hold.txt
 puts [format "final setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -45,16 +45,59 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Collect the scan flops by clock
+# Name the clock gate that drives a clock pin, or none
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Collect the scan flops by clock, with the clock gate of each
 set dbu [$block getDbUnitsPerMicron]
 array set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set clock [clock_port [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set clock [clock_port $clock_pin]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend flops($clock) [list $x $y $inst]
+  lappend flops($clock) [list $x $y $inst [clock_gate_of $clock_pin]]
+}
+
+# Order a half strip along y, one clock gate's flops after another
+# Neighbours in a chain then share their clock gate and most of the tree,
+# so the shift path's hold check gets the common path's credit. Groups go by
+# their mean y, and flops without a gate form one group each.
+proc gate_order {entries direction} {
+  array set groups {}
+  foreach entry $entries {
+    set gate [lindex $entry 3]
+    if {$gate eq ""} {
+      set gate "free:[[lindex $entry 2] getName]"
+    }
+    lappend groups($gate) $entry
+  }
+  set keys {}
+  foreach gate [array names groups] {
+    set sum 0.0
+    foreach entry $groups($gate) {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    lappend keys [list [expr {$sum / [llength $groups($gate)]}] $gate]
+  }
+  set order {}
+  foreach key [lsort -real -$direction -index 0 $keys] {
+    lappend order {*}[lsort -real -$direction -index 1 $groups([lindex $key 1])]
+  }
+  return $order
 }
 foreach clock [array names flops] {
   if {[lsearch -index 0 $scan_groups $clock] < 0} {
@@ -109,8 +152,8 @@ foreach group $scan_groups {
     set end [expr {($chain + 1) * $total / $count}]
     set strip [lrange $members $start [expr {$end - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [lsort -real -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-                      [lsort -real -decreasing -index 1 [lrange $strip $half end]]]
+    set order [concat [gate_order [lrange $strip 0 [expr {$half - 1}]] increasing] \
+                      [gate_order [lrange $strip $half end] decreasing]]
 
     set bit [expr {$first + $chain}]
     set in_port [$block findBTerm "scan_in\[$bit\]"]

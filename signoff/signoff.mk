@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: function-slice function-engine function
 
@@ -11,3 +11,22 @@ function-slice function-engine:
 	$(SIGNOFF) run signoff/$(@:function-%=%).toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$@
 
 function: function-slice function-engine
+
+# Full sign-off of both levels from their layouts, then the project's own
+# checks; every step runs to its end, and a failure is listed at the end
+SIGNOFF_FULL_CORES ?= 8
+.PHONY: signoff signoff-slice signoff-engine
+signoff-slice: build/slice/final.gds
+	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
+
+signoff-engine: build/engine/final.gds
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine
+
+signoff:
+	@failed=""; \
+	for target in signoff-slice signoff-engine layout-checks simulation-checks; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"

@@ -69,6 +69,9 @@ set clock_max_skew 30
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
 set hold_margin 0
+# The last repair on extracted wires keeps a few ps of hold in hand, since
+# sign-off's own extraction reads the scan inputs' short paths a little faster
+set routed_hold_margin 5
 # Setup repair keeps the tree, so that port and scan budgets hold
 set setup_repair_options -skip_last_gasp
 
