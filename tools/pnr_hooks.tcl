@@ -10,6 +10,6 @@ proc after_clock_tree {} {
 
 # Repair what is left on extracted wires, routing again after each round
 proc after_detail_route {} {
-  repair_routed_timing -setup_margin 0 -hold_margin 0 \
+  repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
