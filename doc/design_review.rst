@@ -83,11 +83,9 @@ model or run record that covers it. Testbench runs are named by their
        a cycle, but the collector served one slice packet at a time, so the
        input fell to about one item a cycle.
      - medium
-     - A four-item packing register for each slice in the collector, whole
-       flits sent round robin as packets of up to eight data flits. Still
-       open: the collector as built sends one data flit a packet, so several
-       slices answering together get about two items a core cycle, and the
-       self-intersect run measures 1,678 input items per 1,000 cycles.
+     - A packet register for each slice in the collector, with whole packets
+       sent round robin. The packing was reworked under DR-17, which keeps the
+       remaining shortfall open.
      - ``+test=self_intersect``, input rate measured and every match checked
    * - DR-8
      - A header for group 24 maps to a ninth slice that has no credit count,
@@ -146,3 +144,72 @@ model or run record that covers it. Testbench runs are named by their
      - low
      - The scan ports are left out of the registered slice boundary.
      - the scan shift simulation through every chain
+   * - DR-15
+     - Group 0 holds 959 hashes and is being dumped while all eight slices
+       dump, so its dump runs for about 1,750 cycles. An update that follows
+       the dump request reaches 960, and a rebuild that runs beside the dump
+       reader vacates the region after about 580 hashes have been sent. The
+       reply is complete by its count but holds too few hashes.
+     - high
+     - A dump acts only after every earlier item of its slice has finished,
+       including a rebuild, and no later record of the slice starts until the
+       dump has read its last slot.
+     - ``+test=dump`` (the dump at 959 with an update behind it, checked
+       against the items admitted before the request)
+   * - DR-16
+     - If intersect lookups change the retained count, 60 misses can start a
+       rebuild, or 500 matches can lower the count below the occupied slots
+       until a region fills and a probe never ends. An update that matches an
+       in-flight lookup of the same hash could end as a duplicate.
+     - high
+     - Probes are tagged as inserts or lookups. Lookups never change the count
+       or the table, and an update ends as a duplicate only against a stored
+       hash or an in-flight insert of its group.
+     - ``+test=self_intersect`` (status after 500 matches and 60 misses, 124
+       and more updates after them, and an update behind a lookup of the same
+       hash)
+   * - DR-17
+     - Four slices each return one intersect match a cycle. With one packing
+       register a slice and a header for every flit, four items cost two link
+       cycles, about 2.5 items a core cycle against the four of the
+       throughput target.
+     - high
+     - Header lanes 1 to 3 carry items, and the collector gathers seven items
+       of a reply before it opens a packet, so that a packet of two link
+       cycles carries seven items. The egress path now carries about 3,000
+       matches per 1,000 cycles from four south-row slices. The target is
+       still missed end to end, because one lookup a probe limits each slice
+       to about 0.42 lookups a cycle, and the egress FIFO takes one record a
+       core cycle (at most about 3,550 items per 1,000 cycles). Open.
+     - ``make bench-intersect-rate`` (fails at 1,684 against 3,600, listed in
+       ``signoff/pending``)
+   * - DR-18
+     - ``core_rst_n`` ends just as ``noc_rst_n`` begins. One side clears its
+       FIFO pointer while the other keeps its own, so the reader sees a
+       pointer jump and 27 records that were never written.
+     - high
+     - The pointers are cleared under a handshake while both sides see the
+       other in reset. Otherwise the reader empties the FIFO one Gray step at
+       a time.
+     - ``+test=reset_sweep`` (resets of minimum length that meet or barely
+       miss each other, in both orders and over a sweep of offsets, with
+       exact results after them)
+   * - DR-19
+     - After ``noc_rst_n`` alone the block drops only to the next packet, so
+       the rest of a cut reply arrives and passes as a reply. After
+       ``core_rst_n`` alone between two packets of a reply, no abort is sent,
+       and the next reply of the group is joined to the cut one.
+     - high
+     - After ``noc_rst_n`` each slice's packets are dropped up to its next
+       packet with ``first`` set. After ``core_rst_n`` the open packet is closed
+       by an abort flit and every open reply gets an aborted end packet.
+     - ``+test=reply_noc_reset``, ``+test=reply_core_reset``
+   * - DR-20
+     - The ingress FIFO is full while a rebuild stalls a slice, and
+       ``noc_rst_n`` alone is pulsed. The block returns 16 credits and the
+       router overwrites records that are still waiting.
+     - high
+     - After ``noc_rst_n`` credits are returned only for entries that are free
+       by the synchronised read pointer, and the rest as old records leave.
+     - ``+test=reset_alone`` (the router model's credits, records in flight
+       and FIFO occupancy never exceed 16, and results stay exact)
