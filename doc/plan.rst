@@ -749,9 +749,9 @@ can rely on. Records that arrive during the clear wait in the record buffer.
 Slice floorplan
 ---------------
 
-The slice is a rectangle of about 155 x 184 um (1.19 to 1, within the 1.5 to 1
-limit), about 28,500 um2. All its ports are on the south edge. Signals use M1
-to M6.
+The slice is a rectangle of 177.12 x 213.84 um (1.21 to 1, within the 1.5 to 1
+limit), 37,875 um2, fixed at RTL freeze. All its ports are on the south edge.
+Signals use M1 to M6.
 
 The four banks stand in columns, each two SRAMs high. Each ``fakeram_256x128``
 is 16.72 x 84 um with all its pins on M4 along one long edge, and a column is
@@ -804,10 +804,12 @@ registers can sit.
      - SRAMs 0 and 1 of bank 3
      - R0, pins west
 
-The width is ``4 x 16.72 + 2 x 8 + 72 = 154.9`` um. The SRAM columns run from
-16 um to 184 um. Below them a south strip of 16 um holds the port registers,
-the record buffer and ``slice_egress``, about 1,000 um2 of cells in 2,480 um2.
-The die is snapped to the placement grid, 155.52 x 184.68 um.
+The table gives the first plan, 154.9 um wide with a central column of 72 um.
+The frozen outline keeps the columns against the die's edges and widens the
+central column to about 94 um. The SRAM columns stand against the top of the
+core, the two SRAMs of a bank 0.96 um apart (the lower SRAM's top pin lies at
+its edge on M4), which leaves a south strip of about 44 um for the port
+registers, the record buffer and ``slice_egress``.
 The ``fakeregfile_64x64`` (8.36 x 28 um) sits at the north end of the central
 column, in R0 with its pins facing west into the column.
 
@@ -834,13 +836,12 @@ tracks. After the M6 supply straps that is about 25% of the tracks.
    * - utilisation counting macros
      - 52.0%
 
-The height is fixed by the two SRAMs and the south strip. The width follows
-from the cell area so that utilisation stays at 52%,
-``W = (11,470 + A_cells) / (0.52 x 184)``. The outline joins the limits at
-RTL freeze, from the synthesised cell area. Every 100 um2 of cells adds about
-1 um of width, all of it to the central column. With 4,400 um2 of cells, the
-figure that the flop estimate below points to, the slice becomes about
-166 x 184 um and the engine grows by 44 um in width.
+The first plan fixed the height by the two SRAMs and the south strip and let
+the width follow the cell area. The complete RTL placed at about twice the
+planned cells (7,960 um2 at the trial placement), so the outline at RTL freeze
+keeps about the first plan's proportions and grows both ways to
+177.12 x 213.84 um. The routed slice of the freeze fills 50.7% of the core,
+macros and taps counted, against the 52% target.
 
 Outside the macros the cell density is about 20%. The densest place is the
 south strip at about 40%, then the pin channels (532 registers, about 200 um2,

@@ -103,18 +103,27 @@ if {[file exists flow/$level/cts.tcl]} {
     lassign $entry inst iterm root_net
     set name [$inst getName]
     if {![dict exists $macro_clock_nets $name]} {
+      # Find the earliest leaf among the SRAM's input registers
       set leaf_net NULL
+      set leaf_arrival 0
+      set seen {}
       foreach input [$inst getITerms] {
         if {[lsearch -exact $detached_pins $input] >= 0 || [$input getNet] eq "NULL" || ![$input isInputSignal]} continue
         if {[[$input getMTerm] getSigType] in {POWER GROUND}} continue
-        set leaf_net [register_clock_net [$input getNet] 4]
-        if {$leaf_net ne "NULL"} break
+        set net [register_clock_net [$input getNet] 4]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set arrival [clock_arrival [net_driver_pin $net]]
+        if {$leaf_net eq "NULL" || $arrival < $leaf_arrival} {
+          set leaf_net $net
+          set leaf_arrival $arrival
+        }
       }
       if {$leaf_net eq "NULL"} {
         error "no input register found for $name"
       }
+
       # Take the nearest tree net that is early enough for a new buffer
-      set leaf_arrival [clock_arrival [net_driver_pin $leaf_net]]
       set source_net [tree_parent $leaf_net]
       while {$source_net ne "NULL"} {
         set arrival [clock_arrival [net_driver_pin $source_net]]

@@ -11,7 +11,7 @@ file mkdir $reports
 
 # Route on the level's layers and cure antennas
 detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
-  -output_drc $reports/route_drc.rpt -verbose 1
+  -output_drc $reports/route_drc.rpt -verbose 1 {*}$detail_route_options
 check_antennas
 
 # Repair the last setup and hold misses on extracted wires, with the port

@@ -18,7 +18,7 @@ if {[file exists flow/$level/global_route.tcl]} {
 }
 
 # Route, then repair setup and hold on the routed wires
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}$global_route_options
 estimate_parasitics -global_routing
 puts [format "routed setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -72,4 +72,9 @@ set setup_repair_options -skip_last_gasp
 # The global route keeps the full capacity of M2 to M7 (flow/engine/global_route.tcl)
 set route_layers {M2 M7}
 set route_adjustments {}
+# The first routed pass goes on with the overflow that the hold buffers of
+# the spine and the slices' inputs leave in the vertical channels, so that
+# the layout reaches sign-off; the overflow stays a listed miss
+set global_route_options -allow_congestion
+set detail_route_options {-droute_time_limit 2400}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
