@@ -40,12 +40,12 @@ name = ["ing_credit", "egr_*", "sts_*"]
 modes = ["func"]
 output_pct = [0, 70]
 
-# Scan data crosses the engine to its west edge, so it gets 85% outside
+# Scan data crosses the engine to its west edge, so it gets 80% outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 85]
-output_pct = [0, 85]
+input_pct = [0, 80]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = ["*"]
