@@ -16,10 +16,12 @@ check_antennas
 
 # Repair the last setup and hold misses on extracted wires, with the port
 # budgets read again against the extracted tree as sign-off reads them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-run_hook after_detail_route
-check_antennas
+if {$routed_repair} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  run_hook after_detail_route
+  check_antennas
+}
 
 save_stage 10_route

@@ -20,6 +20,10 @@ puts "saved final"
 
 # Time the routed layout on extracted wires, with the port budgets read
 # again against the extracted tree
+if {!$routed_repair} {
+  puts "final: routing left faults, so the layout is not extracted here"
+  exit 0
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_sdc $sdc

@@ -80,4 +80,5 @@ set route_layers {M2 M6}
 set route_adjustments {{M2 0.5} {M3 0.3} {M4 0.2} {M5 0.2} {M6 0.2}}
 set global_route_options {}
 set detail_route_options {}
+set routed_repair 1
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
