@@ -63,6 +63,15 @@ def write_cell_library(platform, models, out):
         for threshold in THRESHOLDS:
             parts.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", other))
 
+    # Copy the project's own cell models for the other thresholds too, since
+    # repair may swap a clock gate to another threshold
+    for path in model_files:
+        text = path.read_text()
+        if not re.search(r"\bmodule\s+\w+_ASAP7_75t_R\b", text):
+            continue
+        for threshold in THRESHOLDS:
+            parts.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
+
     Path(out).parent.mkdir(parents=True, exist_ok=True)
     Path(out).write_text("\n".join(parts))
     return [str(path) for path in model_files]
