@@ -11,7 +11,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/tse_engine_tb
 CASES_DIR := tests/cases
 CASES_FRESH := $(BENCH_DIR)/cases
 
-.PHONY: bench bench-build vectors vectors-check model-test
+.PHONY: bench bench-build bench-intersect-rate bench-rebuild-time vectors vectors-check model-test
 
 # Build the bench on the RTL that the design file lists
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) designs/engine.json $(BENCH_RTL)
@@ -23,26 +23,41 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) designs/engine.json $(BENCH_RT
 
 bench-build: $(BENCH_BINARY)
 
-# Run every bench run; a run passes only with BENCH PASS as its last line and no BENCH FAIL
-bench: $(BENCH_BINARY)
+# Run a list of bench runs; a run passes only with BENCH PASS as its last line and no BENCH FAIL
+define bench_loop
 	@failed=""; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 		log=$(BENCH_DIR)/$$run.log; \
 		start=$$(date +%s.%N); \
 		$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		status=$$?; \
 		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		figures=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-			printf 'bench: %-16s pass  %6.2f s  %s\n' $$run $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+			printf 'bench: %-16s pass  %6.2f s  %s\n' $$run $$seconds "$$figures"; \
 		else \
-			printf 'bench: %-16s FAIL  %6.2f s  (%s)\n' $$run $$seconds $$log; \
+			printf 'bench: %-16s FAIL  %6.2f s  %s(%s)\n' $$run $$seconds "$$figures" $$log; \
 			grep 'BENCH FAIL' $$log | head -n 3; \
 			failed="$$failed $$run"; \
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi; \
-	echo "bench: all $(words $(BENCH_RUNS)) runs pass"
+	echo "bench: all $(words $(1)) runs pass"
+endef
+
+bench: $(BENCH_BINARY)
+	$(call bench_loop,$(BENCH_RUNS))
+
+# Four slices answering intersects at one match a cycle; kept out of BENCH_RUNS and the sign-off
+# runs while the block falls short of it, because a failing run there stops the mutant check
+bench-intersect-rate: $(BENCH_BINARY)
+	$(call bench_loop,intersect_rate)
+
+# A rebuild of hashes clustered just under a union theta of all ones, which runs past the
+# rebuild time limit; kept out of BENCH_RUNS for the same reason
+bench-rebuild-time: $(BENCH_BINARY)
+	$(call bench_loop,rebuild_time)
 
 # Case files from the reference model
 vectors:

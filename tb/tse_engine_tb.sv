@@ -79,6 +79,7 @@ module tse_engine_tb;
   bit tx_stall;
   bit trace;
   real access_delay;
+  logic [63:0] near_theta;
   longint max_core_cycles;
 
   // Bench state
@@ -163,6 +164,9 @@ module tse_engine_tb;
       groups[g] = new();
   endfunction
 
+  // Intersect reply expected since its header, since a long request can be answered before its tail
+  Expect packet_expect;
+
   function automatic void expect_reply(int kind, int group, byte how, logic [63:0] request[$], byte request_how[$]);
     Expect entry;
     entry = new(kind, group, groups[group], expect_serial++);
@@ -170,6 +174,8 @@ module tse_engine_tb;
     entry.request = request;
     entry.request_how = request_how;
     expects[group / 3].push_back(entry);
+    if (kind == KIND_INTERSECT && request.size() == 0)
+      packet_expect = entry;
   endfunction
 
   // Apply one packet as the block must; hows marks each data flit as surely or possibly received
@@ -217,8 +223,14 @@ module tse_engine_tb;
         any_sure = 0;
         foreach (hows[i])
           any_sure |= hows[i] == SURE;
-        if (flits.size() > 0)
+        if (packet_expect != null) begin
+          packet_expect.request = items;
+          packet_expect.request_how = item_how;
+          packet_expect.optional = !any_sure;
+          packet_expect = null;
+        end else if (flits.size() > 0) begin
           expect_reply(KIND_INTERSECT, group, any_sure ? SURE : MAYBE, items, item_how);
+        end
       end
       OP_DUMP: begin
         foreach (flits[i])
@@ -523,6 +535,8 @@ module tse_engine_tb;
   logic [255:0] packet_flits[$];
   longint packet_cycles[$];
   int discards_sent;
+  logic [63:0] packet_items_none[$];
+  byte packet_hows_none[$];
 
   // Core reset seen from the link side
   bit core_in_reset;
@@ -543,7 +557,21 @@ module tse_engine_tb;
   bit link_abort_ok;
   bit link_dead;
   Reply open_reply[SLICES];
-  bit orphan_ok[SLICES];
+  int aborted_ends;
+
+  // Replies that a core reset cut after their first packet, each owed an aborted end
+  bit abort_due[SLICES];
+  int abort_due_kind[SLICES];
+  int abort_due_group[SLICES];
+  bit aborted_end_open;
+  int replies_dropped;
+
+  // Egress credits held back by a directed run, and single credits it grants
+  bit tx_hold;
+  int tx_grants;
+
+  // Records that the router knows to sit in the ingress FIFO and that cannot leave it
+  int fifo_held;
   longint tx_flits;
   longint last_tx_cycle;
   int dump_data_flits;
@@ -572,23 +600,13 @@ module tse_engine_tb;
     end
     in_packet = 0;
 
-    if (link_open) begin
-      if (open_reply[link_slice] != null) begin
-        open_reply[link_slice].damaged = 1;
-        // Without its first item the reply has no known theta, so only its framing is checked
-        if (open_reply[link_slice].items.size() == 0)
-          open_reply[link_slice].orphan = 1;
-
-        // Close the reply when its end packet was cut, because nothing more of it will come
-        if (link_end) begin
-          finish_reply(open_reply[link_slice]);
-          open_reply[link_slice] = null;
-        end
-      end
-      link_open = 0;
+    // Drop every reply that had sent a packet, since the block drops the rest of each
+    foreach (open_reply[s]) begin
+      if (open_reply[s] != null)
+        replies_dropped++;
+      open_reply[s] = null;
     end
-    foreach (orphan_ok[s])
-      orphan_ok[s] = 1;
+    link_open = 0;
 
     if (current != null) begin
       current = null;
@@ -600,20 +618,11 @@ module tse_engine_tb;
     noc_assert_cycle = core_cycle;
   endfunction
 
-  // A header on the link at the first noc reset edge is lost, and the block drops the rest of
-  // its packet, so the reply it continues loses items and may never see its end packet.
+  // A first packet on the link at the first noc reset edge is lost, and the block drops the
+  // rest of its reply, so that reply never comes
   function automatic void egress_header_lost(logic [255:0] data);
-    Reply reply;
-    if (int'(data[12:8]) >= GROUPS)
-      return;
-    reply = open_reply[int'(data[12:8]) / 3];
-    if (reply == null || reply.kind != int'(data[1:0]) || reply.group != int'(data[12:8]))
-      return;
-    reply.damaged = 1;
-    if (data[17]) begin
-      finish_reply(reply);
-      open_reply[int'(data[12:8]) / 3] = null;
-    end
+    if (int'(data[12:8]) < GROUPS && data[16])
+      void'(take_expect(int'(data[12:8]) / 3, int'(data[1:0]), int'(data[12:8])));
   endfunction
 
   function automatic void ingress_flit(logic head, logic tail, logic [255:0] data);
@@ -645,6 +654,9 @@ module tse_engine_tb;
       packet_head = data;
       packet_flits.delete();
       packet_cycles.delete();
+      packet_expect = null;
+      if (opcode == OP_INTERSECT && !packet_overlap)
+        expect_reply(KIND_INTERSECT, group, MAYBE, packet_items_none, packet_hows_none);
       return;
     end
     if (!in_packet)
@@ -721,8 +733,8 @@ module tse_engine_tb;
     kind = int'(data[1:0]);
     group = int'(data[12:8]);
     first = data[16];
-    if ((data & ~256'h3_1f03) != 0)
-      fail($sformatf("egress header with reserved bits set: %h", data));
+    if ((data[63:0] & ~64'h3_1f03) != 0)
+      fail($sformatf("egress header with reserved bits set in lane 0: %h", data[63:0]));
     if (kind > KIND_STATUS || group >= GROUPS) begin
       fail($sformatf("egress header with kind %0d group %0d", kind, group));
       link_open = 1;
@@ -742,6 +754,17 @@ module tse_engine_tb;
     link_dead = 0;
     link_abort_ok = core_in_reset || grace_left > 0;
 
+    aborted_end_open = 0;
+    if (abort_due[slice]) begin
+      if (!first && link_end && kind == abort_due_kind[slice] && group == abort_due_group[slice] && open_reply[slice] == null) begin
+        aborted_end_open = 1;
+      end else begin
+        fail($sformatf("packet kind %0d group %0d (first %b end %b) before the aborted end of reply kind %0d group %0d",
+                       kind, group, first, link_end, abort_due_kind[slice], abort_due_group[slice]));
+      end
+      abort_due[slice] = 0;
+    end
+
     if (first) begin
       if (link_end)
         fail($sformatf("end packet of group %0d marked first", group));
@@ -759,14 +782,14 @@ module tse_engine_tb;
         reply.entry = new(kind, group, groups[group], -1);
       end
       open_reply[slice] = reply;
-      orphan_ok[slice] = 0;
     end else if (open_reply[slice] == null) begin
-      if (!orphan_ok[slice])
+      if (!aborted_end_open)
         fail($sformatf("continuation packet kind %0d group %0d without an open reply", kind, group));
       reply = new(kind, group);
       reply.orphan = 1;
       reply.damaged = 1;
-      reply.entry = take_expect(slice, kind, group);
+      if (!aborted_end_open)
+        reply.entry = take_expect(slice, kind, group);
       if (reply.entry == null)
         reply.entry = new(kind, group, groups[group], -1);
       open_reply[slice] = reply;
@@ -778,12 +801,32 @@ module tse_engine_tb;
     end
     if (open_reply[slice] != null)
       open_reply[slice].packets++;
+
+    // Take the items of header lanes 1 to 3
+    if (link_end) begin
+      if (data[255:64] != '1)
+        fail($sformatf("end packet header of group %0d: lanes 1 to 3 are not all ones", group));
+    end else if (!link_dead && open_reply[slice] != null) begin
+      take_items(open_reply[slice], data, 1);
+    end
+  endfunction
+
+  // Items of one flit from the given lane up; all-ones lanes hold no item and are skipped
+  function automatic void take_items(Reply reply, logic [255:0] data, int first_lane);
+    logic [63:0] item;
+    for (int l = first_lane; l < 4; l++) begin
+      item = lane(data, l);
+      if (item == ALL_ONES)
+        continue;
+      if (item[63])
+        fail($sformatf("reply group %0d: item %h with bit 63 set", reply.group, item));
+      else
+        reply.items.push_back(item);
+    end
   endfunction
 
   function automatic void egress_data(logic tail, logic [255:0] data);
     Reply reply;
-    logic [63:0] item;
-    bit empty;
     if (!link_open) begin
       fail("egress data flit outside a packet");
       return;
@@ -792,13 +835,11 @@ module tse_engine_tb;
     if (link_data > 8)
       fail("egress packet longer than eight data flits");
 
-    // Abort flit
-    if (data == '1) begin
-      if (!tail)
-        fail("all-ones egress flit without tail");
-      if (!link_abort_ok)
-        fail($sformatf("abort flit in packet of group %0d without a core reset", link_group));
+    // Take an all-ones tail flit as an abort only near a core reset, because a packet whose
+    // items all fit in its header also ends with an all-ones data flit.
+    if (data == '1 && tail && (link_dead || (link_abort_ok && !link_end))) begin
       aborts_seen++;
+      note_abort_due(link_slice);
       if (open_reply[link_slice] != null)
         open_reply[link_slice] = null;
       link_open = 0;
@@ -824,30 +865,27 @@ module tse_engine_tb;
         fail($sformatf("end packet of group %0d is not one data flit", link_group));
       if (data[255:64] != '1)
         fail($sformatf("end packet of group %0d: lanes 1 to 3 are not all ones", link_group));
-      if (!reply.damaged && data[63:0] != 64'(reply.items.size()))
+
+      if (aborted_end_open && data[63:0] != ALL_ONES)
+        fail($sformatf("end packet of reply kind %0d group %0d after the core reset has count %0d, not all ones",
+                       reply.kind, reply.group, data[63:0]));
+
+      // Close an aborted end as an incomplete reply
+      if (data[63:0] == ALL_ONES) begin
+        aborted_ends++;
+        if (!link_abort_ok && !aborted_end_open)
+          fail($sformatf("aborted end of reply kind %0d group %0d without a core reset", reply.kind, reply.group));
+        reply.damaged = 1;
+      end else if (!reply.damaged && data[63:0] != 64'(reply.items.size())) begin
         fail($sformatf("reply kind %0d group %0d: end count %0d, %0d items received",
                        reply.kind, reply.group, data[63:0], reply.items.size()));
+      end
       open_reply[link_slice] = null;
       finish_reply(reply);
     end else begin
       if (reply.kind == KIND_DUMP)
         dump_data_flits++;
-      if (reply.padded)
-        fail($sformatf("reply kind %0d group %0d: items after a padded flit", reply.kind, reply.group));
-      empty = 0;
-      for (int l = 0; l < 4; l++) begin
-        item = lane(data, l);
-        if (item == ALL_ONES) begin
-          empty = 1;
-          reply.padded = 1;
-        end else if (empty) begin
-          fail($sformatf("reply group %0d: item after an empty lane", reply.group));
-        end else if (item[63]) begin
-          fail($sformatf("reply group %0d: item %h with bit 63 set", reply.group, item));
-        end else begin
-          reply.items.push_back(item);
-        end
-      end
+      take_items(reply, data, 0);
     end
     if (tail)
       link_open = 0;
@@ -860,8 +898,18 @@ module tse_engine_tb;
     foreach (open_reply[s]) begin
       if (open_reply[s] != null && link_open && link_slice == s)
         link_dead = 1;
+      note_abort_due(s);
       open_reply[s] = null;
     end
+  endfunction
+
+  // A reply that sent its first packet and loses the rest to a core reset owes an aborted end
+  function automatic void note_abort_due(int slice);
+    if (open_reply[slice] == null || abort_due[slice])
+      return;
+    abort_due[slice] = 1;
+    abort_due_kind[slice] = open_reply[slice].kind;
+    abort_due_group[slice] = open_reply[slice].group;
   endfunction
 
   // Noc clock domain
@@ -927,6 +975,11 @@ module tse_engine_tb;
         router_credits++;
         if (router_credits > ROUTER_CREDITS)
           fail($sformatf("router holds %0d ingress credits, more than %0d", router_credits, ROUTER_CREDITS));
+
+        // Check credits held, flits on the link and records known to stay in the FIFO against its depth
+        assert (router_credits + (rx_valid === 1'b1) + fifo_held <= ROUTER_CREDITS)
+        else fail($sformatf("router holds %0d ingress credits with %0d flit on the link and %0d records held in the ingress FIFO",
+                            router_credits, rx_valid === 1'b1, fifo_held));
         if (core_in_reset && $realtime - core_assert_time > CORE_RESET_GRACE * NOC_PERIOD)
           fail("ingress credit returned while the core side is in reset");
       end
@@ -965,10 +1018,15 @@ module tse_engine_tb;
     end
 
     // Return egress credits; the first goes out with the reset release
-    if (rst_next && block_credits < TX_CREDITS && !(tx_stall && stall_random() < 2))
+    if (tx_hold) begin
+      tx_credit <= rst_next && tx_grants > 0;
+      if (rst_next && tx_grants > 0)
+        tx_grants--;
+    end else if (rst_next && block_credits < TX_CREDITS && !(tx_stall && stall_random() < 2)) begin
       tx_credit <= 1;
-    else
+    end else begin
       tx_credit <= 0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1394,11 +1452,15 @@ module tse_engine_tb;
 
       check_union_rebuilds(quiet_label);
 
+      foreach (abort_due[s]) begin
+        if (abort_due[s])
+          fail($sformatf("%s: no aborted end for reply kind %0d group %0d after the core reset", quiet_label, abort_due_kind[s], abort_due_group[s]));
+        abort_due[s] = 0;
+      end
+
       // Optional replies that did not come
       foreach (expects[s])
         expects[s].delete();
-      foreach (orphan_ok[s])
-        orphan_ok[s] = 0;
       quiet_request = 0;
     end
   end
@@ -2055,6 +2117,32 @@ module tse_engine_tb;
     info($sformatf("three_rebuild: %0d rebuilds seen, longest %0d cycles", rebuilds_seen, rebuild_longest));
   endtask
 
+  // Union theta with every bit from 16 up set, then 960 union hashes of which 700 lie just under
+  // it and share its upper 47 bits, so the select counts them through the equal compares of the
+  // upper pieces. Run it in local group 1 of every slice, since a fault can sit in one slice alone.
+  task automatic run_near_theta(logic [63:0] theta);
+    logic [63:0] none[$];
+    int targets[$];
+
+    info($sformatf("near_theta: union theta %h, then 700 hashes just under it and 260 far under it", theta));
+    for (int s = 0; s < SLICES; s++) begin
+      targets.push_back(3 * s + 1);
+      send_config(3 * s + 1, CMD_CLEAR, 0);
+      send_union(3 * s + 1, theta, none);
+    end
+    wait_quiet("near_theta theta");
+    note_rises();
+    foreach (targets[t]) begin
+      pending[targets[t]].items.delete();
+      for (int i = 1; i <= 700; i++)
+        pending[targets[t]].items.push_back(theta - 64'(i));
+      for (int i = 0; i < 260; i++)
+        pending[targets[t]].items.push_back(random64() % (theta >> 4));
+    end
+    send_turns(OP_UNION);
+    check_rebuilt("near_theta", targets);
+  endtask
+
   // Random traffic on a few groups, for the reset runs
   function automatic void random_traffic(int packets, int group_base);
     int group;
@@ -2332,14 +2420,574 @@ module tse_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed runs for rebuilds, lookups, link rate and resets
+
+  // Keys whose hashes in a group lie below a bound, none of them already offered
+  function automatic void keys_below(int group, int count, logic [63:0] bound, ref logic [63:0] keys[$]);
+    logic [63:0] key;
+    logic [63:0] h;
+    bit taken[logic [63:0]];
+    keys.delete();
+    while (keys.size() < count) begin
+      key = random64();
+      h = key_hash(group, key);
+      if (h < bound && !groups[group].offered.exists(h[62:0]) && !taken.exists(h)) begin
+        taken[h] = 1;
+        keys.push_back(key);
+      end
+    end
+  endfunction
+
+  function automatic Reply watched_reply(int kind, int group, int index = 0);
+    int seen;
+    seen = 0;
+    foreach (watched[r]) begin
+      if (watched[r].kind == kind && watched[r].group == group) begin
+        if (seen == index)
+          return watched[r];
+        seen++;
+      end
+    end
+    return null;
+  endfunction
+
+  // Wait a bounded time for a condition on the link side; a time-out fails the run
+  task automatic wait_noc(string label, int limit, ref bit done);
+    int waited;
+    waited = 0;
+    while (!done) begin
+      @(posedge noc_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not reached in %0d noc cycles", label, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Dumps in all eight slices at once, each followed by three status reads. The link drains each
+  // slice far slower than a status read fills its queue, so a slice waits to push the next theta.
+  task automatic run_status_backlog();
+    info("status_backlog: dumps of 300 hashes and three status reads in every slice");
+    for (int s = 0; s < SLICES; s++) begin
+      send_config(3 * s + 1, CMD_CLEAR, 0);
+      pending[3 * s + 1].items.delete();
+      for (int i = 0; i < 300; i++)
+        pending[3 * s + 1].items.push_back(random64());
+    end
+    send_turns(OP_UPDATE);
+    wait_quiet("status_backlog fill");
+    for (int s = 0; s < SLICES; s++) begin
+      push(dump_packet(3 * s + 1));
+      send_config(3 * s + 2, CMD_STATUS, 0);
+      send_config(3 * s, CMD_STATUS, 0);
+      send_config(3 * s + 2, CMD_STATUS, 0);
+    end
+    wait_quiet("status_backlog");
+  endtask
+
+  // A dump at 959 hashes while every slice dumps, and right behind it the update that brings 960
+  task automatic run_dump_rebuild();
+    logic [63:0] theta0;
+    logic [63:0] keys[$];
+    logic [63:0] keys_sent[$];
+    logic [63:0] none[$];
+    byte expected[logic [62:0]];
+    int targets[$];
+    Reply reply;
+
+    for (int s = 0; s < SLICES; s++)
+      send_config(3 * s, CMD_CLEAR, 0);
+    wait_quiet("dump_rebuild clear");
+
+    info("dump_rebuild: group 0 to 959 hashes below a union theta, a group of every other slice to 200");
+    theta0 = 64'h6000_0000_0000_0000;
+    send_union(0, theta0, none);
+    keys_below(0, REBUILD_COUNT - 1, theta0, keys);
+    send_items(OP_UPDATE, 0, keys);
+    keys_sent = keys;
+    for (int s = 1; s < SLICES; s++)
+      send_updates(3 * s, 200);
+    wait_quiet("dump_rebuild fill");
+    if (groups[0].offered.size() != REBUILD_COUNT - 1)
+      fail($sformatf("dump_rebuild: the scoreboard holds %0d hashes of group 0, not %0d", groups[0].offered.size(), REBUILD_COUNT - 1));
+    expected = groups[0].offered;
+
+    info("dump_rebuild: dumps in all slices, then the update of group 0 that reaches 960");
+    watched.delete();
+    watch[0] = 1;
+    note_rises();
+    for (int s = 1; s < SLICES; s++)
+      push(dump_packet(3 * s));
+    push(dump_packet(0));
+    // Only the first key is new, so the rebuild ranks a known set of 960
+    keys_below(0, 1, theta0, keys);
+    for (int i = 0; i < 31; i++)
+      keys.push_back(keys_sent[i]);
+    push(item_packet(OP_UPDATE, 0, keys));
+    targets = {0};
+    check_rebuilt("dump_rebuild", targets);
+    watch[0] = 0;
+
+    reply = watched_reply(KIND_DUMP, 0);
+    if (reply == null) begin
+      fail("dump_rebuild: no complete dump reply of group 0");
+    end else begin
+      if (reply.items[0] != theta0)
+        fail($sformatf("dump_rebuild: dump theta %h, expected %h from before the rebuild", reply.items[0], theta0));
+      if (reply.items.size() != REBUILD_COUNT)
+        fail($sformatf("dump_rebuild: dump holds %0d hashes, expected %0d", reply.items.size() - 1, REBUILD_COUNT - 1));
+      for (int i = 1; i < reply.items.size(); i++)
+        if (!expected.exists(reply.items[i][62:0]))
+          fail($sformatf("dump_rebuild: dumped hash %h was not retained at the request", reply.items[i]));
+      info($sformatf("dump_rebuild: dump of group 0 holds theta %h and %0d hashes", reply.items[0], reply.items.size() - 1));
+    end
+  endtask
+
+  // The 960th distinct hash with a union right behind it that lowers theta under all but a few
+  // hashes, so the rebuild may find fewer than 513 below theta and keep it
+  task automatic run_union_at_960();
+    logic [63:0] keys[$];
+    logic [63:0] last_keys[$];
+    logic [63:0] none[$];
+    int union_groups[2] = '{14, 20};
+
+    info("union_at_960: groups 14 and 20 to 959 hashes");
+    foreach (union_groups[i]) begin
+      send_config(union_groups[i], CMD_CLEAR, 0);
+      new_keys(REBUILD_COUNT - 1, keys);
+      pending[union_groups[i]].items = keys;
+    end
+    send_turns(OP_UPDATE);
+    wait_quiet("union_at_960 fill");
+
+    info("union_at_960: the 960th hash, then at once a union theta of a sixteenth");
+    foreach (union_groups[i]) begin
+      new_keys(1, last_keys);
+      if (i == 1)
+        for (int k = 0; k < 3; k++)
+          last_keys.push_front(keys[k]);
+      push(item_packet(OP_UPDATE, union_groups[i], last_keys));
+      send_union(union_groups[i], THETA_MAX >> 4, none);
+    end
+    foreach (union_groups[i]) begin
+      send_config(union_groups[i], CMD_STATUS, 0);
+      push(dump_packet(union_groups[i]));
+    end
+    wait_quiet("union_at_960");
+  endtask
+
+  // Lookups never count, and an update right behind a lookup of its own hash inserts it
+  task automatic run_intersect_count();
+    logic [63:0] keys[$];
+    logic [63:0] lookups[$];
+    logic [63:0] misses[$];
+    logic [63:0] one[$];
+    logic [63:0] h;
+    int targets[$];
+    int group;
+
+    info("intersect_count: clear groups 0 and 1, 4, 7 and so on");
+    for (int s = 0; s < SLICES; s++) begin
+      send_config(3 * s, CMD_CLEAR, 0);
+      send_config(3 * s + 1, CMD_CLEAR, 0);
+    end
+    wait_quiet("intersect_count clear");
+
+    info("intersect_count: group 0 to 900 hashes, then one intersect of 500 matches and 60 misses");
+    new_keys(900, keys);
+    send_items(OP_UPDATE, 0, keys);
+    wait_quiet("intersect_count fill");
+    for (int i = 0; i < 500; i++)
+      lookups.push_back(key_hash(0, keys[i]));
+    while (misses.size() < 60) begin
+      h = random64() >> 1;
+      if (!groups[0].offered.exists(h[62:0]))
+        misses.push_back(h);
+    end
+    foreach (misses[i])
+      lookups.insert(8 * i + 3, misses[i]);
+    push(item_packet(OP_INTERSECT, 0, lookups));
+    send_config(0, CMD_STATUS, 0);
+    note_rises();
+    wait_quiet("intersect_count lookups");
+
+    // Count 959 must not rebuild, the 960th distinct hash rebuilds once
+    info("intersect_count: 59 new keys to 959, then one more to 960");
+    send_updates(0, 59);
+    send_config(0, CMD_STATUS, 0);
+    wait_quiet("intersect_count 959");
+    if (rises[0] != rises_noted[0])
+      fail($sformatf("intersect_count: slice 0 rebuilt at %0d hashes", groups[0].offered.size()));
+    send_updates(0, 1);
+    targets = {0};
+    check_rebuilt("intersect_count first", targets);
+
+    // The rest of 124 new keys after the rebuild must not hang the slice
+    info("intersect_count: 64 more new keys after the rebuild");
+    send_updates(0, 64);
+    send_config(0, CMD_STATUS, 0);
+    push(dump_packet(0));
+    wait_quiet("intersect_count after the rebuild");
+
+    // Update of X right behind a lookup of X, in local group 1 of every slice
+    info("intersect_count: updates right behind lookups of their own hashes");
+    for (int s = 0; s < SLICES; s++) begin
+      group = 3 * s + 1;
+      new_keys(4, keys);
+      lookups.delete();
+      foreach (keys[i])
+        lookups.push_back(key_hash(group, keys[i]));
+      push(item_packet(OP_INTERSECT, group, lookups));
+      push(item_packet(OP_UPDATE, group, keys));
+
+      new_keys(1, keys);
+      one = {key_hash(group, keys[0])};
+      push(item_packet(OP_INTERSECT, group, one));
+      push(item_packet(OP_UPDATE, group, keys));
+
+      new_keys(1, keys);
+      lookups.delete();
+      for (int i = 0; i < 31; i++)
+        lookups.push_back(random64() >> 1);
+      lookups.push_back(key_hash(group, keys[0]));
+      push(item_packet(OP_INTERSECT, group, lookups));
+      for (int i = 0; i < 31; i++)
+        keys.push_back(random64());
+      push(item_packet(OP_UPDATE, group, keys));
+
+      one = {random64() >> 1};
+      push(item_packet(OP_INTERSECT, group, one));
+      send_union(group, THETA_MAX, one);
+      send_config(group, CMD_STATUS, 0);
+      push(dump_packet(group));
+    end
+    wait_quiet("intersect_count behind lookups");
+  endtask
+
+  // Four slices answering one match per item, measured as the workload measures its rate
+  task automatic run_intersect_rate();
+    int rate_groups[4] = '{0, 3, 6, 9};
+    logic [63:0] lookups[GROUPS][$];
+    int rounds;
+    int figure;
+
+    if (!$value$plusargs("rate_rounds=%d", rounds))
+      rounds = 100;
+    info("intersect_rate: 64 hashes in each of groups 0, 3, 6, 9");
+    foreach (rate_groups[i])
+      send_updates(rate_groups[i], 64);
+    wait_quiet("intersect_rate fill");
+    foreach (rate_groups[i])
+      known_hashes(rate_groups[i], 32, lookups[rate_groups[i]]);
+
+    info($sformatf("intersect_rate: packets of 8 data flits, every item a match, %0d rounds measured", rounds));
+    for (int p = 0; p < 24; p++)
+      foreach (rate_groups[i])
+        push(item_packet(OP_INTERSECT, rate_groups[i], lookups[rate_groups[i]]));
+    repeat (400) @(posedge core_clk);
+    push_mark(1);
+    for (int p = 0; p < rounds; p++) begin
+      foreach (rate_groups[i])
+        push(item_packet(OP_INTERSECT, rate_groups[i], lookups[rate_groups[i]]));
+      while (normal_packets.size() > 32)
+        @(posedge noc_clk);
+    end
+    push_mark(2);
+    for (int p = 0; p < 8; p++)
+      foreach (rate_groups[i])
+        push(item_packet(OP_INTERSECT, rate_groups[i], lookups[rate_groups[i]]));
+    wait_sent();
+    figure = rate(mark_items[2] - mark_items[1], marks[2] - marks[1]);
+    info($sformatf("intersect_rate: window of %0d core cycles, %0d items", marks[2] - marks[1], mark_items[2] - mark_items[1]));
+    wait_quiet("intersect_rate traffic");
+    $display("FIGURE intersect_items_per_kcycle %0d", figure);
+    if (figure < 3600)
+      fail($sformatf("intersect_rate: %0d input items per 1000 core cycles, at least 3600 required", figure));
+  endtask
+
+  // Core reset of minimum length ending as the noc reset starts, or the mirror, offset by a few cycles
+  task automatic overlap_resets(bit core_first, int offset);
+    realtime release_time;
+    realtime target;
+    realtime first_edge;
+    realtime second_edge;
+    if (core_first) begin
+      @(posedge core_clk);
+      release_time = $realtime + (RESET_CYCLES + 1) * core_period;
+      #0.05;
+      core_reset_left = RESET_CYCLES;
+      target = release_time + offset * NOC_PERIOD - NOC_PERIOD / 2.0;
+    end else begin
+      @(posedge noc_clk);
+      release_time = $realtime + (RESET_CYCLES + 1) * NOC_PERIOD;
+      #0.05;
+      noc_reset_left = RESET_CYCLES;
+      target = release_time + offset * core_period - core_period / 2.0;
+    end
+    fork
+      begin
+        #(target - $realtime);
+        if (core_first) begin
+          noc_reset_left = RESET_CYCLES;
+          @(negedge noc_rst_n);
+        end else begin
+          core_reset_left = RESET_CYCLES;
+          @(negedge core_rst_n);
+        end
+        second_edge = $realtime;
+      end
+      begin
+        if (core_first)
+          @(posedge core_rst_n);
+        else
+          @(posedge noc_rst_n);
+        first_edge = $realtime;
+      end
+    join
+    while (core_reset_left > 0 || core_release_next || noc_reset_left > 0 || noc_release_next || !core_rst_n || !noc_rst_n)
+      @(posedge core_clk);
+    hold_normal = 0;
+    if (core_first)
+      info($sformatf("reset_overlap: core reset ends at %0.2f ns, noc reset starts at %0.2f ns (%0.2f ns apart)",
+                     first_edge, second_edge, second_edge - first_edge));
+    else
+      info($sformatf("reset_overlap: noc reset ends at %0.2f ns, core reset starts at %0.2f ns (%0.2f ns apart)",
+                     first_edge, second_edge, second_edge - first_edge));
+  endtask
+
+  task automatic run_reset_overlap();
+    int overlap_groups[4] = '{1, 6, 11, 20};
+    logic [63:0] old_hashes[GROUPS][$];
+    logic [63:0] keys[$];
+    int first;
+    int last;
+    string label;
+
+    if (!$value$plusargs("overlap_first=%d", first))
+      first = -2;
+    if (!$value$plusargs("overlap_last=%d", last))
+      last = 2;
+
+    // Move both FIFO pointers off zero; each trial's traffic moves them on for the next
+    foreach (overlap_groups[i])
+      send_updates(overlap_groups[i], 1 + random_below(15));
+    foreach (overlap_groups[i])
+      push(dump_packet(overlap_groups[i]));
+    wait_quiet("reset_overlap start");
+
+    for (int order = 0; order < 2; order++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        label = $sformatf("reset_overlap %0s first, offset %0d", order == 0 ? "core" : "noc ", offset);
+        foreach (overlap_groups[i]) begin
+          old_hashes[overlap_groups[i]].delete();
+          foreach (groups[overlap_groups[i]].offered[h])
+            old_hashes[overlap_groups[i]].push_back({1'b0, h});
+        end
+
+        overlap_resets(order == 0, offset);
+        wait_ready();
+
+        // Exact traffic after both resets; a stale record shows as a hash from before them
+        foreach (overlap_groups[i]) begin
+          new_keys(5 + random_below(20), keys);
+          send_items(OP_UPDATE, overlap_groups[i], keys);
+          send_items(OP_INTERSECT, overlap_groups[i], old_hashes[overlap_groups[i]]);
+          if (random_below(2) == 0)
+            send_config(overlap_groups[i], CMD_STATUS, 0);
+          push(dump_packet(overlap_groups[i]));
+        end
+        wait_quiet({label, " after"});
+      end
+    end
+  endtask
+
+  // Stop egress credits once the link is between packets, or inside one
+  task automatic hold_egress(bit packet_open);
+    int waited;
+    tx_hold = 1;
+    tx_grants = 0;
+    waited = 0;
+    while (block_credits > 0 || tx_credit || link_open != packet_open) begin
+      @(posedge noc_clk);
+      waited++;
+      if (block_credits == 0 && !tx_credit && tx_grants == 0 && link_open != packet_open)
+        tx_grants = 1;
+      if (waited > 4000) begin
+        fail("hold_egress: the link never stopped where the run needs it");
+        finish_run();
+      end
+    end
+    repeat (8) @(posedge noc_clk);
+    if (link_open != packet_open || block_credits != 0)
+      fail("hold_egress: the link moved after its credits were held");
+  endtask
+
+  // Dumps of 512 hashes in groups 2 and 5, under way on the egress link
+  task automatic start_long_dumps(int data_flits);
+    int target;
+    bit done;
+    send_updates(2, KEEP);
+    send_updates(5, KEEP);
+    wait_quiet("long dumps fill");
+    push(dump_packet(2));
+    push(dump_packet(5));
+    target = dump_data_flits + data_flits;
+    done = 0;
+    fork
+      begin
+        while (dump_data_flits < target)
+          @(posedge noc_clk);
+        done = 1;
+      end
+      wait_noc("long dumps start", 20000, done);
+    join
+  endtask
+
+  // A noc reset in the middle of dumps; each slice must drop its reply to its next first packet
+  task automatic run_reply_noc_reset();
+    int cuts[3] = '{3, 10, 25};
+    Reply reply;
+    foreach (cuts[c]) begin
+      info($sformatf("reply_noc_reset: noc reset after %0d dump data flits, then new dumps", cuts[c]));
+      send_config(2, CMD_CLEAR, 0);
+      send_config(5, CMD_CLEAR, 0);
+      start_long_dumps(cuts[c]);
+      if (c == 1)
+        while (!link_open)
+          @(posedge noc_clk);
+      noc_reset(RESET_CYCLES, null);
+      watched.delete();
+      watch[2] = 1;
+      watch[5] = 1;
+      push(dump_packet(2));
+      push(dump_packet(5));
+      wait_quiet($sformatf("reply_noc_reset cut %0d", cuts[c]));
+      watch[2] = 0;
+      watch[5] = 0;
+      for (int g = 2; g <= 5; g += 3) begin
+        reply = watched_reply(KIND_DUMP, g);
+        if (reply == null)
+          fail($sformatf("reply_noc_reset: no complete dump of group %0d after the reset", g));
+        else if (reply.items.size() != KEEP + 1)
+          fail($sformatf("reply_noc_reset: dump of group %0d after the reset holds %0d items, expected %0d", g, reply.items.size(), KEEP + 1));
+        if (watched_reply(KIND_DUMP, g, 1) != null)
+          fail($sformatf("reply_noc_reset: more than one complete dump of group %0d", g));
+      end
+    end
+    info($sformatf("reply_noc_reset: %0d replies dropped at the resets", replies_dropped));
+  endtask
+
+  // A core reset between two packets of a reply, and inside one; each open reply gets an aborted end.
+  // Credits come back after the reset, or during it, which the abort flit of an open packet needs.
+  task automatic run_reply_core_reset();
+    int ends_before;
+    string label;
+    for (int variant = 0; variant < 3; variant++) begin
+      case (variant)
+        0: label = "between packets, credits after the reset";
+        1: label = "inside a packet, credits during the reset";
+        default: label = "inside a packet, credits after the reset";
+      endcase
+      info({"reply_core_reset: core reset ", label});
+      start_long_dumps(12);
+      hold_egress(variant != 0);
+      ends_before = aborted_ends;
+      fork
+        core_reset_now(RESET_CYCLES);
+        if (variant == 1) begin
+          repeat (RESET_CYCLES / 2) @(posedge core_clk);
+          tx_hold = 0;
+        end
+      join
+      tx_hold = 0;
+      wait_ready();
+      push(dump_packet(2));
+      push(dump_packet(5));
+      wait_quiet({"reply_core_reset ", label});
+      info($sformatf("reply_core_reset: %0d aborted ends, %0d abort flits in all", aborted_ends - ends_before, aborts_seen));
+    end
+  endtask
+
+  // Wait until no ingress credit has come for a while with flits waiting, so the FIFO is full and
+  // nothing leaves it; no credit for 24 cycles means no pop for at least the credit loop
+  task automatic wait_fifo_frozen();
+    int quiet_cycles;
+    int waited;
+    quiet_cycles = 0;
+    waited = 0;
+    while (quiet_cycles < 24) begin
+      @(posedge noc_clk);
+      waited++;
+      quiet_cycles = (router_credits == 0 && rx_credit !== 1'b1 && link_busy()) ? quiet_cycles + 1 : 0;
+      if (waited > 4000) begin
+        fail("the ingress FIFO never stopped behind the rebuild");
+        finish_run();
+      end
+    end
+  endtask
+
+  // A noc reset while the ingress FIFO holds 16 records behind a slice that cannot take them
+  task automatic run_credit_fifo();
+    logic [63:0] keys[$];
+    logic [63:0] chunk[$];
+    logic [63:0] more[$];
+    int targets[$];
+    int waited;
+
+    for (int g = 0; g < 3; g++)
+      send_config(g, CMD_CLEAR, 0);
+    wait_quiet("credit_fifo clear");
+
+    info("credit_fifo: group 0 to a rebuild, its survivor queue, record buffer and the ingress FIFO filled behind it");
+    note_rises();
+    new_keys(REBUILD_COUNT, keys);
+    send_items(OP_UPDATE, 0, keys);
+
+    // Repeat its own keys so the set stays exact, then distinct keys to groups 1 and 2
+    for (int i = 0; i < 96; i += 32) begin
+      chunk = keys[i:i + 31];
+      send_items(OP_UPDATE, 0, chunk);
+    end
+    for (int p = 0; p < 32; p++) begin
+      new_keys(4, more);
+      push(item_packet(OP_UPDATE, 1 + p % 2, more));
+    end
+    waited = 0;
+    while (stat_rebuild[0] !== 1'b1 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_fifo_frozen();
+    if (stat_rebuild[0] !== 1'b1)
+      fail("credit_fifo: the rebuild ended before the ingress FIFO filled");
+
+    // The slice takes no record until its rebuild ends, so all 16 stay
+    fifo_held = ROUTER_CREDITS;
+    info("credit_fifo: noc reset with 16 records in the ingress FIFO");
+    noc_reset(RESET_CYCLES, null);
+    while (stat_rebuild[0] === 1'b1)
+      @(posedge noc_clk);
+    fifo_held = 0;
+    info($sformatf("credit_fifo: rebuild ended, router holds %0d credits", router_credits));
+    targets = {0};
+    check_rebuilt("credit_fifo", targets);
+    for (int g = 1; g <= 2; g++) begin
+      send_config(g, CMD_STATUS, 0);
+      push(dump_packet(g));
+    end
+    wait_quiet("credit_fifo readback");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   task automatic finish_run();
     if (finished)
       return;
     finished = 1;
-    info($sformatf("%0d replies checked (%0d damaged by resets), %0d aborts, %0d ingress flits, %0d egress flits",
-                   replies_checked, replies_damaged, aborts_seen, flits_accepted, tx_flits));
+    info($sformatf("%0d replies checked (%0d damaged by resets), %0d aborts, %0d aborted ends, %0d ingress flits, %0d egress flits",
+                   replies_checked, replies_damaged, aborts_seen, aborted_ends, flits_accepted, tx_flits));
     info($sformatf("longest rebuild %0d core cycles, %0d rebuilds, %0d of them allowed by a union", rebuild_longest, rebuilds_seen, union_rises));
     if (errors == 0)
       $display("BENCH PASS");
@@ -2359,8 +3007,15 @@ module tse_engine_tb;
     // Diagnostic only: delay the first access after a core reset by this many ns
     if (!$value$plusargs("access_delay_ns=%f", access_delay))
       access_delay = 0.0;
+    if (!$value$plusargs("near_theta=%h", near_theta))
+      near_theta = 64'h3000_0000_1002_ffff;
     if (!$value$plusargs("max_cycles=%d", max_core_cycles))
       max_core_cycles = 2000000;
+
+    // Give the directed runs a watchdog near their length, since a lost event would otherwise run for minutes
+    if (!$test$plusargs("max_cycles=") && test_name inside {"near_theta", "rebuild_time", "union_at_960", "status_backlog", "dump_rebuild", "intersect_count", "intersect_rate",
+        "reset_overlap", "reply_noc_reset", "reply_core_reset", "credit_fifo"})
+      max_core_cycles = 200000;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     foreach (test_name[i])
       random_state = random_state * 64'd31 + 64'(test_name[i]);
@@ -2399,16 +3054,34 @@ module tse_engine_tb;
 
     case (test_name)
       "workload": run_workload();
-      "reset_alone": run_reset_alone();
-      "reset_random": run_reset_random();
-      "reset_sweep": run_reset_sweep();
+      "reset_alone": begin
+        run_reset_alone();
+        run_credit_fifo();
+        run_reply_noc_reset();
+      end
+      "reset_random": begin
+        run_reset_random();
+        run_reply_core_reset();
+      end
+      "reset_sweep": begin
+        run_reset_sweep();
+        run_reset_overlap();
+      end
       "repeat": run_case("repeat");
-      "union": run_union();
+      "union": begin
+        run_union();
+        run_union_at_960();
+      end
       "probes_busy": run_probes_busy();
       "three_rebuild": run_three_rebuild();
+      "near_theta": run_near_theta(near_theta);
+
+      // Clustered just under a theta of all ones this rebuild runs far past the limit
+      "rebuild_time": run_near_theta(64'h3fff_ffff_ffff_ffff);
       "self_intersect": begin
         run_case("self_intersect");
         info($sformatf("INFO intersect_items_per_kcycle %0d", rate(mark_items[2] - mark_items[1], marks[2] - marks[1])));
+        run_intersect_count();
       end
       "malformed": run_case("malformed");
       "config": begin
@@ -2419,7 +3092,18 @@ module tse_engine_tb;
         // Hold back egress credits at random so replies meet backpressure
         tx_stall = 1;
         run_case("dump");
+        run_status_backlog();
+        run_dump_rebuild();
       end
+      "union_at_960": run_union_at_960();
+      "status_backlog": run_status_backlog();
+      "dump_rebuild": run_dump_rebuild();
+      "intersect_count": run_intersect_count();
+      "intersect_rate": run_intersect_rate();
+      "reset_overlap": run_reset_overlap();
+      "reply_noc_reset": run_reply_noc_reset();
+      "reply_core_reset": run_reply_core_reset();
+      "credit_fifo": run_credit_fifo();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet("end of run");
