@@ -203,7 +203,9 @@ model or run record that covers it. Testbench runs are named by their
      - After ``noc_rst_n`` each slice's packets are dropped up to its next
        packet with ``first`` set. After ``core_rst_n`` the open packet is closed
        by an abort flit and every open reply gets an aborted end packet.
-     - ``+test=reply_noc_reset``, ``+test=reply_core_reset``
+     - ``+test=reset_alone`` and ``+test=reset_random`` (link and core resets in
+       and between the packets of 512-hash dumps, with every later reply
+       checked whole)
    * - DR-20
      - The ingress FIFO is full while a rebuild stalls a slice, and
        ``noc_rst_n`` alone is pulsed. The block returns 16 credits and the

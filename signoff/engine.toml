@@ -962,3 +962,66 @@ sources.VSS = [
   ["M9", 699.740, 468.275],
   ["M9", 699.740, 471.475],
 ]
+
+# Clock crossings between core_clk and noc_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.clear_ack", "u_egress_fifo.clear_request", "u_egress_fifo.read_gray", "u_egress_fifo.write_gray", "u_ingress_fifo.clear_ack", "u_ingress_fifo.clear_request", "u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_noc_rx.discard_gray"]
+reason = "Gray pointers of both FIFOs, their pointer-clear handshake and the Gray discard count, each bit into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_reset_sync.first_stage"]
+reason = "the link reset, which the core side sees through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the registered core reset, which the link side sees through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.g_entry[*].entry", "u_ingress_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only at entries that the synchronised Gray write pointer shows as written"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "constant_multiplier"
+text = [
+  "function automatic int rows_after(input int levels);",
+  "for (int level = 0; level < levels; level++) begin",
+  "function automatic int lowest_bit(input int level, input int row);",
+  "if (level == 0) begin",
+  "return row < PARTIAL_PRODUCTS ? set_bit_position(CONSTANT, row) : WIDTH;",
+  "if (row >= rows_after(level)) begin",
+  "if (row < passed) begin",
+  "low = first < second ? first : second;",
+  "high = first < second ? second : first;",
+  "if ((row - passed) % 2 == 0) begin",
+  "return low < third ? low : third;",
+  "high = high < third ? high : third;",
+  "high = high < low ? low : high;",
+  "return high + 1 < WIDTH ? high + 1 : WIDTH;",
+]
+reason = "rows_after and lowest_bit only size the carry-save tree from localparams and genvars, so they run at elaboration and never in simulation"
+
+[[coverage.exclude]]
+module = "slice_egress"
+text = ["default: begin"]
+reason = "the state register only ever holds a named state after reset, so the default arm of the state case cannot be reached"
+
+[[coverage.exclude]]
+module = "slice_ingress"
+text = ["if (!group_defined) begin"]
+reason = "the engine sends only local groups 0 to 2 to a slice and discards packets for groups 24 to 31, so local group 3 never arrives"
+
+[[coverage.exclude]]
+module = "slice_ingress"
+text = ["default: begin"]
+reason = "noc_rx discards packets with opcodes 5 and 6, and dispatch sends only opcodes 0 to 4 and the abort record 7, so the default opcode arm cannot be reached"
+
+[[coverage.exclude]]
+module = "noc_tx"
+text = ["phase <= has_count ? PHASE_END_HEADER : PHASE_RECORD;"]
+reason = "the collector closes a packet whose items all fit in its header lanes only when it takes the reply count, so an empty data flit always comes with the count and has_count is never 0 there"
