@@ -117,7 +117,7 @@ module rebuild_unit
   logic [10:0] bin_count [16];
   logic [7:0]  slot_match;
   logic [3:0]  slot_less [8];
-  logic [3:1]  slot_equal [8];
+  logic [2:0]  slot_equal [8];  // pieces 1 to 3 in bits 0 to 2
   logic [7:0]  slot_counted;
   logic [3:0]  slot_digit [8];
   logic [10:0] selected_bin;
@@ -213,12 +213,12 @@ module rebuild_unit
         slot_match[2*b+s] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b] && value[63]
                               && ((value[62:0] ^ prefix_value) & prefix_mask) == '0;
         slot_less[2*b+s][3] <= value[62:48] < theta_group[62:48];
-        slot_equal[2*b+s][3] <= value[62:48] == theta_group[62:48];
+        slot_equal[2*b+s][2] <= value[62:48] == theta_group[62:48];
         for (int piece = 0; piece < 3; piece++) begin
           slot_less[2*b+s][piece] <= value[16*piece +: 16] < theta_group[16*piece +: 16];
         end
         for (int piece = 1; piece < 3; piece++) begin
-          slot_equal[2*b+s][piece] <= value[16*piece +: 16] == theta_group[16*piece +: 16];
+          slot_equal[2*b+s][piece-1] <= value[16*piece +: 16] == theta_group[16*piece +: 16];
         end
         slot_digit[2*b+s] <= window_of(value[62:0], window_top);
       end
@@ -227,7 +227,7 @@ module rebuild_unit
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      slot_counted[k] = slot_match[k] && (slot_less[k][3] || slot_equal[k][3] && (slot_less[k][2] || slot_equal[k][2] && (slot_less[k][1] || slot_equal[k][1] && slot_less[k][0])));
+      slot_counted[k] = slot_match[k] && (slot_less[k][3] || slot_equal[k][2] && (slot_less[k][2] || slot_equal[k][1] && (slot_less[k][1] || slot_equal[k][0] && slot_less[k][0])));
     end
   end
 
