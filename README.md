@@ -8,91 +8,115 @@ around eight placements of one hardened slice, `tse_slice`, with 72 SRAMs in
 all. The base revision runs the core at 800 MHz, and a timing ECO takes the
 second revision to 830 MHz.
 
-![Placed slice](runs/slice_place.png)
+![Routed slice](runs/slice_route.png)
 
 ## Status
 
-The figures below come from commit 92c3eb4: the layout runs slice-place-5
-and engine-place-5 (`runs/runs.csv`, placement at the SS corner with 5% OCV,
-ideal clocks, no routing) and the sign-off command's bench run on that RTL. The
-design is **not signed off**: it has reached placement at both levels, and
-clock trees, routing, GDS and the full sign-off run are the next milestone.
+The design is **not signed off**. Both levels have reached GDS, and the RTL is
+frozen (below). The slice is routed clean and its sign-off run is listed in
+`runs/slice_route_2.rst`. The engine's first routed pass is dirty: its global
+route overflows and its detailed route keeps shorts (`runs/engine_route_1.rst`).
+The figures come from commit SIGNOFF_COMMIT unless a row names another run:
+the slice layout run slice-route-2 and the engine run engine-route-1
+(`runs/runs.csv`), and the sign-off runs named in those records.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, placed setup slack at 1.25 ns | at least -62 ps (5% of the period) | slice +50.2 ps, engine +79.6 ps | slice-place-5, engine-place-5 |
+| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | SLICE_SLACK | slice sign-off run |
+| engine setup and hold at 1.25 ns | met in both modes | setup -769.6 ps, hold -201.5 ps at global route (open) | engine-route-1 |
 | core clock 830 MHz | timing ECO after sign-off | not started | |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,742 | bench, `+test=workload` |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,049 | bench, `+test=workload` |
-| slice utilisation | 52% | 68.9% (open) | slice-place-5, stitch stage |
-| placed cells | about 208,000 (slice about 24,000) | 415,290 (slice 47,605, engine 34,450) (open) | slice-place-5, engine-place-5 |
-| SLVT share of cells | at most 32% at each level | slice 5.0%, engine 7.6% | slice-place-5, engine-place-5 |
-| scan chains | at most 500 flops, one clock each | slice 22 of 494, engine 22 of 443 (core) and 11 of 446 (link) | slice-place-5, engine-place-5 |
-| slice outline | at most 1.5:1 | 155.5 x 184.7 um, 1.19:1 | `flow/slice/settings.tcl` |
-| engine outline | about 1.6:1, channels at most 12 um | 664.2 x 418.5 um, 1.59:1, 12 um channels | `flow/engine/settings.tcl` |
-| engine global-route overflow | none before routing | 1,575 in the spine channel (open) | engine-place-5 |
-| hold, IR drop, DRC, LVS | sign-off limits | not run yet | |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,045 | bench, `+test=workload` |
+| intersect from four slices (`make bench-intersect-rate`) | four items a cycle (3,600 per 1,000) | 1,684 (open) | bench, `+test=intersect_rate` |
+| slice utilisation | 52% | 50.1% (macros and taps counted) | slice-route-2 |
+| placed cells, slice | ceiling 48,000 (planned 24,000) | 42,416 | slice-route-2 |
+| placed cells, engine | ceiling 32,000 (planned 16,000) | 35,495 at placement, 64,553 after repair on the congested route (open) | engine-route-1 |
+| cells of the whole block | about 208,000 | about 375,000 at placement (open) | slice-route-2, engine-route-1 |
+| SLVT share of cells | at most 32% at each level | slice 5.6%, engine 18.3% | slice-route-2, engine-route-1 |
+| scan chains | at most 500 flops, one clock each | slice 22 of 429, engine 22 of 443 (core) and 11 of 446 (link) | slice-route-2, engine-route-1 |
+| slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1, 37,875 um2 | `flow/slice/settings.tcl` |
+| engine outline | about 1.6:1, channels at most 12 um | 752.49 x 476.55 um, 1.58:1, 11.664 um channels | `flow/engine/settings.tcl` |
+| engine global-route overflow | none before detailed routing | about 18,000 gcell edges (open) | engine-route-1 |
+| IR drop, DRC, LVS, power | sign-off limits | see the sign-off records | |
 
-Closed for this milestone: the specification (`doc/plan.rst`,
-`doc/interface.rst`), the review table, the two protocol models (clean), the
-reference model, the complete RTL at full size, the testbench with all twelve
-runs passing on the RTL at both levels, synthesis, and placement of both
-levels within the timing target.
+## RTL freeze
 
-Open, each with its figure in `signoff/pending` or above:
+The RTL is frozen at commit 3f66395, the last commit that changed `rtl/`.
+The slice outline is 177.12 x 213.84 um, a die area of 37,875.3 um2. Each
+change since the trial netlist had a reason from a run or a test: the slice's
+cell count (`doc/plan.rst`, Slice at synthesis), the sign-off command's RTL
+reader, which could not map arrays written under several gated clocks and
+renumbered a `[3:1]` range, the four-state reset check, which found
+`egr_first` and `egr_end` unknown after reset, and the second plan review's
+cases (`doc/design_review.rst`, DR-15 to DR-20). A later RTL change needs such
+a reason.
 
-* Slice utilisation and cell count. The RTL places at twice the planned
-  cells, so the slice fills 69% of its planned outline. `PROBES` cannot close
-  the gap (`runs/probes_calibration.rst`), so the outline or the RTL's buffers
-  will be settled at RTL freeze.
-* The engine's spine channel overflows at global route estimation.
-* Mutants pass at both levels, the engine at exactly its bars (26 of 30 over
-  all modules, 14 of 20 in control logic) and the slice at 27 of 30 and 15 of
-  20. Several survivors are in arbitration pointers and unused arms that no
-  port shows. The bench's runs take about 43 s in the sign-off command,
-  above its 40 s aim.
-* A link reset in the first cycle of a credit can take one egress record out
-  of the FIFO and drop it (`noc_tx`), which can lose the end packet of a
-  reply. It was seen once in an intermediate bench and is not yet a directed
-  test.
-* Clock trees, hold repair, routing, GDS, the full sign-off run and the
-  830 MHz ECO are the next milestone.
-* The collector sends one data flit a packet, so two or more slices answering
-  at once get about 2 items per core cycle on the egress link, short of the
-  four matches a cycle of DR-7. The self-intersect run measures 1,678 input
-  items per 1,000 cycles.
+## Open items
+
+Each has its figure in `signoff/pending` or in the table above.
+
+* The engine's first routed pass. The hold buffers of the spine and of the
+  slices' inputs, and the core clock tree, which is about 0.9 ns deep because
+  it is balanced against the slices' own 300 ps, crowd the vertical channels
+  and the M7 tracks over the south row. The global route overflows, repair on
+  the detoured wires adds about 24,000 cells, and the detailed route keeps
+  shorts. `runs/engine_route_1.rst` gives the paths and the next steps.
+* Scan paths from the engine's west edge to the slices of the east column
+  miss by up to 174 ps at 1.25 ns in functional mode.
+* Intersect throughput. The collector now packs seven items a packet, but
+  each slice issues about 0.42 lookups a cycle and the egress FIFO takes one
+  record a core cycle, so four slices reach 1,684 input items per 1,000
+  cycles (DR-17).
+* A rebuild of hashes clustered just under a union theta of all ones takes
+  11,574 cycles (`make bench-rebuild-time`), against the bench's limit of
+  3,500 and the rebuild time of about 1,000 cycles in the workload.
+* Cell counts. The slice places at 42,416 cells against the planned 24,000,
+  and the engine over its ceiling of 32,000.
+* The engine's gate-level runs of its synthesised netlist fail at the first
+  clock edge: the slice RTL's assertions on the hash trees are checked before
+  any reset, from the random start state of a gate-level run.
+* An egress data flit whose lanes are all empty is the same bits as the abort
+  flit; the bench tells them apart only by the core-reset window.
+* The 830 MHz ECO and the hand-off views of a signed-off layout.
 
 ## Using this repository
 
 The test command is `make ci`. It runs what continuous integration runs:
 the reference model's tests, the bench's case files against their generator,
-`signoff run --only lock,design,bench,mutants` at both levels, the slice flow
-through global placement with its own checks and the equivalence proof of that
-netlist, `signoff run --early` at both levels, and the floorplan check.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+slice flow through placement with its own checks and the equivalence proof of
+the stitched netlist, and `signoff run --early` at both levels.
 
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
 | `make bench` | every run of the testbench on the RTL |
+| `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
+| `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones, a listed miss |
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
-| `make slice-place`, `make engine-place` | a level through placement, stage by stage |
-| `make signoff` | every level from a clean checkout, then the sign-off command (outside CI) |
+| `make slice-gds`, `make engine-gds` | a level through routing to GDS, stage by stage |
+| `make slice-abstract` | the slice's LEF and its Liberty at SS, TT and FF, one corner a session |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks (outside CI) |
+| `make layout-checks` | the targets that the sign-off command does not measure, and flat timing across the hierarchy |
+| `make simulation-checks` | the scan shift through every chain at both levels and the four-state reset check |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence tools.
 Their versions and the step that each runs are in `tools/README.rst`. Open
-tools draw the pictures. `build/` is where every stage writes, and it is never
-committed.
+tools draw the pictures and merge the GDS. `build/` is where every stage
+writes, and it is never committed. A stage runs again when the content of its
+inputs changes, so a change to a level's settings rebuilds that level, and an
+engine target first rebuilds the slice views that it reads.
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file (`common/` wrappers and package, `slice/`, `engine/`) |
-| `tb/` | the self-checking top-level testbench and the SRAM and clock gate models |
+| `tb/` | the self-checking top-level testbench, the SRAM and clock gate models, and the benches of the own checks (`tb/checks/`) |
 | `model/` | the Python reference model and the Murphi models of the table protocol |
 | `tests/cases/` | the bench's case files, generated by the reference model |
 | `constraints/` | SDC by level and mode, and the south-edge pin order |
 | `flow/` | the layout stages, one script a stage, and their settings by level |
-| `scripts/` | analysis and check scripts |
+| `scripts/` | the project's own checks and the generator of the bump list |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the model checking and the integration notes |
