@@ -119,7 +119,7 @@ build/$(1)/final.gds: build/$(1)/stamps/gds.sha build/$(1)/final.def
 build/$(1)/reports/place.txt: build/$(1)/stamps/report.sha build/$(1)/7_place.odb
 	$$(call layout_stage,$(1),report)
 	LEVEL=$(1) BUILD_DIR=build/$(1) $$(VIEWER_RUN) flow/picture.tcl > build/$(1)/logs/picture.log 2>&1
-	$$(IMAGE_RESIZE) build/$(1)/reports/place.png -resize 480x -colors 16 build/$(1)/reports/place_small.png
+	$$(IMAGE_RESIZE) build/$(1)/reports/7_place.png -resize 480x -colors 16 build/$(1)/reports/place_small.png
 	@cat $$@
 
 # Check constraints, legality and supplies of the stitched level
@@ -129,7 +129,12 @@ build/$(1)/reports/checks.txt: build/$(1)/stamps/checks.sha build/$(1)/6_stitch.
 	  echo "FAIL: a constraint matches nothing"; exit 1; fi
 	@grep "clean" build/$(1)/logs/checks.log > $$@
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds
+# Picture of the routed level for the runs folder
+$(1)-picture: build/$(1)/10_route.odb
+	PICTURE_STAGE=10_route LEVEL=$(1) BUILD_DIR=build/$(1) $$(VIEWER_RUN) flow/picture.tcl > build/$(1)/logs/picture_route.log 2>&1
+	$$(IMAGE_RESIZE) build/$(1)/reports/10_route.png -resize 480x -colors 32 runs/$(1)_route.png
+
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-picture
 $(1)-cts: build/$(1)/8_cts.odb
 $(1)-groute: build/$(1)/9_groute.odb
 $(1)-route: build/$(1)/10_route.odb

@@ -12,11 +12,16 @@ foreach vt $vt_list {
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build/7_place.def
+set stage 7_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $build/$stage.def
 
-# Draw the cells and macros without wires
+# Draw the cells and macros, with the signal and clock wires once routed
+set wires [expr {$stage eq "7_place" ? "false" : "true"}]
 save_image -width $picture_width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option "Nets/Signal $wires" -display_option "Nets/Clock $wires" \
   -display_option {Misc/Instances/Names false} \
-  $build/reports/place.png
+  $build/reports/$stage.png

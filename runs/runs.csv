@@ -11,3 +11,6 @@ slice-place-4,slice,place,51.1,0.0,4.5,0,not routed,7962.8,47824,68.5,5.8,"RTL o
 engine-place-4,engine,place,80.7,0.0,16.9,1088,not routed,7423.5,34514,85.7,5.5,"RTL of 58a9c05, on the abstract of slice-place-4"
 slice-place-5,slice,place,50.2,0.0,8.8,0,not routed,8051.1,47605,68.8,5.0,RTL of 92c3eb4 (unsigned select digit place); 68.9% utilisation at the stitch stage
 engine-place-5,engine,place,79.6,0.0,4.7,1575,not routed,7417.3,34450,85.7,7.6,"RTL of 92c3eb4, on the abstract of slice-place-5"
+slice-route-1,slice,route,-1.2,-4.2,-10.0,0,0,,51400,53.5,,"RTL of 92c3eb4 in the 177.12 x 213.84 um outline; SRAMs clocked ahead of their input registers; sign-off setup met, hold -10.0 ps at FF on 12 scan inputs; wns and tns from the routed repair"
+slice-route-2,slice,route,39.3,0.0,7.0,0,0,7319.1,42416,50.1,5.6,"frozen RTL of 9ac2151; chains stitched one clock gate at a time (2,067 hold buffers); scan ports keep 20% inside; sign-off setup and hold met in both modes at every corner"
+engine-route-1,engine,global route,-769.6,,-201.5,18362,267754,,64553,,18.3,"frozen RTL in the 752.49 x 476.55 um die on slice-route-2's views; core tree about 0.9 ns deep; route overflow in the vertical channels and over the south row; detailed route stopped at 20 minutes"

@@ -16,13 +16,13 @@ The design is **not signed off**. Both levels have reached GDS, and the RTL is
 frozen (below). The slice is routed clean and its sign-off run is listed in
 `runs/slice_route_2.rst`. The engine's first routed pass is dirty: its global
 route overflows and its detailed route keeps shorts (`runs/engine_route_1.rst`).
-The figures come from commit SIGNOFF_COMMIT unless a row names another run:
+The figures come from commit 3f66395 (the frozen RTL and its layouts):
 the slice layout run slice-route-2 and the engine run engine-route-1
 (`runs/runs.csv`), and the sign-off runs named in those records.
 
 | target | required | measured | source |
 |---|---|---|---|
-| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | SLICE_SLACK | slice sign-off run |
+| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +39.3 ps at SS, hold +7.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-2 |
 | engine setup and hold at 1.25 ns | met in both modes | setup -769.6 ps, hold -201.5 ps at global route (open) | engine-route-1 |
 | core clock 830 MHz | timing ECO after sign-off | not started | |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
