@@ -840,7 +840,7 @@ The first plan fixed the height by the two SRAMs and the south strip and let
 the width follow the cell area. The complete RTL placed at about twice the
 planned cells (7,960 um2 at the trial placement), so the outline at RTL freeze
 keeps about the first plan's proportions and grows both ways to
-177.12 x 213.84 um. The routed slice of the freeze fills 50.7% of the core,
+177.12 x 213.84 um. The routed slice of the freeze fills 50.1% of the core,
 macros and taps counted, against the 52% target.
 
 Outside the macros the cell density is about 20%. The densest place is the
