@@ -13,8 +13,9 @@ second revision to 830 MHz.
 ## Status
 
 The design is **not signed off**. Both levels have reached GDS, and the RTL is
-frozen (below). The slice is routed clean and its sign-off run is listed in
-`runs/slice_route_2.rst`. The engine's first routed pass is dirty: its global
+frozen (below). The slice is routed clean, and its full sign-off run passes 26
+checks and fails two, the static drop and the record of its figures
+(`runs/slice_route_2.rst`). The engine's first routed pass is dirty: its global
 route overflows and its detailed route keeps shorts (`runs/engine_route_1.rst`).
 The figures come from commit 3f66395 (the frozen RTL and its layouts):
 the slice layout run slice-route-2 and the engine run engine-route-1
@@ -37,7 +38,12 @@ the slice layout run slice-route-2 and the engine run engine-route-1
 | slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1, 37,875 um2 | `flow/slice/settings.tcl` |
 | engine outline | about 1.6:1, channels at most 12 um | 752.49 x 476.55 um, 1.58:1, 11.664 um channels | `flow/engine/settings.tcl` |
 | engine global-route overflow | none before detailed routing | about 18,000 gcell edges (open) | engine-route-1 |
-| IR drop, DRC, LVS, power | sign-off limits | see the sign-off records | |
+| slice static drop | at most 1.0% of each rail (the slice's share of 3%) | VDD 1.15%, VSS 1.12% at the queue SRAM (open) | slice sign-off run |
+| slice DRC, LVS, routing, gate-level runs, equivalence | clean | clean | slice sign-off run |
+| slice power in the workload | (estimate in the plan: 31 mW) | 53.8 mW | slice sign-off run |
+| slice mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | slice sign-off run |
+| engine mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 15 of 20 | CI at commit 3f66395 |
+| engine DRC, LVS, static drop, power | sign-off limits | LVS 555 shorts and 300 opens; DRC stopped; drop and power not measured (open) | engine sign-off run of engine-route-1 |
 
 ## RTL freeze
 
@@ -77,6 +83,7 @@ Each has its figure in `signoff/pending` or in the table above.
   any reset, from the random start state of a gate-level run.
 * An egress data flit whose lanes are all empty is the same bits as the abort
   flit; the bench tells them apart only by the core-reset window.
+* The slice's static drop at its queue SRAM, 1.15% against its 1.0% share.
 * The 830 MHz ECO and the hand-off views of a signed-off layout.
 
 ## Using this repository
