@@ -32,7 +32,7 @@ the slice layout run slice-route-2 and the engine run engine-route-1
 | slice utilisation | 52% | 50.1% (macros and taps counted) | slice-route-2 |
 | placed cells, slice | ceiling 48,000 (planned 24,000) | 42,416 | slice-route-2 |
 | placed cells, engine | ceiling 32,000 (planned 16,000) | 35,495 at placement, 64,553 after repair on the congested route (open) | engine-route-1 |
-| cells of the whole block | about 208,000 | about 375,000, eight routed slices and the placed engine (open) | slice-route-2, engine-route-1 |
+| cells of the whole block | about 208,000 | 407,297, eight routed slices and the routed engine, tie cells counted (open) | `make check-targets` |
 | SLVT share of cells | at most 32% at each level | slice 5.6%, engine 18.3% | slice-route-2, engine-route-1 |
 | scan chains | at most 500 flops, one clock each | slice 22 of at most 429, engine 22 of at most 435 (core) and 11 of at most 451 (link) | scan shift check on the routed netlists |
 | slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1, 37,875 um2 | `flow/slice/settings.tcl` |
