@@ -28,6 +28,12 @@ foreach connect $grid_connects {
 
 # Join the macros' supply pins to the straps above them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_grid_halo
+if {[info exists macro_straps]} {
+  foreach strap $macro_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
 foreach connect $macro_connects {
   lassign $connect lower upper cut_pitch
   if {$cut_pitch eq ""} {

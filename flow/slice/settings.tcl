@@ -31,7 +31,10 @@ set straps {
   {M6 0.288 0.096 5.4 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
-set macro_connects {{M4 M5}}
+# The SRAMs' M4 supply bars meet the core's M5 straps once or twice, so
+# give them their own M5 straps at a third of the pitch
+set macro_straps {{M5 0.12 0.072 1.62 0.3}}
+set macro_connects {{M4 M5} {M5 M6}}
 set macro_grid_halo {0.5 0.5}
 set supply_pin_layer M6
 
