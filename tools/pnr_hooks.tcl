@@ -13,3 +13,9 @@ proc after_detail_route {} {
   repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# Copy clock gates next to the far groups of their registers, so that a
+# gated branch needs no long tree of its own behind the gate
+proc clock_tree_options {} {
+  return -clone_clock_gates
+}
