@@ -19,6 +19,20 @@ source flow/$level/macros.tcl
 # Cut the rows around the macros
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
+# Drop the rows that a full placement blockage covers across their width
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
+        [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
 # Place the pins
 source flow/$level/pins.tcl
 

@@ -49,8 +49,14 @@ proc slice_insertion {library pin slew} {
 }
 
 # Build both trees, with the slices' insertion delay counted
+# The router's own tree options come from the hooks, and only the root gets
+# a non-default rule, since the strip has little room for wider clock wires
+set tree_options {}
+if {[info commands ::clock_tree_options] ne ""} {
+  set tree_options [::clock_tree_options]
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_size 24 -max_skew $tree_skew
+  -sink_clustering_size 24 -max_skew $tree_skew -apply_ndr root_only {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

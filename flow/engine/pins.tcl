@@ -30,5 +30,20 @@ foreach name $order {
 }
 puts "placed $index pins on the south edge from [format %.3f $start] um"
 
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers $south_layer \
-  -exclude top:* -exclude right:* -exclude bottom:*
+# Keep the west pins beside the strip and the channel between the rows
+# A wire from a pin beside a slice can only run along the west margin,
+# since no horizontal layer crosses a slice.
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set box [$inst getBBox]
+  lappend edges [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+set edges [lsort -real -unique $edges]
+set rows [list [lindex $edges 0] [lindex $edges 1] [lindex $edges 2] [lindex $edges end]]
+if {[llength $edges] != 4} {
+  error "expected two rows of slices, found slice edges at $edges"
+}
+place_pins -hor_layers $west_pin_layers -ver_layers $south_layer \
+  -exclude top:* -exclude right:* -exclude bottom:* \
+  -exclude left:[lindex $rows 0]-[lindex $rows 1] -exclude left:[lindex $rows 2]-$die_top

@@ -24,6 +24,7 @@ set south_pin_order constraints/engine_south_pins.txt
 set south_pin_pitch 0.576
 set pin_edge left
 set pin_layers {M4 M5}
+set west_pin_layers {M4 M6}
 
 # Power grid
 set rail_layers {M1 M2}
@@ -49,7 +50,9 @@ set scan_groups [list [list core_clk $slice_scan_bits $core_chains] [list noc_cl
 set scan_chain_limit 500
 
 # Placement
-set place_density 0.50
+# At 0.50 the strip's logic stood between x = 150 and 580 um, and the global
+# route overflowed there. A lower target spreads it along the strip.
+set place_density 0.35
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -72,12 +75,9 @@ set setup_repair_options -skip_last_gasp
 # The global route keeps the full capacity of M2 to M7 (flow/engine/global_route.tcl)
 set route_layers {M2 M7}
 set route_adjustments {}
-# The first routed pass goes on with the overflow that the hold buffers of
-# the spine and the slices' inputs leave in the vertical channels, so that
-# the layout reaches sign-off; the overflow stays a listed miss
+# Allow the few overflows left in the strip beside the link pins to the
+# detailed router, which has room to resolve them locally
 set global_route_options -allow_congestion
-set detail_route_options {-droute_time_limit 1200}
-# With the overflow the route keeps shorts, which extraction refuses, so the
-# routed repair and the flow's own extraction are left to a clean route
-set routed_repair 0
+set detail_route_options {-droute_time_limit 2400}
+set routed_repair 1
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
