@@ -20,8 +20,11 @@ puts "saved final"
 
 # Time the routed layout on extracted wires, with the port budgets read
 # again against the extracted tree
-if {!$routed_repair} {
-  puts "final: routing left faults, so the layout is not extracted here"
+set file [open $reports/route_drc.rpt]
+set route_faults [regexp -all -line {^violation type} [read $file]]
+close $file
+if {!$routed_repair || $route_faults > 0} {
+  puts "final: routing left $route_faults faults, so the layout is not extracted here"
   exit 0
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
