@@ -10,6 +10,12 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Drop the placement blockages, which only guided placement; a DEF cannot
+# hold one that is both soft and partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Write the layout and its netlist
 # Extraction drops the router's patches, so the layout is written first.
 write_db $build/final.odb
