@@ -1379,8 +1379,8 @@ module tse_engine_tb;
 
   // Once quiet, put the rebuilt theta range into the scoreboard and read the groups back. One
   // rebuild leaves at most 520 hashes, so the duplicates that wait through it cannot start another.
-  task automatic check_rebuilt(string label, int targets[$]);
-    wait_quiet({label, " rebuild"});
+  task automatic check_rebuilt(string label, int targets[$], int timeout = 40000);
+    wait_quiet({label, " rebuild"}, timeout);
     foreach (targets[i]) begin
       if (rises[targets[i] / 3] - rises_noted[targets[i] / 3] != 1)
         fail($sformatf("%s: slice %0d rebuilt %0d times for 960 hashes of group %0d", label, targets[i] / 3,
@@ -2117,31 +2117,41 @@ module tse_engine_tb;
     info($sformatf("three_rebuild: %0d rebuilds seen, longest %0d cycles", rebuilds_seen, rebuild_longest));
   endtask
 
-  // Union theta with every bit from 16 up set, then 960 union hashes of which 700 lie just under
-  // it and share its upper 47 bits, so the select counts them through the equal compares of the
-  // upper pieces. Run it in local group 1 of every slice, since a fault can sit in one slice alone.
-  task automatic run_near_theta(logic [63:0] theta);
+  // Union theta, then 960 union hashes of which 700 lie just under it and share its bits 16 and up,
+  // so the select counts them through the equal compares of the upper pieces. Run it in local group 1
+  // of each slice in the mask, since a fault can sit in one slice alone.
+  task automatic run_near_theta(logic [63:0] theta, logic [SLICES-1:0] slice_mask = '1, int timeout = 40000);
     logic [63:0] none[$];
     int targets[$];
 
-    info($sformatf("near_theta: union theta %h, then 700 hashes just under it and 260 far under it", theta));
+    info($sformatf("near_theta: union theta %h, then 700 hashes just under it and 260 far under it, slices %b", theta, slice_mask));
     for (int s = 0; s < SLICES; s++) begin
+      if (!slice_mask[s])
+        continue;
       targets.push_back(3 * s + 1);
       send_config(3 * s + 1, CMD_CLEAR, 0);
       send_union(3 * s + 1, theta, none);
     end
     wait_quiet("near_theta theta");
     note_rises();
-    foreach (targets[t]) begin
-      pending[targets[t]].items.delete();
-      for (int i = 1; i <= 700; i++)
-        pending[targets[t]].items.push_back(theta - 64'(i));
-      for (int i = 0; i < 260; i++)
-        pending[targets[t]].items.push_back(random64() % (theta >> 4));
-    end
+    foreach (targets[t])
+      queue_near_hashes(targets[t], theta);
     send_turns(OP_UNION);
-    check_rebuilt("near_theta", targets);
+    check_rebuilt("near_theta", targets, timeout);
   endtask
+
+  // Queue 700 union hashes just under theta and 260 far under it. Build the list apart and check its
+  // length, because Verilator lost pushes made straight into the list inside the task above.
+  function automatic void queue_near_hashes(int group, logic [63:0] theta);
+    logic [63:0] hashes[$];
+    for (int i = 1; i <= 700; i++)
+      hashes.push_back(theta - 64'(i));
+    for (int i = 0; i < 260; i++)
+      hashes.push_back(random64() % (theta >> 4));
+    pending[group].items = hashes;
+    if (pending[group].items.size() != REBUILD_COUNT)
+      fail($sformatf("near_theta: %0d union hashes queued for group %0d, not %0d", pending[group].items.size(), group, REBUILD_COUNT));
+  endfunction
 
   // Random traffic on a few groups, for the reset runs
   function automatic void random_traffic(int packets, int group_base);
@@ -3073,7 +3083,13 @@ module tse_engine_tb;
         run_union_at_960();
       end
       "probes_busy": run_probes_busy();
-      "three_rebuild": run_three_rebuild();
+      "three_rebuild": begin
+        run_three_rebuild();
+
+        // Hashes equal to theta from bit 16 up, with ones in the piece of bits 16 to 31. A select
+        // that loses them rebuilds again and again, so the wait is cut short.
+        run_near_theta(64'h0000_0000_1002_ffff, 8'b0010_0001, 12000);
+      end
       "near_theta": run_near_theta(near_theta);
 
       // Clustered just under a theta of all ones this rebuild runs far past the limit
