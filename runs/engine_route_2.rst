@@ -142,3 +142,28 @@ Next steps
 
 Not run: the routed repair and the flow's extraction (the route keeps
 shorts). The sign-off run of this layout is summarised in the README.
+
+Sign-off run
+------------
+
+``signoff run signoff/engine.toml`` ran every check but DRC, mutants and
+coverage on engine-route-2 (34 minutes at 8 threads; mutants and coverage run
+in the function checks). The SPEF of this layout reads, so the timing,
+power and drop checks ran for the first time::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  OPEN  slack        24 of 36 items passed
+          fail setup/func/SS: -0.26919 ns (at least 0), noc_rst_n to u_noc_tx.credits[0]$_SDFF_PP0_/D; 185 of 31671 endpoints miss
+          fail hold/func/FF: -0.011656 ns (at least 0), u_spine_stage.g_item[1].item_data[40]$_DFF_P_/QN to u_collector.g_slice[5].g_entry[3].entry_data[40]$_DFF_P_/D; 4 of 31639 endpoints miss
+  OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.3261 % (at most 2), 23.3 mV at u_slice4 (92.88, 365.073)
+          fail drop/VSS: 3.7934 % (at most 2), 26.6 mV at u_slice6 (470.448, 364.689)
+  FAIL  crossings    5 of 6 items passed
+          fail synchroniser/u_egress_fifo.clear_ack: ... stage 1 of 2 (u_egress_fifo.g_pointer_sync[2].u_read_gray_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[177], ...
+  SIGNOFF FAIL engine (not signed off): 12 passed; failed: crossings, power, corners, sdc, constrained, exceptions, levels, record; open: routing, ir, lvs, parasitics, slack, clocks, electrical
+
+Power, corners, sdc, constrained and exceptions failed only because their
+pending rows, written for engine-route-1, had nothing left to hold; those
+rows are removed. The workload draws 438.7 mW in all at TT. The other misses
+are rows in ``signoff/pending``.

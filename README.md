@@ -10,80 +10,87 @@ second revision to 830 MHz.
 
 ![Routed slice](runs/slice_route.png)
 
+![Routed engine, engine-route-2](runs/engine_route.png)
+
 ## Status
 
 The design is **not signed off**. Both levels have reached GDS, and the RTL is
-frozen (below). The slice is routed clean, and its full sign-off run passes 26
-checks and fails two, the static drop and the record of its figures
-(`runs/slice_route_2.rst`). The engine's first routed pass is dirty: its global
-route overflows and its detailed route keeps shorts (`runs/engine_route_1.rst`).
-The figures come from commit 3f66395 (the frozen RTL and its layouts):
-the slice layout run slice-route-2 and the engine run engine-route-1
-(`runs/runs.csv`), and the sign-off runs named in those records.
+frozen (below). The slice is routed clean, and its full sign-off run passes
+every check but the record of its figures, which a recorded run has since
+written (`runs/slice_route_3.rst`). The engine's second routed pass is not
+closed: its detailed route keeps 17,257 violations, all in the south strip
+under the link pins, and its sign-off run without DRC passes 12 checks
+(`runs/engine_route_2.rst`). The figures come from the layout runs
+slice-route-3 and engine-route-2 (`runs/runs.csv`), made with the flow of
+commit c4259a5, and from the sign-off runs named in those records.
 
 | target | required | measured | source |
 |---|---|---|---|
-| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +39.3 ps at SS, hold +7.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-2 |
-| engine setup and hold at 1.25 ns | met in both modes | setup -769.6 ps, hold -201.5 ps at global route (open) | engine-route-1 |
+| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +38.8 ps at SS, hold +9.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-3 |
+| engine setup and hold at 1.25 ns | met in both modes | setup -269.2 ps at SS (ports: noc_rst_n, scan to slice 3), hold -11.7 ps at FF, on a route with shorts (open) | engine sign-off run of engine-route-2 |
 | core clock 830 MHz | timing ECO after sign-off | not started | |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,045 | bench, `+test=workload` |
 | intersect from four slices (`make bench-intersect-rate`) | four items a cycle (3,600 per 1,000) | 1,684 (open) | bench, `+test=intersect_rate` |
-| slice utilisation | 52% | 50.1% (macros and taps counted) | slice-route-2 |
-| placed cells, slice | ceiling 48,000 (planned 24,000) | 42,416 | slice-route-2 |
-| placed cells, engine | ceiling 32,000 (planned 16,000) | 35,495 at placement, 64,553 after repair on the congested route (open) | engine-route-1 |
-| cells of the whole block | about 208,000 | 407,297, eight routed slices and the routed engine, tie cells counted (open) | `make check-targets` |
-| SLVT share of cells | at most 32% at each level | slice 5.6%, engine 18.3% | slice-route-2, engine-route-1 |
-| scan chains | at most 500 flops, one clock each | slice 22 of at most 429, engine 22 of at most 435 (core) and 11 of at most 451 (link) | scan shift check on the routed netlists |
+| slice utilisation | 52% | 49.6% (macros and taps counted) | `make check-targets` on slice-route-3 |
+| placed cells, slice | ceiling 48,000 (planned 24,000) | 42,221 | slice-route-3 |
+| placed cells, engine | ceiling 32,000 (planned 16,000) | 53,727 after routing and repair (open) | engine-route-2 |
+| cells of the whole block | about 208,000 | 391,495, eight routed slices and the routed engine (open) | `make check-targets` |
+| SLVT share of cells | at most 32% at each level | slice 3.1%, engine 21.5% | `make check-targets` |
+| scan chains | at most 500 flops, one clock each | slice 22 of at most 429, engine 22 of at most 435 (core) and 11 of at most 451 (link) | scan shift check on the routed netlists of the earlier runs |
 | slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1, 37,875 um2 | `flow/slice/settings.tcl` |
-| engine outline | about 1.6:1, channels at most 12 um | 752.49 x 476.55 um, 1.58:1, 11.664 um channels | `flow/engine/settings.tcl` |
-| engine global-route overflow | none before detailed routing | about 18,000 gcell edges (open) | engine-route-1 |
-| slice static drop | at most 1.0% of each rail (the slice's share of 3%) | VDD 1.15%, VSS 1.12% at the queue SRAM (open) | slice sign-off run |
+| engine outline | about 1.6:1, channels at most 12 um | 752.49 x 476.55 um, 1.58:1, 11.664 um channels | `make check-targets` |
+| engine global-route overflow | none before detailed routing | 1,024 gcell edges, all in the south strip (open) | engine-route-2 |
+| slice static drop | at most 1.0% of each rail (the slice's share of 3%) | VDD 0.375%, VSS 0.361% | slice sign-off run |
+| engine static drop | at most 2.0% of each rail | VDD 3.33%, VSS 3.79%, in the north row (open) | engine sign-off run |
 | slice DRC, LVS, routing, gate-level runs, equivalence | clean | clean | slice sign-off run |
-| slice power in the workload | (estimate in the plan: 31 mW) | 53.8 mW | slice sign-off run |
-| slice mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | slice sign-off run |
-| engine mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 15 of 20 | CI at commit 3f66395 |
-| engine DRC, LVS, static drop, power | sign-off limits | LVS 555 shorts and 300 opens; DRC stopped; drop and power not measured (open) | engine sign-off run of engine-route-1 |
+| engine routing, LVS | clean | 21,138 rule violations, 1,164 shorts, 2 open nets (open); DRC not run | engine sign-off run |
+| engine gate-level runs, equivalence, RTL reading | pass | pass | engine sign-off run |
+| power in the workload | (estimate in the plan: 31 mW a slice) | slice 53.7 mW, engine 438.7 mW with its slices | sign-off runs |
+| slice mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | function check of commit e2fe55f |
+| engine mutants | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | function check of commit e2fe55f |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f66395, the last commit that changed `rtl/`.
-The slice outline is 177.12 x 213.84 um, a die area of 37,875.3 um2. Each
-change since the trial netlist had a reason from a run or a test: the slice's
-cell count (`doc/plan.rst`, Slice at synthesis), the sign-off command's RTL
-reader, which could not map arrays written under several gated clocks and
-renumbered a `[3:1]` range, the four-state reset check, which found
-`egr_first` and `egr_end` unknown after reset, and the second plan review's
-cases (`doc/design_review.rst`, DR-15 to DR-20). A later RTL change needs such
-a reason.
+The RTL was frozen at commit 3f66395. The slice outline is 177.12 x 213.84 um,
+a die area of 37,875.3 um2. One change has come since, with its reason: the
+hash mixer's assertions start at the first reset (commit 1921b66), because
+the engine's gate-level runs from a random start state failed at the first
+clock edge on them. Synthesis does not read them, so the netlists are
+unchanged. A later RTL change needs such a reason.
 
 ## Open items
 
 Each has its figure in `signoff/pending` or in the table above.
 
-* The engine's first routed pass. The hold buffers of the spine and of the
-  slices' inputs, and the core clock tree, which is about 0.9 ns deep because
-  it is balanced against the slices' own 300 ps, crowd the vertical channels
-  and the M7 tracks over the south row. The global route overflows, repair on
-  the detoured wires adds about 24,000 cells, and the detailed route keeps
-  shorts. `runs/engine_route_1.rst` gives the paths and the next steps.
-* Scan paths from the engine's west edge to the slices of the east column
-  miss by up to 174 ps at 1.25 ns in functional mode.
-* Intersect throughput. The collector now packs seven items a packet, but
-  each slice issues about 0.42 lookups a cycle and the egress FIFO takes one
+* The engine's route. The logic under the link pins crowds the south strip,
+  32.4 um tall, whose horizontal layers also carry the spine and the replies
+  along the die. The router rests at 17,257 violations there. Global-route
+  adjustments with cell padding did not help (`runs/engine_route_2.rst`).
+  A taller strip or the FIFOs' words in SRAM are the candidates, and both
+  change the plan.
+* Engine timing on ports. The scan inputs to slice 3 miss their 50% budget
+  in functional mode, and noc_rst_n misses into the transmitter's credit
+  counters. The noc_clk port registers spread 82 ps against 50 ps.
+* The engine's static drop in the north row, 3.8% against its 2.0% share.
+* The engine's DRC, its recorded figures and the flat timing across the
+  hierarchy wait for a closed route. In engine-route-2 one scan chain ends on
+  a synchroniser's first stage; the stitching now avoids that, for the next
+  layout.
+* Intersect throughput. The collector packs seven items a packet, but each
+  slice issues about 0.42 lookups a cycle and the egress FIFO takes one
   record a core cycle, so four slices reach 1,684 input items per 1,000
   cycles (DR-17).
 * A rebuild of hashes clustered just under a union theta of all ones takes
   11,574 cycles (`make bench-rebuild-time`), against the bench's limit of
   3,500 and the rebuild time of about 1,000 cycles in the workload.
-* Cell counts. The slice places at 42,416 cells against the planned 24,000,
+* Cell counts. The slice places at 42,221 cells against the planned 24,000,
   and the engine over its ceiling of 32,000.
-* The engine's gate-level runs of its synthesised netlist fail at the first
-  clock edge: the slice RTL's assertions on the hash trees are checked before
-  any reset, from the random start state of a gate-level run.
 * An egress data flit whose lanes are all empty is the same bits as the abort
   flit; the bench tells them apart only by the core-reset window.
-* The slice's static drop at its queue SRAM, 1.15% against its 1.0% share.
+* The bench takes about 65 s in the sign-off command against an aim of
+  40 s, and it checks neither arbitration order nor the exact count of 512
+  hashes below a rebuilt theta.
 * The 830 MHz ECO and the hand-off views of a signed-off layout.
 
 ## Using this repository
