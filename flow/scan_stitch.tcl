@@ -155,6 +155,16 @@ foreach group $scan_groups {
     set order [concat [gate_order [lrange $strip 0 [expr {$half - 1}]] increasing] \
                       [gate_order [lrange $strip $half end] decreasing]]
 
+    # End no chain on a synchroniser's first stage, which must feed only its
+    # second stage
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match *first_stage* [[lindex $order $last 2] getName]]} {
+      incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+
     set bit [expr {$first + $chain}]
     set in_port [$block findBTerm "scan_in\[$bit\]"]
     set out_port [$block findBTerm "scan_out\[$bit\]"]
