@@ -48,7 +48,15 @@ only four of the slice's figures::
           fail listed: 10 figures are not in runs/signoff.csv (--record writes them)
   SIGNOFF FAIL slice (not signed off): 27 passed; failed: record
 
-A recorded run of the checks that give those figures follows (see the
-README for its result). The bench and mutant checks of this run read a
-testbench that was being extended at the time, so the function checks are
-run again on the committed testbench.
+A recorded run of the checks that give those figures wrote them to
+``runs/signoff.csv``. The bench and mutant checks of the first run read a
+testbench that was being extended at the time, so the whole run was made
+again on the committed testbench (commit e2fe55f, with the stitching rule of
+the next flow commit, which changes no slice chain)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

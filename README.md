@@ -14,15 +14,15 @@ second revision to 830 MHz.
 
 ## Status
 
-The design is **not signed off**. Both levels have reached GDS, and the RTL is
-frozen (below). The slice is routed clean, and its full sign-off run passes
-every check but the record of its figures, which a recorded run has since
-written (`runs/slice_route_3.rst`). The engine's second routed pass is not
-closed: its detailed route keeps 17,257 violations, all in the south strip
-under the link pins, and its sign-off run without DRC passes 12 checks
-(`runs/engine_route_2.rst`). The figures come from the layout runs
-slice-route-3 and engine-route-2 (`runs/runs.csv`), made with the flow of
-commit c4259a5, and from the sign-off runs named in those records.
+The design is **not signed off**: the slice is, and the engine is not. Both
+levels have reached GDS, and the RTL is frozen (below). The slice's full
+sign-off run, from a rebuild at commit e2fe55f with the later stitching rule,
+ends in SIGNOFF PASS with 28 checks passed (`runs/slice_route_3.rst`). The
+engine's second routed pass is not closed: its detailed route keeps 17,257
+violations, all in the south strip under the link pins, and its sign-off run
+without DRC passes 12 checks (`runs/engine_route_2.rst`). The figures come
+from the layout runs slice-route-3 and engine-route-2 (`runs/runs.csv`) and
+the sign-off runs named in their records.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -47,7 +47,7 @@ commit c4259a5, and from the sign-off runs named in those records.
 | engine routing, LVS | clean | 21,138 rule violations, 1,164 shorts, 2 open nets (open); DRC not run | engine sign-off run |
 | engine gate-level runs, equivalence, RTL reading | pass | pass | engine sign-off run |
 | power in the workload | (estimate in the plan: 31 mW a slice) | slice 53.7 mW, engine 438.7 mW with its slices | sign-off runs |
-| slice mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | function check of commit e2fe55f |
+| slice mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | slice sign-off run |
 | engine mutants | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | function check of commit e2fe55f |
 
 ## RTL freeze
