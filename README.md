@@ -47,7 +47,7 @@ the sign-off runs named in their records.
 | engine routing, LVS | clean | 21,138 rule violations, 1,164 shorts, 2 open nets (open); DRC not run | engine sign-off run |
 | engine gate-level runs, equivalence, RTL reading | pass | pass | engine sign-off run |
 | power in the workload | (estimate in the plan: 31 mW a slice) | slice 53.7 mW, engine 438.7 mW with its slices | sign-off runs |
-| slice mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | slice sign-off run |
+| slice mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | slice sign-off run |
 | engine mutants | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | function check of commit e2fe55f |
 
 ## RTL freeze
