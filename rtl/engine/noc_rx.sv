@@ -4,6 +4,7 @@ module noc_rx
 (
   input  logic         noc_clk,
   input  logic         noc_rst_n,
+  input  logic         link_rst_n,
   input  logic         core_rst_n_seen,
   input  logic         scan_en,
 
@@ -119,12 +120,22 @@ module noc_rx
 
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
-      rx_credit <= 1'b0;
       outstanding <= '0;
     end
     else begin
-      rx_credit <= credit_next;
       outstanding <= outstanding + 5'(credit_next) - 5'(flit_valid);
+    end
+  end
+
+  // Credit port register
+  // It also clears on the pin's reset, so that rx_credit is 0 from the
+  // first cycle of a NoC reset, one cycle before the registered reset acts.
+  always_ff @(posedge noc_clk) begin
+    if (!noc_rst_n || !link_rst_n) begin
+      rx_credit <= 1'b0;
+    end
+    else begin
+      rx_credit <= credit_next;
     end
   end
 

@@ -4,6 +4,7 @@ module noc_tx
 (
   input  logic         noc_clk,
   input  logic         noc_rst_n,
+  input  logic         link_rst_n,
   input  logic         core_rst_n_seen,
   input  logic         scan_en,
 
@@ -159,26 +160,47 @@ module noc_tx
     end
   end
 
-  assign record_pop = noc_rst_n & pop;
+  // Pop nothing in the first cycle of a NoC reset, whose flit never leaves
+  assign record_pop = noc_rst_n & link_rst_n & pop;
+
+  // Link credit count
+  // It follows the pin's reset, so that a credit in the first cycle after a
+  // NoC reset counts while the rest of the sender is still in reset.
+  always_ff @(posedge noc_clk) begin
+    if (!link_rst_n) begin
+      credits <= '0;
+    end
+    else begin
+      credits <= send ? credits_kept - CREDIT_WIDTH'(1) : credits_kept;
+    end
+  end
+
+  // Link port registers
+  // They also clear on the pin's reset, so that tx_valid is 0 from the first
+  // cycle of a NoC reset, one cycle before the registered reset acts.
+  always_ff @(posedge noc_clk) begin
+    if (!noc_rst_n || !link_rst_n) begin
+      tx_valid <= 1'b0;
+      tx_head <= 1'b0;
+      tx_tail <= 1'b0;
+    end
+    else begin
+      tx_valid <= send;
+      tx_head <= (send_record & record_head) | send_end_header | send_reply_end;
+      tx_tail <= (send_record & record_tail & ~record_head) | send_empty | send_end_count | send_abort;
+    end
+  end
 
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
-      credits <= '0;
       packet_open <= 1'b0;
       skipping <= 1'b1;
       phase <= PHASE_RECORD;
       resyncing <= '1;
       reply_open <= '0;
       ending <= 1'b0;
-      tx_valid <= 1'b0;
-      tx_head <= 1'b0;
-      tx_tail <= 1'b0;
     end
     else begin
-      credits <= send ? credits_kept - CREDIT_WIDTH'(1) : credits_kept;
-      tx_valid <= send;
-      tx_head <= (send_record & record_head) | send_end_header | send_reply_end;
-      tx_tail <= (send_record & record_tail & ~record_head) | send_empty | send_end_count | send_abort;
 
       // Framing of the packet on the link
       if (send_abort || send_empty || send_end_count || (send_record && record_tail && !record_head)) begin

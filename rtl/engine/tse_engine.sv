@@ -36,6 +36,13 @@ module tse_engine
     core_reset_n <= core_rst_n;
   end
 
+  // NoC reset register at the west edge
+  logic noc_reset_n;
+
+  always_ff @(posedge noc_clk) begin
+    noc_reset_n <= noc_rst_n;
+  end
+
   // Each side's view of the other side's reset
   logic core_rst_n_seen;
   logic noc_rst_n_seen;
@@ -48,7 +55,7 @@ module tse_engine
 
   sync_bit u_noc_reset_sync (
     .clk(core_clk),
-    .async_in(noc_rst_n),
+    .async_in(noc_reset_n),
     .sync_out(noc_rst_n_seen)
   );
 
@@ -60,7 +67,8 @@ module tse_engine
 
   noc_rx u_noc_rx (
     .noc_clk(noc_clk),
-    .noc_rst_n(noc_rst_n),
+    .noc_rst_n(noc_reset_n),
+    .link_rst_n(noc_rst_n),
     .core_rst_n_seen(core_rst_n_seen),
     .scan_en(scan_en),
     .rx_valid(rx_valid),
@@ -85,7 +93,7 @@ module tse_engine
   ) u_ingress_fifo (
     .scan_en(scan_en),
     .write_clk(noc_clk),
-    .write_rst_n(noc_rst_n),
+    .write_rst_n(noc_reset_n),
     .write_peer_rst_n(core_rst_n_seen),
     .write_valid(ingress_write),
     .write_data(ingress_write_record),
@@ -504,7 +512,8 @@ module tse_engine
 
   noc_tx u_noc_tx (
     .noc_clk(noc_clk),
-    .noc_rst_n(noc_rst_n),
+    .noc_rst_n(noc_reset_n),
+    .link_rst_n(noc_rst_n),
     .core_rst_n_seen(core_rst_n_seen),
     .scan_en(scan_en),
     .record_valid(egress_valid),
