@@ -215,3 +215,14 @@ model or run record that covers it. Testbench runs are named by their
        by the synchronised read pointer, and the rest as old records leave.
      - ``+test=reset_alone`` (the router model's credits, records in flight
        and FIFO occupancy never exceed 16, and results stay exact)
+   * - DR-21
+     - The south strip about 30 um tall, as first planned, holds the link
+       registers, both FIFOs, ``dispatch`` and ``collector`` of about 36,000
+       cells after repair. About 1,500 nets cross each upright cut through the
+       strip between x = 150 and 400 um, against about 1,600 horizontal tracks
+       on M2, M4 and M6 there, and the detailed router leaves 17,257
+       violations under the link pins.
+     - high
+     - The strip is 54.0 um tall, and the engine 752.49 x 498.15 um
+       (1.51 to 1). The channels and the slice rows are unchanged.
+     - run record engine-route-3 (``runs/engine_route_3.rst``)

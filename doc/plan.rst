@@ -885,7 +885,7 @@ spreads from there along the south strip. The supply pins are the M6 straps.
 Engine floorplan
 ----------------
 
-The engine is 752.49 x 476.55 um (1.58 to 1), about 358,600 um2, with its
+The engine is 752.49 x 498.15 um (1.51 to 1), about 374,900 um2, with its
 long south edge against the router. Signals use M1 to M7, and M8 and M9 carry
 power only.
 
@@ -897,15 +897,15 @@ power only.
      - size (um)
    * - south strip
      - (0, 0)
-     - 752.49 x 32.83
+     - 752.49 x 54.43
    * - ``u_slice0`` to ``u_slice3`` (south row, west to east)
-     - (4.32, 32.83), (193.10, 32.83), (381.89, 32.83), (570.67, 32.83)
+     - (4.32, 54.43), (193.10, 54.43), (381.89, 54.43), (570.67, 54.43)
      - 177.12 x 213.84 each
    * - channel between the rows
-     - (4.32, 246.67)
+     - (4.32, 268.27)
      - 743.47 x 11.66
    * - ``u_slice4`` to ``u_slice7`` (north row, west to east)
-     - (4.32, 258.34), (193.10, 258.34), (381.89, 258.34), (570.67, 258.34)
+     - (4.32, 279.94), (193.10, 279.94), (381.89, 279.94), (570.67, 279.94)
      - 177.12 x 213.84 each
    * - vertical channels
      - x = 181.44, 370.22, 559.01
@@ -917,10 +917,12 @@ which snaps down to a step of 188.784 um, so every channel is 11.664 um, inside
 the 12 um limit of Lorcha-TSE requirements. The width is
 ``4.32 + 4 x 177.12 + 3 x 11.664 + 4.70 = 752.49`` um, a whole number of
 sites, with the two rows centred. The height is
-``32.83 + 213.84 + 11.664 + 213.84 + 4.37 = 476.55`` um, a whole number of
-rows, where the strip is 32.4 um above the core edge snapped to the grid.
-The slices cover 85% of the core, and with the top's cells the utilisation is
-87%, under the 90% limit in the settings. Both rows use the same orientation
+``54.43 + 213.84 + 11.664 + 213.84 + 4.37 = 498.15`` um, a whole number of
+rows, where the strip is 54.0 um above the core edge snapped to the grid.
+The slices cover 81% of the core, under the 90% limit in the settings.
+The strip was first 32.4 um tall. Its horizontal layers then could not carry
+the wires along the die, and the router left 17,257 violations under the
+link pins (DR-21). Both rows use the same orientation
 (R0), and the north row's pins face the channel between the rows.
 
 The strip holds ``noc_rx``, ``noc_tx``, both FIFOs, ``dispatch``,
@@ -1138,7 +1140,8 @@ The engine grid is an M8 and M9 mesh fed from bumps, with M7 straps down to
 the slices' M6 pins and to the M1 and M2 rails of the strip and the channels.
 The M7 straps are 0.544 um wide in pairs every 10.8 um and leave about 85% of
 the M7 tracks for the spine bundles. M8 and M9 straps are 1.6 um wide in
-pairs every 21.6 um. The vias between M6 and M7 are cut at a pitch of
+pairs every 10.8 um, since M8 allows no strap wider than 2.0 um and the
+sign-off resistance of both layers is 0.4 ohm a square. The vias between M6 and M7 are cut at a pitch of
 0.078 um and those between M8 and M9 at 0.114 um, because the default via
 arrays break the kit's spacing rules above M6.
 
@@ -1170,15 +1173,17 @@ throughput workload.
 Engine bumps
 ~~~~~~~~~~~~
 
-The engine draws about 260 mW on 0.359 mm2, or 0.73 W/mm2, which is 0.41 A
-on each rail. An ASAP7 mesh up to M9 at 1.6 W/mm2, fed by bumps 50 um apart
-on each rail with the source spread under a 16 um pad, has been measured at a
-1.3% drop. The mesh part of the drop grows with the current density and with
-the square of the bump pitch ``p``, so the engine's bump term is about
-``1.3% x (0.73 / 1.6) x (p / 50)^2 = 0.59% x (p / 50)^2``. Holding it to 1.2%
-leaves 0.8% of the 2.0% share for the M7 straps down to the slices and for the
-rails of the strip, and gives ``p`` of at most 71 um. The pitch is 64.8 um,
-three M9 strap pairs, which the same rule puts at 1.0%.
+The engine was estimated at about 260 mW on 0.359 mm2, and the bump pitch
+``p`` was first derived from that. An ASAP7 mesh up to M9 at 1.6 W/mm2, fed
+by bumps 50 um apart on each rail with the source spread under a 16 um pad,
+has been measured at a 1.3% drop. The mesh part of the drop grows with the
+current density and with the square of the bump pitch. The workload of the
+sign-off run draws 439 mW on 0.375 mm2, or 1.17 W/mm2, so the bump term is
+about ``1.3% x (1.17 / 1.6) x (p / 50)^2 = 0.95% x (p / 50)^2``. At the
+first pitch of 64.8 um, with M8 and M9 straps every 21.6 um, the sign-off run
+of engine-route-2 measured 3.3% on VDD and 3.8% on VSS. The pitch is now
+43.2 um, four M9 strap pairs, which the rule puts at 0.71%, and the M8 and M9
+straps are twice as dense, which halves the mesh's resistance between bumps.
 
 .. list-table::
    :header-rows: 1
@@ -1188,17 +1193,17 @@ three M9 strap pairs, which the same rule puts at 1.0%.
      - columns (x, um)
      - rows (y, um)
    * - VDD
-     - 96
-     - 12, from 11.74 to 724.54
-     - 8, from 11.48 to 465.08
+     - 216
+     - 18, from 11.74 to 746.14
+     - 12, from 11.48 to 486.68
    * - VSS
-     - 88
-     - 11, from 51.74 to 699.74
-     - the same 8
+     - 204
+     - 17, from 30.14 to 721.34
+     - the same 12
 
-Both rails share the rows, and each VSS bump stands half a pitch east of a
-VDD bump, on the nearest strap of its net. Each net's bumps thus form a square
-grid of 64.8 um, and the bottom row lies over the south strip for both. With
+Both rails share the rows, and each VSS bump stands about half a pitch east
+of a VDD bump, on the nearest strap of its net. Each net's bumps thus form a
+square grid of 43.2 um, and the bottom row lies over the south strip for both. With
 the VSS rows moved half a pitch north instead, the strip's nearest VSS bump
 was 60 um away and the drop on VSS rose to 2.24%.
 

@@ -136,6 +136,74 @@ proc drop_dead_net {net} {
   }
 }
 
+# Put an engine flop ahead of and after each slice chain
+# The far column of slices lies about 700 um from the west pins, beyond what
+# half a period carries in functional mode, so a flop about halfway splits
+# each scan path into a port path and a full-period path to the slice.
+proc take_nearest {clock x y} {
+  upvar #0 flops flops
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $flops($clock) {
+    set name [[lindex $entry 2] getName]
+    if {![string match *first_stage* $name]} {
+      set distance [expr {hypot([lindex $entry 0] - $x, [lindex $entry 1] - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no $clock flop left for a slice chain stage"
+  }
+  set entry [lindex $flops($clock) $best]
+  set flops($clock) [lreplace $flops($clock) $best $best]
+  return [lindex $entry 2]
+}
+
+if {[info exists slice_scan_stages] && $slice_scan_stages} {
+  set core [$block getCoreArea]
+  set west_x [expr {[$core xMin] / double($dbu)}]
+  set west_y [expr {[$core yMin] / double($dbu) + $south_strip / 2.0}]
+  set stages 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> direction chain]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "[$inst getName] scan_$direction\[$chain\] is not connected"
+      }
+      set location [$iterm getAvgXY]
+      set x [expr {([lindex $location 1] / double($dbu) + $west_x) / 2.0}]
+      set y [expr {([lindex $location 2] / double($dbu) + $west_y) / 2.0}]
+      set stage [take_nearest core_clk $x $y]
+      set stage_net [pin_net [$stage findITerm QN] "[$stage getName]_scan"]
+      if {$direction eq "in"} {
+        $iterm disconnect
+        [$stage findITerm SI] connect $net
+        $iterm connect $stage_net
+      } else {
+        foreach port [$net getBTerms] {
+          $port disconnect
+          $port connect $stage_net
+        }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          $load disconnect
+          $load connect $stage_net
+        }
+        [$stage findITerm SI] connect $net
+      }
+      incr stages
+    }
+  }
+  puts "placed $stages engine flops ahead of and after the slice chains"
+}
+
 # Cut each clock's flops into chains of equal length, west to east
 # Each chain runs north through the west half of its strip and back south
 # through the east half, so it starts and ends near the south pins.

@@ -9,7 +9,7 @@ set macro_libs [list build/slice/views/tse_slice_ss.lib $platform/lib/NLDM/faker
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Floorplan
-set die_area {0 0 752.49 476.55}
+set die_area {0 0 752.49 498.15}
 set aspect_limit 1.65
 set core_margin 0.54
 # The slices take 85% of the core, so the limit leaves the strip and channels at about 34%
@@ -18,7 +18,9 @@ set slice_master tse_slice
 set slice_pattern {u_slice(\d)}
 set slice_columns 4
 set channel_width 12.0
-set south_strip 32.4
+# At 32.4 um the strip's horizontal layers could not carry the link, FIFO and
+# reply wires along the die (17,257 router violations left under the pins)
+set south_strip 54.0
 set macro_halo {1.08 0.54}
 set south_pin_order constraints/engine_south_pins.txt
 set south_pin_pitch 0.576
@@ -30,8 +32,8 @@ set west_pin_layers {M4 M6}
 set rail_layers {M1 M2}
 set straps {
   {M7 0.544 0.256 10.8 2.0}
-  {M8 1.6 1.6 21.6 4.0}
-  {M9 1.6 1.6 21.6 8.0}
+  {M8 1.6 1.6 10.8 4.0}
+  {M9 1.6 1.6 10.8 8.0}
 }
 set grid_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
 set macro_connects {{M6 M7 0.078}}
@@ -48,6 +50,7 @@ set core_chains [package_value ENGINE_CORE_CHAINS]
 set noc_chains [package_value ENGINE_NOC_CHAINS]
 set scan_groups [list [list core_clk $slice_scan_bits $core_chains] [list noc_clk [expr {$slice_scan_bits + $core_chains}] $noc_chains]]
 set scan_chain_limit 500
+set slice_scan_stages 1
 
 # Placement
 # At 0.50 the strip's logic stood between x = 150 and 580 um, and the global
