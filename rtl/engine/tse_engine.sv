@@ -59,6 +59,21 @@ module tse_engine
     .sync_out(noc_rst_n_seen)
   );
 
+  // Scan stages of the slice chains
+  // The far column of slices lies about 700 um from the west scan pins,
+  // farther than a scan port's half period reaches in functional mode, so
+  // each slice chain passes one register on its way in and one on its way out.
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_in;
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
+  logic [SLICES*SLICE_CHAINS-1:0] scan_out_stage;
+
+  always_ff @(posedge core_clk) begin
+    slice_scan_in <= scan_in[SLICES*SLICE_CHAINS-1:0];
+    scan_out_stage <= slice_scan_out;
+  end
+
+  assign scan_out[SLICES*SLICE_CHAINS-1:0] = scan_out_stage;
+
   // Ingress link
   logic         ingress_write;
   logic [267:0] ingress_write_record;
@@ -212,8 +227,8 @@ module tse_engine
     .sts_busy(sts_busy[0]),
     .sts_rebuild(sts_rebuild[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[0] = {egr_end_0, egr_first_0, egr_kind_0, egr_group_0, egr_item_0};
@@ -246,8 +261,8 @@ module tse_engine
     .sts_busy(sts_busy[1]),
     .sts_rebuild(sts_rebuild[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[1] = {egr_end_1, egr_first_1, egr_kind_1, egr_group_1, egr_item_1};
@@ -280,8 +295,8 @@ module tse_engine
     .sts_busy(sts_busy[2]),
     .sts_rebuild(sts_rebuild[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[2] = {egr_end_2, egr_first_2, egr_kind_2, egr_group_2, egr_item_2};
@@ -314,8 +329,8 @@ module tse_engine
     .sts_busy(sts_busy[3]),
     .sts_rebuild(sts_rebuild[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[3] = {egr_end_3, egr_first_3, egr_kind_3, egr_group_3, egr_item_3};
@@ -349,8 +364,8 @@ module tse_engine
     .sts_busy(sts_busy[4]),
     .sts_rebuild(sts_rebuild[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[4*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[4*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[4*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[4*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[4] = {egr_end_4, egr_first_4, egr_kind_4, egr_group_4, egr_item_4};
@@ -383,8 +398,8 @@ module tse_engine
     .sts_busy(sts_busy[5]),
     .sts_rebuild(sts_rebuild[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[5*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[5*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[5*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[5*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[5] = {egr_end_5, egr_first_5, egr_kind_5, egr_group_5, egr_item_5};
@@ -417,8 +432,8 @@ module tse_engine
     .sts_busy(sts_busy[6]),
     .sts_rebuild(sts_rebuild[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[6*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[6*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[6] = {egr_end_6, egr_first_6, egr_kind_6, egr_group_6, egr_item_6};
@@ -451,8 +466,8 @@ module tse_engine
     .sts_busy(sts_busy[7]),
     .sts_rebuild(sts_rebuild[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[7*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in(slice_scan_in[7*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[7*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   assign egr_bundle[7] = {egr_end_7, egr_first_7, egr_kind_7, egr_group_7, egr_item_7};
