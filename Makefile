@@ -130,9 +130,10 @@ build/$(1)/reports/checks.txt: build/$(1)/stamps/checks.sha build/$(1)/6_stitch.
 	@grep "clean" build/$(1)/logs/checks.log > $$@
 
 # Picture of the routed level for the runs folder
-$(1)-picture: build/$(1)/10_route.odb
-	PICTURE_STAGE=10_route LEVEL=$(1) BUILD_DIR=build/$(1) $$(VIEWER_RUN) flow/picture.tcl > build/$(1)/logs/picture_route.log 2>&1
-	$$(IMAGE_RESIZE) build/$(1)/reports/10_route.png -resize 480x -colors 32 runs/$(1)_route.png
+# The final DEF, since a DEF holds no soft blockage with a density
+$(1)-picture: build/$(1)/final.def
+	PICTURE_STAGE=final LEVEL=$(1) BUILD_DIR=build/$(1) $$(VIEWER_RUN) flow/picture.tcl > build/$(1)/logs/picture_route.log 2>&1
+	$$(IMAGE_RESIZE) build/$(1)/reports/final.png -resize 480x -colors 32 runs/$(1)_route.png
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-picture
 $(1)-cts: build/$(1)/8_cts.odb

@@ -156,12 +156,14 @@ Power
 
 The block has one supply, VDD and VSS. Its signals use M1 to M7, and its
 power grid is an M8 and M9 mesh that expects to be fed from bumps over the
-block. Route no signal of yours over the block, on any layer.
+block, on each rail every 43.2 um in both directions, as Lorcha-TSE plan,
+Engine bumps places them. Route no signal of yours over the block, on any
+layer.
 
 The static drop limit is 3% of the supply on each rail, from the bumps to
 every cell inside the block. The engine takes 2.0% of it down to the slices'
 supply pins and each slice 1.0% inside. Whatever your package and bumps add
-comes on top. The block draws about 260 mW (estimate), of which the SRAMs
+comes on top. The block draws about 440 mW in the throughput workload, of which the SRAMs
 count 2.5 mW each for the 64 table SRAMs and 0.8 mW each for the 8 queue SRAMs.
 
 Scan

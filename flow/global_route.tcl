@@ -23,7 +23,10 @@ estimate_parasitics -global_routing
 puts [format "routed setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 global_route -start_incremental
-repair_design
+if {![info exists design_repair_options]} {
+  set design_repair_options {}
+}
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,10 +19,28 @@ if {$enable_net eq "NULL"} {
 # Replace every plain flop by its scan twin, keeping its name
 # The twin of DFFHQNxN is SDFHxN, which also has only QN, so the data
 # polarity stays and the chains invert from flop to flop.
+# Leave the RTL's own scan stages plain, since they shift in every mode
+if {![info exists scan_stages]} {
+  set scan_stages {}
+}
+proc is_scan_stage {name} {
+  foreach pattern $::scan_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
+set stages 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master_name -> size vt]} continue
+  if {[is_scan_stage [$inst getName]]} {
+    incr stages
+    continue
+  }
   set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
     error "no scan twin for $master_name"
@@ -44,13 +62,14 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
-puts "swapped $swapped flops for scan flops"
+puts "swapped $swapped flops for scan flops and left $stages scan stages plain"
 
 # Count what is left without a scan twin
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {![$master isBlock] && [$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]
+      && ![is_scan_stage [$inst getName]]} {
     puts "no scan twin: [$inst getName] ([$master getName])"
     incr plain
   }

@@ -349,6 +349,12 @@ def trace_chain(connectivity, bit, blocks, clock_cache):
             chain.members.append((instance, None))
             chain.clocks.add(clock_root(connectivity, connectivity.pin_net(instance, "CLK"), clock_cache))
             net = connectivity.pin_net(instance, "SI")
+        elif cell.startswith("DFFHQN") and pin == "QN":
+            # A plain flop of the RTL's own that shifts in every mode
+            chain.length += 1
+            chain.members.append((instance, None))
+            chain.clocks.add(clock_root(connectivity, connectivity.pin_net(instance, "CLK"), clock_cache))
+            net = connectivity.pin_net(instance, "D")
         elif is_buffer(cell) and pin == "Y":
             net = connectivity.pin_net(instance, "A")
         elif is_inverter(cell) and pin == "Y":

@@ -35,7 +35,8 @@ set straps {
   {M8 1.6 1.6 10.8 4.0}
   {M9 1.6 1.6 10.8 8.0}
 }
-set grid_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+# V6 cuts at the default pitch stand 34 nm apart, under the 45 nm that the deck wants
+set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set macro_connects {{M6 M7 0.078}}
 set macro_grid_halo {0.5 0.5}
 set supply_pin_layer M9
@@ -50,7 +51,7 @@ set core_chains [package_value ENGINE_CORE_CHAINS]
 set noc_chains [package_value ENGINE_NOC_CHAINS]
 set scan_groups [list [list core_clk $slice_scan_bits $core_chains] [list noc_clk [expr {$slice_scan_bits + $core_chains}] $noc_chains]]
 set scan_chain_limit 500
-set slice_scan_stages 1
+set scan_stages {slice_scan_in* scan_out_stage*}
 
 # Placement
 # At 0.50 the strip's logic stood between x = 150 and 580 um, and the global
@@ -71,7 +72,10 @@ set clock_max_skew 30
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
 set hold_margin 0
-set routed_hold_margin 5
+# The sign-off extraction read up to 17 ps less hold and 0.09 ns more slew
+# on the long spine and scan wires than the flow's own (engine-route-3)
+set routed_hold_margin 20
+set design_repair_options {-slew_margin 25 -cap_margin 10}
 set setup_repair_options -skip_last_gasp
 
 # Routing
