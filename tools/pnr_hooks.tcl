@@ -10,8 +10,12 @@ proc after_clock_tree {} {
 
 # Repair what is left on extracted wires, routing again after each round
 proc after_detail_route {} {
+  set design_args {}
+  if {[info exists ::design_repair_options]} {
+    set design_args $::design_repair_options
+  }
   repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -design_args $design_args
 }
 
 # Copy clock gates next to the far groups of their registers, so that a
