@@ -73,6 +73,11 @@ proc load_stage {name} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+
+  # Repair to a tighter slew than the limit, where a level sets one
+  if {[info exists ::repair_slew_target]} {
+    set_max_transition $::repair_slew_target [current_design]
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
 }

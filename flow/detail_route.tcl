@@ -9,6 +9,10 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
 set reports $build/reports
 file mkdir $reports
 
+if {[file exists flow/$level/detail_route.tcl]} {
+  source flow/$level/detail_route.tcl
+}
+
 # Route on the level's layers and cure antennas
 detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
   -output_drc $reports/route_drc.rpt -verbose 1 {*}$detail_route_options

@@ -72,10 +72,11 @@ set clock_max_skew 30
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
 set hold_margin 0
-# The sign-off extraction read up to 17 ps less hold and 0.09 ns more slew
-# on the long spine and scan wires than the flow's own (engine-route-3)
-set routed_hold_margin 20
+# The sign-off run read up to 35 ps less hold on the scan inputs and up to
+# 0.09 ns more slew on long wires than the flow's own extraction
+set routed_hold_margin 35
 set design_repair_options {-slew_margin 25 -cap_margin 10}
+set repair_slew_target 250
 set setup_repair_options -skip_last_gasp
 
 # Routing
