@@ -26,7 +26,18 @@ global_route -start_incremental
 if {![info exists design_repair_options]} {
   set design_repair_options {}
 }
+# Let repair see the slew of nets that case analysis holds constant, such as
+# the scan enable's tree, whose limits sign-off checks in every mode
+if {![info exists slew_repair_constants]} {
+  set slew_repair_constants {}
+}
+foreach port $slew_repair_constants {
+  unset_case_analysis [get_ports $port]
+}
 repair_design {*}$design_repair_options
+foreach port $slew_repair_constants {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -77,6 +77,7 @@ set hold_margin 0
 set routed_hold_margin 35
 set design_repair_options {-slew_margin 25 -cap_margin 10}
 set repair_slew_target 250
+set slew_repair_constants {scan_en}
 set setup_repair_options -skip_last_gasp
 
 # Routing
