@@ -632,7 +632,10 @@ Resets
 
 Both resets are synchronous and active low. ``core_rst_n`` and ``noc_rst_n``
 are each registered once at the west end of the south strip, on their own
-clock. ``core_rst_n`` is registered once more in every slice. Each side sees
+clock. ``core_rst_n`` is registered once more in every slice. The link's port
+registers and the egress credit count also clear on the ``noc_rst_n`` pin
+itself, so the link is quiet from the first cycle of a NoC reset and counts a
+credit in the first cycle after it. Each side sees
 the other side's reset through a two-stage synchroniser. What each reset does
 at the ports is given in Lorcha-TSE interface, Clocks and resets and Resets in
 traffic.
@@ -1126,6 +1129,13 @@ The flow swaps the flops for scan flops after the floorplan and stitches the
 chains by location after a first global placement. Each slice stitches its own
 chains, and the eight placements keep one layout. ``scan_en`` gets its own
 buffer tree at both levels.
+
+Each slice chain passes one engine register on ``core_clk`` between its scan
+input pin and the slice, and one between the slice and its scan output pin.
+The far column of slices lies about 700 um from the west pins, farther than
+half a period carries in functional mode, and the registers split that path.
+They are plain flops that shift in every mode, so a slice chain at the
+engine's pins is two flops longer than inside the slice.
 
 Power grid
 ----------

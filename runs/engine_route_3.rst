@@ -50,14 +50,18 @@ Changes for engine-route-3
   the rows get a rule with M7 at twice the width and spacing. Such a wire runs
   about 215 um with no buffer, since none can stand on a slice, and at the
   minimum width it had 3 kohm and 0.41 ns of slew at SS.
-* Repair aims at 250 ps of slew, and the routed repair keeps 35 ps of hold in
-  hand. The sign-off run of the first layout read up to 35 ps less hold on the
-  scan inputs into their stage registers than the flow's own extraction.
+* Repair aims at 250 ps of slew, and the routed repair aims at 35 ps of hold.
+  The sign-off run of the first layout read up to 35 ps less hold on the scan
+  inputs into their stage registers than the flow's own extraction.
+* The scan enable's tree is repaired for slew with its case analysis lifted.
+  The flow held ``scan_en`` at 0, so repair never saw those nets, and the
+  sign-off run of commit b8af666 found 91 scan-enable and long-wire pins over
+  0.32 ns at SS, with setup and hold met everywhere.
 
 Results
 -------
 
-The settings of commit b8af666, at 8 threads, with the views of
+The settings of commit e31fcb9, at 8 threads, with the views of
 slice-route-3:
 
 .. list-table::
@@ -74,28 +78,30 @@ slice-route-3:
      - 2 edges
    * - setup / hold after repair at global route
      - -356.7 / +7.3 ps
-     - +29.5 / +8.2 ps
+     - +28.9 / +7.9 ps
    * - router violations
      - 17,257
      - 0
    * - setup / hold after the routed repair (flow's extraction)
      - not run
-     - +37.0 / +35.0 ps, no pin over a limit
+     - +42.0 / +7.4 ps, no pin over a limit
    * - cells (fill, decap and taps left out)
      - 53,727
-     - 66,900, of them 22,766 hold buffers
+     - 52,481, of them 8,316 hold buffers
    * - SLVT share
      - 21.5%
-     - 8.0%
+     - 10.4%
    * - scan chains
      - 22 core of at most 435, 11 link of at most 451
      - 22 core of 434 and 435, 11 link of 451 and 452, and each slice chain
        two flops longer
 
-The routed repair inserted about 14,400 hold buffers to raise hold from
-+7.6 to +35.0 ps, most of them on shift paths between scan neighbours whose
-clocks differ by up to 300 ps on the core tree. A better balanced core tree is
-what would remove them, and the cell count stays an open item.
+The routed repair's first round of hold buffers (713) broke a slew limit and
+was undone, so it kept the +7.4 ps of the routed layout against its aim of
+35 ps. At commit b8af666 the same repair went on to +35.0 ps with about
+14,400 more hold buffers (66,900 cells). Most hold buffers sit on shift paths
+between scan neighbours whose clocks differ by up to 300 ps on the core tree.
+A better balanced core tree is what would remove them.
 
 The sign-off run of this layout is summarised in the README and recorded in
 ``runs/signoff.csv``.

@@ -16,3 +16,4 @@ slice-route-2,slice,route,39.3,0.0,7.0,0,0,7319.1,42416,50.1,5.6,"frozen RTL of 
 engine-route-1,engine,global route,-769.6,,-201.5,18362,267754,,64553,,18.3,"frozen RTL in the 752.49 x 476.55 um die on slice-route-2's views; core tree about 0.9 ns deep; route overflow in the vertical channels and over the south row; detailed route stopped at 20 minutes"
 slice-route-3,slice,route,38.8,0.0,9.0,0,0,7117.2,42221,50.1,,"M5 straps at 1.62 um over each SRAM; static drop 0.375% (VDD) against 1.0%; full sign-off run passes every check but the record of figures"
 engine-route-2,engine,route,-356.7,,7.3,1024,17257,,53727,,21.5,"channels and side margins free of cells, channel between the rows held to 15%, west pins beside the strip and that channel; all router violations in the strip under the link pins; setup misses only on ports"
+engine-route-3,engine,route,56.6,0.0,5.8,2,0,9815.5,52481,,10.4,"RTL of c5a50db (registered noc_rst_n, slice scan stages) in the 752.49 x 498.15 um die with the strip 54.0 um tall, on slice-route-3's views; wide M7 on the 603 nets across the south row; sign-off setup and hold met in both modes at every corner, static drop 1.83% and 1.95%, DRC clean; figures from the sign-off run"

@@ -1,4 +1,19 @@
 name,figure,value
+engine,bench_items_per_kcycle,3739
+engine,bench_rebuild_cycles,1045
+engine,cell_area_um2,9815.46
+engine,core_area_um2,209779
+engine,die_area_um2,374853
+engine,excepted_endpoints,2772
+engine,exceptions,18
+engine,hold_slack_ns,0.005768
+engine,max_delays_ns,1
+engine,period_ns,1.25
+engine,power_mw,439.037
+engine,setup_slack_ns,0.056625
+engine,synth_cells,24588
+engine,timed_endpoints,64838
+engine,wire_length_um,1.28398e+06
 slice,bench_items_per_kcycle,3739
 slice,bench_rebuild_cycles,1045
 slice,cell_area_um2,7117.21
