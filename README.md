@@ -14,15 +14,16 @@ second revision to 830 MHz.
 
 ## Status
 
-Both levels are routed clean and pass every check of the sign-off command,
-but the design is **not yet signed off**. The slice's full sign-off run at
-commit e2fe55f ended in SIGNOFF PASS with 28 checks (`runs/slice_route_3.rst`).
-The engine's third routed pass, engine-route-3, with a taller south strip,
-passes 28 checks in its full sign-off run, DRC included
-(`runs/engine_route_3.rst`). That run failed only `levels`, because the
-slice's sign-off report predates the engine RTL changes of this pass, which
-the slice's design description also lists. A fresh sign-off run of the slice on the current tree, and the engine's run after it, were started to clear that check; their outcome is given below where known. The figures come from
-the layout runs slice-route-3 and engine-route-3 (`runs/runs.csv`) and the
+Both levels are routed clean, but the design is **not yet signed off**. The
+slice's full sign-off run at commit e2fe55f ended in SIGNOFF PASS with 28
+checks (`runs/slice_route_3.rst`). The engine's third routed pass,
+engine-route-3, with a taller south strip, passes 28 checks in its full
+sign-off run, DRC included (`runs/engine_route_3.rst`). That run failed only
+`levels`, because the slice's sign-off report predates the engine RTL changes
+of this pass, which the slice's design description also lists. The slice's
+run on the current tree, and the engine's run after it, had not finished in
+this session (engine:levels in `signoff/pending`). The figures come from the
+layout runs slice-route-3 and engine-route-3 (`runs/runs.csv`) and the
 sign-off runs named in their records, at commit e31fcb9 for the engine.
 
 | target | required | measured | source |
