@@ -21,8 +21,10 @@ engine-route-3, with a taller south strip, passes 28 checks in its full
 sign-off run, DRC included (`runs/engine_route_3.rst`). That run failed only
 `levels`, because the slice's sign-off report predates the engine RTL changes
 of this pass, which the slice's design description also lists. The slice's
-run on the current tree, and the engine's run after it, had not finished in
-this session (engine:levels in `signoff/pending`). The figures come from the
+full run on the current tree (commit d751ea1) then ended in SIGNOFF PASS with
+28 checks, and `signoff run --only levels` on the engine passes that item
+now. The engine's full run on the fresh slice report, about 80 minutes, is
+the step that remains before the engine can be signed off. The figures come from the
 layout runs slice-route-3 and engine-route-3 (`runs/runs.csv`) and the
 sign-off runs named in their records, at commit e31fcb9 for the engine.
 
@@ -76,8 +78,8 @@ A later RTL change needs such a reason.
 
 Each has its figure in `signoff/pending` or in the table above.
 
-* The engine's `levels` check needs a slice sign-off report newer than the
-  engine RTL changes of engine-route-3 (`signoff/pending`, engine:levels).
+* The engine's full sign-off run after the slice's fresh SIGNOFF PASS, which
+  did not fit into this session.
 * Flat timing across the hierarchy meets setup (+52.4 ps at SS) and hold
   (+1.9 ps at FF), but the engine's registers at the slice boundary sit
   67.3 ps from their mean clock arrival at SS against 62.5 ps.
