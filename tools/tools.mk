@@ -15,6 +15,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 PNR_HOOKS := tools/pnr_hooks.tcl
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # Pictures and other open-tool steps
 VIEWER := openroad
