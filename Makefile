@@ -222,3 +222,5 @@ $(eval $(call level_stages,engine,build/slice/views/tse_slice.lef build/slice/vi
 
 .PHONY: engine-synth
 engine-synth: build/engine/synth.v
+
+-include eco/eco.mk

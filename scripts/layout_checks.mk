@@ -19,13 +19,14 @@ FLAT_ENGINE_NETLIST ?= build/signoff/engine/layout/final.v
 FLAT_SLICE_PARASITICS ?= build/signoff/slice/parasitics
 FLAT_ENGINE_PARASITICS ?= build/signoff/engine/parasitics
 FLAT_SESSIONS := func_SS shift_SS func_FF shift_FF
+FLAT_SDC_DIR ?= constraints
 
 # Time one mode at one corner
 $(FLAT_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	@echo "flat timing: $* of $(FLAT_ENGINE_NETLIST) and $(FLAT_SLICE_NETLIST)"
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_SDC=constraints/engine_$(word 1,$(subst _, ,$*)).sdc \
+	FLAT_SDC=$(FLAT_SDC_DIR)/engine_$(word 1,$(subst _, ,$*)).sdc \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_ENGINE_SPEF=$(if $(FLAT_ENGINE_PARASITICS),$(FLAT_ENGINE_PARASITICS)/$(word 2,$(subst _, ,$*)).spef) \
 	FLAT_SLICE_SPEF=$(if $(FLAT_SLICE_PARASITICS),$(FLAT_SLICE_PARASITICS)/$(word 2,$(subst _, ,$*)).spef) \

@@ -13,18 +13,27 @@ function-slice function-engine:
 function: function-slice function-engine
 
 # Full sign-off of both levels from their layouts, then the project's own
-# checks; every step runs to its end, and a failure is listed at the end
+# checks, then the same for the 830 MHz revision; every step runs to its
+# end, and a failure is listed at the end
 SIGNOFF_FULL_CORES ?= 8
-.PHONY: signoff signoff-slice signoff-engine
+.PHONY: signoff signoff-slice signoff-engine signoff-slice-830 signoff-engine-830
 signoff-slice: build/slice/final.gds
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
 
 signoff-engine: build/engine/final.gds
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine
 
+# The 830 MHz revision, after the timing ECO of each level
+signoff-slice-830: eco-slice
+	$(SIGNOFF) run signoff/slice_830.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice-830
+
+signoff-engine-830: eco-engine
+	$(SIGNOFF) run signoff/engine_830.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine-830
+
 signoff:
 	@failed=""; \
-	for target in signoff-slice signoff-engine layout-checks simulation-checks; do \
+	for target in signoff-slice signoff-engine layout-checks simulation-checks \
+	  signoff-slice-830 signoff-engine-830 eco-checks; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

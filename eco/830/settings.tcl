@@ -1,0 +1,8 @@
+# 830 MHz revision, repair margins
+# Sign-off's extraction read the routed slice about 10 ps slower than the
+# layout tool's, so setup repair aims 15 ps above the new period
+set eco_setup_margin 15
+set eco_hold_margin 5
+
+# A round may change at most this share of the level's cells
+set eco_change_limit_pct 3.0
