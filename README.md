@@ -14,25 +14,22 @@ second revision to 830 MHz.
 
 ## Status
 
-Both levels are routed clean, but the design is **not yet signed off**. The
-slice's full sign-off run at commit e2fe55f ended in SIGNOFF PASS with 28
-checks (`runs/slice_route_3.rst`). The engine's third routed pass,
-engine-route-3, with a taller south strip, passes 28 checks in its full
-sign-off run, DRC included (`runs/engine_route_3.rst`). That run failed only
-`levels`, because the slice's sign-off report predates the engine RTL changes
-of this pass, which the slice's design description also lists. The slice's
-full run on the current tree (commit d751ea1) then ended in SIGNOFF PASS with
-28 checks, and `signoff run --only levels` on the engine passes that item
-now. The engine's full run on the fresh slice report, about 80 minutes, is
-the step that remains before the engine can be signed off. The figures come from the
-layout runs slice-route-3 and engine-route-3 (`runs/runs.csv`) and the
-sign-off runs named in their records, at commit e31fcb9 for the engine.
+The 800 MHz base revision is **signed off at both levels**. The slice's and
+the engine's full sign-off runs, rebuilt from a clean checkout on commit
+6abd168 at 8 threads, ended in SIGNOFF PASS, with 27 and 29 checks passed
+(the rest not applicable). They gave the same figures as the runs of
+slice-route-3 and engine-route-3 (`runs/slice_route_3.rst`,
+`runs/engine_route_3.rst`), and every figure below comes from them. The project's own checks still
+have the misses listed under Open items, so `make signoff` does not pass
+yet. The 830 MHz revision's ECO scripts and sign-off configurations are in
+place (`eco/`), and its first slice run passed every check but the record
+of its figures.
 
 | target | required | measured | source |
 |---|---|---|---|
 | slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +38.8 ps at SS, hold +9.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-3 |
 | engine setup and hold at 1.25 ns | met in both modes | setup +56.6 ps at SS, hold +5.8 ps at FF, both modes met at SS, TT and FF | engine sign-off run of engine-route-3 |
-| core clock 830 MHz | timing ECO after sign-off | not started | |
+| core clock 830 MHz | timing ECO after sign-off | slice round: setup +17.8 ps at SS, hold +9.0 ps at FF at 1.2048 ns; every check passed but the record of figures; engine not yet run | first sign-off run of `signoff/slice_830.toml` |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,045 | bench, `+test=workload` |
 | intersect from four slices (`make bench-intersect-rate`) | four items a cycle (3,600 per 1,000) | 1,684 (open) | bench, `+test=intersect_rate` |
@@ -78,8 +75,6 @@ A later RTL change needs such a reason.
 
 Each has its figure in `signoff/pending` or in the table above.
 
-* The engine's full sign-off run after the slice's fresh SIGNOFF PASS, which
-  did not fit into this session.
 * Flat timing across the hierarchy meets setup (+52.4 ps at SS) and hold
   (+1.9 ps at FF), but the engine's registers at the slice boundary sit
   67.3 ps from their mean clock arrival at SS against 62.5 ps.
