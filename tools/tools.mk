@@ -1,6 +1,7 @@
 # Team tools and their options
 
-THREADS ?= 4
+# Layout results repeat exactly only at one thread count, so every run takes 8
+THREADS ?= 8
 
 # Synthesis
 SYNTH := gatesyn
