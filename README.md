@@ -82,9 +82,13 @@ Each has its figure in `signoff/pending` or in the table above.
   slice issues about 0.42 lookups a cycle and the egress FIFO takes one
   record a core cycle, so four slices reach 1,684 input items per 1,000
   cycles (DR-17).
-* A rebuild of hashes clustered just under a union theta of all ones takes
-  11,574 cycles (`make bench-rebuild-time`), against the bench's limit of
-  3,500 and the rebuild time of about 1,000 cycles in the workload.
+* A rebuild of 700 consecutive union hashes just under a theta of all ones
+  takes up to 11,000 cycles (`make bench-rebuild-time`), against the bench's
+  limit of 3,500 and about 1,000 cycles in the workload. The run of hashes
+  fills a run of consecutive table slots, and each collision steps through
+  it. A new first slot for each hash brought it to 3,007 cycles in the bench,
+  but it was backed out because the engine's layout on the new slice views
+  did not close (`runs/rebuild_slot_trial.rst`).
 * Cell counts. The slice places at 42,221 cells against the planned 24,000,
   and the engine at 52,481 against its ceiling of 32,000. About 8,300 of the
   engine's cells are hold buffers on shift paths between scan neighbours,
@@ -94,7 +98,7 @@ Each has its figure in `signoff/pending` or in the table above.
 * The bench takes about 80 s in the sign-off command against an aim of
   40 s, and it checks neither arbitration order nor the exact count of 512
   hashes below a rebuilt theta.
-* The 830 MHz ECO and the hand-off views of a signed-off layout.
+* The hand-off views of the engine itself (LEF and Liberty of `tse_engine`).
 
 ## Using this repository
 
@@ -113,7 +117,10 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make slice-gds`, `make engine-gds` | a level through routing to GDS, stage by stage |
 | `make slice-abstract` | the slice's LEF and its Liberty at SS, TT and FF, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks (outside CI) |
+| `make eco` | the 830 MHz revision: the timing ECO round on a copy of each routed level, the slice first, in `build/eco-830/` |
+| `make signoff-slice-830`, `make signoff-engine-830` | the sign-off command on the 830 MHz revision of each level |
+| `make eco-checks` | the project's own checks on the 830 MHz revision |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks, then the same for the 830 MHz revision (outside CI) |
 | `make layout-checks` | the targets that the sign-off command does not measure, and flat timing across the hierarchy |
 | `make simulation-checks` | the scan shift through every chain at both levels and the four-state reset check |
 
@@ -134,7 +141,8 @@ engine target first rebuilds the slice views that it reads.
 | `constraints/` | SDC by level and mode, and the south-edge pin order |
 | `flow/` | the layout stages, one script a stage, and their settings by level |
 | `scripts/` | the project's own checks and the generator of the bump list |
-| `signoff/` | the sign-off configurations, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
+| `eco/` | the 830 MHz revision: the period patch, the ECO settings and its make rules |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the model checking and the integration notes |
 | `runs/` | the runs table, the run records and the layout pictures |
