@@ -64,8 +64,19 @@ eco: eco-slice eco-engine
 
 # The project's own checks on the revision, with the netlists and parasitics
 # of its sign-off runs; every check runs to its end
-ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine
-.PHONY: eco-checks
+ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine eco-frozen-engine
+.PHONY: eco-checks eco-frozen-engine
+
+# Stand in for the sign-off command's frozen check, which refuses a layout that
+# equals its start: the engine's round changed nothing only if its layout is
+# the base layout byte for byte
+eco-frozen-engine:
+	@if cmp -s build/engine/final.def $(ECO_DIR)/build/engine/final.def; then \
+	  echo "eco-frozen-engine: the round left the engine's layout as it was"; \
+	else \
+	  echo "eco-frozen-engine: FAIL: the engine's layout differs from its start, or one is missing"; exit 1; \
+	fi
+
 eco-checks:
 	@failed=""; \
 	for target in $(ECO_CHECKS); do \

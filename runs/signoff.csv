@@ -28,3 +28,17 @@ slice,setup_slack_ns,0.038817
 slice,synth_cells,35854
 slice,timed_endpoints,49887
 slice,wire_length_um,463821
+slice_830,bench_items_per_kcycle,3739
+slice_830,bench_rebuild_cycles,1045
+slice_830,cell_area_um2,7119.2
+slice_830,core_area_um2,37454.3
+slice_830,die_area_um2,37875.3
+slice_830,excepted_endpoints,0
+slice_830,exceptions,1
+slice_830,hold_slack_ns,0.009022
+slice_830,period_ns,1.2048
+slice_830,power_mw,54.8725
+slice_830,setup_slack_ns,0.017756
+slice_830,synth_cells,35854
+slice_830,timed_endpoints,49887
+slice_830,wire_length_um,463841
