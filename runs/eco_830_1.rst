@@ -53,7 +53,7 @@ Round 1
      - 0
    * - nets routed again (sign-off's count)
      - 118
-     - not yet read
+     - none (the layout equals the base)
    * - router violations after the round
      - 0
      - 0
@@ -99,9 +99,53 @@ outline unchanged):
 The same configuration's first run, without ``--record``, had given the same
 figures and failed only the record of them.
 
+``signoff run signoff/engine_830.toml`` (full, ``--record``) passed 29
+checks, DRC included, and ended in SIGNOFF OPEN on ``frozen`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 1.25 ns
+     - 830 MHz, 1.2048 ns
+   * - setup, SS, both modes
+     - +56.6 ps
+     - +35.5 ps
+   * - hold, FF, both modes
+     - +5.8 ps
+     - +5.8 ps
+   * - power in the workload, with the slices
+     - 439.0 mW
+     - 449.1 mW
+   * - static drop, VDD and VSS
+     - 1.83% and 1.95%
+     - 1.87% and 2.00%
+
 The engine's configuration names the base engine's layout as the start of
 ``frozen`` like the slice's. Since the round changed nothing, the command
 stops that check with "frozen.start is the final layout itself" instead of
 judging it. It stays open as a ``tool:`` row, and ``make eco-frozen-engine``,
 which holds the two layouts equal byte for byte, stands in. That check was seen
 to fail on a copy of the revision's DEF with its design renamed.
+
+Own checks
+----------
+
+``make eco-checks`` on the netlists and parasitics of the two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, slice and engine
+     - pass, 22 and 209 chains
+   * - targets (utilisation, channels, pins, SLVT, drop)
+     - pass; cells 390,457 for the whole block, open as in the base
+   * - flat timing, setup at SS and hold at FF
+     - +31.9 ps and +2.5 ps
+   * - flat timing, port register offset at SS
+     - 67.3 ps against 60.2 ps (5% of 1.2048 ns), open:
+       ``u_spine_stage.g_item[2].item_data[64]``, as in the base
+   * - the engine's layout against its start
+     - equal

@@ -17,3 +17,5 @@ engine-route-1,engine,global route,-769.6,,-201.5,18362,267754,,64553,,18.3,"fro
 slice-route-3,slice,route,38.8,0.0,9.0,0,0,7117.2,42221,50.1,,"M5 straps at 1.62 um over each SRAM; static drop 0.375% (VDD) against 1.0%; full sign-off run passes every check but the record of figures"
 engine-route-2,engine,route,-356.7,,7.3,1024,17257,,53727,,21.5,"channels and side margins free of cells, channel between the rows held to 15%, west pins beside the strip and that channel; all router violations in the strip under the link pins; setup misses only on ports"
 engine-route-3,engine,route,56.6,0.0,5.8,2,0,9815.5,52481,,10.4,"RTL of c5a50db (registered noc_rst_n, slice scan stages) in the 752.49 x 498.15 um die with the strip 54.0 um tall, on slice-route-3's views; wide M7 on the 603 nets across the south row; sign-off setup and hold met in both modes at every corner, static drop 1.83% and 1.95%, DRC clean; figures from the sign-off run"
+slice-eco-830-1,slice,eco,17.8,0.0,9.0,,0,7119.2,42247,50.1,,"830 MHz revision: first ECO round on slice-route-3 at 1.2048 ns, 26 hold buffers added, 26 cells resized, 1 moved (0.11%); sign-off setup and hold met in both modes at every corner, SIGNOFF PASS"
+engine-eco-830-1,engine,eco,35.5,0.0,5.8,,0,9815.5,52481,,10.4,"830 MHz revision: ECO round on engine-route-3 at 1.2048 ns with the views of slice-eco-830-1; both margins met at the start, so no cell changed; sign-off setup and hold met in both modes at every corner, DRC clean; SIGNOFF OPEN only on frozen, which refuses a layout equal to its start"

@@ -14,6 +14,21 @@ engine,setup_slack_ns,0.056625
 engine,synth_cells,24588
 engine,timed_endpoints,64838
 engine,wire_length_um,1.28398e+06
+engine_830,bench_items_per_kcycle,3739
+engine_830,bench_rebuild_cycles,1045
+engine_830,cell_area_um2,9815.46
+engine_830,core_area_um2,209779
+engine_830,die_area_um2,374853
+engine_830,excepted_endpoints,2772
+engine_830,exceptions,18
+engine_830,hold_slack_ns,0.005768
+engine_830,max_delays_ns,1
+engine_830,period_ns,1.2048
+engine_830,power_mw,449.059
+engine_830,setup_slack_ns,0.035502
+engine_830,synth_cells,24588
+engine_830,timed_endpoints,64838
+engine_830,wire_length_um,1.28398e+06
 slice,bench_items_per_kcycle,3739
 slice,bench_rebuild_cycles,1045
 slice,cell_area_um2,7117.21

@@ -14,22 +14,32 @@ second revision to 830 MHz.
 
 ## Status
 
-The 800 MHz base revision is **signed off at both levels**. The slice's and
-the engine's full sign-off runs, rebuilt from a clean checkout on commit
-6abd168 at 8 threads, ended in SIGNOFF PASS, with 27 and 29 checks passed
+The 800 MHz base revision is **signed off at both levels**. Both layouts
+were rebuilt from a clean checkout of commit 6abd168 at 8 threads, and the
+slice's and the engine's full sign-off runs, with the configurations as
+split at commit 7bdc526, ended in SIGNOFF PASS, with 27 and 29 checks passed
 (the rest not applicable). They gave the same figures as the runs of
 slice-route-3 and engine-route-3 (`runs/slice_route_3.rst`,
-`runs/engine_route_3.rst`), and every figure below comes from them. The project's own checks still
-have the misses listed under Open items, so `make signoff` does not pass
-yet. The 830 MHz revision's ECO scripts and sign-off configurations are in
-place (`eco/`), and its first slice run passed every check but the record
-of its figures.
+`runs/engine_route_3.rst`).
+
+The 830 MHz revision is made by one timing ECO round on each level
+(`runs/eco_830_1.rst`). Its sign-off runs were made on the trees of commits
+25cae44 (slice) and 91328c5 (engine), whose design, layout and constraint
+files are those of 6abd168 and the ECO's. The
+slice's revision is signed off (SIGNOFF PASS, 29 checks). The engine's
+passes 29 checks, DRC included, and ends in SIGNOFF OPEN: its round changed
+nothing, and the command refuses to compare a layout with itself in
+`frozen`, so that item is a `tool:` row with an own stand-in.
+
+The project's own checks still have the misses listed under Open items, so
+`make signoff` does not pass yet, and the block as a whole is not signed
+off. Every figure below comes from the runs named in its row.
 
 | target | required | measured | source |
 |---|---|---|---|
 | slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +38.8 ps at SS, hold +9.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-3 |
 | engine setup and hold at 1.25 ns | met in both modes | setup +56.6 ps at SS, hold +5.8 ps at FF, both modes met at SS, TT and FF | engine sign-off run of engine-route-3 |
-| core clock 830 MHz | timing ECO after sign-off | slice round: setup +17.8 ps at SS, hold +9.0 ps at FF at 1.2048 ns; every check passed but the record of figures; engine not yet run | first sign-off run of `signoff/slice_830.toml` |
+| core clock 830 MHz (1.2048 ns) | timing ECO after sign-off, at most 3% of a level's cells a round | slice: setup +17.8 ps at SS, hold +9.0 ps at FF, 53 cells changed (0.11%), SIGNOFF PASS; engine: setup +35.5 ps, hold +5.8 ps, no cell changed, SIGNOFF OPEN on frozen (tool) | sign-off runs of `signoff/slice_830.toml` and `signoff/engine_830.toml` |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,045 | bench, `+test=workload` |
 | intersect from four slices (`make bench-intersect-rate`) | four items a cycle (3,600 per 1,000) | 1,684 (open) | bench, `+test=intersect_rate` |
@@ -77,7 +87,13 @@ Each has its figure in `signoff/pending` or in the table above.
 
 * Flat timing across the hierarchy meets setup (+52.4 ps at SS) and hold
   (+1.9 ps at FF), but the engine's registers at the slice boundary sit
-  67.3 ps from their mean clock arrival at SS against 62.5 ps.
+  67.3 ps from their mean clock arrival at SS against 62.5 ps, and against
+  60.2 ps in the 830 MHz revision. The engine's core tree spreads its
+  registers by about 280 ps.
+* The engine's 830 MHz sign-off is open on `frozen` alone (a `tool:` row):
+  its round met both margins at the start and changed nothing, and the
+  command stops that check on a layout equal to its start.
+  `make eco-frozen-engine` holds the two layouts equal in its place.
 * Intersect throughput. The collector packs seven items a packet, but each
   slice issues about 0.42 lookups a cycle and the egress FIFO takes one
   record a core cycle, so four slices reach 1,684 input items per 1,000
