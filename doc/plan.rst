@@ -1264,3 +1264,17 @@ of four rounds, about 300 um2 in a slice.
 
 The deep paths are designed to 70% of the 830 MHz period. The ECO rounds then
 deal with placement and wire effects rather than logic depth.
+
+The revision is built by ``make eco``. The base layouts stay as the base
+flow builds them. A patch in ``eco/830/`` sets the core period to 1.2048 ns in
+a copy of the ``func`` constraints and of the design files, and each round
+runs on a copy of a routed level: the fill comes out, repair works on
+extracted wires to 15 ps of setup and 5 ps of hold, the changed nets are
+routed again, and the rows are filled. The margin of setup covers the
+sign-off extraction, which read the routed slice 4 to 11 ps slower than the
+layout tool's. A round that changes more than 3% of its level's cells stops
+with an error. The slice goes first, and the engine's round reads the
+repaired slice's views. Each level has its own sign-off configuration
+(``signoff/slice_830.toml``, ``signoff/engine_830.toml``) with the base limits,
+a ``[frozen]`` table that keeps ports, logic, pins, pin order and outline,
+and the period of 1.2048 ns as a goal.
