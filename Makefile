@@ -220,7 +220,17 @@ build/engine/synth.v: build/engine/stamps/synth.sha
 
 $(eval $(call level_stages,engine,build/slice/views/tse_slice.lef build/slice/views/tse_slice_ss.lib,constraints/engine_south_pins.txt))
 
-.PHONY: engine-synth
+.PHONY: engine-synth engine-abstract
 engine-synth: build/engine/synth.v
+
+# Write the engine's abstract and a timing view for each corner, one corner a
+# session, for the chip's integration
+build/engine/views/tse_engine.lef: build/engine/final.odb flow/abstract.tcl
+	for corner in SS TT FF; do \
+	  VIEW_STAGE=final VIEW_CORNER=$$corner LEVEL=engine BUILD_DIR=build/engine $(PNR_RUN) -log build/engine/logs/abstract_$$corner.log \
+	    flow/abstract.tcl > /dev/null || exit 1; \
+	done
+build/engine/views/tse_engine_ss.lib build/engine/views/tse_engine_tt.lib build/engine/views/tse_engine_ff.lib: build/engine/views/tse_engine.lef
+engine-abstract: build/engine/views/tse_engine.lef
 
 -include eco/eco.mk

@@ -59,8 +59,16 @@ ECO_SLICE_VIEWS := $(addprefix $(ECO_DIR)/build/slice/views/,tse_slice.lef tse_s
 $(eval $(call eco_level,engine,$(ECO_SLICE_VIEWS)))
 $(ECO_DIR)/build/engine/final.gds: $(ECO_DIR)/build/slice/final.gds
 
-.PHONY: eco
-eco: eco-slice eco-engine
+# Write the repaired engine's abstract and timing views for the chip's integration
+$(ECO_DIR)/build/engine/views/tse_engine.lef: $(ECO_DIR)/build/engine/final.odb
+	for corner in SS TT FF; do \
+	  cd $(CURDIR)/$(ECO_DIR) && VIEW_STAGE=final VIEW_CORNER=$$corner LEVEL=engine BUILD_DIR=build/engine \
+	    $(PNR_RUN) -log build/engine/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+
+.PHONY: eco eco-abstract
+eco-abstract: $(ECO_DIR)/build/engine/views/tse_engine.lef
+eco: eco-slice eco-engine eco-abstract
 
 # The project's own checks on the revision, with the netlists and parasitics
 # of its sign-off runs; every check runs to its end

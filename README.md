@@ -114,7 +114,6 @@ Each has its figure in `signoff/pending` or in the table above.
 * The bench takes about 80 s in the sign-off command against an aim of
   40 s, and it checks neither arbitration order nor the exact count of 512
   hashes below a rebuilt theta.
-* The hand-off views of the engine itself (LEF and Liberty of `tse_engine`).
 
 ## Using this repository
 
@@ -133,7 +132,8 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make slice-gds`, `make engine-gds` | a level through routing to GDS, stage by stage |
 | `make slice-abstract` | the slice's LEF and its Liberty at SS, TT and FF, one corner a session |
-| `make eco` | the 830 MHz revision: the timing ECO round on a copy of each routed level, the slice first, in `build/eco-830/` |
+| `make engine-abstract` | the engine's LEF and its Liberty at SS, TT and FF, one corner a session, for the chip's integration |
+| `make eco` | the 830 MHz revision: the timing ECO round on a copy of each routed level, the slice first, and the engine's views, in `build/eco-830/` |
 | `make signoff-slice-830`, `make signoff-engine-830` | the sign-off command on the 830 MHz revision of each level |
 | `make eco-checks` | the project's own checks on the 830 MHz revision |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks, then the same for the 830 MHz revision (outside CI) |
