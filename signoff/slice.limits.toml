@@ -25,3 +25,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.036]
+
+# Slice outline at RTL freeze: 177.12 x 213.84 um, for 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 37876
