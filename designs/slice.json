@@ -65,7 +65,8 @@
       "+test=self_intersect",
       "+test=malformed",
       "+test=config",
-      "+test=dump"
+      "+test=dump",
+      "+test=rebuild_time"
     ]
   },
   "spec": "doc/plan.rst",

@@ -213,9 +213,21 @@ first, so the probes of one group spread over all four banks.
    * - SRAM address
      - ``{r[0], s[9:3]}``
    * - first slot of a hash
-     - ``hash[9:0]``
+     - ``{hash[9:5] ^ r, hash[4:0]}``, with ``r`` the bits ``hash[0:4]``
+       (``hash[4:0]`` in reverse order)
    * - stride (odd)
      - ``{hash[18:10], 1}``
+
+The reversed low bits are folded into the word bits of the first slot, so
+that hashes that differ only in their low bits start in words spread over the
+region. Union and intersect items arrive already hashed, and a source sketch
+can hold a run of consecutive hashes. With ``hash[9:0]`` as the first slot,
+such a run filled a run of consecutive slots, the run's members all shared one
+stride, and each collision stepped through the filled run one slot at a time.
+A rebuild of 700 consecutive hashes under a theta of all ones then took up to
+11,000 cycles, 7,300 of them in the move (``+test=rebuild_time``). With the
+folded bits it takes about 3,000, and the bank and the slot in the word are
+unchanged.
 
 A region therefore takes half of one SRAM in every bank, and a region clear
 writes 128 words into each of four SRAMs.

@@ -83,3 +83,28 @@ slice's clock pin. Neither is in the flow.
 
 Not run: equivalence and the full sign-off of the trial engine, which never
 routed clean at its final settings.
+
+Landed
+------
+
+The first-slot change was landed again on commit 5f565b7's tree, ahead of a
+new engine clock tree, since the layout has to follow the design. The bench
+on the RTL of that commit gave these figures (``make bench``, 1.25 ns, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (5f565b7)
+     - after
+   * - longest rebuild in ``rebuild_time``
+     - 11,000 cycles
+     - 3,007 cycles
+   * - workload ``items_per_kcycle``
+     - 3,739
+     - 3,752
+   * - workload ``rebuild_cycles``
+     - 1,045
+     - 1,054
+
+``rebuild_time`` is back in the bench's list of runs, and all 13 runs pass.

@@ -105,6 +105,9 @@ module probe_engine
   logic [INDEX_WIDTH-1:0] free_index;
   logic                   allocate_item;
   logic                   allocate_move;
+  logic [9:0]             allocate_low;
+  logic [4:0]             allocate_reversed;
+  logic [9:0]             allocate_slot;
 
   // Bank requests and grants
   logic [ENTRIES-1:0]     read_request [4];
@@ -195,6 +198,18 @@ module probe_engine
   assign allocate_item = stage_valid && !stage_duplicate;
   assign move_ready = !stage_valid && !item_valid && free_found;
   assign allocate_move = move_valid && move_ready;
+
+  // Fold the reversed low slot bits into the word bits of the first slot
+  // Hashes that differ only in their low bits then start in words spread over
+  // the region. With the raw bits, a run of consecutive union hashes filled a
+  // run of consecutive slots, and each collision stepped through all of it.
+  assign allocate_low = allocate_item ? stage_hash[9:0] : move_hash[9:0];
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      allocate_reversed[bit_index] = allocate_low[4 - bit_index];
+    end
+  end
+  assign allocate_slot = {allocate_low[9:5] ^ allocate_reversed, allocate_low[4:0]};
 
   // Lock a word from its read until the decision, or until the write enters the SRAM input register
   always_comb begin
@@ -511,10 +526,10 @@ module probe_engine
 
     assign entry_other[i] = other_value;
 
-    // Start at the hash's slot, then step by the odd stride from the hash
+    // Start at the hash's first slot, then step by the odd stride from the hash
     always_ff @(posedge clk) begin
       if (load) begin
-        entry_slot[i] <= allocate_item ? stage_hash[9:0] : move_hash[9:0];
+        entry_slot[i] <= allocate_slot;
       end
       else if (decide && decide_advance[bank]) begin
         entry_slot[i] <= entry_slot[i] + {entry_hash[i][18:10], 1'b1};
