@@ -402,7 +402,9 @@ block returns no ingress credit and discards every packet that overlaps the
 reset. Once the core side is out of reset it returns the credits of what it
 discarded. On the egress link, replies still waiting in the block are lost. A
 packet that is open when the core side enters reset is closed with one abort
-flit: a data flit with ``tx_tail`` = 1 whose lanes are all ones. Then every
+flit: a data flit with ``tx_tail`` = 1 whose four lanes each hold 2^63 (bit 63
+set, bits 62:0 clear). No data flit of a reply can carry it, since a data lane
+holds either an item with bit 63 clear or all ones. Then every
 reply that has sent its first packet but not its end packet gets an aborted
 end packet of its kind and group, so that no reply is left open and a later
 reply of the same group is never joined to it.
