@@ -26,10 +26,13 @@ sdc = ["build/eco-830/constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
-# The ECO may resize, swap and move cells and add buffers, and nothing else
+# The ECO may resize, swap and move cells and add buffers, and nothing else,
+# and it leaves the clock tree as the base revision built it
 [frozen]
 start = "build/engine/final.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
+# The power straps on M8 and M9 stay as the base revision drew them
+layers = ["M8", "V8", "M9"]
 
 [[goal]]
 figure = "period_ns"

@@ -13,10 +13,11 @@ function-slice function-engine:
 function: function-slice function-engine
 
 # Full sign-off of both levels from their layouts, then the project's own
-# checks, then the same for the 830 MHz revision; every step runs to its
+# checks. The two revisions of a level run side by side, the slices first,
+# since each engine run reads its slice's report; every step runs to its
 # end, and a failure is listed at the end
-SIGNOFF_FULL_CORES ?= 8
-.PHONY: signoff signoff-slice signoff-engine signoff-slice-830 signoff-engine-830
+SIGNOFF_FULL_CORES ?= 7
+.PHONY: signoff signoff-slice signoff-engine signoff-slice-830 signoff-engine-830 signoff-layouts signoff-slices signoff-engines
 signoff-slice: build/slice/final.gds
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
 
@@ -30,10 +31,19 @@ signoff-slice-830: eco-slice
 signoff-engine-830: eco-engine
 	$(SIGNOFF) run signoff/engine_830.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine-830
 
+# Build every layout first, so that the runs side by side share no build step
+signoff-layouts: build/slice/final.gds build/engine/final.gds eco
+signoff-slices: signoff-slice signoff-slice-830
+signoff-engines: signoff-engine signoff-engine-830
+
 signoff:
 	@failed=""; \
-	for target in signoff-slice signoff-engine layout-checks simulation-checks \
-	  signoff-slice-830 signoff-engine-830 eco-checks; do \
+	$(MAKE) --no-print-directory signoff-layouts || failed=" signoff-layouts"; \
+	for target in signoff-slices signoff-engines; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory -k -j 2 $$target || failed="$$failed $$target"; \
+	done; \
+	for target in layout-checks simulation-checks eco-checks; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

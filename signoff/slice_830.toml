@@ -18,10 +18,11 @@ sdc = ["build/eco-830/constraints/slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
-# The ECO may resize, swap and move cells and add buffers, and nothing else
+# The ECO may resize, swap and move cells and add buffers, and nothing else,
+# and it leaves the clock tree as the base revision built it
 [frozen]
 start = "build/slice/final.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "period_ns"
