@@ -38,3 +38,16 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).log)
 
 layout-checks:
 	$(MAKE) -k check-targets flat-timing
+
+# Cells by unit and kind in the synthesised and routed netlists of both levels
+CELLS_SLICE_SYNTH ?= build/slice/synth.v
+CELLS_SLICE_FINAL ?= build/slice/final.v
+CELLS_ENGINE_SYNTH ?= build/engine/synth.v
+CELLS_ENGINE_FINAL ?= build/engine/final.v
+CELLS_REPORT ?= build/own/cell_breakdown.rst
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(PYTHON) scripts/cell_breakdown.py --slice-synth $(CELLS_SLICE_SYNTH) --slice-final $(CELLS_SLICE_FINAL) \
+	  --engine-synth $(CELLS_ENGINE_SYNTH) --engine-final $(CELLS_ENGINE_FINAL) --platform $(PLATFORM_DIR) \
+	  --rst $(CELLS_REPORT)
