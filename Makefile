@@ -234,3 +234,4 @@ build/engine/views/tse_engine_ss.lib build/engine/views/tse_engine_tt.lib build/
 engine-abstract: build/engine/views/tse_engine.lef
 
 -include eco/eco.mk
+-include scripts/handoff.mk

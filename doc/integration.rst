@@ -1,66 +1,112 @@
 Lorcha-TSE integration notes
 ============================
 
-You receive Lorcha-TSE as one hardened block, ``tse_engine``, with its eight
-slices and 72 SRAMs inside. The accelerator places four copies, one for each
-column-scan cluster, and every copy uses the same views. The block comes in
-two revisions with the same pins, outline, function and power grid. The base
-revision is timed at 800 MHz on ``core_clk``, and the ECO revision at 830 MHz.
-You can exchange one revision's views for the other's without touching the
-floorplan.
+Lorcha-TSE reaches you as one hardened block, ``tse_engine``, of 752.49 x
+498.15 um. It contains eight placements of the hardened slice ``tse_slice``
+(``u_slice0`` to ``u_slice7``, two rows of four) and 72 SRAMs. The block comes
+in two revisions with the same pins, outline, function and power grid. The
+base revision runs ``core_clk`` at 800 MHz and the 830 MHz revision is made
+from it by timing ECO. You can exchange one revision's views for the other's
+without touching your floorplan.
 
 The ports, the link protocol and the behaviour at reset are specified in
-Lorcha-TSE interface. The design behind them, with the floorplan and the
-derivation of every size used here, is in Lorcha-TSE plan.
+Lorcha-TSE interface. The floorplan, the power grid and the derivation of
+every size used here are in Lorcha-TSE plan.
 
-Views
------
+Hand-off
+--------
 
-The Makefile builds every view from a clean checkout, for each level and each
-revision.
+You build the hand-off of each revision from a checkout of the repository.
+
+.. code-block:: sh
+
+   make handoff        # base revision, into build/handoff/base
+   make handoff-830    # 830 MHz revision, into build/handoff/830
+
+Each target first builds whatever layout, view or parasitics file is missing
+or out of date, then copies the files below into its folder and writes
+``MANIFEST.txt`` beside them with the size and SHA-256 checksum of every file.
+The manifest script fails, and writes no manifest, if an expected file is
+missing or empty. Its header names the commit and the thread count of the
+layout runs. The layouts repeat exactly only at the default of 8 threads,
+which is the count of the signed-off layouts, so hand off only from such a
+build.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
+   * - file
      - contents
-   * - GDS
-     - engine
-     - the engine with its slices merged in, for each revision
-   * - LEF abstract
-     - engine, slice
-     - outline, pins, obstructions on M1 to M7, supply pins (the same for
-       both revisions)
-   * - Liberty
-     - engine, slice
-     - timing models at the slow and fast corners, for each revision
-   * - netlist
-     - engine, slice
-     - Verilog after routing, with the scan chains stitched
-   * - SPEF
-     - engine, slice
-     - parasitics for each corner
-   * - SDC
-     - engine, slice
-     - constraints for the ``func`` and ``shift`` modes
-   * - pin order
-     - engine
-     - order and positions of the south-edge link pins
-   * - ECO scripts
-     - engine, slice
-     - every round of the 830 MHz revision, with its figures before and after
+   * - ``gds/tse_engine.gds``
+     - the engine with the slice layout merged into each placement
+   * - ``gds/tse_slice.gds``
+     - the slice alone
+   * - ``lef/tse_engine.lef``, ``lef/tse_slice.lef``
+     - abstracts with outline, signal pins, M9 supply pins (engine) and
+       obstructions
+   * - ``lib/tse_engine_{ss,tt,ff}.lib``, ``lib/tse_slice_{ss,tt,ff}.lib``
+     - timing models, one a corner, each written in a session of its own
+   * - ``netlist/tse_engine.v``, ``netlist/tse_slice.v``
+     - routed netlists with the scan chains stitched, fill and taps included
+   * - ``spef/tse_engine_{ss,tt,ff}.spef``, ``spef/tse_slice_{ss,tt,ff}.spef``
+     - parasitics of the routed layout, one file a corner
+   * - ``sdc/{engine,slice}_{func,shift}.sdc``
+     - the block constraints of each mode
+   * - ``pins/engine_south_pins.txt``
+     - the south-edge pin order, west to east
+   * - ``eco_scripts/`` (830 MHz revision only)
+     - the period patch, the ECO settings, make rules and round script, the
+       layout tool's repair hook, and the record of each round
 
-The SRAMs are the ASAP7 kit's ``fakeram_256x128`` and ``fakeregfile_64x64``
-models. They have an abstract, a typical-only timing model and a behavioural
-model, and no layout. The GDS therefore holds each SRAM as an empty cell of
-that name, and you must merge the layout of the production memories under the
-same names and pins. Timing through the SRAMs uses the typical model with a
-10% derate. Every figure that rests on it is an estimate until the production
-memories' models replace it.
+The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 libraries. The
+SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` models,
+which have an abstract, a typical timing model and no layout. They are empty
+cells in the GDS, and you must merge the production memories' layouts under
+the same names and pins. The block constraints derate the SRAMs by 10%, and
+every figure that rests on their timing is an estimate until the production
+models replace them.
 
-Clocks and resets
------------------
+ASAP7's extraction rules hold one RC corner. The three SPEF files of a level
+therefore hold the same wires and the same values, and differ only in how a
+few nets' internal nodes are numbered.
+
+Reading the views in
+~~~~~~~~~~~~~~~~~~~~
+
+For your floorplan and your top-level timing, read the engine as a macro.
+
+.. code-block:: tcl
+
+   read_lef $platform/lef/asap7_tech_1x_201209.lef
+   # then the standard-cell LEFs, then the block
+   read_lef lef/tse_engine.lef
+   read_liberty lib/tse_engine_ss.lib
+
+The engine's timing models already contain the slices, so you need neither
+the slice views nor the SRAM models at that level. To time through the
+hierarchy, read the two netlists with the cell and SRAM libraries of one
+corner, link ``tse_engine``, then read the engine's parasitics and the slice's
+once for each placement.
+
+.. code-block:: tcl
+
+   read_verilog netlist/tse_slice.v
+   read_verilog netlist/tse_engine.v
+   link_design tse_engine
+   read_spef spef/tse_engine_ss.spef
+   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7} {
+     read_spef -path $slice spef/tse_slice_ss.spef
+   }
+
+The SDC files are the block's own constraints. They source the sign-off
+command's SDC helper for ``at_mean_arrival``, which references every port
+budget to the mean clock arrival at the block's registers. Outside the
+project's flow you must give that helper, or define ``at_mean_arrival`` to
+return ``-clock`` and its argument, which times the ports from the ideal
+clock edge.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +118,7 @@ Clocks and resets
      - uncertainty (setup, hold)
    * - ``core_clk``
      - west
-     - 1.25 ns, or 1.2048 ns for the ECO revision
+     - 1.25 ns, or 1.2048 ns in the 830 MHz revision
      - 10 ns
      - 36 ps, 8 ps
    * - ``noc_clk``
@@ -81,106 +127,347 @@ Clocks and resets
      - 10 ns
      - 30 ps, 8 ps
 
-Your clock sources must stay within these uncertainties, jitter included. The
-Liberty models carry the clock insertion delay of each clock pin, and your
-clock tree must balance to those pins with it. The link ports are timed with
-350 ps of input delay and 400 ps of output delay on ``noc_clk``, which assumes
-that the router registers the link on both sides and shares the block's
-``noc_clk`` with skew inside those figures.
+Your clock sources must stay within these uncertainties, jitter included.
+Every crossing between the two clocks is inside the block, so you need no
+relation between them. The timing models carry the insertion delay of each
+clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and your
+tree must balance to the block's clock pins with them. The values of the
+current build are under `Build figures`_.
 
-Both resets are synchronous and active low. Drive ``core_rst_n`` from a
-register on ``core_clk``, so that it arrives within 50% of the period.
-``noc_rst_n`` is the router's link reset and must arrive already synchronised
-to ``noc_clk``. Either reset can be applied alone or with the other, in any
-order. Their minimum lengths, and what you can see at the ports during and
-after each, are in Lorcha-TSE interface, Clocks and resets and Resets in
-traffic. Note that ``noc_rst_n`` clears both link credit counts, and the
-router must be reset with it.
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered at the
+west edge on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - minimum length
+     - arrival
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 32 ``core_clk`` cycles
+     - within 50% of the core period, from a ``core_clk`` register
+   * - ``noc_rst_n``
+     - ``noc_clk``
+     - 32 ``noc_clk`` cycles
+     - within 50% of the NoC period, shared with the router
+
+You can apply either reset alone or both, in any order and at any time.
+``stat_ready`` rises within 600 ``core_clk`` cycles of the end of
+``core_rst_n``. Note that ``noc_rst_n`` clears both link credit counts, so the
+router must be reset with it. What you see at the ports during and after each
+reset is given in Lorcha-TSE interface, Resets in traffic.
+
+Ports and budgets
+-----------------
+
+Every input expects a driver no weaker than ``BUFx4_ASAP7_75t_R``. The delays
+below are the outside share of each path, counted from the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+     - load
+   * - ``rx_valid``, ``rx_head``, ``rx_tail``, ``rx_data``, ``tx_credit``
+     - ``noc_clk``
+     - input delay 0 to 350 ps
+     - 50% of the period
+     -
+   * - ``rx_credit``, ``tx_valid``, ``tx_head``, ``tx_tail``, ``tx_data``
+     - ``noc_clk``
+     - output delay 0 to 400 ps
+     - 50%
+     - 4 fF
+   * - ``stat_*``
+     - ``core_clk``
+     - output delay 0 to 55% of the period
+     - 50%
+     - 8 fF
+   * - ``core_rst_n``
+     - ``core_clk``
+     - input delay 0 to 50%
+     - 50%
+     -
+   * - ``noc_rst_n``
+     - ``noc_clk``
+     - input delay 0 to 50%
+     - 50%
+     -
+   * - ``scan_in``, ``scan_out`` bits 0 to 197
+     - ``core_clk``
+     - 50%
+     - 50%
+     - 8 fF
+   * - ``scan_in``, ``scan_out`` bits 198 to 208
+     - ``noc_clk``
+     - 50%
+     - 50%
+     - 8 fF
+   * - ``scan_en``
+     - both, timed on each
+     - 50%
+     - 50%
+     -
+
+The link budgets assume that the router registers the link on its side and
+shares the block's ``noc_clk`` with skew inside those figures.
+
+The south pins follow the router's bit order in the pin-order file, one pin a
+line from west to east: ``tx_credit``, ``rx_valid``, ``rx_head``,
+``rx_tail``, then ``rx_data[i]`` and ``tx_data[i]`` side by side for ``i`` from
+0 to 127, then ``noc_clk``, then the pairs for 128 to 255, and last
+``tx_valid``, ``tx_head``, ``tx_tail`` and ``rx_credit``. Your router must abut
+the south edge with its pins opposite. The file is written from the router's
+port list, and the order freezes with the netlist.
 
 Pins
 ----
 
-Every signal pin is on the south or the west edge, and the north and east
-edges carry none.
+Every signal pin is on the south or the west edge. The north and east edges
+carry none.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - count
      - layer
-     - placement
+     - span (um)
    * - south
-     - the ingress and egress links, both credits and ``noc_clk`` (521)
+     - both links, both credits and ``noc_clk``
+     - 521
      - M5
-     - 0.576 um pitch over 300 um, centred on the edge
-   * - west
-     - ``core_clk``, both resets, ``stat_*`` and scan (326)
-     - M4
-     - in four groups, listed below
+     - x = 226.46 to 525.98, at 0.576 um pitch
+   * - west, beside the south strip
+     - ``core_clk``, both resets, ``scan_en``, ``stat_*`` but two
+       ``stat_rebuild`` bits, 256 scan pins
+     - 276
+     - M4 and M6
+     - y = 0.77 to 54.40
+   * - west, at the channel between the rows
+     - 162 scan pins and two ``stat_rebuild`` bits
+     - 164
+     - M4 and M6
+     - y = 268.29 to 279.30
 
-The south pins follow the router's bit order, with each ``rx_data`` bit beside
-the same ``tx_data`` bit. The pin-order file is written from the router's port
-list, and the router must abut the south edge with its pins opposite. Pins
-freeze at netlist freeze, so the port list and the pitch must be agreed before
-then.
-
-The west-edge groups are these, from south to north.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - pins
-     - pitch
-   * - beside the south strip
-     - ``noc_rst_n``, ``core_rst_n``, ``stat_*``, the engine's scan chains
-     - 0.384 um
-   * - beside the south row
-     - scan chains of slices 0 to 3
-     - 1.2 um
-   * - at the channel between the rows
-     - ``core_clk``, ``scan_en``
-     -
-   * - beside the north row
-     - scan chains of slices 4 to 7
-     - 1.2 um
-
-Every input expects a driver no weaker than ``BUFx4_ASAP7_75t_R``. Load the
-link outputs with at most 4 fF and the other outputs with at most 8 fF, in
-every mode. The status outputs leave the block within 45% of the core period,
-so your receiver has the remaining 55%.
+The south pins are placed in the file's order and stay where they are at a
+rebuild. The west pins are spread by the pin placer inside their two windows,
+so a rebuild can move a west pin within its window. Always take their
+positions from the delivered LEF.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. Its signals use M1 to M7, and its
-power grid is an M8 and M9 mesh that expects to be fed from bumps over the
-block, on each rail every 43.2 um in both directions, as Lorcha-TSE plan,
-Engine bumps places them. Route no signal of yours over the block, on any
-layer.
+The block has one supply, VDD and VSS. Its signals use M1 to M7, and M8 and
+M9 carry power only. The LEF obstructs every layer up to M9,
+so you must route no signal of yours over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width and pitch
+   * - M1, M2
+     - rails in the strip and the channels
+     - 0.018 um on the row boundaries
+   * - M7
+     - straps down to the slices' M6 supply pins and the rails
+     - 0.544 um, VDD and VSS 0.256 um apart, pairs every 10.8 um
+   * - M8
+     - mesh
+     - 1.6 um, 1.6 um apart, pairs every 10.8 um
+   * - M9
+     - mesh and the block's supply pins (70 straps a rail)
+     - 1.6 um, 1.6 um apart, pairs every 10.8 um
+
+The mesh expects bumps over the block on each rail every 43.2 um in both
+directions, each with a 16 um pad on an M9 strap of its net. The VDD bumps
+stand in 18 columns and the VSS bumps in 17, each VSS bump about half a
+pitch east of a VDD bump, in the same 12 rows. Lorcha-TSE plan, Engine bumps
+gives their positions.
 
 The static drop limit is 3% of the supply on each rail, from the bumps to
-every cell inside the block. The engine takes 2.0% of it down to the slices'
-supply pins and each slice 1.0% inside. Whatever your package and bumps add
-comes on top. The block draws about 440 mW in the throughput workload, of which the SRAMs
-count 2.5 mW each for the 64 table SRAMs and 0.8 mW each for the 8 queue SRAMs.
+every cell inside the block. The engine takes 2.0% of it (12.6 mV at
+0.63 V) down to the slices' supply pins and each slice 1.0% (6.3 mV) inside,
+because the drops of the two levels add at a slice cell. Whatever your
+package and bumps add comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - 830 MHz
+   * - static drop, engine, VDD and VSS (limit 2.0%)
+     - 1.83% and 1.95%
+     - 1.87% and 2.00%
+   * - static drop, slice, VDD and VSS (limit 1.0%)
+     - 0.375% and 0.361%
+     - not recorded
+   * - power in the throughput workload, with the slices
+     - 439.0 mW
+     - 449.1 mW
+
+These are the figures of the sign-off runs of engine-route-3 and
+slice-route-3, and of the first ECO round.
 
 Scan
 ----
 
-The block has full scan with clock gating. Chains hold at most 500 flops and
-never mix ``core_clk`` and ``noc_clk``, which is why they need no lockup
-latches. The
-chain numbering on ``scan_in`` and ``scan_out`` is given in Lorcha-TSE
-interface, Ports. The chain counts are confirmed at the first synthesis and
-may rise, as Lorcha-TSE plan, Scan explains. Take the width from the
-delivered netlist.
+The block has full scan with clock gating. ``scan_in`` and ``scan_out`` are
+209 bits wide, and no chain mixes the two clocks, which is why the chains need
+no lockup latches.
 
-To shift, set ``scan_en`` to 1 and pulse both clocks at 100 MHz. The scan
-ports are timed at 50% of the 10 ns shift period. Capture uses the functional
-timing, and no separate capture mode is constrained. The clock gates take
-``scan_en`` on their test enable, and every gated register shifts.
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - clock
+   * - ``22*s`` to ``22*s+21``
+     - the 22 chains of slice ``s``
+     - ``core_clk``
+   * - 176 to 197
+     - 22 engine chains
+     - ``core_clk``
+   * - 198 to 208
+     - 11 engine chains
+     - ``noc_clk``
+
+To shift, set ``scan_en`` to 1 and pulse both clocks at 100 MHz. The clock
+gates take ``scan_en`` on their test enable, so every gated register shifts.
+Capture uses the functional timing, and no separate capture mode is
+constrained. Each slice chain passes one engine register on ``core_clk`` on
+the way in and one on the way out, which are plain flops that shift in every
+mode. A slice chain is therefore two flops longer at the engine's pins than
+inside the slice. Every chain holds at most 500 flops, and the lengths of the
+current build are under `Build figures`_.
+
+The 830 MHz revision
+--------------------
+
+The revision changes only the core period of the ``func`` constraints at both
+levels, from 1.25 ns to 1.2048 ns. The ``shift`` constraints, ``noc_clk`` and
+every port budget are unchanged. One ECO round is run on a copy of each
+routed level, the slice first. It may resize cells, swap their threshold
+voltage, add buffers and move cells, on at most 3% of the level's cells. The
+sign-off run of each level checks that the ports, logic, pins, pin order and
+outline are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - engine
+   * - cells changed in the round
+     - 26 hold buffers added, 26 resized, 1 moved (0.11% of 47,990)
+     - none
+   * - setup at SS, both modes
+     - +17.8 ps (base +38.8 ps)
+     - +35.5 ps (base +56.6 ps)
+   * - hold at FF, both modes
+     - +9.0 ps (base +9.0 ps)
+     - +5.8 ps (base +5.8 ps)
+
+These figures come from the sign-off runs of the round, slice-eco-830-1 and
+engine-eco-830-1. The engine's own cells stay as in the base. Its GDS merges
+the repaired slice, and its timing models are written on the repaired slice's
+views. The LEF abstracts of both levels are the same files in both
+revisions.
+
+Build figures
+-------------
+
+The figures below change whenever the layouts are rebuilt, and the engine's
+outline and clock tree are being reworked. They come from a build of commit
+05e03f3 at 4 threads (``make handoff`` and ``make handoff-830``), which is
+not a signed-off layout. Insertion delays are those of a rising clock edge at
+20 ps of input transition. The 830 MHz revision's are within 0.2 ps of the
+base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` insertion delay, engine, min and max
+     - 565 and 782 ps
+     - 427 and 573 ps
+     - 344 and 452 ps
+   * - ``noc_clk`` insertion delay, engine, min and max
+     - 311 and 364 ps
+     - 224 and 262 ps
+     - 172 and 206 ps
+   * - ``core_clk`` insertion delay, slice, min and max
+     - 168 and 257 ps
+     - 126 and 188 ps
+     - 102 and 149 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells of the slice
+     - 42,076
+   * - cells of the engine, without its slices
+     - 66,962, of which 23,005 are hold buffers
+   * - cells of the whole block
+     - 403,570
+   * - slice chains
+     - 428 or 429 flops, 431 at most at the engine's pins
+   * - engine chains
+     - 434 or 435 flops (``core_clk``), 451 or 452 flops (``noc_clk``)
+   * - ECO round, slice
+     - 448 cells added, 45 resized (1.03% of 47,845)
+   * - ECO round, engine
+     - no cell changed
+
+Cells are counted in the final DEF without fill, decap and tap cells and
+without the macros.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+   * - cells of the whole block
+     - 390,249 in the signed-off layouts against about 208,000. About 8,300 of
+       the engine's cells are hold buffers on shift paths between scan
+       neighbours whose clocks differ by up to 300 ps on the core tree.
+   * - intersect throughput
+     - 1,684 input items per 1,000 cycles from four slices, against 3,600
+   * - engine registers at the slice boundary
+     - 67.3 ps from their mean clock arrival at SS, against 62.5 ps (60.2 ps
+       in the 830 MHz revision), in flat timing across the hierarchy, whose
+       setup (+52.4 ps at SS) and hold (+1.9 ps at FF) are met
+   * - sign-off of the 830 MHz engine
+     - open on the frozen check alone, which the sign-off command refuses on
+       a layout equal to its start, and a byte-for-byte comparison with the
+       base stands in
+   * - SRAMs
+     - abstract and typical timing model only, derated by 10%, and no layout
+
+In the build of `Build figures`_ the engine's ECO round changed no cell but
+routed a few nets again, so its layout is not byte-for-byte the base's and
+the comparison that stands in for the frozen check fails on it.
 
 What you provide
 ----------------
@@ -194,21 +481,21 @@ What you provide
      - the pin-order file, before netlist freeze
    * - the router's credit latency, from ``rx_credit`` to the next flit, of
        at most two cycles
-     - the 16-record ingress FIFO covers a link loop of about 13 ``noc_clk``
-       cycles only with that latency
-   * - the router placed against the south edge, with the link registered on
-       its side
+     - the 16-record ingress FIFO, which covers a link loop of about 13
+       ``noc_clk`` cycles only with that latency
+   * - the router against the south edge, with the link registered on its
+       side
      - the link port budgets
-   * - ``core_clk`` and ``noc_clk`` with the stated uncertainty, and your tree
-       balanced to the block's clock pins
+   * - ``core_clk`` and ``noc_clk`` within the stated uncertainty, and your
+       tree balanced to the block's clock pins
      - setup and hold at the ports
    * - ``core_rst_n`` from a ``core_clk`` register, ``noc_rst_n`` shared with
        the router
      - the reset behaviour in Lorcha-TSE interface
    * - bumps over the block feeding its M8 and M9 mesh
      - the static drop limit
-   * - the production SRAM layouts and models under the ``fakeram_256x128`` and
-       ``fakeregfile_64x64`` names
+   * - the production SRAM layouts and models under the ``fakeram_256x128``
+       and ``fakeregfile_64x64`` names
      - the final GDS and timing
    * - a scan controller for 100 MHz shift on both clocks
      - scan test
