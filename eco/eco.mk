@@ -21,7 +21,7 @@ $(ECO_DIR)/tree.done: $(ECO_DIR)/stamps/tree.sha
 
 # Repair a copy of a routed base level: $(1) level, $(2) inputs beside the base layout
 define eco_level
-$(ECO_DIR)/stamps/$(1).sha: FORCE
+$(ECO_DIR)/stamps/$(1).sha: FORCE | $(2)
 	$$(call content_stamp,build/$(1)/final.odb $(ECO_SETTINGS) $(ECO_HOOKS) flow/eco.tcl $(2),)
 $(ECO_DIR)/build/$(1)/final.odb: $(ECO_DIR)/stamps/$(1).sha $(ECO_DIR)/tree.done build/$(1)/final.odb $(2)
 	@mkdir -p $(ECO_DIR)/build/$(1)/logs
@@ -69,6 +69,21 @@ $(ECO_DIR)/build/engine/views/tse_engine.lef: $(ECO_DIR)/build/engine/final.odb
 .PHONY: eco eco-abstract
 eco-abstract: $(ECO_DIR)/build/engine/views/tse_engine.lef
 eco: eco-slice eco-engine eco-abstract
+
+# Prove each level's repaired netlist equal to the RTL, in functional mode,
+# with the same proof as the base's stitched netlist
+.PHONY: eco-equivalence eco-equivalence-slice eco-equivalence-engine
+eco-equivalence-slice: $(ECO_DIR)/build/slice/final.odb
+	$(PYTHON) tools/equivalence.py --top tse_slice --work $(ECO_DIR)/equivalence/slice --netlist $(ECO_DIR)/build/slice/final.v \
+	  --stages build/slice/synth_stages --platform $(PLATFORM_DIR) --vt $(SYNTH_VT) --macros $(MACROS) \
+	  --clock core_clk --reset core_rst_n=0 --hold scan_en=0 --remove-port scan_out --threads $(THREADS) \
+	  $(SLICE_SOURCES)
+eco-equivalence-engine: $(ECO_DIR)/build/engine/final.odb
+	$(PYTHON) tools/equivalence.py --top tse_engine --work $(ECO_DIR)/equivalence/engine --netlist $(ECO_DIR)/build/engine/final.v \
+	  --stages build/engine/synth_stages --platform $(PLATFORM_DIR) --vt $(SYNTH_VT) --macros $(MACROS) --blackbox tse_slice \
+	  --clock core_clk noc_clk --reset core_rst_n=0 --hold scan_en=0 --remove-port scan_out --threads $(THREADS) \
+	  $(ENGINE_SOURCES)
+eco-equivalence: eco-equivalence-slice eco-equivalence-engine
 
 # The project's own checks on the revision, with the netlists and parasitics
 # of its sign-off runs; every check runs to its end

@@ -35,6 +35,12 @@ if {!$routed_repair || $route_faults > 0} {
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+
+# Read the wires back for each corner, since one extraction in a session of
+# two corners leaves the fast corner's hold figures wrong
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $reports/final_setup.txt
