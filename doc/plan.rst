@@ -900,7 +900,7 @@ spreads from there along the south strip. The supply pins are the M6 straps.
 Engine floorplan
 ----------------
 
-The engine is 752.49 x 498.15 um (1.51 to 1), about 374,900 um2, with its
+The engine is 797.04 x 498.15 um (1.60 to 1), about 397,000 um2, with its
 long south edge against the router. Signals use M1 to M7, and M8 and M9 carry
 power only.
 
@@ -912,40 +912,87 @@ power only.
      - size (um)
    * - south strip
      - (0, 0)
-     - 752.49 x 54.43
+     - 797.04 x 54.43
    * - ``u_slice0`` to ``u_slice3`` (south row, west to east)
-     - (4.32, 54.43), (193.10, 54.43), (381.89, 54.43), (570.67, 54.43)
+     - (26.78, 54.43), (215.57, 54.43), (404.35, 54.43), (593.14, 54.43)
      - 177.12 x 213.84 each
    * - channel between the rows
-     - (4.32, 268.27)
-     - 743.47 x 11.66
+     - (0.54, 268.27)
+     - 795.96 x 11.66
    * - ``u_slice4`` to ``u_slice7`` (north row, west to east)
-     - (4.32, 279.94), (193.10, 279.94), (381.89, 279.94), (570.67, 279.94)
+     - (26.78, 279.94), (215.57, 279.94), (404.35, 279.94), (593.14, 279.94)
      - 177.12 x 213.84 each
    * - vertical channels
-     - x = 181.44, 370.22, 559.01
+     - x = 203.90, 392.69, 581.47
      - 11.66 wide
+   * - west and east margins beside the rows
+     - x = 0 and 770.26
+     - 26.78 wide, kept free of cells
 
 The slice origins lie on a 0.432 um grid, which keeps the sites and the M5
 tracks of both levels in step. A slice and a 12 um channel make 189.12 um,
 which snaps down to a step of 188.784 um, so every channel is 11.664 um, inside
-the 12 um limit of Lorcha-TSE requirements. The width is
-``4.32 + 4 x 177.12 + 3 x 11.664 + 4.70 = 752.49`` um, a whole number of
-sites, with the two rows centred. The height is
+the 12 um limit of Lorcha-TSE requirements. The height is
 ``54.43 + 213.84 + 11.664 + 213.84 + 4.37 = 498.15`` um, a whole number of
 rows, where the strip is 54.0 um above the core edge snapped to the grid.
-The slices cover 81% of the core, under the 90% limit in the settings.
-The strip was first 32.4 um tall. Its horizontal layers then could not carry
-the wires along the die, and the router left 17,257 violations under the
-link pins (DR-21). Both rows use the same orientation
-(R0), and the north row's pins face the channel between the rows.
+The width is 1.6 times that height, ``26.78 + 4 x 177.12 + 3 x 11.664 +
+26.78 = 797.04`` um, a whole number of sites, with both rows centred. The
+slices cover 77% of the core, under the 90% limit in the settings. Both rows
+use the same orientation (R0), and the north row's pins face the channel
+between the rows.
+
+Outline
+~~~~~~~
+
+The height is fixed by the two slice rows and the strip, and the strip's
+height is set by its horizontal wires, not by its cells. Only the strip and
+the channels have the horizontal layers, and M2, M4 and M6 give about 49
+tracks for each micron of strip after the rails. The wires that run along
+the strip between the link pins and the slices' pin rows are counted at
+upright cuts every 25 um of the placed engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip height
+     - horizontal tracks
+     - nets at the worst cut
+     - tracks used
+     - result
+   * - 32.4 um (engine-route-2)
+     - about 1,600
+     - about 1,500
+     - 94%
+     - 17,257 router violations (DR-21)
+   * - 54.0 um
+     - about 2,650
+     - 1,570 to 1,670
+     - 59 to 63%
+     - no router violations
+
+The worst cut lies between the west end of the link pins and the middle of
+the die. Its count follows the places of the slices' pins and the link pins,
+which are both centred, so a wider die does not lower it. The part
+of the strip beyond the outer slices is crossed by fewer than 300 nets. A
+40 um strip in a die of the same aspect would use 81 to 85% of its tracks at
+the worst cut, too near the 94% that failed, so the strip stays 54.0 um tall.
+The outline reaches 1.6 to 1 by widening the die instead, which puts 22.3 um
+more beside each row and leaves the strip, the channels and the rows as they
+were.
 
 The strip holds ``noc_rx``, ``noc_tx``, both FIFOs, ``dispatch``,
-``collector`` and ``status``. Under the link pins it is laid out by bit. The
-column under ``rx_data[i]`` and ``tx_data[i]`` holds the link registers, the
-24 FIFO bits and the collector's packing bits of that bit. The NoC-side
-registers thus sit within a few microns of their pins. A bit column is 1.15 um
-wide and about half full.
+``collector`` and ``status``, about 9,060 um2 of cells in 42,900 um2, so it is
+21% full. The channel between the rows holds the spine stage and the north
+row's buffers, about 800 um2 in 9,280 um2 (9%). Under the link pins the strip
+is laid out by bit. The column under ``rx_data[i]`` and ``tx_data[i]`` holds
+the link registers, the 24 FIFO bits and the collector's packing bits of that
+bit. The NoC-side registers thus sit within a few microns of their pins. A bit
+column is 1.15 um wide and about half full.
+
+The margins beside the rows are kept free of cells, as the vertical channels
+are. In the 752.49 um die they were 4.3 um wide, and the wires of the cells
+placed there overflowed them. At 26.78 um they could take cells, but the
+strip has room to spare, and that has not been tried.
 
 The spine leaves the strip on M7. The bundle for each north-row slice is 267
 wires up (the broadcast record, its valid and ``egr_credit``) and 75 down
@@ -961,7 +1008,7 @@ Routing room
 Only the strip and the channels have the horizontal layers (M2, M4 and M6),
 because the slices block M1 to M6 and M8 carries power. Horizontal routing is
 therefore the scarce resource of the engine, while M7 over the slices is
-about 2% used. The record register of ``spine_stage`` is a single copy for
+about 3% used. The record register of ``spine_stage`` is a single copy for
 the whole north row, so each of its 265 bits runs the length of the channel
 between the rows, with the repair buffers along it. That trunk takes about
 40% of the channel's horizontal tracks.
@@ -977,11 +1024,11 @@ Two rules keep the horizontal demand within reach:
   channel between the rows.
 
 Fences for the spine registers, emptied vertical channels and other placement
-densities were tried at global route on the previous outline and did no
-better than the spread pins alone. The horizontal demand at the slices' pin
-rows stays high (the router puts its tightest tile at about 120% of what
-detailed routing can fill), so expect detailed routing to need its repair
-passes there.
+densities were tried at global route on an earlier outline and did no better
+than the spread pins alone. The horizontal demand at the slices' pin rows
+stays high (the global router puts its tightest tile at about 120% of what
+detailed routing can fill, at the north row's pins), so expect detailed
+routing to need its repair passes there.
 
 Engine pins
 ~~~~~~~~~~~
@@ -998,13 +1045,13 @@ Engine pins
        ``rx_credit``, ``tx_valid``, ``tx_head``, ``tx_tail``,
        ``tx_data[255:0]``, ``tx_credit``, ``noc_clk``
      - 521
-     - M5, 0.576 um, 300 um centred (x 226 to 526)
+     - M5, 0.576 um, 300 um centred (x 248.7 to 548.3)
    * - west
      - ``core_clk``, ``core_rst_n``, ``noc_rst_n``, ``stat_ready``,
        ``stat_busy``, ``stat_rebuild[7:0]``, ``stat_discards[7:0]``,
-       ``scan_en``, ``scan_in[151:0]``, ``scan_out[151:0]``
-     - 326
-     - M4, see below
+       ``scan_en``, ``scan_in[208:0]``, ``scan_out[208:0]``
+     - 440
+     - M4 and M6, beside the strip and the channel between the rows
    * - north, east
      - none
      - 0
@@ -1012,14 +1059,16 @@ Engine pins
 
 The south pins follow the router's bit order, read from the pin-order file,
 with each ``rx_data`` bit beside the same ``tx_data`` bit. 521 pins at
-0.576 um (12 M5 tracks) fill 40% of the 752 um edge.
+0.576 um (12 M5 tracks) fill 38% of the 797 um edge.
 
-On the west edge, from south to north, the resets, the status outputs and the
-engine's 24 scan chains are at the strip (68 pins at 0.384 um). The scan pins
-of slices 0 to 3 lie beside the south row (128 pins at 1.2 um), ``core_clk``
-and ``scan_en`` at the channel between the rows, and the scan pins of slices 4
-to 7 beside the north row (128 pins at 1.2 um). The wires run in the 4.3 um
-west margin to the strip or the channel.
+The west pins are kept beside the strip (264 pins) and beside the channel
+between the rows (176 pins). In the 752.49 um die the pins beside the rows
+sent their wires along the 4.3 um margin, which overflowed. The pin placer puts each scan pin next to the end
+of its chain. ``core_clk`` is held at the top of the strip (y = 53.9 um),
+where its tree starts beside the south row's clock pins and the strip's
+registers. Left to the pin placer in this outline it went to y = 22.8 um,
+the tree builder then started the tree at the die's corner, and the core tree
+came out 260 ps deeper (760 to 1,062 ps against 527 to 807 ps).
 
 Cell and flop estimates
 -----------------------

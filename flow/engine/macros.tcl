@@ -75,8 +75,10 @@ foreach row {0 1} {
 
 # Keep cells out of the margins beside and above the rows
 # Only M7 crosses a slice, and only upright, so a cell in these margins
-# reaches the strip or the spine through a column a few microns wide, which
-# overflowed. The margins beside the strip and the spine channel stay open.
+# reaches the strip or the spine along the margin. At 4.3 um wide that column
+# overflowed. The wider margins of the 797 um die stay free as well, since the
+# strip has room to spare. The margins beside the strip and the spine channel
+# stay open.
 set core_top [expr {[$core yMax] / double($dbu)}]
 set slices_left [expr {$first_x}]
 set slices_right [expr {$first_x + $span}]

@@ -44,6 +44,15 @@ set rows [list [lindex $edges 0] [lindex $edges 1] [lindex $edges 2] [lindex $ed
 if {[llength $edges] != 4} {
   error "expected two rows of slices, found slice edges at $edges"
 }
+
+# Hold the core clock beside the top of the strip
+# Left to the pin placer, it went to the foot of the strip in the 797 um die,
+# and the tree builder then started the core tree at the die's corner, about
+# 260 ps deeper than from here.
+set clock_y [expr {floor(([lindex $rows 0] - 0.5) / 0.048) * 0.048 + $track_offset}]
+place_pin -pin_name core_clk -layer [lindex $west_pin_layers 0] -location [list 0 $clock_y] \
+  -pin_size {0.084 0.024} -force_to_die_boundary
+
 place_pins -hor_layers $west_pin_layers -ver_layers $south_layer \
   -exclude top:* -exclude right:* -exclude bottom:* \
   -exclude left:[lindex $rows 0]-[lindex $rows 1] -exclude left:[lindex $rows 2]-$die_top

@@ -9,10 +9,10 @@ set macro_libs [list build/slice/views/tse_slice_ss.lib $platform/lib/NLDM/faker
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Floorplan
-set die_area {0 0 752.49 498.15}
+set die_area {0 0 797.04 498.15}
 set aspect_limit 1.65
 set core_margin 0.54
-# The slices take 85% of the core, so the limit leaves the strip and channels at about 34%
+# The slices take 77% of the core, so the limit lets cells fill about 57% of the rest
 set utilisation_limit 0.90
 set slice_master tse_slice
 set slice_pattern {u_slice(\d)}
