@@ -681,12 +681,14 @@ kept and the reader empties the FIFO one Gray step at a time.
 During a core reset alone, the core side empties the ingress FIFO one record a
 cycle, and ``noc_rx`` discards every packet that overlaps the reset. The NoC
 side empties the egress FIFO, and ``noc_tx`` closes an open packet with the
-abort flit when it next holds a credit. ``noc_tx`` keeps the open reply of
-each slice (one at most, since a slice sends its replies in order), with its
-kind and local group, from the reply's first header to its end header. After
-the abort flit it sends every open reply an end header followed by another
-abort flit, which is the aborted end. Records written after the core reset
-wait until the last aborted end has gone.
+abort flit (2^63 in every lane) when it next holds a credit. ``noc_tx`` keeps
+the open reply of each slice (one at most, since a slice sends its replies in
+order), with its kind and local group, from the reply's first header until
+its end count has gone. After the abort flit it sends every open reply an end
+header followed by a flit whose lanes are all ones, which is the aborted end.
+An end packet cut between its header and its count is therefore closed by the
+abort flit and followed by an aborted end. Records written after the core
+reset wait until the last aborted end has gone.
 
 During a NoC reset alone, the core side takes the write pointer that it sees
 two cycles after it has seen the reset. That pointer marks the cut. When

@@ -26,6 +26,9 @@ module noc_tx
   localparam logic [1:0] PHASE_END_HEADER = 2'd2;
   localparam logic [1:0] PHASE_END_COUNT = 2'd3;
 
+  // Abort flit: 2^63 in every lane, which no data flit of a reply can carry
+  localparam logic [255:0] ABORT_FLIT = {4{1'b1, 63'd0}};
+
   function automatic logic [63:0] end_header(input logic [1:0] kind, input logic [4:0] group);
     end_header = '0;
     end_header[1:0] = kind;
@@ -79,6 +82,7 @@ module noc_tx
   // Link state
   logic [CREDIT_WIDTH-1:0] credits;
   logic                    packet_open;
+  logic                    aborted_end_open;
   logic                    skipping;
   logic [1:0]              phase;
   logic [1:0]              packet_kind;
@@ -108,7 +112,8 @@ module noc_tx
   // Choose this cycle's flit
   // While the core side is in reset every record is stale, so the FIFO is
   // emptied. An open packet is then closed with the abort flit, and every
-  // open reply gets an end header followed by the abort flit as its count.
+  // reply that has not sent its end count gets an aborted end, whose count
+  // lanes are all ones.
   // Records written after the reset wait until that is done. After a link
   // reset each slice drops its packets up to its next first packet.
   logic        have_credit;
@@ -199,6 +204,7 @@ module noc_tx
       resyncing <= '1;
       reply_open <= '0;
       ending <= 1'b0;
+      aborted_end_open <= 1'b0;
     end
     else begin
 
@@ -208,6 +214,12 @@ module noc_tx
       end
       else if (send_end_header || send_reply_end || (send_record && record_head)) begin
         packet_open <= 1'b1;
+      end
+      if (send_reply_end) begin
+        aborted_end_open <= 1'b1;
+      end
+      else if (send_abort) begin
+        aborted_end_open <= 1'b0;
       end
 
       // Skip the data records of a dropped packet
@@ -242,11 +254,13 @@ module noc_tx
       end
 
       // Track each slice's open reply
+      // A reply stays open until its end count has gone, so an end packet
+      // that the core reset cuts is followed by an aborted end.
       if (send_record && record_head && record_first) begin
         resyncing[record_slice] <= 1'b0;
         reply_open[record_slice] <= 1'b1;
       end
-      if (send_end_header) begin
+      if (send_end_count) begin
         reply_open[packet_slice] <= 1'b0;
       end
       if (send_reply_end) begin
@@ -294,6 +308,9 @@ module noc_tx
     end
     else if (send_reply_end) begin
       flit[63:0] = end_header(reply_kind[ending_slice], 5'(3 * ending_slice) + 5'(reply_local[ending_slice]));
+    end
+    else if (send_abort && !aborted_end_open) begin
+      flit = ABORT_FLIT;
     end
   end
 
