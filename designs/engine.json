@@ -76,8 +76,7 @@
       "+test=self_intersect",
       "+test=malformed",
       "+test=config",
-      "+test=dump",
-      "+test=rebuild_time"
+      "+test=dump"
     ]
   },
   "spec": "doc/plan.rst",

@@ -315,7 +315,10 @@ Every dump, intersect packet and status read gets one reply. A reply is sent as
 one or more packets of its kind and group, each a header flit and one to eight
 data flits. The packets of one reply are sent in order, but packets of replies
 from different slices can be interleaved. Replies from one slice are sent in
-the order of their requests.
+the order of their requests. Replies from different slices keep no order
+between them, so a reply can come before the reply to an earlier request in
+another slice. The block promises no arbitration order among the slices,
+neither round robin nor a fixed priority, and you must not rely on one.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +386,10 @@ Each slice filters one item a cycle. Group ``g`` lives in slice ``g / 3``.
 The block reaches four items a cycle when consecutive update packets of 5 to 8
 data flits go to groups in four different slices and most items drop at theta.
 Each slice buffers eight records, one record for each data flit, and a record
-whose slice has no free entry holds the ingress FIFO for all slices.
+whose slice has no free entry holds the ingress FIFO for all slices. Records
+leave the ingress FIFO in the order of their flits, but once in their slices
+the work of different slices overlaps, and only the order within a slice is
+kept.
 
 Resets in traffic
 -----------------
@@ -407,7 +413,9 @@ set, bits 62:0 clear). No data flit of a reply can carry it, since a data lane
 holds either an item with bit 63 clear or all ones. Then every
 reply that has sent its first packet but not its end packet gets an aborted
 end packet of its kind and group, so that no reply is left open and a later
-reply of the same group is never joined to it.
+reply of the same group is never joined to it. The aborted ends of different
+slices can come in any order, but each comes before any later packet of that
+slice.
 
 Slice partition
 ---------------

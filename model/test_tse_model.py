@@ -318,3 +318,89 @@ def test_lookup_then_insert_of_the_same_hash():
     assert intersect_reply.items == [m.THETA_MAX]
     assert status_reply.items[1] == (1 << 16) | 12
     assert sorted(dump_reply.items[1:]) == sorted(hashes)
+
+
+def test_abort_flit_differs_from_every_reply_flit():
+    assert m.ABORT_FLIT != m.EMPTY_FLIT
+    lanes = [(m.ABORT_FLIT >> (64 * lane)) & m.MASK64 for lane in range(m.FLIT_ITEMS)]
+    assert lanes == [1 << 63] * 4
+    reply = m.Reply(m.KIND_DUMP, 4, [m.THETA_MAX] + list(range(40)))
+    assert all(data != m.ABORT_FLIT for head, tail, data in m.frame_reply(reply))
+
+
+@pytest.mark.parametrize("size", [1, 4, 12, 40])
+def test_cut_reply_ends_incomplete_at_every_flit(size):
+    reply = m.Reply(m.KIND_DUMP, 9, [m.THETA_MAX] + list(range(size - 1)))
+    whole = m.frame_reply(reply)
+    for cut in range(1, len(whole)):
+        flits = m.frame_cut_reply(reply, cut)
+        parsed = m.parse_replies(flits, reset_at=cut)
+        assert len(parsed) == 1, cut
+        assert not parsed[0].complete, cut
+        assert parsed[0].group == 9
+        aborts = sum(data == m.ABORT_FLIT for head, tail, data in flits)
+        assert aborts == int(not whole[cut - 1][1]), cut
+
+
+def test_reply_before_the_reset_is_complete():
+    reply = m.Reply(m.KIND_STATUS, 2, [m.THETA_MAX, 1 << 16, 0, 0])
+    whole = m.frame_reply(reply)
+    parsed = m.parse_replies(whole, reset_at=len(whole))
+    assert parsed[0].complete and parsed[0].items == reply.items
+
+
+def test_all_ones_flit_cannot_close_a_cut_packet():
+    reply = m.Reply(m.KIND_DUMP, 5, [m.THETA_MAX] + list(range(20)))
+    flits = m.frame_cut_reply(reply, 3)
+    assert flits[3] == (0, 1, m.ABORT_FLIT)
+    flits[3] = (0, 1, m.EMPTY_FLIT)
+    with pytest.raises(ValueError, match="abort flit was expected"):
+        m.parse_replies(flits, reset_at=3)
+
+
+def test_abort_flit_outside_a_reset_is_refused():
+    reply = m.Reply(m.KIND_DUMP, 5, [m.THETA_MAX, 7, 8])
+    flits = m.frame_reply(reply)
+    flits[1] = (0, 1, m.ABORT_FLIT)
+    with pytest.raises(ValueError, match="outside a core reset"):
+        m.parse_replies(flits)
+
+
+def test_aborted_end_keeps_an_all_ones_count():
+    reply = m.Reply(m.KIND_DUMP, 5, [m.THETA_MAX] + list(range(20)))
+    flits = m.frame_cut_reply(reply, 3)
+    flits[-1] = (0, 1, m.ABORT_FLIT)
+    with pytest.raises(ValueError, match="all-ones count"):
+        m.parse_replies(flits, reset_at=3)
+    between_packets = m.frame_cut_reply(reply, 7)
+    assert all(data != m.ABORT_FLIT for head, tail, data in between_packets)
+    with pytest.raises(ValueError, match="aborted end outside"):
+        m.parse_replies(between_packets)
+
+
+def test_rebuild_with_probes_in_flight_keeps_512_of_the_table():
+    rng = random.Random(41)
+    for trial in range(20):
+        inserted = keys(960, seed=100 + trial)
+        hashes = [m.mix_hash(key, 0) for key in inserted]
+        in_flight = rng.sample(hashes[-m.PROBES:], rng.randint(0, m.PROBES))
+        group = m.Group()
+        group.table = set(hashes)
+        group.rebuild(in_flight)
+        ranked = sorted(set(hashes) - set(in_flight))
+        assert group.theta == ranked[m.KEEP]
+        assert sum(h < group.theta for h in ranked) == m.KEEP
+        assert m.KEEP <= group.count <= m.KEEP + m.PROBES
+        assert group.table == {h for h in hashes if h < group.theta}
+        assert m.rebuilt_theta_ok(group.theta, hashes)
+
+
+def test_rebuilt_theta_rank_is_checked():
+    hashes = [m.mix_hash(key, 0) for key in keys(960, seed=7)]
+    ranked = sorted(hashes)
+    assert m.rebuilt_theta_ok(ranked[m.KEEP], hashes)
+    assert m.rebuilt_theta_ok(ranked[m.KEEP + m.PROBES], hashes)
+    assert not m.rebuilt_theta_ok(ranked[m.KEEP - 1], hashes)
+    assert not m.rebuilt_theta_ok(ranked[m.KEEP] + 1, hashes)
+    early = hashes[:m.REBUILD_COUNT - m.PROBES]
+    assert not m.rebuilt_theta_ok(sorted(early)[m.KEEP + m.PROBES + 1], hashes)

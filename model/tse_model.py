@@ -15,6 +15,7 @@ GROUPS_PER_SLICE = 3
 SLICES = 8
 REBUILD_COUNT = 960
 KEEP = 512
+PROBES = 8
 FLIT_ITEMS = 4
 PACKET_FLITS = 8
 
@@ -32,6 +33,10 @@ CMD_CLEAR = 3
 KIND_DUMP = 0
 KIND_INTERSECT = 1
 KIND_STATUS = 2
+
+# A reply lane holds an item with bit 63 clear or all ones, so the abort flit's lanes of 2^63 never
+# appear in a reply
+ABORT_ITEM = 1 << 63
 
 MIX_1 = 0xFF51AFD7ED558CCD
 MIX_2 = 0xC4CEB9FE1A85EC53
@@ -64,10 +69,11 @@ def slice_of(group):
 
 
 class Reply:
-    def __init__(self, kind, group, items):
+    def __init__(self, kind, group, items, complete=True):
         self.kind = kind
         self.group = group
         self.items = list(items)
+        self.complete = complete
 
     def canonical(self):
         """Theta first, then the rest sorted, except status which has a fixed order."""
@@ -110,13 +116,16 @@ class Group:
         if self.count >= REBUILD_COUNT:
             self.rebuild()
 
-    def rebuild(self):
-        below = self.retained
+    def rebuild(self, in_flight=()):
+        """Rank the table without the hashes still in flight, which then meet the new theta."""
+        waiting = set(in_flight)
+        below = sorted(h for h in self.table - waiting if h < self.theta)
         if len(below) > KEEP:
             self.theta = below[KEEP]
             self.table = set(below[:KEEP])
         else:
             self.table = set(below)
+        self.table |= {h for h in waiting if h < self.theta}
         self.rebuilds += 1
 
     def update(self, key):
@@ -142,6 +151,16 @@ class Group:
 
     def dump_items(self):
         return [self.theta] + self.retained
+
+
+def rebuilt_theta_ok(theta, table, earliest=REBUILD_COUNT - PROBES):
+    """Whether theta can follow a rebuild of table, the distinct hashes in the order they were
+    admitted. The count reached 960 after `earliest` to 960 of them, and up to PROBES of those were
+    still in flight, so exactly 512 of the rest lie below theta and theta is one of the rest."""
+    late = list(table[:REBUILD_COUNT])
+    early = late[:earliest]
+    return (theta in late and sum(h < theta for h in late) >= KEEP
+            and sum(h < theta for h in early) <= KEEP + PROBES)
 
 
 class Engine:
@@ -310,12 +329,56 @@ def frame_reply(reply):
     return flits
 
 
-def parse_replies(flits):
-    """Rebuild replies from egress flits of one slice and check their framing."""
+ABORT_FLIT = pack([ABORT_ITEM] * FLIT_ITEMS)
+EMPTY_FLIT = pack([])
+
+
+def aborted_end(kind, group):
+    """The end packet that closes a reply cut by a core reset, with a count of all ones."""
+    return [(1, 0, kind | (group << 8) | (1 << 17)), (0, 1, EMPTY_FLIT)]
+
+
+def frame_cut_reply(reply, cut):
+    """Egress flits of a reply whose first `cut` flits left before a core reset. An open packet
+    is closed with the abort flit, and a reply without its end header gets an aborted end."""
+    sent = frame_reply(reply)[:cut]
+    if not sent:
+        return []
+    flits = list(sent)
+    if not sent[-1][1]:
+        flits.append((0, 1, ABORT_FLIT))
+    if not any(head and (data >> 17) & 1 for head, tail, data in sent):
+        flits += aborted_end(reply.kind, reply.group)
+    return flits
+
+
+def parse_replies(flits, reset_at=None):
+    """Rebuild replies from egress flits of one slice and check their framing. The core side
+    enters reset before flit `reset_at`, so a packet open then must end with the abort flit there.
+    A reply closed by an aborted end or a cut end packet is returned as incomplete."""
     replies = []
     current = None
     packet = None
-    for head, tail, data in flits:
+    for index, (head, tail, data) in enumerate(flits):
+        cut = packet is not None and packet["cut"]
+        if packet is not None and reset_at is not None and packet["start"] < reset_at <= index:
+            cut = packet["cut"] = True
+        if not head and tail and data == ABORT_FLIT:
+            if not cut and packet is not None and packet["end"] and reset_at is not None and index >= reset_at:
+                raise ValueError("aborted end closed by the abort flit instead of an all-ones count")
+            if not cut:
+                raise ValueError("abort flit outside a core reset")
+            if packet["end"]:
+                replies.append(Reply(current["kind"], current["group"], current["items"], complete=False))
+                current = None
+            else:
+                current["aborted"] = True
+            packet = None
+            continue
+        if cut:
+            if not head and tail and data == EMPTY_FLIT:
+                raise ValueError("all-ones flit where the abort flit was expected")
+            raise ValueError("flit of a packet cut by a core reset")
         if head:
             if packet is not None:
                 raise ValueError("header inside a packet")
@@ -330,10 +393,12 @@ def parse_replies(flits):
             if first:
                 if current is not None:
                     raise ValueError("reply started before the previous one ended")
-                current = {"kind": kind, "group": group, "items": [], "padded": False}
+                current = {"kind": kind, "group": group, "items": [], "padded": False, "aborted": False}
             elif current is None or (current["kind"], current["group"]) != (kind, group):
                 raise ValueError("continuation without an open reply")
-            packet = {"end": end, "flits": 0}
+            elif current["aborted"] and not end:
+                raise ValueError("packet of a reply after its abort flit")
+            packet = {"end": end, "flits": 0, "start": index, "cut": False}
             continue
         if packet is None:
             raise ValueError("data flit outside a packet")
@@ -346,9 +411,16 @@ def parse_replies(flits):
                 raise ValueError("end packet must hold one data flit")
             if any(lane != ALL_ONES for lane in lanes[1:]):
                 raise ValueError("end packet lanes 1 to 3 must be all ones")
-            if lanes[0] != len(current["items"]):
+            if lanes[0] == ALL_ONES:
+                if reset_at is None or index < reset_at:
+                    raise ValueError("aborted end outside a core reset")
+                replies.append(Reply(current["kind"], current["group"], current["items"], complete=False))
+            elif current["aborted"]:
+                raise ValueError("end packet after an abort flit has a count")
+            elif lanes[0] != len(current["items"]):
                 raise ValueError("reply item count mismatch")
-            replies.append(Reply(current["kind"], current["group"], current["items"]))
+            else:
+                replies.append(Reply(current["kind"], current["group"], current["items"]))
             current = None
         else:
             if current["padded"]:
@@ -364,6 +436,8 @@ def parse_replies(flits):
                     current["items"].append(lane)
         if tail:
             packet = None
+    if packet is not None and reset_at is not None and packet["start"] < reset_at:
+        raise ValueError("packet cut by a core reset was not closed by the abort flit")
     if current is not None or packet is not None:
         raise ValueError("reply left open")
     return replies

@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS := workload reset_alone reset_random reset_sweep repeat union probes_busy three_rebuild \
-	self_intersect malformed config dump rebuild_time
+	self_intersect malformed config dump
 BENCH_PERIOD ?= 1.25
 BENCH_SOURCES := tb/tse_bench_pkg.sv tb/tse_engine_tb.sv
 BENCH_MODELS := $(wildcard tb/models/*.v)
@@ -54,7 +54,7 @@ bench: $(BENCH_BINARY)
 bench-intersect-rate: $(BENCH_BINARY)
 	$(call bench_loop,intersect_rate)
 
-# A rebuild of hashes clustered just under a union theta of all ones, alone
+# A rebuild of hashes clustered just under a union theta of all ones, alone; three_rebuild ends with it
 bench-rebuild-time: $(BENCH_BINARY)
 	$(call bench_loop,rebuild_time)
 

@@ -5,6 +5,8 @@
 package tse_bench_pkg;
 
   localparam logic [63:0] ALL_ONES = '1;
+  localparam logic [63:0] ABORT_LANE = 64'h8000_0000_0000_0000;
+  localparam logic [255:0] ABORT_FLIT = {4{ABORT_LANE}};
   localparam logic [63:0] THETA_MAX = 64'h7fff_ffff_ffff_ffff;
   localparam int GROUPS = 24;
   localparam int SLICES = 8;
@@ -14,6 +16,13 @@ package tse_bench_pkg;
 
   // Distinct count at which a rebuild becomes possible, allowing for in-flight duplicates
   localparam int REBUILD_MARGIN_COUNT = 950;
+
+  // New distinct hashes after a rebuild before the next one can start (952 less 520)
+  localparam int REBUILD_GAP = REBUILD_COUNT - PROBES - KEEP - PROBES;
+
+  localparam byte LOG_HASH = 0;
+  localparam byte LOG_REPEAT = 1;
+  localparam byte LOG_UNION = 2;
 
   localparam int OP_UPDATE = 0;
   localparam int OP_UNION = 1;
@@ -87,6 +96,16 @@ package tse_bench_pkg;
     longint union_start;
     longint rebuild_due;
 
+    // Offers in arrival order since the last clear, for the rebuild checks
+    logic [63:0] log_value[$];
+    byte log_kind[$];
+    bit log_sure[$];
+
+    // Last theta read back in a dump or status reply, and the log size at its request
+    bit anchor_valid;
+    logic [63:0] anchor_theta;
+    int anchor_size;
+
     function new();
       seeds = {64'd0};
       enables = {1'b1};
@@ -109,6 +128,18 @@ package tse_bench_pkg;
       exact = 1;
       unknown = 0;
       epoch++;
+      log_value.delete();
+      log_kind.delete();
+      log_sure.delete();
+      anchor_valid = 1;
+      anchor_theta = THETA_MAX;
+      anchor_size = 0;
+    endfunction
+
+    function void note(logic [63:0] value, byte kind, bit sure);
+      log_value.push_back(value);
+      log_kind.push_back(kind);
+      log_sure.push_back(sure);
     endfunction
 
     function void recount();
@@ -119,10 +150,12 @@ package tse_bench_pkg;
       if ({1'b0, h} >= theta_bound)
         return;
       if (offered.exists(h)) begin
+        note({1'b0, h}, LOG_REPEAT, how == SURE);
         if (how == SURE)
           offered[h] = SURE;
         return;
       end
+      note({1'b0, h}, LOG_HASH, how == SURE);
       offered[h] = how;
       below++;
       if (below > max_below)
@@ -194,6 +227,7 @@ package tse_bench_pkg;
       logic [62:0] above[$];
       if (!any_enable())
         return;
+      note(source, LOG_UNION, all_enable() && how == SURE);
       union_thetas[source] = 1;
       theta_floor = 0;
       if (all_enable() && how == SURE) begin
@@ -275,6 +309,7 @@ package tse_bench_pkg;
     logic [63:0] request[$];
     byte request_how[$];
     int received;
+    int log_size;
 
     function new(int kind, int group, GroupModel model, int serial);
       this.kind = kind;
@@ -293,6 +328,7 @@ package tse_bench_pkg;
       enables = model.enables;
       offered = model.offered;
       received = 0;
+      log_size = model.log_value.size();
     endfunction
   endclass
 

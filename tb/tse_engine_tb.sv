@@ -282,6 +282,138 @@ module tse_engine_tb;
     return from_hash;
   endfunction
 
+  // Rebuild checks against the admission log, between the last read-back theta and this one
+  int rebuild_checks;
+  int rebuild_chains;
+  int rebuild_unsure;
+
+  function automatic void check_rebuild(Expect entry, logic [63:0] theta, string label);
+    GroupModel model;
+    logic [63:0] run_theta;
+    logic [63:0] value;
+    logic [63:0] kept[$];
+    logic [63:0] trimmed[$];
+    bit seen[logic [63:0]];
+    bit sure;
+    bit union_late;
+    int repeats;
+    int earliest;
+    int below_early;
+    int below_late;
+    int later;
+    logic [63:0] ranked[$];
+    bit retained;
+
+    model = entry.source;
+    if (entry.optional || entry.unknown || entry.epoch != model.epoch || !model.anchor_valid)
+      return;
+
+    // Take the table at the last read-back, every hash of the log below its theta
+    run_theta = model.anchor_theta;
+    sure = 1;
+    for (int i = 0; i < model.anchor_size; i++) begin
+      value = model.log_value[i];
+      if (model.log_kind[i] == LOG_UNION || value >= run_theta || seen.exists(value))
+        continue;
+      sure &= model.log_sure[i];
+      seen[value] = 1;
+      kept.push_back(value);
+    end
+
+    // Add the hashes admitted since, in order, and find the earliest point at which the count can
+    // reach 960, with up to PROBES repeats still in flight
+    repeats = 0;
+    earliest = -1;
+    union_late = 0;
+    for (int i = model.anchor_size; i < entry.log_size; i++) begin
+      value = model.log_value[i];
+      if (model.log_kind[i] == LOG_UNION) begin
+        sure &= model.log_sure[i];
+        if (value < run_theta) begin
+          union_late |= earliest >= 0;
+          run_theta = value;
+          trimmed = kept.find(x) with (x < value);
+          kept = trimmed;
+        end
+        continue;
+      end
+      if (value >= run_theta)
+        continue;
+      sure &= model.log_sure[i];
+      if (seen.exists(value)) begin
+        repeats++;
+      end else begin
+        seen[value] = 1;
+        kept.push_back(value);
+      end
+      if (earliest < 0 && kept.size() + (repeats < PROBES ? repeats : PROBES) >= REBUILD_COUNT)
+        earliest = kept.size();
+    end
+
+    model.anchor_theta = theta;
+    model.anchor_size = entry.log_size;
+    if (!sure || union_late) begin
+      rebuild_unsure += theta != run_theta;
+      model.anchor_valid = sure;
+      return;
+    end
+
+    // Without a count of 960 the theta in force stays
+    if (earliest < 0) begin
+      if (theta != run_theta)
+        fail($sformatf("%s: theta %h, expected %h, since at most %0d hashes were admitted below it",
+                       label, theta, run_theta, kept.size() + repeats));
+      return;
+    end
+    if (theta == run_theta) begin
+      if (kept.size() >= REBUILD_COUNT)
+        fail($sformatf("%s: %0d distinct hashes were admitted below theta %h, but no rebuild lowered it",
+                       label, kept.size(), theta));
+      return;
+    end
+
+    // A second rebuild needs REBUILD_GAP more hashes below the first rebuilt theta, which is at most
+    // the 521st-smallest hash of the earliest table
+    ranked = kept[0:earliest - 1];
+    ranked.sort();
+    later = 0;
+    for (int i = earliest; i < kept.size(); i++)
+      later += kept[i] < ranked[KEEP + PROBES];
+    if (later >= REBUILD_GAP) begin
+      rebuild_chains++;
+      if (trace)
+        info($sformatf("trace: %s, theta %h after a possible chain of rebuilds, %0d hashes after the first", label, theta, later));
+      return;
+    end
+
+    // Exactly 512 hashes of the table at the rebuild lie below the new theta, which is itself in
+    // that table. The table is the first 960 to `earliest` distinct hashes, less up to PROBES in flight.
+    below_early = 0;
+    below_late = 0;
+    retained = 0;
+    foreach (kept[i]) begin
+      if (i >= REBUILD_COUNT)
+        break;
+      retained |= kept[i] == theta;
+      if (kept[i] < theta) begin
+        below_late++;
+        if (i < earliest)
+          below_early++;
+      end
+    end
+    rebuild_checks++;
+    if (trace)
+      info($sformatf("trace: %s, rebuilt theta %h, %0d to %0d table hashes below it, count of 960 from %0d distinct",
+                     label, theta, below_early, below_late, earliest));
+    if (!retained)
+      fail($sformatf("%s: rebuilt theta %h is not a hash of the table when the count reached 960", label, theta));
+    if (below_late < KEEP)
+      fail($sformatf("%s: %0d hashes of the table lie below the rebuilt theta %h, %0d expected", label, below_late, theta, KEEP));
+    if (below_early > KEEP + PROBES)
+      fail($sformatf("%s: %0d hashes of the table lie below the rebuilt theta %h, %0d expected with at most %0d in flight",
+                     label, below_early, theta, KEEP, PROBES));
+  endfunction
+
   function automatic void check_dump(Reply reply, Expect entry, logic [63:0] theta, bit from_hash, string label);
     bit seen[logic [62:0]];
     logic [63:0] h;
@@ -466,6 +598,8 @@ module tse_engine_tb;
     end
     theta = reply.items[0];
     from_hash = check_theta(entry, theta, label);
+    if (reply.kind != KIND_INTERSECT && !reply.damaged && !reply.orphan)
+      check_rebuild(entry, theta, label);
     case (reply.kind)
       KIND_DUMP: check_dump(reply, entry, theta, from_hash, label);
       KIND_STATUS: check_status(reply, entry, theta, from_hash, label);
@@ -556,6 +690,8 @@ module tse_engine_tb;
   int link_data;
   bit link_abort_ok;
   bit link_dead;
+  bit link_cut;
+  bit link_head_in_reset;
   Reply open_reply[SLICES];
   int aborted_ends;
 
@@ -607,6 +743,8 @@ module tse_engine_tb;
       open_reply[s] = null;
     end
     link_open = 0;
+    link_cut = 0;
+    link_dead = 0;
 
     if (current != null) begin
       current = null;
@@ -725,11 +863,12 @@ module tse_engine_tb;
     bit first;
     Reply reply;
     if (link_open) begin
-      if (link_dead)
+      if (link_cut)
         fail("egress packet cut by a core reset was not closed by an abort flit");
       else
         fail("egress header inside a packet");
     end
+    link_cut = 0;
     kind = int'(data[1:0]);
     group = int'(data[12:8]);
     first = data[16];
@@ -752,7 +891,7 @@ module tse_engine_tb;
     link_end = data[17];
     link_data = 0;
     link_dead = 0;
-    link_abort_ok = core_in_reset || grace_left > 0;
+    link_head_in_reset = core_in_reset || grace_left > 0;
 
     aborted_end_open = 0;
     if (abort_due[slice]) begin
@@ -764,6 +903,9 @@ module tse_engine_tb;
       end
       abort_due[slice] = 0;
     end
+
+    // An aborted end is sent after the reset and takes no abort flit unless a new core reset starts
+    link_abort_ok = link_head_in_reset && !aborted_end_open;
 
     if (first) begin
       if (link_end)
@@ -835,19 +977,30 @@ module tse_engine_tb;
     if (link_data > 8)
       fail("egress packet longer than eight data flits");
 
-    // Take an all-ones tail flit as an abort only near a core reset, because a packet whose
-    // items all fit in its header also ends with an all-ones data flit.
-    if (data == '1 && tail && (link_dead || (link_abort_ok && !link_end))) begin
+    // Recognise the abort flit by its bits alone
+    if (tail && data == ABORT_FLIT) begin
       aborts_seen++;
-      note_abort_due(link_slice);
-      if (open_reply[link_slice] != null)
-        open_reply[link_slice] = null;
-      link_open = 0;
-      link_dead = 0;
+      if (aborted_end_open && !link_abort_ok)
+        fail($sformatf("aborted end of reply kind %0d group %0d closed by an abort flit; its count lane must be all ones",
+                       link_kind, link_group));
+      else if (!link_abort_ok && !link_cut && !link_dead)
+        fail($sformatf("abort flit outside a core reset, in a packet of kind %0d group %0d", link_kind, link_group));
+      close_aborted();
+      return;
+    end
+
+    // A packet that the core reset cut must end with the abort flit and nothing else
+    if (link_cut) begin
+      if (tail && data == '1)
+        fail($sformatf("all-ones tail flit where the abort flit was expected, in a packet of kind %0d group %0d cut by a core reset",
+                       link_kind, link_group));
+      else
+        fail("egress flit of a packet after it was cut by a core reset");
+      if (tail)
+        close_aborted();
       return;
     end
     if (link_dead) begin
-      fail("egress flit of a packet after it was cut by a core reset");
       if (tail)
         link_open = 0;
       return;
@@ -891,13 +1044,41 @@ module tse_engine_tb;
       link_open = 0;
   endfunction
 
-  // Link side of a core reset after its grace time: earlier requests and replies are gone
+  // Close a packet at its abort flit. A cut end packet closes its reply as incomplete; any other
+  // cut packet leaves its reply owed an aborted end.
+  function automatic void close_aborted();
+    Reply reply;
+    reply = open_reply[link_slice];
+    if (link_end && reply != null) begin
+      reply.damaged = 1;
+      open_reply[link_slice] = null;
+      finish_reply(reply);
+    end else if (!link_end) begin
+      note_abort_due(link_slice);
+      open_reply[link_slice] = null;
+    end
+    link_open = 0;
+    link_dead = 0;
+    link_cut = 0;
+  endfunction
+
+  // Link side of a core reset after its grace time: earlier requests and replies are gone. An open
+  // end packet closes its reply however it ends, so that reply is owed no aborted end. One whose
+  // header came after the reset may itself be an aborted end, which ends with an all-ones count.
   function automatic void core_reset_flush();
     foreach (expects[s])
       expects[s].delete();
     foreach (open_reply[s]) begin
-      if (open_reply[s] != null && link_open && link_slice == s)
-        link_dead = 1;
+      if (link_open && link_slice == s) begin
+        if (link_end) begin
+          if (link_head_in_reset)
+            link_abort_ok = 1;
+          else
+            link_cut = 1;
+          continue;
+        end
+        link_cut = 1;
+      end
       note_abort_due(s);
       open_reply[s] = null;
     end
@@ -1136,6 +1317,8 @@ module tse_engine_tb;
               rebuilds_seen++;
               rises[s]++;
               rise_cycle[s] = core_cycle;
+              if (trace)
+                info($sformatf("trace: slice %0d starts a rebuild", s));
               if (!rebuild_allowed(s))
                 fail($sformatf("slice %0d rebuilds with no group near %0d hashes and no union that lowered theta", s, REBUILD_COUNT));
             end
@@ -1244,6 +1427,23 @@ module tse_engine_tb;
     send_items(OP_UPDATE, group, keys, tag);
   endfunction
 
+  // Updates with a status read once READ_BACK_ADMITS of their keys may have been admitted, so that
+  // every rebuild is read back before the next can start
+  localparam int READ_BACK_ADMITS = 400;
+  int unread_admits[GROUPS];
+
+  function automatic void send_updates_read(int group, int count);
+    logic [63:0] keys[$];
+    new_keys(count, keys);
+    send_items(OP_UPDATE, group, keys);
+    foreach (keys[i])
+      unread_admits[group] += key_hash(group, keys[i]) < groups[group].anchor_theta;
+    if (unread_admits[group] >= READ_BACK_ADMITS) begin
+      send_config(group, CMD_STATUS, 0);
+      unread_admits[group] = 0;
+    end
+  endfunction
+
   function automatic Packet config_packet(int group, int command, logic [63:0] value);
     Packet packet;
     packet = new();
@@ -1341,17 +1541,17 @@ module tse_engine_tb;
       pending[group].items.push_back(keys[i]);
   endfunction
 
-  // Queue union hashes for 960 whose 513th-smallest lies in a cluster of the given size within 2^20,
-  // so the last select pass collects that many candidates. The cluster's lower half follows again
-  // as duplicates.
-  function automatic void queue_cluster_hashes(int group, int size);
+  // Queue union hashes for 960 whose 513th-smallest is the rank-th smallest of a cluster of the given
+  // size within 2^20, so the last select pass collects that many candidates. The eight lowest of the
+  // cluster follow again as duplicates.
+  function automatic void queue_cluster_hashes(int group, int size, int rank);
     logic [63:0] base;
     logic [63:0] swap;
     logic [63:0] front[$];
     logic [63:0] cluster[$];
     int other;
     base = ((random64() >> 3) + (THETA_MAX >> 2)) & ~64'hf_ffff;
-    for (int i = 0; i < KEEP - 8; i++)
+    for (int i = 0; i < KEEP + 1 - rank; i++)
       front.push_back(random64() % base);
     for (int i = 0; i < size; i++) begin
       cluster.push_back(base + 64'(i << 16) + (random64() & 64'hffff));
@@ -1701,7 +1901,7 @@ module tse_engine_tb;
     fill_items = items_accepted;
     for (int p = 0; p < fill_packets; p++) begin
       foreach (fill_groups[i])
-        send_updates(fill_groups[i], 32);
+        send_updates_read(fill_groups[i], 32);
       while (normal_packets.size() > 32)
         @(posedge noc_clk);
     end
@@ -1716,7 +1916,7 @@ module tse_engine_tb;
     info("workload: sustained traffic");
     for (int p = 0; p < 24; p++)
       foreach (fill_groups[i])
-        send_updates(fill_groups[i], 32);
+        send_updates_read(fill_groups[i], 32);
     repeat (400) @(posedge core_clk);
     push_mark(1);
     for (int p = 0; p < 150; p++) begin
@@ -1728,7 +1928,7 @@ module tse_engine_tb;
     push_mark(2);
     for (int p = 0; p < 8; p++)
       foreach (fill_groups[i])
-        send_updates(fill_groups[i], 32);
+        send_updates_read(fill_groups[i], 32);
     wait_sent();
     window_items = mark_items[2] - mark_items[1];
     info($sformatf("window from core cycle %0d to %0d, %0d rebuilds seen before its end", marks[1], marks[2], rebuilds_seen));
@@ -2069,11 +2269,13 @@ module tse_engine_tb;
     send_turns(OP_UPDATE);
     check_rebuilt("three_rebuild keys", targets);
 
-    // Union hashes clustered around the new theta, so the last pass collects 13 to 16 candidates
+    // Union hashes clustered around the new theta, so the last pass collects 13 to 16 candidates. In
+    // slices 4 to 7 the new theta is the largest of them, so every other candidate moves, the last
+    // captured ones included.
     info("three_rebuild: exact rebuild of clustered union hashes in every slice");
     note_rises();
     foreach (others[i])
-      queue_cluster_hashes(others[i], 13 + i % 4);
+      queue_cluster_hashes(others[i], 13 + i % 4, i < 4 ? 9 : 13 + i % 4);
     send_turns(OP_UNION);
     check_rebuilt("three_rebuild clusters", others);
 
@@ -2892,6 +3094,7 @@ module tse_engine_tb;
   // Credits come back after the reset, or during it, which the abort flit of an open packet needs.
   task automatic run_reply_core_reset();
     int ends_before;
+    int aborts_before;
     string label;
     for (int variant = 0; variant < 3; variant++) begin
       case (variant)
@@ -2903,6 +3106,7 @@ module tse_engine_tb;
       start_long_dumps(12);
       hold_egress(variant != 0);
       ends_before = aborted_ends;
+      aborts_before = aborts_seen;
       fork
         core_reset_now(RESET_CYCLES);
         if (variant == 1) begin
@@ -2915,7 +3119,13 @@ module tse_engine_tb;
       push(dump_packet(2));
       push(dump_packet(5));
       wait_quiet({"reply_core_reset ", label});
-      info($sformatf("reply_core_reset: %0d aborted ends, %0d abort flits in all", aborted_ends - ends_before, aborts_seen));
+      info($sformatf("reply_core_reset: %0d aborted ends, %0d abort flits", aborted_ends - ends_before, aborts_seen - aborts_before));
+
+      // Check the abort flit of the held packet, and the aborted end of its reply
+      if (aborts_seen - aborts_before != (variant != 0))
+        fail($sformatf("reply_core_reset %s: %0d abort flits, expected %0d", label, aborts_seen - aborts_before, variant != 0));
+      if (aborted_ends == ends_before)
+        fail($sformatf("reply_core_reset %s: no aborted end", label));
     end
   endtask
 
@@ -2999,6 +3209,8 @@ module tse_engine_tb;
     info($sformatf("%0d replies checked (%0d damaged by resets), %0d aborts, %0d aborted ends, %0d ingress flits, %0d egress flits",
                    replies_checked, replies_damaged, aborts_seen, aborted_ends, flits_accepted, tx_flits));
     info($sformatf("longest rebuild %0d core cycles, %0d rebuilds, %0d of them allowed by a union", rebuild_longest, rebuilds_seen, union_rises));
+    info($sformatf("rebuild checks: %0d rebuilds checked against the admitted hashes, %0d in chains without a read-back, %0d with uncertain hashes",
+                   rebuild_checks, rebuild_chains, rebuild_unsure));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -3089,6 +3301,7 @@ module tse_engine_tb;
         // Hashes equal to theta from bit 16 up, with ones in the piece of bits 16 to 31. A select
         // that loses them rebuilds again and again, so the wait is cut short.
         run_near_theta(64'h0000_0000_1002_ffff, 8'b0010_0001, 12000);
+        run_near_theta(64'h3fff_ffff_ffff_ffff);
       end
       "near_theta": run_near_theta(near_theta);
 
