@@ -67,13 +67,13 @@ build/$(1)/stamps/scan.sha: build/$(1)/stamps/tap.sha FORCE
 build/$(1)/stamps/gplace.sha: build/$(1)/stamps/scan.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/global_place.tcl flow/$(1)/pins.tcl $(3))
 build/$(1)/stamps/stitch.sha: build/$(1)/stamps/gplace.sha FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/scan_stitch.tcl flow/$(1)/pins.tcl $(3))
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/scan_stitch.tcl $(wildcard flow/$(1)/scan_chains.tcl flow/$(1)/clock_branches.tcl) flow/$(1)/pins.tcl $(3))
 build/$(1)/stamps/checks.sha: build/$(1)/stamps/stitch.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/checks.tcl)
 build/$(1)/stamps/place.sha: build/$(1)/stamps/stitch.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/place.tcl $(PNR_HOOKS))
 build/$(1)/stamps/cts.sha: build/$(1)/stamps/place.sha FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(PNR_HOOKS))
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_branches.tcl) $(PNR_HOOKS))
 build/$(1)/stamps/groute.sha: build/$(1)/stamps/cts.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(PNR_HOOKS))
 build/$(1)/stamps/route.sha: build/$(1)/stamps/groute.sha FORCE

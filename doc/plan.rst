@@ -357,6 +357,138 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
 rarely (record buffer entries, probe entries, seeds, candidate buffer, FIFO
 entries, packing registers), and synthesis may infer more.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The engine's core clock reaches its own registers and the eight slice clock
+pins through one trunk that the flow builds by hand. A root buffer stands
+beside the ``core_clk`` pin at the west end of the south strip. A run of
+repeaters leads east along the strip to the middle vertical channel, where
+the trunk splits in two. One side stays in the strip. The other drops
+215 um through the vertical channel into the channel between the rows, and
+a ``BUFx16f`` drives that drop because the vertical channel has no room for
+a repeater. On each side a balanced split, with every split midway between
+its outermost taps and repeaters at most 200 um apart, ends at one tap for
+each slice column. Every tap therefore sits behind the same number of
+buffers and the same length of wire as the others on its side.
+
+A tap drives two keys, each through a buffer of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - sinks
+     - built by
+   * - engine branch (``strip0`` to ``strip3``, ``channel0`` to ``channel3``)
+     - the engine's core registers and clock gates nearest that column on
+       that line
+     - the tree builder, with a clock of its own at the branch's driver
+   * - slice clock pin
+     - the slice above the strip tap, or north of the channel tap
+     - the slice's own tree, behind its pin
+
+A clock gate whose registers lie in several branches gets a copy in each of
+the others, so that no gated tree spans the die. The tree builder then
+balances every branch with its gated registers, and leaves the trunk above
+the drivers as it was built.
+
+The keys are then balanced against one latency target with ``BUFx2`` delay
+cells. A slice's registers see the clock at its pin arrival plus the
+insertion delay that the slice's timing view gives at the pin's slew
+(``max_clock_tree_path``). The flow reads that value from the view on every
+run, so a new slice layout moves the slice pins and leaves the engine's
+branches at their target. The view's figure is the slice's latest sink at
+the late derate, while flat timing and sign-off take every register at the
+middle of its early and late arrival. The engine's branches are therefore
+aimed 45 ps ahead of the slices (``slice_register_lead``). Flat timing of a
+layout aimed without that lead found the engine's port registers 48 ps
+after the mean of all registers. Delay cells go as high up the trunk as the
+keys behind a buffer allow, so that keys share them and keep the common
+path's credit for hold. The rest is added in front of each key's driver.
+
+Latency
+^^^^^^^
+
+The latest key sets the target. These are the late arrivals at SS, with the
+5% derate, on the placement estimates of the tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path to a north-row slice register
+     - ps
+   * - port and root buffer
+     - 52
+   * - run of 376 um along the strip to the split
+     - 194
+   * - drop of 215 um to the channel, with its two buffers
+     - 135
+   * - split of 283 um along the channel, and the slice's driver
+     - 252
+   * - the slice's insertion delay (``max_clock_tree_path``)
+     - 257
+   * - total
+     - 890
+
+The south-row slices come about 128 ps earlier, since they have no drop. An
+engine branch's driver switches at about 505 ps in the strip and 630 ps in
+the channel, and the branch's own tree adds 140 to 290 ps with the size of
+the branch. The target (``core_clock_latency`` in the engine settings) is
+therefore 910 ps at SS for the slices, which leaves 20 ps for a slower slice
+view, and 865 ps for the engine's branches. If any key arrives later, the
+flow raises the target to it and says so. Every other key is delayed up to
+its target by whole cells of about 25 ps at SS and 12 ps at FF. The 830 MHz revision keeps the tree, so its latency is the
+same.
+
+Skew budget
+^^^^^^^^^^^
+
+Flat timing holds the registers on paths across the slice boundary within
+5% of the period of the mean arrival of all ``core_clk`` registers. The mean
+is set mostly by the 75,000 slice registers, so a slice's own registers and
+the engine's port registers must both sit at the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.25 ns
+     - 1.2048 ns
+   * - limit on a port register's offset from the mean
+     - 62.5 ps
+     - 60.2 ps
+   * - balancing, half a delay cell
+     - 12.5 ps
+     - 12.5 ps
+   * - spread inside an engine branch, half of the tree builder's skew
+     - 15 ps
+     - 15 ps
+   * - spread inside a slice, half of its own tree's 12 ps
+     - 6 ps
+     - 6 ps
+   * - left for the change from placement estimates to extracted wires
+     - 29 ps
+     - 26.7 ps
+
+The last row is the budget that routing must keep. The balancing uses the
+placement estimates. On extraction the engine's registers and the slices'
+pins both came out 30 to 55 ps earlier than those estimates. The global
+route's own estimate put the channel's side about 50 ps later than
+extraction did, so it is not used for the balance.
+
+Scan neighbours on one branch share the trunk down to their branch's
+driver, so only the branch's own tree (140 to 290 ps at SS, about half at
+FF) is outside the common path. Its derates cost about 15 ps of hold at FF,
+which a shift path's clock-to-output and short wire do not always cover, so
+some shift paths inside a branch still take hold buffers. The engine's core
+chains are stitched by branch, one
+chain on the channel and 21 on the strip (4 on ``strip0``, 10 on
+``strip1`` and 7 on ``strip2`` and ``strip3`` together). A branch too small
+for a chain of its own shares one with its neighbour on the same line,
+whose tap sits behind the same split. No chain crosses between the strip
+and the channel, so no lockup latch is needed.
+
 Throughput
 ----------
 

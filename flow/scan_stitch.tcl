@@ -136,21 +136,36 @@ proc drop_dead_net {net} {
   }
 }
 
-# Cut each clock's flops into chains of equal length, west to east
+# Cut a clock's flops into chains of equal length, west to east, unless the
+# level has its own cut
+proc chain_strips {clock members count} {
+  set total [llength $members]
+  set strips {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set start [expr {$chain * $total / $count}]
+    set end [expr {($chain + 1) * $total / $count}]
+    lappend strips [lrange $members $start [expr {$end - 1}]]
+  }
+  return $strips
+}
+if {[file exists flow/$level/scan_chains.tcl]} {
+  source flow/$level/scan_chains.tcl
+}
+
+# Stitch each strip as a chain
 # Each chain runs north through the west half of its strip and back south
 # through the east half, so it starts and ends near the south pins.
 foreach group $scan_groups {
   lassign $group clock first count
   set members [lsort -real -index 0 $flops($clock)]
   set total [llength $members]
-  set longest [expr {($total + $count - 1) / $count}]
+  set strips [chain_strips $clock $members $count]
+  set longest [tcl::mathfunc::max {*}[lmap strip $strips {llength $strip}]]
   if {$longest > $scan_chain_limit} {
     puts "Warning: $total flops on $clock need chains of $longest, over $scan_chain_limit"
   }
   for {set chain 0} {$chain < $count} {incr chain} {
-    set start [expr {$chain * $total / $count}]
-    set end [expr {($chain + 1) * $total / $count}]
-    set strip [lrange $members $start [expr {$end - 1}]]
+    set strip [lindex $strips $chain]
     set half [expr {[llength $strip] / 2}]
     set order [concat [gate_order [lrange $strip 0 [expr {$half - 1}]] increasing] \
                       [gate_order [lrange $strip $half end] decreasing]]

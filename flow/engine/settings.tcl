@@ -64,10 +64,26 @@ set clock_layers M4-M7
 set picture_width 3000
 
 # Clock tree
-# The engine's own tree script balances both clocks against the slices'
-# insertion delay; clock wires are estimated on M5 as in the slice.
+# Clock wires are estimated on M5 as in the slice. The core clock runs on a
+# trunk of its own, with a repeater at most every clock_trunk_span um along
+# the strip and the channel. The drop through the middle vertical channel has
+# no room for a repeater, so a stronger buffer drives it. Delay cells bring
+# the slices' registers to core_clock_latency at SS and the engine's
+# branches to slice_register_lead ahead of them.
 set clock_estimate_layer M5
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_drop_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_span 200
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
 set clock_max_skew 30
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_delay_step 25
+set core_clock_latency 910
+# The slice's view gives its latest sink at the late derate, and flat timing
+# measures its registers at the middle of early and late, 45 ps sooner
+set slice_register_lead 45
 
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
