@@ -25,6 +25,8 @@ TOOL_NAMES = [
     (re.compile(r"^_\d+_$"), None),
     (re.compile(r"^clkbuf_"), "clock tree"),
     (re.compile(r"^u_slice\d+_clock_delay\d+$"), "clock tree"),
+    (re.compile(r"^core_clock_\w+$"), "clock tree"),
+    (re.compile(r"^u_\w+_u_icg_\w+$"), "clock tree"),
     (re.compile(r"^hold\d+$"), "hold"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^(rebuffer|load_slew|split|wire|max_[a-z]+|remap|clkgate_enable)\d+$"), "repair"),
