@@ -131,7 +131,8 @@ Slice units
      - record buffer of ``INGRESS_CREDITS`` (8) entries with one credit for
        each freed entry, one item a cycle into the hash with the group's seed
        XOR applied to an update key at the output register, config decode
-       (seed and enable of each group, status read, clear)
+       (seed and enable of each group, status read, clear), the reply epoch
+       of each lookup
    * - ``hash_mixer``
      - XOR-shift, multiply, XOR-shift, multiply, XOR-shift of the seeded key,
        in five pipeline stages
@@ -139,8 +140,9 @@ Slice units
      - 63-bit theta and 11-bit retained count for each group, rebuild request
        at a count of 960
    * - ``probe_engine``
-     - ``PROBES`` entries, double hashing over a 1,024-slot region, in-flight
-       hash match, word lock, the write word register of each side
+     - ``PROBES`` entries, a wait queue of ``LOOKUP_QUEUE`` (8) items in
+       front of the allocation stage, double hashing over a 1,024-slot region,
+       in-flight hash match, word lock, the write word register of each side
    * - ``bank_arbiter``
      - one grant a cycle for each of the eight SRAM ports
    * - ``table_bank`` (four)
@@ -156,7 +158,8 @@ Slice units
      - 64 entries in one ``sram_64x64_2p`` wrapper
    * - ``slice_egress``
      - a reply FIFO of six items, one item a cycle to the collector against
-       ``EGRESS_CREDITS`` (5) credits
+       ``EGRESS_CREDITS`` (5) credits, the start of the next intersect reply
+       held while the open one waits for its lookups
 
 The first item of a union packet is the source theta. ``slice_ingress`` hands
 it to the filter, which lowers the group's theta to the smaller of the two,
@@ -264,16 +267,133 @@ cycle boundary.
 
 The in-flight match works on hashes at entry and on word addresses during the
 step. A new insert equal to an in-flight insert of the same group ends at once
-as a duplicate, and a new lookup equal to one ends as a match. An insert never
+as a duplicate. Lookups take no part in the in-flight match, because a lookup
+never runs beside an insert: an intersect starts only on an idle slice, and
+update and union items wait until no lookup is in flight. An insert never
 ends as a duplicate of a lookup. A probe reads a word only while no other probe
 holds it, from that probe's read until its write enters the SRAM input
 register. This word lock is what lets an insert write the whole 128-bit word
-without losing the other slot. The ordering rules were checked in the Murphi
-models described in Lorcha-TSE model checking, and the decisions taken there
-are binding here.
+without losing the other slot. Two lookups never lock each other out, because
+neither writes (see `Reply overlap`_). The ordering rules were checked in the
+Murphi models described in Lorcha-TSE model checking, and the decisions taken
+there are binding here. Note that the models give a lookup the lock against
+another lookup too, so that case is not covered by them.
 
 Design the RTL to the 830 MHz figure of 843 ps, so that the second revision
 keeps the same margin without a change of function.
+
+Probe credits
+~~~~~~~~~~~~~
+
+The hash and the filter cannot stall, so ``slice_ingress`` issues an item
+only when a place is kept for it in the probe engine. An item keeps its
+credit from its issue until the allocation stage passes it on, which takes
+ten cycles, and then holds its entry until its probe ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - issued while the items between the ingress and the allocation stage
+       are fewer than
+   * - update, union item, replayed survivor
+     - the free entries
+   * - lookup
+     - the free entries plus ``LOOKUP_QUEUE`` (8)
+
+When every entry is busy, the staged item waits, and the items that arrive
+behind it go into the wait queue and leave it in their order. The in-flight
+match is made as an item enters the allocation stage, from the queue head or
+straight from the filter. A queue place holds a hash, its group, its kind and its reply epoch
+(67 bits) and has none of the compare logic of an entry.
+
+Inserts keep the count of the free entries alone, so no more than ``PROBES``
+admitted inserts are in flight, as Lorcha-TSE interface, Sketch rules states,
+and the room that the survivor queue keeps for cancelled probes (8 of its 64
+entries) stays enough. The rebuild waits for an empty pipeline, queue
+included, before its cancel and before its move, and a move takes an entry
+only while the queue is empty.
+
+At one lookup a cycle about ten lookups are between the ingress and the
+allocation stage, and three or four entries are free, so the queue needs
+about seven places. With the entries alone, the pipeline used most of the
+credits, and a slice issued about 0.46 lookups a cycle within an intersect
+packet while only 2.1 of its 8 entries were busy on average. A queue of 6
+places gives the same bench rate with a short credit stall left, and 8
+removes the stall.
+
+Reply overlap
+~~~~~~~~~~~~~
+
+The intersect replies of a slice overlap. ``slice_ingress`` asks for the end
+of a reply in the cycle after the last lookup of its packet. The egress takes
+that request as soon as it is idle and holds the end until the reply's lookups
+are done. The next intersect packet can then start its reply and issue its
+lookups while the end still waits. Its matches are held back in the probe
+engine until the egress has queued the end of the reply before and the new
+theta.
+
+Every lookup carries a reply epoch of one bit. The ingress flips its epoch
+with each intersect start that the egress takes, and the epoch travels with
+the lookup through the hash tag, the filter, the wait queue and the probe
+entry. ``tse_slice`` keeps a count of the lookups in flight in each epoch,
+which rises at the issue and falls when the filter drops a lookup at theta or
+when the probe engine ends one, with a match taken or at an empty slot. The
+ends are counted from a register one cycle after the decision, so a count of
+zero comes no earlier than the cycle after the last match was queued. The
+egress keeps the epoch of the reply that it has open, flips it in the cycle
+that it queues an intersect theta, and passes that value to the probe engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - waits for
+   * - end of reply N queued
+     - no lookup of its epoch in flight, FIFO room and no match in the same
+       cycle
+   * - start of reply N+1 taken by the egress
+     - reply N waiting for its end, with no other start held
+   * - theta of reply N+1 queued
+     - the end of reply N
+   * - match of reply N+1 taken
+     - the cycle in which that theta is queued, at the earliest
+   * - end of reply N+1 taken by the egress
+     - an idle egress, which is after the theta of reply N+1
+
+A match of a lookup whose epoch is not the open one is not taken. The lookup
+reads its word again, as a lookup does whose match finds the FIFO without room,
+and keeps its entry until its reply is open. Because the egress takes the end
+of reply N+1 only when it is idle, the lookups of at most two replies are ever
+in flight, and one bit of epoch is enough.
+
+A lookup that waits this way reads its word again every four cycles. With the
+word lock between lookups, such a lookup and a lookup of the same hash in the
+open reply took the word in turn, and the arbiter's order could starve the
+open one. That stopped a slice in the bench's ``intersect_rate`` run, which
+sends the same 32 hashes in every packet. Lookups therefore hold no lock
+against each other, and an insert or a move still waits for a lookup's lock
+as before.
+
+The slice is idle when no item is in the hash and filter stages, on its way
+to the survivor queue, in the wait queue or in a probe entry, no rebuild is
+requested or running, and the survivor queue is empty. Only lookups overlap. The ingress
+lets the next reply start before the slice is idle only if the end of the previous reply was the last thing it did. Any
+other record, issued item, pop or clear in between takes that away, and the
+next start then waits for an idle slice. Update and union items wait until no
+lookup of either epoch is in flight, so no insert runs beside a lookup. Dump,
+status read and clear wait for an idle slice and an idle egress as before,
+which now includes the queued end of the last intersect.
+
+The theta of reply N+1 is read live when it is queued. Between the start
+being taken and the theta being queued the slice issues only lookups, and no
+rebuild, union or clear can run, so the theta queued is the theta in force when
+the reply started, and every lookup of the reply is filtered against it.
+
+A reply of 32 matches then takes 34 cycles in a slice whose collector never
+stalls: 32 cycles of lookups, the cycle of the end request and the cycle of
+the next start. That is 941 lookups per 1,000 cycles, or 3,765 for four
+slices. The overlap costs 49 registers.
 
 Timing budgets
 --------------
@@ -669,10 +789,10 @@ kind and first flag that is about 813 flops a slice and 6,540 for the
 collector, against 6,712 for the eight-entry buffer and four-lane packing
 register before.
 
-The bench's ``intersect_rate`` run measures 1,684 input items per 1,000 core
-cycles. The slices set that figure, not the egress. Every lookup holds a probe
-from its issue until its result, and with ``PROBES`` at 8 a slice issues
-about 0.42 lookups a cycle.
+The bench's ``intersect_rate`` run measures 3,200 input items per 1,000 core
+cycles, which is the FIFO write bound above. The slices overlap their replies
+(see `Reply overlap`_) and are held by their collector credits for about five
+cycles of every 40-cycle packet.
 
 Head-of-line blocking
 ~~~~~~~~~~~~~~~~~~~~~

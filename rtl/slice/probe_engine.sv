@@ -3,7 +3,9 @@ module probe_engine
   import tse_pkg::*;
 #(
   parameter int ENTRIES = PROBES,
+  parameter int QUEUE_DEPTH = 8,
   localparam int INDEX_WIDTH = $clog2(ENTRIES),
+  localparam int QUEUE_POINTER_WIDTH = $clog2(QUEUE_DEPTH),
   localparam int TAG_WIDTH = INDEX_WIDTH + 1,
   localparam int COUNT_WIDTH_FREE = $clog2(ENTRIES + 1)
 ) (
@@ -16,6 +18,7 @@ module probe_engine
   input  logic [1:0]                  item_group,
   input  logic [62:0]                 item_hash,
   input  logic                        item_lookup,
+  input  logic                        item_epoch,
   output logic                        item_release,
 
   // Moves of a rebuild
@@ -36,10 +39,12 @@ module probe_engine
   // Count decrements, three bits for each group
   output logic [8:0]                  decrement,
 
-  // Intersect matches
+  // Intersect matches, taken only for the reply that the egress has open
   input  logic                        match_ready,
+  input  logic                        match_epoch,
   output logic                        match_valid,
   output logic [62:0]                 match_hash,
+  output logic [5:0]                  lookup_finish,
 
   output logic [COUNT_WIDTH_FREE-1:0] free_count,
   output logic [2:0]                  group_busy,
@@ -87,15 +92,36 @@ module probe_engine
   logic [1:0]   entry_region [ENTRIES];
   logic [9:0]   entry_slot [ENTRIES];
   logic         entry_lookup [ENTRIES];
+  logic         entry_epoch [ENTRIES];
   logic         entry_move [ENTRIES];
   logic [ENTRIES-1:0] entry_clock;
   logic [ENTRIES-1:0] other_clock;
 
+  // Queue of items that wait for an entry
+  logic [QUEUE_DEPTH-1:0]         queue_clock;
+  logic [62:0]                    queue_hash [QUEUE_DEPTH];
+  logic [1:0]                     queue_group [QUEUE_DEPTH];
+  logic                           queue_lookup [QUEUE_DEPTH];
+  logic                           queue_epoch [QUEUE_DEPTH];
+  logic [QUEUE_POINTER_WIDTH-1:0] queue_head;
+  logic [QUEUE_POINTER_WIDTH-1:0] queue_tail;
+  logic [QUEUE_POINTER_WIDTH:0]   queue_count;
+  logic                           queue_empty;
+  logic                           queue_push;
+  logic                           queue_pop;
+
   // Allocation stage
+  logic              load_valid;
+  logic [1:0]        load_group;
+  logic [62:0]       load_hash;
+  logic              load_lookup;
+  logic              load_epoch;
+  logic              stage_advance;
   logic              stage_valid;
   logic [1:0]        stage_group;
   logic [62:0]       stage_hash;
   logic              stage_lookup;
+  logic              stage_epoch;
   logic              stage_duplicate;
   logic [ENTRIES-1:0] entry_equal;
   logic              previous_equal;
@@ -136,6 +162,8 @@ module probe_engine
   logic [3:0]             found_hash;
   logic [3:0]             found_empty;
   logic [3:0]             lookup_hit;
+  logic [3:0]             lookup_open;
+  logic [3:0]             lookup_end;
   logic [3:0]             match_taken;
   logic [3:0]             decide_retry;
   logic [3:0]             decide_advance;
@@ -146,6 +174,7 @@ module probe_engine
   logic [1:0]             match_bank;
 
   logic [2:0]             decrement_next [3];
+  logic [2:0]             finish_next [2];
 
   // Mark idle entries and find the first free one
   always_comb begin
@@ -169,34 +198,106 @@ module probe_engine
     end
   end
 
-  // Match a new item against in-flight hashes of its group
+  // Hold the staged item while every entry is busy and queue the items behind
+  // it in order. Only lookups are issued against the queue places, so the
+  // in-flight inserts stay within the entries and the survivor queue's cancel room.
+  assign stage_advance = !stage_valid || stage_duplicate || free_found;
+  assign queue_empty = queue_count == '0;
+  assign queue_pop = !queue_empty && stage_advance;
+  assign queue_push = item_valid && (!queue_empty || !stage_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end
+    else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail == QUEUE_POINTER_WIDTH'(QUEUE_DEPTH - 1) ? '0 : queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head == QUEUE_POINTER_WIDTH'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_POINTER_WIDTH+1)'(queue_push) - (QUEUE_POINTER_WIDTH+1)'(queue_pop);
+    end
+  end
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_push && queue_tail == QUEUE_POINTER_WIDTH'(q)),
+      .scan_en(scan_en),
+      .gated_clk(queue_clock[q])
+    );
+
+    logic [62:0] hash_value;
+    logic [1:0]  group_value;
+    logic        lookup_value;
+    logic        epoch_value;
+
+    always_ff @(posedge queue_clock[q]) begin
+      hash_value <= item_hash;
+      group_value <= item_group;
+      lookup_value <= item_lookup;
+      epoch_value <= item_epoch;
+    end
+
+    assign queue_hash[q] = hash_value;
+    assign queue_group[q] = group_value;
+    assign queue_lookup[q] = lookup_value;
+    assign queue_epoch[q] = epoch_value;
+  end
+
+  // Take the next item from the queue head, or straight from the filter
+  always_comb begin
+    if (queue_empty) begin
+      load_valid = item_valid;
+      load_group = item_group;
+      load_hash = item_hash;
+      load_lookup = item_lookup;
+      load_epoch = item_epoch;
+    end
+    else begin
+      load_valid = 1'b1;
+      load_group = queue_group[queue_head];
+      load_hash = queue_hash[queue_head];
+      load_lookup = queue_lookup[queue_head];
+      load_epoch = queue_epoch[queue_head];
+    end
+  end
+
+  // Match the next item against in-flight hashes of its group
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_equal[i] = !entry_idle[i] && !entry_lookup[i] && !entry_move[i] && entry_group[i] == item_group && entry_hash[i] == item_hash;
+      entry_equal[i] = !entry_idle[i] && !entry_lookup[i] && !entry_move[i] && entry_group[i] == load_group && entry_hash[i] == load_hash;
     end
-    previous_equal = stage_valid && !stage_lookup && stage_group == item_group && stage_hash == item_hash;
+    previous_equal = stage_valid && !stage_lookup && stage_group == load_group && stage_hash == load_hash;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end
-    else begin
-      stage_valid <= item_valid;
+    else if (stage_advance) begin
+      stage_valid <= load_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_group <= item_group;
-    stage_hash <= item_hash;
-    stage_lookup <= item_lookup;
-    stage_duplicate <= !item_lookup && (|entry_equal || previous_equal);
+    if (stage_advance) begin
+      stage_group <= load_group;
+      stage_hash <= load_hash;
+      stage_lookup <= load_lookup;
+      stage_epoch <= load_epoch;
+      stage_duplicate <= !load_lookup && (|entry_equal || previous_equal);
+    end
   end
 
-  // Allocate the staged item, or a move when no item is staged
-  assign item_release = stage_valid;
-  assign allocate_item = stage_valid && !stage_duplicate;
-  assign move_ready = !stage_valid && !item_valid && free_found;
+  // Allocate the staged item, or a move when no item waits
+  assign item_release = stage_valid && stage_advance;
+  assign allocate_item = stage_valid && !stage_duplicate && free_found;
+  assign move_ready = !stage_valid && !item_valid && queue_empty && free_found;
   assign allocate_move = move_valid && move_ready;
 
   // Fold the reversed low slot bits into the word bits of the first slot
@@ -212,6 +313,9 @@ module probe_engine
   assign allocate_slot = {allocate_low[9:5] ^ allocate_reversed, allocate_low[4:0]};
 
   // Lock a word from its read until the decision, or until the write enters the SRAM input register
+  // Two lookups never lock each other out, because neither writes. A lookup
+  // held back for the next reply keeps reading its word, and with the lock it
+  // could starve a lookup of the same hash in the open reply.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       lock_held[i] = entry_state[i] == STATE_READ_WAIT || entry_state[i] == STATE_WRITE_REQUEST;
@@ -220,7 +324,7 @@ module probe_engine
     for (int i = 0; i < ENTRIES; i++) begin
       locked[i] = 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && lock_held[j] && lock_key[j] == lock_key[i]) begin
+        if (j != i && lock_held[j] && !(entry_lookup[i] && entry_lookup[j]) && lock_key[j] == lock_key[i]) begin
           locked[i] = 1'b1;
         end
       end
@@ -372,16 +476,18 @@ module probe_engine
       found_empty[b] = read_empty[2*b + int'(position)];
       other_slot[b] = position ? read_data[128*b +: 64] : read_data[128*b + 64 +: 64];
       lookup_hit[b] = response_probe[b] && entry_lookup[probe] && found_hash[b];
+      lookup_open[b] = entry_epoch[probe] == match_epoch;
     end
   end
 
-  // Take at most one intersect match a cycle
+  // Take at most one intersect match a cycle. A match of the next reply retries
+  // its read until the egress has queued the open reply's end and the next theta.
   always_comb begin
     match_taken = '0;
     match_found = 1'b0;
     match_bank = '0;
     for (int b = 0; b < 4; b++) begin
-      if (!match_found && match_ready && lookup_hit[b]) begin
+      if (!match_found && match_ready && lookup_hit[b] && lookup_open[b]) begin
         match_taken[b] = 1'b1;
         match_found = 1'b1;
         match_bank = 2'(b);
@@ -398,6 +504,7 @@ module probe_engine
       decide_duplicate[b] = response_probe[b] && !lookup && found_hash[b] && !entry_move[response_index[b]];
       decide_insert[b] = !lookup && found_empty[b];
       decide_advance[b] = !found_hash[b] && !found_empty[b];
+      lookup_end[b] = response_probe[b] && lookup && !decide_retry[b] && !decide_advance[b];
     end
   end
 
@@ -485,6 +592,7 @@ module probe_engine
     logic [1:0]  group_value;
     logic [1:0]  region_value;
     logic        lookup_value;
+    logic        epoch_value;
     logic        move_value;
 
     always_ff @(posedge entry_clock[i]) begin
@@ -493,6 +601,7 @@ module probe_engine
         group_value <= stage_group;
         region_value <= group_region[2*stage_group +: 2];
         lookup_value <= stage_lookup;
+        epoch_value <= stage_epoch;
         move_value <= 1'b0;
       end
       else begin
@@ -500,6 +609,7 @@ module probe_engine
         group_value <= move_group;
         region_value <= move_region;
         lookup_value <= 1'b0;
+        epoch_value <= 1'b0;
         move_value <= 1'b1;
       end
     end
@@ -508,6 +618,7 @@ module probe_engine
     assign entry_group[i] = group_value;
     assign entry_region[i] = region_value;
     assign entry_lookup[i] = lookup_value;
+    assign entry_epoch[i] = epoch_value;
     assign entry_move[i] = move_value;
 
     // Keep the other slot of the word for the write
@@ -547,16 +658,28 @@ module probe_engine
     end
   end
 
+  // Count the lookups of each reply that end, with a match or at an empty slot
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      finish_next[e] = '0;
+      for (int b = 0; b < 4; b++) begin
+        finish_next[e] = finish_next[e] + 3'(lookup_end[b] && entry_epoch[response_index[b]] == 1'(e));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decrement <= '0;
       match_valid <= 1'b0;
       cancel_valid <= 1'b0;
+      lookup_finish <= '0;
     end
     else begin
       decrement <= {decrement_next[2], decrement_next[1], decrement_next[0]};
       match_valid <= match_found;
       cancel_valid <= cancel_found;
+      lookup_finish <= {finish_next[1], finish_next[0]};
     end
   end
 
@@ -569,7 +692,7 @@ module probe_engine
   always_comb begin
     group_busy = {3{cancel_valid}};
     move_busy = 1'b0;
-    idle = !stage_valid && !match_valid && !cancel_valid && decrement == '0;
+    idle = !stage_valid && queue_empty && !match_valid && !cancel_valid && decrement == '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (!entry_idle[i]) begin
         idle = 1'b0;

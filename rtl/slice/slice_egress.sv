@@ -20,10 +20,12 @@ module slice_egress
   input  logic [32:0]  count_all,
   input  logic [5:0]   group_region,
 
-  // Intersect matches
+  // Intersect matches and the lookups still open in each epoch
   input  logic         match_valid,
   input  logic [62:0]  match_hash,
   output logic         match_ready,
+  output logic         match_epoch,
+  input  logic [1:0]   lookups_empty,
 
   // Region reader for the dump
   output logic         reader_start,
@@ -74,6 +76,12 @@ module slice_egress
   logic [1:0]  status_step;
   logic [31:0] reply_items;
   logic        reader_started;
+  logic        reply_epoch;
+  logic        next_valid;
+  logic [1:0]  next_group;
+  logic        overlap_ready;
+  logic        theta_pushed;
+  logic        start_taken;
 
   logic [62:0] theta_group;
   logic [10:0] count_group;
@@ -106,7 +114,10 @@ module slice_egress
     endcase
   end
 
-  assign request_ready = state == STATE_IDLE;
+  // Take the start of the next intersect while this one waits for its lookups
+  assign overlap_ready = state == STATE_END && kind == KIND_INTERSECT && !next_valid;
+  assign request_ready = state == STATE_IDLE || (request_type == REQUEST_START && overlap_ready);
+  assign start_taken = request_valid && request_type == REQUEST_START && overlap_ready;
 
   // Hold new records from the accepted request until the dump has read its
   // last slot or the status count is queued. Theta and the count are read
@@ -142,25 +153,41 @@ module slice_egress
         push_item = {1'b0, reader_item_value};
       end
       STATE_END: begin
-        sequence_push = sequence_room;
+        sequence_push = sequence_room && lookups_empty[reply_epoch];
         push_item = {32'd0, reply_items};
         push_end = 1'b1;
       end
       default: begin
       end
     endcase
+
+    // A match can arrive while the end of its reply waits, and then goes first
+    if (match_valid) begin
+      push_item = {1'b0, match_hash};
+      push_first = 1'b0;
+      push_end = 1'b0;
+    end
     push = match_valid || sequence_push;
     push_item_counted = push && !push_end;
   end
+
+  // Release the matches of the next reply in the cycle that its theta is queued
+  assign theta_pushed = state == STATE_THETA && kind == KIND_INTERSECT && sequence_push;
+  assign match_epoch = reply_epoch ^ theta_pushed;
 
   // Sequence each reply
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       reader_start <= 1'b0;
+      reply_epoch <= 1'b0;
+      next_valid <= 1'b0;
     end
     else begin
       reader_start <= 1'b0;
+      if (theta_pushed) begin
+        reply_epoch <= !reply_epoch;
+      end
       case (state)
         STATE_IDLE: begin
           if (request_valid) begin
@@ -205,7 +232,19 @@ module slice_egress
         end
         STATE_END: begin
           if (sequence_push) begin
-            state <= STATE_IDLE;
+            if (next_valid || start_taken) begin
+              group <= next_valid ? next_group : request_group;
+              kind <= KIND_INTERSECT;
+              next_valid <= 1'b0;
+              state <= STATE_THETA;
+            end
+            else begin
+              state <= STATE_IDLE;
+            end
+          end
+          else if (start_taken) begin
+            next_valid <= 1'b1;
+            next_group <= request_group;
           end
         end
         default: begin

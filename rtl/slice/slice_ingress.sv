@@ -21,9 +21,11 @@ module slice_ingress
   input  logic         slice_idle,
   input  logic         hold,
   input  logic         probe_credit,
+  input  logic         lookup_credit,
   input  logic         queue_room,
   input  logic         scan_busy,
   input  logic         unit_busy,
+  input  logic         lookups_idle,
 
   // Survivor replay
   input  logic         replay_valid,
@@ -40,6 +42,7 @@ module slice_ingress
   output logic [63:0]  item_key,
   output logic [1:0]   item_group,
   output logic [1:0]   item_kind,
+  output logic         item_epoch,
 
   // Reply requests
   output logic         request_valid,
@@ -96,6 +99,10 @@ module slice_ingress
   logic [1:0]   item_index;
   logic         intersect_open;
   logic [1:0]   open_group;
+  logic         issue_epoch;
+  logic         overlap_ok;
+  logic         start_accepted;
+  logic         end_accepted;
 
   logic         head_present;
   logic [2:0]   head_opcode;
@@ -111,6 +118,7 @@ module slice_ingress
 
   logic         replay_active;
   logic         items_go;
+  logic         lookups_go;
   logic         issue;
   logic         issue_kind_theta;
   logic         pop;
@@ -165,7 +173,8 @@ module slice_ingress
   // Replay survivors ahead of new records
   assign replay_active = replay_valid && !divert_active && !replay_paused;
   assign replay_pop = replay_active && probe_credit;
-  assign items_go = !replay_active && probe_credit && queue_room && !hold && !scan_busy;
+  assign items_go = !replay_active && probe_credit && queue_room && !hold && !scan_busy && lookups_idle;
+  assign lookups_go = !replay_active && lookup_credit && queue_room && !hold && !scan_busy;
 
   // Decide what the head record does this cycle
   always_comb begin
@@ -178,10 +187,10 @@ module slice_ingress
     clear_valid = 1'b0;
     clear_group = head_group;
     if (phase == PHASE_END) begin
-      request_valid = slice_idle;
+      request_valid = 1'b1;
       request_type = REQUEST_END;
       request_group = open_group;
-      pop = slice_idle && request_ready;
+      pop = request_ready;
     end
     else if (phase == PHASE_CLEAR) begin
       pop = !unit_busy;
@@ -203,10 +212,10 @@ module slice_ingress
             pop = 1'b1;
           end
           else if (head_first && !intersect_open) begin
-            request_valid = slice_idle;
+            request_valid = slice_idle || overlap_ok;
             request_type = REQUEST_START;
           end
-          else if (items_go) begin
+          else if (lookups_go) begin
             issue = 1'b1;
             pop = item_index == head_count && !head_last;
           end
@@ -247,6 +256,9 @@ module slice_ingress
   assign request_seed = seed[request_group];
   assign request_enable = enable[request_group];
 
+  assign start_accepted = request_valid && request_ready && request_type == REQUEST_START;
+  assign end_accepted = request_valid && request_ready && request_type == REQUEST_END;
+
   // Advance the buffer and the sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,6 +268,8 @@ module slice_ingress
       phase <= PHASE_HEAD;
       item_index <= '0;
       intersect_open <= 1'b0;
+      issue_epoch <= 1'b0;
+      overlap_ok <= 1'b0;
       enable <= 3'b111;
     end
     else begin
@@ -274,13 +288,23 @@ module slice_ingress
         item_index <= item_index + 2'd1;
       end
 
-      // Open and close an intersect reply
-      if (request_valid && request_ready && request_type == REQUEST_START) begin
+      // Open and close an intersect reply, each with the other epoch
+      if (start_accepted) begin
         intersect_open <= 1'b1;
         open_group <= head_group;
+        issue_epoch <= !issue_epoch;
       end
-      if (request_valid && request_ready && request_type == REQUEST_END) begin
+      if (end_accepted) begin
         intersect_open <= 1'b0;
+      end
+
+      // Let the next reply start behind the lookups of this one only while
+      // nothing else has been issued, popped or cleared since its end
+      if (end_accepted) begin
+        overlap_ok <= 1'b1;
+      end
+      else if (phase == PHASE_HEAD && (issue || pop || clear_valid || start_accepted)) begin
+        overlap_ok <= 1'b0;
       end
 
       case (phase)
@@ -352,11 +376,13 @@ module slice_ingress
       item_key <= {1'b0, replay_entry[62:0]};
       item_group <= replay_group;
       item_kind <= replay_entry[63] ? KIND_THETA : KIND_INSERT;
+      item_epoch <= 1'b0;
     end
     else if (issue) begin
       item_bypass <= head_opcode != OP_UPDATE;
       item_key <= head_opcode == OP_UPDATE ? head_item ^ seed[head_group] : head_item;
       item_group <= head_group;
+      item_epoch <= issue_epoch;
       if (head_opcode == OP_INTERSECT) begin
         item_kind <= KIND_LOOKUP;
       end

@@ -9,6 +9,7 @@ module theta_filter
   input  logic         item_valid,
   input  logic [1:0]   item_group,
   input  logic [1:0]   item_kind,
+  input  logic         item_epoch,
   input  logic [62:0]  item_value,
 
   // Rebuild control
@@ -31,6 +32,7 @@ module theta_filter
   output logic [1:0]   probe_group,
   output logic [62:0]  probe_hash,
   output logic         probe_lookup,
+  output logic         probe_epoch,
   output logic         drop_valid,
   output logic         release_valid,
 
@@ -66,6 +68,7 @@ module theta_filter
   logic [1:0]  stage_group;
   logic [62:0] stage_value;
   logic [2:0]  stage_action;
+  logic        stage_epoch;
   logic        divert_theta;
 
   logic [10:0] count_next [3];
@@ -100,6 +103,7 @@ module theta_filter
     stage_group <= item_group;
     stage_value <= item_value;
     stage_action <= action;
+    stage_epoch <= item_epoch;
   end
 
   // Update the counts one cycle later, with the probes' decrements
@@ -171,6 +175,7 @@ module theta_filter
     probe_hash <= stage_value;
     divert_theta <= stage_action == ACTION_DIVERT_THETA;
     probe_lookup <= stage_action == ACTION_LOOKUP;
+    probe_epoch <= stage_epoch;
   end
 
   // Survivors share the admitted item's value register

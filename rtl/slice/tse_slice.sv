@@ -35,6 +35,8 @@ module tse_slice
   localparam int TAG_WIDTH = INDEX_WIDTH + 1;
   localparam int FREE_WIDTH = $clog2(PROBES + 1);
   localparam int QUEUE_LIMIT = 56;
+  localparam int LOOKUP_QUEUE = 8;
+  localparam logic [1:0] KIND_LOOKUP = 2'd2;
 
   logic clk;
   logic rst_n;
@@ -81,6 +83,7 @@ module tse_slice
   // Ingress
   logic         slice_idle;
   logic         probe_credit;
+  logic         lookup_credit;
   logic         queue_room;
   logic         record_free;
   logic         item_issue;
@@ -89,6 +92,7 @@ module tse_slice
   logic [63:0]  item_key;
   logic [1:0]   item_group;
   logic [1:0]   item_kind;
+  logic         item_epoch;
   logic         request_valid;
   logic [1:0]   request_type;
   logic [1:0]   request_group;
@@ -129,6 +133,7 @@ module tse_slice
   logic         filter_valid;
   logic [1:0]   filter_group;
   logic [1:0]   filter_kind;
+  logic         filter_epoch;
   logic [62:0]  filter_value;
   logic [2:0]   request_pending;
   logic [2:0]   request_rebuild;
@@ -136,6 +141,7 @@ module tse_slice
   logic [1:0]   probe_group;
   logic [62:0]  probe_hash;
   logic         probe_lookup;
+  logic         probe_epoch;
   logic         filter_drop;
   logic         filter_release;
   logic         divert_valid;
@@ -152,6 +158,8 @@ module tse_slice
   logic                  match_ready;
   logic                  match_valid;
   logic [62:0]           match_hash;
+  logic                  match_epoch;
+  logic [5:0]            lookup_finish;
   logic [FREE_WIDTH-1:0] free_count;
   logic [2:0]            group_busy;
   logic                  move_busy;
@@ -226,9 +234,37 @@ module tse_slice
   end
 
   // Issue an item only when a probe is kept for it, and a new record item only with queue room
+  // A lookup may also count on a place in the probe engine's wait queue
   assign probe_credit = 5'(free_count) > pipeline_count;
+  assign lookup_credit = 5'(free_count) + 5'(LOOKUP_QUEUE) > pipeline_count;
   assign queue_room = (7'(pipeline_count) + queue_count) < 7'(QUEUE_LIMIT);
   assign slice_idle = pipeline_count == '0 && probe_idle && !unit_busy && request_pending == '0 && queue_count == '0 && !divert_valid;
+
+  // Count the lookups of each reply epoch from their issue until they are
+  // dropped at the filter or end in the probe engine
+  logic [5:0]   lookups_open [2];
+  logic [1:0]   lookups_empty;
+  logic         lookups_idle;
+
+  for (genvar e = 0; e < 2; e++) begin : g_epoch
+    logic issued;
+    logic dropped;
+    assign issued = item_valid && item_kind == KIND_LOOKUP && item_epoch == 1'(e);
+    assign dropped = filter_drop && filter_kind == KIND_LOOKUP && filter_epoch == 1'(e);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookups_open[e] <= '0;
+      end
+      else begin
+        lookups_open[e] <= lookups_open[e] + 6'(issued) - 6'(dropped) - 6'(lookup_finish[3*e +: 3]);
+      end
+    end
+
+    assign lookups_empty[e] = lookups_open[e] == '0;
+  end
+
+  assign lookups_idle = &lookups_empty;
 
   slice_ingress u_ingress (
     .clk(clk),
@@ -246,9 +282,11 @@ module tse_slice
     .slice_idle(slice_idle),
     .hold(hold),
     .probe_credit(probe_credit),
+    .lookup_credit(lookup_credit),
     .queue_room(queue_room),
     .scan_busy(scan_busy),
     .unit_busy(unit_busy),
+    .lookups_idle(lookups_idle),
     .replay_valid(queue_head_valid),
     .replay_entry(queue_head_entry),
     .replay_group(divert_group),
@@ -261,6 +299,7 @@ module tse_slice
     .item_key(item_key),
     .item_group(item_group),
     .item_kind(item_kind),
+    .item_epoch(item_epoch),
     .request_valid(request_valid),
     .request_type(request_type),
     .request_group(request_group),
@@ -272,19 +311,19 @@ module tse_slice
     .busy(ingress_busy)
   );
 
-  // Hash, with the item's group and kind as its tag
+  // Hash, with the item's epoch, group and kind as its tag
   hash_mixer #(
-    .TAG_WIDTH(4)
+    .TAG_WIDTH(5)
   ) u_hash (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(item_valid),
     .in_bypass(item_bypass),
     .in_key(item_key),
-    .in_tag({item_group, item_kind}),
+    .in_tag({item_epoch, item_group, item_kind}),
     .out_valid(filter_valid),
     .out_hash(filter_value),
-    .out_tag({filter_group, filter_kind})
+    .out_tag({filter_epoch, filter_group, filter_kind})
   );
 
   theta_filter u_filter (
@@ -293,6 +332,7 @@ module tse_slice
     .item_valid(filter_valid),
     .item_group(filter_group),
     .item_kind(filter_kind),
+    .item_epoch(filter_epoch),
     .item_value(filter_value),
     .divert_active(divert_active),
     .divert_group(divert_group),
@@ -309,6 +349,7 @@ module tse_slice
     .probe_group(probe_group),
     .probe_hash(probe_hash),
     .probe_lookup(probe_lookup),
+    .probe_epoch(probe_epoch),
     .drop_valid(filter_drop),
     .release_valid(filter_release),
     .divert_valid(divert_valid),
@@ -317,7 +358,9 @@ module tse_slice
     .count_all(count_all)
   );
 
-  probe_engine u_probe (
+  probe_engine #(
+    .QUEUE_DEPTH(LOOKUP_QUEUE)
+  ) u_probe (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -325,6 +368,7 @@ module tse_slice
     .item_group(probe_group),
     .item_hash(probe_hash),
     .item_lookup(probe_lookup),
+    .item_epoch(probe_epoch),
     .item_release(probe_release),
     .move_valid((reader_item_valid && reader_owner) || candidate_move_valid),
     .move_group(divert_group),
@@ -338,8 +382,10 @@ module tse_slice
     .cancel_hash(cancel_hash),
     .decrement(decrement),
     .match_ready(match_ready),
+    .match_epoch(match_epoch),
     .match_valid(match_valid),
     .match_hash(match_hash),
+    .lookup_finish(lookup_finish),
     .free_count(free_count),
     .group_busy(group_busy),
     .move_busy(move_busy),
@@ -515,6 +561,8 @@ module tse_slice
     .match_valid(match_valid),
     .match_hash(match_hash),
     .match_ready(match_ready),
+    .match_epoch(match_epoch),
+    .lookups_empty(lookups_empty),
     .reader_start(egress_reader_start),
     .reader_region(egress_reader_region),
     .reader_bound(egress_reader_bound),
