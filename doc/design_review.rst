@@ -6,7 +6,11 @@ work started. Each finding was shown with a concrete failing case, and the
 plan was fixed before the RTL was written. The table keeps every finding, the
 fix now in Lorcha-TSE plan or Lorcha-TSE interface, and the testbench run,
 model or run record that covers it. Testbench runs are named by their
-``+test=`` argument, and run records are kept in ``runs/``.
+``+test=`` argument, and run records are kept in ``runs/``. Findings DR-22
+onward come from two later reviews of the probe wait queue and the reply
+overlap, made from the requirements and the changed plan alone before the RTL
+was landed. Each was turned into a bench case, and every case passes
+(``runs/review_tests.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +182,16 @@ model or run record that covers it. Testbench runs are named by their
        of a reply before it opens a packet, so that a packet of two link
        cycles carries seven items. The egress path now carries about 3,000
        matches per 1,000 cycles from four south-row slices. The target is
-       still missed end to end, because one lookup a probe limits each slice
-       to about 0.42 lookups a cycle, and the egress FIFO takes one record a
-       core cycle (at most about 3,550 items per 1,000 cycles). Open.
-     - ``make bench-intersect-rate`` (fails at 1,684 against 3,600, listed in
-       ``signoff/pending``)
+       still missed end to end. Lookups now wait in a queue in front of the
+       probe entries and a slice's next reply overlaps the end of the last,
+       which takes four slices from 1,684 to 3,200 input items per 1,000
+       cycles. The egress FIFO takes one record a core cycle, which binds at
+       3,200 for replies of 32 matches, and a whole packet a record moves the
+       bound only to the link's 3,333 (12 flits a reply, and at least 11 by the
+       interface's packet format), so it was not landed. Open.
+     - ``make bench-intersect-rate`` (fails at 3,200 against 3,600, listed in
+       ``signoff/pending``), ``runs/intersect_rate_2.rst`` to
+       ``runs/intersect_rate_4.rst``
    * - DR-18
      - ``core_rst_n`` ends just as ``noc_rst_n`` begins. One side clears its
        FIFO pointer while the other keeps its own, so the reader sees a
@@ -223,6 +232,152 @@ model or run record that covers it. Testbench runs are named by their
        on M2, M4 and M6 there, and the detailed router leaves 17,257
        violations under the link pins.
      - high
-     - The strip is 54.0 um tall, and the engine 752.49 x 498.15 um
-       (1.51 to 1). The channels and the slice rows are unchanged.
+     - The strip is 54.0 um tall, and the engine 797.04 x 498.15 um
+       (1.60 to 1), with empty margins beside the rows. The channels and the
+       slice rows are unchanged.
      - run record engine-route-3 (``runs/engine_route_3.rst``)
+   * - DR-22
+     - A rebuild at 960 waits for an empty pipeline before its cancel, so
+       younger items of the group reach the survivor queue ahead of older
+       cancelled probes, and a lookup right behind can miss an older insert.
+     - high
+     - None needed. ``hold`` stops every issue from the rebuild request, and an
+       intersect start waits for an idle slice, which includes the rebuild and
+       the survivor queue. The lookups are issued only after the replay. The
+       survivor queue holds only inserts and union thetas, whose order does
+       not change the retained set.
+     - ``review_queue`` (queue 1), intersect of the 8 newest hashes holds all
+       8 with a count of 9, dump and status agree
+   * - DR-23
+     - A move allocation lowers the free entries without counting in the
+       lookup credit, so the wait queue can overflow by one and lose a lookup.
+     - high
+     - None needed. ``hold`` covers the move drain and the move, and the move
+       starts only on an empty pipeline, which counts queued items. No lookup
+       is in flight when the move takes an entry.
+     - ``review_rebuild``, intersects of group 1 sent 360 to 460 cycles after
+       the rise in steps of 10, 16 move hashes on one probe sequence
+   * - DR-24
+     - The rebuild time depends on the traffic of the other groups of the
+       slice.
+     - medium
+     - None for the time, which measured 1,021 to 1,029 cycles with the
+       reviewer's traffic. No intersect starts during a rebuild, so the other
+       groups' intersects wait for the whole rebuild instead, and through the
+       shared ingress FIFO so does the engine. Lorcha-TSE plan, Rebuild should
+       state this stall.
+     - ``review_rebuild``, 256 flits of misses and 16 packets of hits to group
+       1 from the rise of ``stat_rebuild[0]``, limit 1,100 cycles
+   * - DR-25
+     - The plan does not say where an item that drops at the filter returns
+       its credit, which sets the lowest ``PROBES`` for one item a cycle.
+     - medium
+     - ``pipeline_count`` falls at the filter for a dropped item. The plan
+       should say so. No new test.
+     - ``workload`` (``items_per_kcycle`` 3,747 with most items dropped)
+   * - DR-26
+     - Items that reach the survivor queue before the cancel can take the 8
+       places kept for cancelled probes, and the rebuild then loses a hash or
+       deadlocks.
+     - low
+     - None needed. Issue stops at the request, so only the items already in
+       the hash stages arrive before the cancel, and ``queue_room`` keeps the
+       pipeline and the survivor queue below 56.
+     - ``review_queue`` (queue 5), 64 more new hashes behind the case of
+       DR-22, idle within 5,000 cycles, dump and count agree
+   * - DR-27
+     - Reset, ``stat_busy`` and "earlier work finished" may not include the wait
+       queue, so a clear can empty the table under queued lookups.
+     - low
+     - None needed. The probe engine is idle only with an empty queue, and
+       the queue pointers are reset with the slice.
+     - ``review_queue``, clear right behind queued lookups of group 10, core
+       reset with lookups waiting, then 4 lookups that return theta alone.
+       ``review_overlap`` case 3 covers a NoC reset.
+   * - DR-28
+     - The queue adds 528 flops a slice and can need a 23rd scan chain. The
+       pin tables of the plan and the interface disagree.
+     - medium
+     - Open. This is a question for the plan and the scan flow, not for the
+       bench.
+     - none
+   * - DR-29
+     - The intersect rate claim holds only at low table load.
+     - low
+     - Open. No requirement figure is broken, and ``intersect_rate`` was not
+       run at high load.
+     - none
+   * - DR-30
+     - A union behind an overlapped intersect lowers theta before the theta of
+       that reply is queued.
+     - high
+     - None needed. The ingress stays on the end request until the egress
+       takes it, and the egress takes it only when idle, after the theta of
+       the reply. The union cannot issue before.
+     - ``review_overlap`` (overlap 1), reply N holds theta 2^63 - 1 alone, and
+       the later status read shows the union theta
+   * - DR-31
+     - A wait queue place of 66 bits has no room for the reply epoch.
+     - medium
+     - None needed. Every place holds the epoch (``queue_epoch``), so a place
+       is 67 bits. Lorcha-TSE plan, Probe credits still gives 66.
+     - ``review_overlap`` (overlap 2), 32 and 16 disjoint hashes in two
+       overlapped replies
+   * - DR-32
+     - A cut intersect has no last lookup, so nothing asks for its end.
+     - medium
+     - None needed. An abort record of an open intersect moves the ingress to
+       its end request.
+     - ``review_overlap`` (overlap 3), NoC reset after each of the first three
+       data flits, idle within 2,000 cycles
+   * - DR-33
+     - The theta of reply N+1 and its first match can be written in one cycle.
+     - medium
+     - None needed. A match can be found in the cycle of the theta, but its
+       write into the FIFO comes from the match register one cycle later.
+     - ``review_overlap`` (overlap 4), credits released at each of 8 phases
+   * - DR-34
+     - Lookups of the next reply can starve the open reply's last lookup at
+       one bank port.
+     - medium
+     - None needed. The bank arbiter grants reads in round robin after the
+       last grant.
+     - ``review_overlap`` (overlap 5), 56 to 63 lookups in distinct words of
+       bank 0, end of reply N within 400 cycles (60 at most)
+   * - DR-35
+     - "Idle slice" is not defined, and the overlap relies on it across a
+       rebuild.
+     - medium
+     - ``slice_idle`` includes a running rebuild, the survivor queue and a
+       pending request. Lorcha-TSE plan, Reply overlap should define it.
+     - ``review_queue`` (queue 1) for a lookup after a rebuild. No test sends
+       the reviewer's sequence.
+   * - DR-36
+     - The epoch protocol and the shared lookup lock are in no model.
+     - medium
+     - Open for the models. The bench gains random overlap traffic.
+     - ``review_random``
+   * - DR-37
+     - A lookup issued as its start is taken, or an end tested before the
+       count rises, puts a match in the wrong reply.
+     - low
+     - None found. The ingress flips its epoch with the accepted start.
+     - ``review_overlap`` (overlap 8), 50 pairs of one-item intersects, with
+       and without random credit stalls
+   * - DR-38
+     - An in-flight match between two lookups would match a hash that is not
+       retained.
+     - low
+     - None needed. ``entry_equal`` and ``stage_duplicate`` ignore lookups.
+     - ``review_overlap`` (overlap 9), [G, G, H, H], [G] and [G, H]
+   * - DR-39
+     - A lookup right behind an insert of the same hash in the same group may
+       miss it, because the in-flight match ignores lookups.
+     - medium
+     - None needed in the RTL, which never lets a lookup follow an insert
+       without an idle slice. An intersect start after any other record
+       waits for an idle slice. Lorcha-TSE plan, Probe step should drop the
+       sentence that a lookup equal to an in-flight insert ends as a match.
+     - ``review_queue``, 16 rounds of 32 updates or union hashes of group 7
+       followed at once by their lookups in reverse order, beside long inserts
+       of group 6

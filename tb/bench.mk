@@ -11,7 +11,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/tse_engine_tb
 CASES_DIR := tests/cases
 CASES_FRESH := $(BENCH_DIR)/cases
 
-.PHONY: bench bench-build bench-intersect-rate bench-rebuild-time vectors vectors-check model-test
+.PHONY: bench bench-build bench-intersect-rate bench-rebuild-time bench-review vectors vectors-check model-test
 
 # Build the bench on the RTL that the design file lists
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) designs/engine.json $(BENCH_RTL)
@@ -57,6 +57,11 @@ bench-intersect-rate: $(BENCH_BINARY)
 # A rebuild of hashes clustered just under a union theta of all ones, alone; three_rebuild ends with it
 bench-rebuild-time: $(BENCH_BINARY)
 	$(call bench_loop,rebuild_time)
+
+# Review cases; the wait queue and overlap cases also run inside probes_busy and self_intersect,
+# while the rebuild sweeps and the random overlap traffic are too long for the sign-off runs
+bench-review: $(BENCH_BINARY)
+	$(call bench_loop,review_queue review_overlap review_rebuild review_random)
 
 # Case files from the reference model
 vectors:

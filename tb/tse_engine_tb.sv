@@ -1219,6 +1219,7 @@ module tse_engine_tb;
   bit ready_seen;
   bit core_checks;
   int rebuild_high[SLICES];
+  int last_rebuild_high[SLICES];
   int rebuild_longest;
   int rebuilds_seen;
   logic [7:0] discards_seen;
@@ -1328,6 +1329,8 @@ module tse_engine_tb;
           end else begin
             if (rebuild_high[s] > rebuild_longest)
               rebuild_longest = rebuild_high[s];
+            if (rebuild_high[s] > 0)
+              last_rebuild_high[s] = rebuild_high[s];
             rebuild_high[s] = 0;
           end
         end
@@ -3200,6 +3203,728 @@ module tse_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Review cases: probe wait queue, reply overlap, lookup behind an insert
+
+  localparam logic [63:0] LOW_BOUND = 64'h0000_0100_0000_0000;
+  localparam logic [63:0] HIGH_BOUND = 64'h4000_0000_0000_0000;
+  localparam logic [63:0] CHAIN_MASK = 64'h7_ffff;
+  localparam int REBUILD_GOAL = 1100;
+
+  // Distinct hashes in [low, high) that the group does not hold, with the bits of mask taken from pattern
+  function automatic void fresh_hashes(int group, int count, logic [63:0] low, logic [63:0] high,
+                                       logic [63:0] mask, logic [63:0] pattern, ref logic [63:0] hashes[$]);
+    logic [63:0] h;
+    bit taken[logic [63:0]];
+    hashes.delete();
+    while (hashes.size() < count) begin
+      h = low + (random64() >> 1) % (high - low);
+      h = (h & ~mask) | (pattern & mask);
+      if (h >= low && h < high && !groups[group].offered.exists(h[62:0]) && !taken.exists(h)) begin
+        taken[h] = 1;
+        hashes.push_back(h);
+      end
+    end
+  endfunction
+
+  // Retain hashes by unions whose theta item is the maximum, so no rebuild starts
+  function automatic void retain(int group, logic [63:0] hashes[$]);
+    logic [63:0] chunk[$];
+    for (int i = 0; i < hashes.size(); i += 31) begin
+      chunk = hashes[i:((i + 30 < hashes.size()) ? i + 30 : hashes.size() - 1)];
+      send_union(group, THETA_MAX, chunk);
+    end
+  endfunction
+
+  function automatic void clear_groups(int targets[$]);
+    foreach (targets[i])
+      send_config(targets[i], CMD_CLEAR, 0);
+  endfunction
+
+  // A reply must hold the given theta and exactly the given multiset of hashes
+  function automatic void check_exact(string label, Reply reply, logic [63:0] theta, logic [63:0] hashes[$]);
+    int want[logic [63:0]];
+    int got[logic [63:0]];
+    if (reply == null) begin
+      fail({label, ": no complete reply"});
+      return;
+    end
+    if (reply.items.size() == 0 || reply.items[0] != theta)
+      fail($sformatf("%s: theta %h, expected %h", label, reply.items.size() > 0 ? reply.items[0] : ALL_ONES, theta));
+    if (reply.items.size() != hashes.size() + 1)
+      fail($sformatf("%s: %0d items with theta, expected %0d", label, reply.items.size(), hashes.size() + 1));
+    foreach (hashes[i])
+      want[hashes[i]] = want.exists(hashes[i]) ? want[hashes[i]] + 1 : 1;
+    for (int i = 1; i < reply.items.size(); i++)
+      got[reply.items[i]] = got.exists(reply.items[i]) ? got[reply.items[i]] + 1 : 1;
+    foreach (want[h])
+      if (!got.exists(h) || got[h] != want[h])
+        fail($sformatf("%s: %h returned %0d times, expected %0d", label, h, got.exists(h) ? got[h] : 0, want[h]));
+    foreach (got[h])
+      if (!want.exists(h))
+        fail($sformatf("%s: %h returned, not expected", label, h));
+    info($sformatf("%s: %0d items, theta %h", label, reply.items.size(), reply.items.size() > 0 ? reply.items[0] : ALL_ONES));
+  endfunction
+
+  // A dump must hold every given hash
+  function automatic void check_holds(string label, Reply reply, logic [63:0] hashes[$]);
+    bit seen[logic [63:0]];
+    if (reply == null) begin
+      fail({label, ": no complete dump"});
+      return;
+    end
+    for (int i = 1; i < reply.items.size(); i++)
+      seen[reply.items[i]] = 1;
+    foreach (hashes[i])
+      if (!seen.exists(hashes[i]))
+        fail($sformatf("%s: %h is missing from the dump of %0d hashes", label, hashes[i], reply.items.size() - 1));
+  endfunction
+
+  // The status count must equal the hashes that the dump returned
+  function automatic void check_count(string label, Reply status, Reply dump);
+    if (status == null || dump == null) begin
+      fail({label, ": status or dump reply missing"});
+      return;
+    end
+    if (int'(status.items[1][10:0]) != dump.items.size() - 1)
+      fail($sformatf("%s: status count %0d, the dump holds %0d hashes", label, status.items[1][10:0], dump.items.size() - 1));
+    else
+      info($sformatf("%s: count %0d equals the dump", label, status.items[1][10:0]));
+  endfunction
+
+  // Hold the egress link in the middle of a dump of group 23, so that no credit reaches the block
+  task automatic stall_egress();
+    push(dump_packet(23));
+    hold_egress(1);
+  endtask
+
+  task automatic wait_rise(string label, int slice, int limit);
+    int waited;
+    waited = 0;
+    while (rises[slice] == rises_noted[slice]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: slice %0d started no rebuild in %0d cycles", label, slice, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the core side is idle and every reply is in, within a bound
+  task automatic wait_idle_within(string label, int limit);
+    int waited;
+    int stable;
+    waited = 0;
+    stable = 0;
+    while (stable < 16) begin
+      @(posedge core_clk);
+      waited++;
+      stable = (stat_busy === 1'b0 && !link_busy() && mandatory_pending() == 0) ? stable + 1 : 0;
+      if (waited > limit) begin
+        fail($sformatf("%s: stat_busy %b and %0d replies outstanding after %0d core cycles", label, stat_busy, mandatory_pending(), limit));
+        return;
+      end
+    end
+    info($sformatf("%s: idle after %0d core cycles", label, waited - 16));
+  endtask
+
+  // Queue 1 and 5: a rebuild at 960 with the newest, smallest hashes still probing, looked up at once
+  task automatic review_late_cancel(bit more_behind);
+    logic [63:0] chain;
+    logic [63:0] base[$];
+    logic [63:0] chained[$];
+    logic [63:0] newest[$];
+    logic [63:0] extra[$];
+    logic [63:0] expected[$];
+    string label;
+    label = more_behind ? "review queue 5" : "review queue 1";
+
+    info($sformatf("%s: group 0 to 952 hashes, 64 of them on one probe sequence", label));
+    clear_groups({0});
+    wait_quiet({label, " clear"});
+    chain = random64() & CHAIN_MASK;
+    fresh_hashes(0, 888, LOW_BOUND, HIGH_BOUND, 0, 0, base);
+    fresh_hashes(0, 64, LOW_BOUND, HIGH_BOUND, CHAIN_MASK, chain, chained);
+    foreach (chained[i])
+      base.push_back(chained[i]);
+    retain(0, base);
+    wait_quiet({label, " fill"});
+
+    info($sformatf("%s: 8 new smallest hashes on that sequence, then at once an intersect of them%s", label,
+                   more_behind ? " and 64 more new hashes" : ""));
+    fresh_hashes(0, 8, 64'h1, LOW_BOUND, CHAIN_MASK, chain, newest);
+    watched.delete();
+    watch[0] = 1;
+    note_rises();
+    send_union(0, THETA_MAX, newest);
+    push(item_packet(OP_INTERSECT, 0, newest));
+    if (more_behind) begin
+      fresh_hashes(0, 64, 64'h1, LOW_BOUND, 0, 0, extra);
+      foreach (extra[i])
+        if (extra[i] inside {newest})
+          extra[i] = extra[i] ^ 64'h100_0000;
+      send_union(0, THETA_MAX, extra);
+    end
+    wait_sent();
+    wait_idle_within(label, 5000);
+    send_config(0, CMD_STATUS, 0);
+    push(dump_packet(0));
+    wait_quiet(label);
+    watch[0] = 0;
+    if (rises[0] == rises_noted[0])
+      fail($sformatf("%s: no rebuild at 960 hashes", label));
+
+    check_exact({label, " intersect"}, watched_reply(KIND_INTERSECT, 0), watched_reply(KIND_INTERSECT, 0) != null ?
+                watched_reply(KIND_INTERSECT, 0).items[0] : THETA_MAX, newest);
+    expected = newest;
+    foreach (extra[i])
+      expected.push_back(extra[i]);
+    check_holds({label, " dump"}, watched_reply(KIND_DUMP, 0), expected);
+    check_count(label, watched_reply(KIND_STATUS, 0), watched_reply(KIND_DUMP, 0));
+  endtask
+
+  // Queue 2: a move with long inserts while lookups of another group of the slice arrive
+  task automatic review_move_credits();
+    logic [63:0] chain;
+    logic [63:0] hits[$];
+    logic [63:0] fill[$];
+    logic [63:0] chained[$];
+    logic [63:0] last[$];
+    string label;
+
+    info("review queue 2: group 1 holds 32 hashes");
+    clear_groups({0, 1});
+    fresh_hashes(1, 32, LOW_BOUND, HIGH_BOUND, 0, 0, hits);
+    retain(1, hits);
+    wait_quiet("review queue 2 fill");
+
+    for (int delay = 360; delay <= 460; delay += 10) begin
+      label = $sformatf("review queue 2, intersect %0d cycles after the rise", delay);
+      clear_groups({0});
+      wait_quiet({label, " clear"});
+      chain = random64() & CHAIN_MASK;
+      fresh_hashes(0, 16, 64'h1, LOW_BOUND, CHAIN_MASK, chain, chained);
+      fresh_hashes(0, REBUILD_COUNT - 17, LOW_BOUND, HIGH_BOUND, 0, 0, fill);
+      foreach (chained[i])
+        fill.push_back(chained[i]);
+      retain(0, fill);
+      wait_quiet({label, " fill"});
+      fresh_hashes(0, 1, LOW_BOUND, HIGH_BOUND, 0, 0, last);
+      note_rises();
+      send_union(0, THETA_MAX, last);
+      wait_rise(label, 0, 4000);
+      repeat (delay) @(posedge core_clk);
+      watched.delete();
+      watch[1] = 1;
+      push(item_packet(OP_INTERSECT, 1, hits));
+      push(item_packet(OP_INTERSECT, 1, hits));
+      wait_quiet(label);
+      watch[1] = 0;
+      check_exact({label, ", first reply"}, watched_reply(KIND_INTERSECT, 1, 0), THETA_MAX, hits);
+      check_exact({label, ", second reply"}, watched_reply(KIND_INTERSECT, 1, 1), THETA_MAX, hits);
+    end
+  endtask
+
+  // Queue 3: rebuild time with intersect traffic to another group of the slice
+  task automatic review_rebuild_traffic();
+    logic [63:0] keys[$];
+    logic [63:0] held[$];
+    logic [63:0] misses[$];
+    logic [63:0] hits[$];
+    string label;
+
+    info("review queue 3: group 1 to 940 hashes");
+    clear_groups({0, 1});
+    fresh_hashes(1, 940, LOW_BOUND, HIGH_BOUND, 0, 0, held);
+    retain(1, held);
+    wait_quiet("review queue 3 fill");
+
+    for (int variant = 0; variant < 2; variant++) begin
+      label = variant == 0 ? "review queue 3, 256 flits of misses" : "review queue 3, 8-flit packets of hits";
+      clear_groups({0});
+      new_keys(REBUILD_COUNT - 1, keys);
+      send_items(OP_UPDATE, 0, keys);
+      wait_quiet({label, " fill"});
+      note_rises();
+      send_updates(0, 1);
+      wait_rise(label, 0, 4000);
+      if (variant == 0) begin
+        fresh_hashes(1, 1024, LOW_BOUND, HIGH_BOUND, 0, 0, misses);
+        push(item_packet(OP_INTERSECT, 1, misses));
+      end else begin
+        hits = held[0:31];
+        repeat (16)
+          push(item_packet(OP_INTERSECT, 1, hits));
+      end
+      wait_quiet(label);
+      info($sformatf("%s: stat_rebuild high for %0d core cycles", label, last_rebuild_high[0]));
+      if (last_rebuild_high[0] > REBUILD_GOAL)
+        fail($sformatf("%s: rebuild took %0d core cycles, at most %0d allowed", label, last_rebuild_high[0], REBUILD_GOAL));
+    end
+  endtask
+
+  // Queue 6: a clear right behind queued lookups, then a core reset with lookups waiting
+  task automatic review_queue_clear_reset();
+    logic [63:0] loaded[$];
+    logic [63:0] misses[$];
+    logic [63:0] hits[$];
+    logic [63:0] probe[$];
+
+    info("review queue 6: group 11 to 900 hashes, group 10 to 32");
+    clear_groups({10, 11});
+    fresh_hashes(11, 900, LOW_BOUND, HIGH_BOUND, 0, 0, loaded);
+    retain(11, loaded);
+    fresh_hashes(10, 32, LOW_BOUND, HIGH_BOUND, 0, 0, hits);
+    retain(10, hits);
+    wait_quiet("review queue 6 fill");
+
+    info("review queue 6: misses of group 11, hits of group 10, then at once a clear of group 10");
+    fresh_hashes(11, 32, LOW_BOUND, HIGH_BOUND, 0, 0, misses);
+    watched.delete();
+    watch[10] = 1;
+    push(item_packet(OP_INTERSECT, 11, misses));
+    push(item_packet(OP_INTERSECT, 10, hits));
+    send_config(10, CMD_CLEAR, 0);
+    push(item_packet(OP_INTERSECT, 10, hits));
+    wait_quiet("review queue 6 clear");
+    check_exact("review queue 6, hits before the clear", watched_reply(KIND_INTERSECT, 10, 0), THETA_MAX, hits);
+    check_exact("review queue 6, lookups after the clear", watched_reply(KIND_INTERSECT, 10, 1), THETA_MAX, probe);
+
+    info("review queue 6: core reset of 32 cycles while the lookups wait, then 4 lookups in group 10");
+    retain(10, hits);
+    wait_quiet("review queue 6 refill");
+    for (int i = 0; i < 8; i++) begin
+      push(item_packet(OP_INTERSECT, 11, misses));
+      push(item_packet(OP_INTERSECT, 10, hits));
+    end
+    wait (flits_accepted > 0 && normal_packets.size() < 12);
+    repeat (40) @(posedge core_clk);
+    core_reset_now(RESET_CYCLES);
+    wait_ready();
+    wait_quiet("review queue 6 reset");
+    watched.delete();
+    probe = hits[0:3];
+    push(item_packet(OP_INTERSECT, 10, probe));
+    wait_quiet("review queue 6 after the reset");
+    probe.delete();
+    check_exact("review queue 6, lookups after the reset", watched_reply(KIND_INTERSECT, 10, 0), THETA_MAX, probe);
+    watch[10] = 0;
+  endtask
+
+  // Lookups right behind inserts of the same hashes in the same group
+  task automatic review_lookup_behind_insert();
+    logic [63:0] loaded[$];
+    logic [63:0] keys[$];
+    logic [63:0] hashes[$];
+    logic [63:0] backwards[$];
+    logic [63:0] busy_keys[$];
+
+    info("review lookup behind insert: group 6 to 800 hashes for long inserts beside group 7");
+    clear_groups({6, 7});
+    fresh_hashes(6, 800, LOW_BOUND, HIGH_BOUND, 0, 0, loaded);
+    retain(6, loaded);
+    wait_quiet("review lookup behind insert fill");
+
+    watched.delete();
+    watch[7] = 1;
+    for (int round = 0; round < 16; round++) begin
+      new_keys(8, busy_keys);
+      new_keys(32, keys);
+      backwards.delete();
+      foreach (keys[i])
+        backwards.push_front(key_hash(7, keys[i]));
+      push(item_packet(OP_UPDATE, 6, busy_keys));
+      if (round % 2 == 0) begin
+        push(item_packet(OP_UPDATE, 7, keys));
+      end else begin
+        hashes = backwards;
+        send_union(7, THETA_MAX, hashes);
+      end
+      push(item_packet(OP_INTERSECT, 7, backwards));
+      wait_sent();
+      wait_quiet($sformatf("review lookup behind insert, round %0d", round));
+      check_exact($sformatf("review lookup behind insert, round %0d", round), watched_reply(KIND_INTERSECT, 7, round),
+                  THETA_MAX, backwards);
+    end
+    watch[7] = 0;
+  endtask
+
+  // The core reset of the last case clears every group
+  task automatic run_review_queue();
+    review_late_cancel(0);
+    review_late_cancel(1);
+    review_lookup_behind_insert();
+    review_queue_clear_reset();
+  endtask
+
+  task automatic run_review_rebuild();
+    review_rebuild_traffic();
+    review_move_credits();
+  endtask
+
+  // Overlap 1: a union to group 4 behind an overlapped intersect, with the egress held
+  task automatic review_union_behind_overlap();
+    logic [63:0] kept[$];
+    logic [63:0] lookups[$];
+    logic [63:0] miss[$];
+    logic [63:0] low[$];
+    logic [63:0] none[$];
+    logic [63:0] union_theta;
+    Reply status;
+
+    info("review overlap 1: 70 hashes in group 3, intersects of groups 3 and 4 and a union to group 4 with the egress held");
+    clear_groups({3, 4});
+    fresh_hashes(3, 70, LOW_BOUND, HIGH_BOUND, 0, 0, kept);
+    retain(3, kept);
+    wait_quiet("review overlap 1 fill");
+    union_theta = 64'h0000_1000_0000_0000;
+    lookups = kept[0:59];
+    fresh_hashes(4, 1, LOW_BOUND, HIGH_BOUND, 0, 0, miss);
+    fresh_hashes(4, 1, 64'h1, union_theta, 0, 0, low);
+
+    watched.delete();
+    watch[3] = 1;
+    watch[4] = 1;
+    stall_egress();
+    push(item_packet(OP_INTERSECT, 3, lookups));
+    push(item_packet(OP_INTERSECT, 4, miss));
+    send_union(4, union_theta, low);
+    wait_sent();
+    repeat (300) @(posedge noc_clk);
+    tx_hold = 0;
+    send_config(4, CMD_STATUS, 0);
+    wait_quiet("review overlap 1");
+    watch[3] = 0;
+    watch[4] = 0;
+    check_exact("review overlap 1, reply M", watched_reply(KIND_INTERSECT, 3), THETA_MAX, lookups);
+    check_exact("review overlap 1, reply N", watched_reply(KIND_INTERSECT, 4), THETA_MAX, none);
+    status = watched_reply(KIND_STATUS, 4);
+    if (status == null)
+      fail("review overlap 1: no status reply of group 4");
+    else if (status.items[0] != union_theta)
+      fail($sformatf("review overlap 1: status theta %h, expected the union theta %h", status.items[0], union_theta));
+  endtask
+
+  // Overlap 2: two overlapped intersects with disjoint hashes through the wait queue
+  task automatic review_queue_epoch();
+    logic [63:0] first[$];
+    logic [63:0] second[$];
+
+    info("review overlap 2: 32 hashes in group 3, 16 in group 4, both looked up with the egress held");
+    clear_groups({3, 4});
+    fresh_hashes(3, 32, LOW_BOUND, HIGH_BOUND, 0, 0, first);
+    fresh_hashes(4, 16, LOW_BOUND, HIGH_BOUND, 0, 0, second);
+    retain(3, first);
+    retain(4, second);
+    wait_quiet("review overlap 2 fill");
+
+    watched.delete();
+    watch[3] = 1;
+    watch[4] = 1;
+    stall_egress();
+    push(item_packet(OP_INTERSECT, 3, first));
+    push(item_packet(OP_INTERSECT, 4, second));
+    wait_sent();
+    repeat (200) @(posedge noc_clk);
+    tx_hold = 0;
+    wait_quiet("review overlap 2");
+    watch[3] = 0;
+    watch[4] = 0;
+    check_exact("review overlap 2, reply N", watched_reply(KIND_INTERSECT, 3), THETA_MAX, first);
+    check_exact("review overlap 2, reply N+1", watched_reply(KIND_INTERSECT, 4), THETA_MAX, second);
+  endtask
+
+  // Overlap 3: an intersect cut by a noc reset after each of its first three data flits
+  task automatic review_cut_intersect();
+    logic [63:0] kept[$];
+    logic [63:0] others[$];
+    logic [63:0] items[$];
+    logic [63:0] probe[$];
+    logic [63:0] four[$];
+    longint start;
+    bit done;
+
+    info("review overlap 3: 8 hashes in group 3, 2 in group 4");
+    clear_groups({3, 4});
+    fresh_hashes(3, 8, LOW_BOUND, HIGH_BOUND, 0, 0, kept);
+    fresh_hashes(4, 2, LOW_BOUND, HIGH_BOUND, 0, 0, probe);
+    retain(3, kept);
+    retain(4, probe);
+    wait_quiet("review overlap 3 fill");
+    fresh_hashes(3, 8, LOW_BOUND, HIGH_BOUND, 0, 0, others);
+    for (int i = 0; i < 8; i++) begin
+      items.push_back(kept[i]);
+      items.push_back(others[i]);
+    end
+    four = {probe[0], others[0], probe[1], others[1]};
+
+    for (int cut = 1; cut <= 3; cut++) begin
+      info($sformatf("review overlap 3: intersect of 4 data flits to group 3, noc reset after data flit %0d", cut));
+      wait_sent();
+      start = flits_accepted;
+      push(item_packet(OP_INTERSECT, 3, items));
+      while (flits_accepted < start + 1 + cut)
+        @(posedge noc_clk);
+      noc_reset(RESET_CYCLES, null);
+      watched.delete();
+      watch[3] = 1;
+      watch[4] = 1;
+      push(item_packet(OP_INTERSECT, 4, four));
+      push(dump_packet(3));
+      wait_idle_within($sformatf("review overlap 3, cut after flit %0d", cut), 2000);
+      wait_quiet($sformatf("review overlap 3, cut after flit %0d", cut));
+      watch[3] = 0;
+      watch[4] = 0;
+      check_exact($sformatf("review overlap 3, cut after flit %0d, group 4 reply", cut), watched_reply(KIND_INTERSECT, 4),
+                  THETA_MAX, probe);
+      check_exact($sformatf("review overlap 3, cut after flit %0d, dump", cut), watched_reply(KIND_DUMP, 3), THETA_MAX, kept);
+    end
+  endtask
+
+  // Overlap 4: the theta of reply N+1 against the reread phase of its waiting lookups
+  task automatic review_theta_cycle();
+    logic [63:0] first[$];
+    logic [63:0] second[$];
+    string label;
+
+    info("review overlap 4: 8 hashes in group 3, 4 in group 4");
+    clear_groups({3, 4});
+    fresh_hashes(3, 8, LOW_BOUND, HIGH_BOUND, 0, 0, first);
+    fresh_hashes(4, 4, LOW_BOUND, HIGH_BOUND, 0, 0, second);
+    retain(3, first);
+    retain(4, second);
+    wait_quiet("review overlap 4 fill");
+
+    for (int delay = 0; delay < 8; delay++) begin
+      label = $sformatf("review overlap 4, release %0d cycles later", delay);
+      watched.delete();
+      watch[3] = 1;
+      watch[4] = 1;
+      stall_egress();
+      push(item_packet(OP_INTERSECT, 3, first));
+      push(item_packet(OP_INTERSECT, 4, second));
+      wait_sent();
+      repeat (100 + delay) @(posedge noc_clk);
+      tx_hold = 0;
+      wait_quiet(label);
+      watch[3] = 0;
+      watch[4] = 0;
+      check_exact({label, ", reply N"}, watched_reply(KIND_INTERSECT, 3), THETA_MAX, first);
+      check_exact({label, ", reply N+1"}, watched_reply(KIND_INTERSECT, 4), THETA_MAX, second);
+    end
+  endtask
+
+  // Overlap 5: lookups of the next reply reading bank 0 beside the last lookup of the open one
+  function automatic bit bank_zero_word(logic [63:0] h, ref bit words[int]);
+    logic [4:0] reversed;
+    logic [9:0] slot;
+    reversed = {h[0], h[1], h[2], h[3], h[4]};
+    slot = {h[9:5] ^ reversed, h[4:0]};
+    if (slot[1:0] != 0 || words.exists(int'(slot[9:3])))
+      return 0;
+    words[int'(slot[9:3])] = 1;
+    return 1;
+  endfunction
+
+  function automatic void bank_zero_hashes(int group, int count, ref logic [63:0] hashes[$]);
+    logic [63:0] h;
+    bit words[int];
+    hashes.delete();
+    while (hashes.size() < count) begin
+      h = LOW_BOUND + (random64() >> 1) % (HIGH_BOUND - LOW_BOUND);
+      if (!groups[group].offered.exists(h[62:0]) && bank_zero_word(h, words))
+        hashes.push_back(h);
+    end
+  endfunction
+
+  task automatic review_bank_starve();
+    logic [63:0] kept[$];
+    logic [63:0] first[$];
+    logic [63:0] second[$];
+    longint released;
+    int waited;
+    bit granting;
+    string label;
+
+    info("review overlap 5: 70 hashes of group 3 in distinct words of bank 0");
+    clear_groups({3});
+    bank_zero_hashes(3, 70, kept);
+    retain(3, kept);
+    wait_quiet("review overlap 5 fill");
+    second = kept[63:69];
+
+    for (int count = 56; count <= 63; count++) begin
+      label = $sformatf("review overlap 5, reply N of %0d lookups", count);
+      first = kept[0:count - 1];
+      watched.delete();
+      watch[3] = 1;
+      stall_egress();
+      push(item_packet(OP_INTERSECT, 3, first));
+      push(item_packet(OP_INTERSECT, 3, second));
+      wait_sent();
+      repeat (100) @(posedge noc_clk);
+
+      // Return one credit every two noc cycles until both replies are in
+      granting = 1;
+      released = core_cycle;
+      fork
+        while (granting) begin
+          tx_grants++;
+          repeat (2) @(posedge noc_clk);
+        end
+        begin
+          waited = 0;
+          while (watched_reply(KIND_INTERSECT, 3, 0) == null && waited <= 400) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          if (waited > 400)
+            fail($sformatf("%s: no end of reply N within 400 core cycles of the first credit", label));
+          else
+            info($sformatf("%s: end of reply N %0d core cycles after the first credit", label, waited));
+          while (watched_reply(KIND_INTERSECT, 3, 1) == null && waited <= 4000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          granting = 0;
+        end
+      join
+      tx_hold = 0;
+      wait_quiet(label);
+      watch[3] = 0;
+      check_exact({label, ", reply N"}, watched_reply(KIND_INTERSECT, 3, 0), THETA_MAX, first);
+      check_exact({label, ", reply N+1"}, watched_reply(KIND_INTERSECT, 3, 1), THETA_MAX, second);
+    end
+  endtask
+
+  // Overlap 8 and 9: one-item intersects back to back, and repeated lookups across two replies
+  task automatic review_short_replies();
+    logic [63:0] a[$];
+    logic [63:0] b[$];
+    logic [63:0] g[$];
+    logic [63:0] h[$];
+    logic [63:0] twice[$];
+    logic [63:0] both[$];
+    logic [63:0] gh[$];
+
+    info("review overlap 8: 50 pairs of one-item intersects to groups 3 and 4, twice");
+    clear_groups({3, 4});
+    fresh_hashes(3, 1, LOW_BOUND, HIGH_BOUND, 0, 0, a);
+    fresh_hashes(4, 1, LOW_BOUND, HIGH_BOUND, 0, 0, b);
+    retain(3, a);
+    retain(4, b);
+    wait_quiet("review overlap 8 fill");
+    for (int pass = 0; pass < 2; pass++) begin
+      tx_stall = pass == 1;
+      watched.delete();
+      watch[3] = 1;
+      watch[4] = 1;
+      for (int i = 0; i < 50; i++) begin
+        push(item_packet(OP_INTERSECT, 3, a));
+        push(item_packet(OP_INTERSECT, 4, b));
+      end
+      wait_quiet("review overlap 8");
+      for (int i = 0; i < 50; i++) begin
+        check_exact($sformatf("review overlap 8 pass %0d, group 3 reply %0d", pass, i), watched_reply(KIND_INTERSECT, 3, i), THETA_MAX, a);
+        check_exact($sformatf("review overlap 8 pass %0d, group 4 reply %0d", pass, i), watched_reply(KIND_INTERSECT, 4, i), THETA_MAX, b);
+      end
+    end
+    tx_stall = 0;
+    watch[4] = 0;
+
+    info("review overlap 9: G retained, H not, then [G, G, H, H], [G] and [G, H] back to back");
+    clear_groups({3});
+    fresh_hashes(3, 1, LOW_BOUND, HIGH_BOUND, 0, 0, g);
+    fresh_hashes(3, 1, LOW_BOUND, HIGH_BOUND, 0, 0, h);
+    retain(3, g);
+    wait_quiet("review overlap 9 fill");
+    watched.delete();
+    twice = {g[0], g[0], h[0], h[0]};
+    both = {g[0], g[0]};
+    gh = {g[0], h[0]};
+    push(item_packet(OP_INTERSECT, 3, twice));
+    push(item_packet(OP_INTERSECT, 3, g));
+    push(item_packet(OP_INTERSECT, 3, gh));
+    wait_quiet("review overlap 9");
+    watch[3] = 0;
+    check_exact("review overlap 9, [G, G, H, H]", watched_reply(KIND_INTERSECT, 3, 0), THETA_MAX, both);
+    check_exact("review overlap 9, [G]", watched_reply(KIND_INTERSECT, 3, 1), THETA_MAX, g);
+    check_exact("review overlap 9, [G, H]", watched_reply(KIND_INTERSECT, 3, 2), THETA_MAX, g);
+  endtask
+
+  // Overlap 7: random traffic on slice 1 with the egress credits withheld at random
+  task automatic review_random_mix(int packets);
+    logic [63:0] items[$];
+    logic [63:0] known[$];
+    logic [63:0] keys[$];
+    int group;
+    int choice;
+    int size;
+    bit mixing;
+
+    info($sformatf("review overlap 7: %0d random packets to groups 3 to 5, egress credits withheld at random", packets));
+    clear_groups({3, 4, 5});
+    wait_quiet("review overlap 7 clear");
+    mixing = 1;
+    fork
+      while (mixing) begin
+        repeat (random_below(300)) @(posedge noc_clk);
+        tx_hold = 1;
+        tx_grants = 0;
+        repeat (random_below(300)) @(posedge noc_clk);
+        tx_hold = 0;
+      end
+      begin
+        for (int p = 0; p < packets; p++) begin
+          group = 3 + random_below(3);
+          choice = random_below(100);
+          if (groups[group].offered.size() > 700) begin
+            send_config(group, CMD_CLEAR, 0);
+          end else if (choice < 45) begin
+            size = 1 + random_below(40);
+            known_hashes(group, size, known);
+            items.delete();
+            for (int i = 0; i < size; i++)
+              items.push_back((known.size() > 0 && random_below(3) != 0) ? known[random_below(known.size())] : random64() >> 1);
+            push(item_packet(OP_INTERSECT, group, items));
+          end else if (choice < 65) begin
+            new_keys(1 + random_below(32), keys);
+            push(item_packet(OP_UPDATE, group, keys));
+          end else if (choice < 75) begin
+            fresh_hashes(group, 1 + random_below(30), LOW_BOUND, HIGH_BOUND, 0, 0, items);
+            send_union(group, THETA_MAX, items);
+          end else if (choice < 85) begin
+            send_config(group, CMD_STATUS, 0);
+          end else if (choice < 95) begin
+            push(dump_packet(group));
+          end else begin
+            send_config(group, CMD_CLEAR, 0);
+          end
+          while (normal_packets.size() > 8)
+            @(posedge noc_clk);
+        end
+        wait_sent();
+        mixing = 0;
+      end
+    join
+    tx_hold = 0;
+    wait_quiet("review overlap 7");
+  endtask
+
+  task automatic run_review_overlap();
+    info("review: group 23 to 100 hashes, whose dump holds the egress link");
+    clear_groups({23});
+    send_updates(23, 100);
+    wait_quiet("review egress fill");
+    review_union_behind_overlap();
+    review_queue_epoch();
+    review_theta_cycle();
+    review_bank_starve();
+    review_cut_intersect();
+    review_short_replies();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   task automatic finish_run();
@@ -3236,7 +3961,7 @@ module tse_engine_tb;
 
     // Give the directed runs a watchdog near their length, since a lost event would otherwise run for minutes
     if (!$test$plusargs("max_cycles=") && test_name inside {"near_theta", "rebuild_time", "union_at_960", "status_backlog", "dump_rebuild", "intersect_count", "intersect_rate",
-        "reset_overlap", "reply_noc_reset", "reply_core_reset", "credit_fifo"})
+        "reset_overlap", "reply_noc_reset", "reply_core_reset", "credit_fifo", "review_queue", "review_overlap", "review_rebuild", "review_random"})
       max_core_cycles = 200000;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     foreach (test_name[i])
@@ -3294,7 +4019,10 @@ module tse_engine_tb;
         run_union();
         run_union_at_960();
       end
-      "probes_busy": run_probes_busy();
+      "probes_busy": begin
+        run_probes_busy();
+        run_review_queue();
+      end
       "three_rebuild": begin
         run_three_rebuild();
 
@@ -3311,6 +4039,7 @@ module tse_engine_tb;
         run_case("self_intersect");
         info($sformatf("INFO intersect_items_per_kcycle %0d", rate(mark_items[2] - mark_items[1], marks[2] - marks[1])));
         run_intersect_count();
+        run_review_overlap();
       end
       "malformed": run_case("malformed");
       "config": begin
@@ -3333,6 +4062,10 @@ module tse_engine_tb;
       "reply_noc_reset": run_reply_noc_reset();
       "reply_core_reset": run_reply_core_reset();
       "credit_fifo": run_credit_fifo();
+      "review_queue": run_review_queue();
+      "review_overlap": run_review_overlap();
+      "review_rebuild": run_review_rebuild();
+      "review_random": review_random_mix(400);
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet("end of run");
