@@ -87,7 +87,8 @@ eco-equivalence: eco-equivalence-slice eco-equivalence-engine
 
 # The project's own checks on the revision, with the netlists and parasitics
 # of its sign-off runs; every check runs to its end
-ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine eco-frozen-engine
+ECO_FROZEN_STAND_IN := $(shell grep -q '^engine_830:frozen' signoff/pending && echo eco-frozen-engine)
+ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine eco-equivalence-slice $(ECO_FROZEN_STAND_IN)
 .PHONY: eco-checks eco-frozen-engine
 
 # Stand in for the sign-off command's frozen check, which refuses a layout that

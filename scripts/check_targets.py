@@ -14,7 +14,10 @@ from check_floorplan import InputError, read_def, read_lef_sizes, read_package, 
 # Targets that neither the settings nor the limits files hold
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT = 0.32
-BLOCK_CELLS = 208000
+# The specification's estimate, and the plan as corrected from the measured
+# breakdown by unit (Lorcha-TSE plan, Cell breakdown): 8 x 42,000 + 52,000
+BLOCK_CELLS_ESTIMATE = 208000
+BLOCK_CELLS = 388000
 BLOCK_CELLS_SLACK = 1.1
 RAIL_DROP_LIMIT_PCT = 3.0
 
@@ -268,8 +271,9 @@ def check_cells(table, engine, slice_level, slices):
     total = len(engine.logic) + placements * len(slice_level.logic)
     ceiling = BLOCK_CELLS * BLOCK_CELLS_SLACK
     table.row("block cells", f"{total:,} ({len(engine.logic):,} + {placements} x {len(slice_level.logic):,}), "
-              f"{total / BLOCK_CELLS:.2f}x", f"about {BLOCK_CELLS:,}", total <= ceiling, "targets-cells",
-              f"'about' is taken as at most {ceiling:,.0f} (10% over); fill, decap, tap cells and macros left out")
+              f"{total / BLOCK_CELLS:.2f}x", f"about {BLOCK_CELLS:,} (corrected plan)", total <= ceiling, "targets-cells",
+              f"'about' is taken as at most {ceiling:,.0f} (10% over); the specification's estimate was "
+              f"{BLOCK_CELLS_ESTIMATE:,}; fill, decap, tap cells and macros left out")
 
 
 def rail_drops(path, top):

@@ -17,19 +17,21 @@ function: function-slice function-engine
 # since each engine run reads its slice's report; every step runs to its
 # end, and a failure is listed at the end
 SIGNOFF_FULL_CORES ?= 7
+# Each full run adds its figures to runs/signoff.csv, which its record check reads
+SIGNOFF_RECORD ?= --record
 .PHONY: signoff signoff-slice signoff-engine signoff-slice-830 signoff-engine-830 signoff-layouts signoff-slices signoff-engines
 signoff-slice: build/slice/final.gds
-	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
+	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
 
 signoff-engine: build/engine/final.gds
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine
+	$(SIGNOFF) run signoff/engine.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine
 
 # The 830 MHz revision, after the timing ECO of each level
 signoff-slice-830: eco-slice
-	$(SIGNOFF) run signoff/slice_830.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice-830
+	$(SIGNOFF) run signoff/slice_830.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice-830
 
 signoff-engine-830: eco-engine
-	$(SIGNOFF) run signoff/engine_830.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine-830
+	$(SIGNOFF) run signoff/engine_830.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_CORES) --out build/signoff/engine-830
 
 # Build every layout first, so that the runs side by side share no build step
 signoff-layouts: build/slice/final.gds build/engine/final.gds eco

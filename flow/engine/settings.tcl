@@ -88,10 +88,13 @@ set slice_register_lead 45
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
 set hold_margin 0
-# The sign-off run read up to 35 ps less hold on the scan inputs and up to
-# 0.09 ns more slew on long wires than the flow's own extraction
-set routed_hold_margin 35
-set design_repair_options {-slew_margin 25 -cap_margin 10}
+# On the branch-stitched tree the sign-off run reads hold within a few ps of
+# the flow, and a margin of 35 ps, set for the old tree's scan inputs, put
+# 15,000 hold buffers on shift paths. Sign-off read 0.38 ns of slew on a
+# 221 um net up a channel between slices where the flow read 0.17 ns, so slew
+# repair aims at 60% of the limit.
+set routed_hold_margin 20
+set design_repair_options {-slew_margin 40 -cap_margin 10}
 set repair_slew_target 250
 set slew_repair_constants {scan_en}
 set setup_repair_options -skip_last_gasp
