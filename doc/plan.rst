@@ -5,7 +5,8 @@ Lorcha-TSE keeps 24 theta sketches and runs update, union, intersect and dump
 on them at up to four items a cycle. It is built in ASAP7 as one engine top,
 ``tse_engine``, around eight placements of one hardened slice, ``tse_slice``.
 Each slice holds three groups, eight table SRAMs and one queue SRAM. The
-engine carries 72 SRAMs and about 208,000 placed cells. The base revision runs
+engine carries 72 SRAMs and about 390,000 placed cells, against a first
+estimate of about 208,000 (see `Cell breakdown`_). The base revision runs
 ``core_clk`` at 800 MHz. A timing ECO on the frozen database takes the second
 revision to 830 MHz.
 
@@ -31,13 +32,13 @@ Levels and names
      - ``tse_engine``
      - ``engine``
      - 1
-     - 16,000 (estimate, see `Cell and flop estimates`_)
+     - 52,000 (corrected, see `Cell breakdown`_)
      - none
    * - slice
      - ``tse_slice``
      - ``slice``
      - ``u_slice0`` to ``u_slice7``
-     - 24,000 (estimate)
+     - 42,000 (corrected)
      - eight ``fakeram_256x128``, one ``fakeregfile_64x64``
 
 The eight slice instances are written out by hand in ``tse_engine`` so that
@@ -1428,6 +1429,244 @@ its planned 24,000 cells before placement adds its buffers.
      - 20
    * - total
      - 9,434
+
+Cell breakdown
+~~~~~~~~~~~~~~
+
+The tables count the cells of each level by unit in the synthesised and the
+routed netlist of the release build (commit 9074c27, 8 threads), as
+``make cell-breakdown`` writes them. Fill, decap and tap cells and the macros
+are left out. A gate that synthesis names without its unit is counted in the
+unit of the cells that it drives.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - unit
+     - synthesised
+     - placed
+     - registers and clock gates
+     - clock tree
+     - hold buffers
+     - repair and port buffers
+   * - ``u_probe``
+     - 10,083
+     - 11,004
+     - 2,248
+     - 163
+     - 96
+     - 1,024
+   * - ``u_rebuild``
+     - 7,988
+     - 9,110
+     - 1,642
+     - 124
+     - 24
+     - 686
+   * - ``u_hash``
+     - 5,095
+     - 5,720
+     - 901
+     - 68
+     - 49
+     - 522
+   * - ``u_ingress``
+     - 4,225
+     - 4,645
+     - 2,416
+     - 90
+     - 102
+     - 248
+   * - ``g_bank[*]``
+     - 2,581
+     - 3,097
+     - 624
+     - 55
+     - 234
+     - 225
+   * - ``u_reader``
+     - 2,604
+     - 2,903
+     - 954
+     - 48
+     - 22
+     - 363
+   * - ``u_egress``
+     - 1,530
+     - 1,689
+     - 553
+     - 34
+     - 23
+     - 113
+   * - ``u_filter``
+     - 1,276
+     - 1,416
+     - 368
+     - 34
+     - 31
+     - 100
+   * - input registers
+     - 270
+     - 1,178
+     - 268
+     - 20
+     - 584
+     - 304
+   * - output registers
+     - 419
+     - 546
+     - 75
+     - 5
+     - 23
+     - 102
+   * - ``u_queue``
+     - 216
+     - 504
+     - 20
+     - 4
+     - 210
+     - 10
+   * - ``lookups_open``
+     - 65
+     - 70
+     - 12
+     - 1
+     - 2
+     - 2
+   * - pipeline count
+     - 25
+     - 25
+     - 5
+     - 0
+     - 0
+     - 0
+   * - total
+     - 36,399
+     - 41,907
+     - 10,086
+     - 646
+     - 1,400
+     - 3,699
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - unit
+     - synthesised
+     - placed
+     - registers and clock gates
+     - clock tree
+     - hold buffers
+     - repair and port buffers
+   * - ``u_collector``
+     - 9,018
+     - 18,409
+     - 7,245
+     - 1,606
+     - 3,978
+     - 3,219
+   * - ``u_ingress_fifo``
+     - 4,486
+     - 8,126
+     - 4,355
+     - 849
+     - 2,099
+     - 692
+   * - ``u_slice[*]``
+     - 458
+     - 7,407
+     - 0
+     - 46
+     - 0
+     - 6,915
+   * - ``u_egress_fifo``
+     - 4,665
+     - 6,634
+     - 2,179
+     - 249
+     - 784
+     - 903
+   * - ``u_dispatch``
+     - 2,765
+     - 3,660
+     - 338
+     - 71
+     - 192
+     - 601
+   * - ``u_noc_tx``
+     - 1,944
+     - 2,959
+     - 329
+     - 53
+     - 254
+     - 707
+   * - scan stages
+     - 528
+     - 2,854
+     - 352
+     - 87
+     - 903
+     - 1,336
+   * - ``u_spine_stage``
+     - 584
+     - 2,647
+     - 621
+     - 103
+     - 669
+     - 1,239
+   * - ``u_noc_rx``
+     - 398
+     - 2,315
+     - 298
+     - 53
+     - 1,375
+     - 488
+   * - ``u_status``
+     - 117
+     - 306
+     - 34
+     - 4
+     - 47
+     - 146
+   * - reset synchronisers
+     - 9
+     - 36
+     - 6
+     - 6
+     - 14
+     - 7
+   * - total
+     - 25,006
+     - 55,353
+     - 15,757
+     - 3,127
+     - 10,315
+     - 16,253
+
+The first plan of 24,000 cells a slice and 16,000 at the top came from a
+flop count of about 5,400 a slice and an average cell of 0.14 um2. Synthesis
+gives the slice 10,021 registers, with the lookup queue's 528, and 36,399
+cells, so the estimate was low by the flop count and by the logic that comes
+with it (about 2.6 cells a register). Placement, the clock tree and repair add
+15% to the slice, mostly repair buffers in the probe engine and hold buffers
+on the SRAM inputs and the input registers.
+
+The engine adds more, for three reasons that follow from its floorplan. Its
+24 item lanes reach all eight slices over up to 600 um, so the spine's buffer
+trees (``u_slice[*]``, about 6,900 cells) are wires and not logic. The core
+clock is copied into each branch of its trunk, so 880 clock gates and 3,127
+tree cells serve 14,877 registers. Hold buffers (10,315) sit mostly in the
+collector, the ingress FIFO and the link receiver, where registers of one
+branch feed registers of another or of the ``noc_clk`` tree, and on the scan
+paths between them.
+
+The plan is therefore corrected to 42,000 cells a slice (36,400 synthesised
+and 15% for placement) and 52,000 at the engine (25,000 synthesised, 7,000 of
+spine buffers, 4,000 of clock tree and 16,000 of hold and repair buffers at a
+die of 0.4 mm2), or 388,000 for the block against the first estimate of
+about 208,000. ``PROBES`` stays at 8, as the probes calibration run set it,
+and no function was removed. ``make check-targets`` compares the placed block
+with 388,000 and allows 10% over.
 
 Scan
 ----

@@ -1,5 +1,5 @@
 Engine: first clock tree and routed pass
-=======================================
+========================================
 
 This run took the engine of the frozen RTL (24,224 synthesised cells, 14,523
 registers; the last RTL change, which only renumbers bits of a slice

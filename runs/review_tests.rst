@@ -1,5 +1,5 @@
 Review tests: wait queue and reply overlap
-=========================================
+==========================================
 
 Two reviews of the plan questioned the probe wait queue (Lorcha-TSE plan,
 Probe credits) and the reply overlap with its one-bit epoch (Lorcha-TSE plan,

@@ -1,5 +1,5 @@
 Slice: first synthesis and placement of the complete RTL
-=======================================================
+========================================================
 
 The slice flow was first developed on a stand-in with the real ports and
 SRAM wrappers, then run on the complete RTL as it arrived. Every figure below

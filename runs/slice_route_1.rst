@@ -1,5 +1,5 @@
 Slice: first clock tree, routing and sign-off run
-================================================
+=================================================
 
 This run took the slice of commit 92c3eb4's RTL (43,155 synthesised cells) in
 the 177.12 x 213.84 um outline through the clock tree, repair at SS and FF,
