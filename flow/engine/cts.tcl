@@ -50,7 +50,7 @@ proc slice_insertion {library pin slew} {
 # Place a clock buffer at a point in microns and connect its input
 proc clock_buffer {name master input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
