@@ -207,6 +207,36 @@ ports can catch them:
      - ``item_key`` loaded in every cycle
      - the hash takes ``item_key`` only in the cycle after an issue (a scratch copy passes ``workload``, ``config``, ``union`` and ``self_intersect``)
 
+On the landed RTL
+-----------------
+
+The lookup queue and the reply overlap change the slice's draw. The CI trial
+on commit 6384747 scored the slice 27 of 30 and 18 of 20, and the engine 26
+of 30 and 15 of 20, with the engine's survivors as above. The slice's
+survivors were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, number
+     - mutant
+     - why no input catches it
+   * - 1
+     - ``!scan_busy`` taken out of ``lookups_go``
+     - the ingress takes no record while a dump reads its slots, so no lookup is waiting to issue during a scan
+   * - 13
+     - clock of record 2's gate inverted
+     - as slice 13 above
+   * - 17
+     - ``egr_end`` kept through reset
+     - as slice 17 above
+   * - 23
+     - ``walk_region`` written while ``move_busy`` holds the finish
+     - as slice 20 above
+   * - 98
+     - ``mode_rebuild`` written at a clear
+     - as slice 96 above
+
 Not checked
 -----------
 
