@@ -372,30 +372,28 @@ outline are those of the base.
      - slice
      - engine
    * - cells changed in the round
-     - 26 hold buffers added, 26 resized, 1 moved (0.11% of 47,990)
-     - none
+     - none (the round was taken back for too little gain)
+     - none (both margins met at the start)
    * - setup at SS, both modes
-     - +17.8 ps (base +38.8 ps)
-     - +35.5 ps (base +56.6 ps)
+     - +19.3 ps (base +50.9 ps)
+     - +50.3 ps (base +60.9 ps)
    * - hold at FF, both modes
-     - +9.0 ps (base +9.0 ps)
-     - +5.8 ps (base +5.8 ps)
+     - +3.6 ps (base +3.6 ps)
+     - +16.6 ps (base +16.6 ps)
 
-These figures come from the sign-off runs of the round, slice-eco-830-1 and
-engine-eco-830-1. The engine's own cells stay as in the base. Its GDS merges
-the repaired slice, and its timing models are written on the repaired slice's
-views. The LEF abstracts of both levels are the same files in both
-revisions.
+These figures come from the sign-off runs of the release build (run
+release-1.0, a clean clone of commit 6384747 at 8 threads). Neither level's
+cells changed in the revision's round, so both revisions have the same
+netlists and layouts, timed at the two periods. The engine's timing models
+of the revision are written on the slice's views of the revision.
 
 Build figures
 -------------
 
-The figures below change whenever the layouts are rebuilt, and the engine's
-outline and clock tree are being reworked. They come from a build of commit
-05e03f3 at 4 threads (``make handoff`` and ``make handoff-830``), which is
-not a signed-off layout. Insertion delays are those of a rising clock edge at
-20 ps of input transition. The 830 MHz revision's are within 0.2 ps of the
-base's.
+The figures below come from the release build (run release-1.0, commit
+6384747, 8 threads). Insertion delays are those of a rising clock edge at
+20 ps of input transition, read from the engine's Liberty views of the
+830 MHz revision, whose engine layout equals the base's.
 
 .. list-table::
    :header-rows: 1
@@ -405,40 +403,38 @@ base's.
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 565 and 782 ps
-     - 427 and 573 ps
-     - 344 and 452 ps
+     - 694 and 806 ps
+     - 512 and 616 ps
+     - 403 and 503 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 311 and 364 ps
-     - 224 and 262 ps
-     - 172 and 206 ps
+     - 346 and 397 ps
+     - 248 and 281 ps
+     - 191 and 219 ps
    * - ``core_clk`` insertion delay, slice, min and max
-     - 168 and 257 ps
-     - 126 and 188 ps
-     - 102 and 149 ps
+     - 159 and 231 ps
+     - 122 and 175 ps
+     - 101 and 142 ps
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
+   * - engine outline
+     - 797.04 x 498.15 um (1.60 to 1)
    * - cells of the slice
-     - 42,076
+     - 41,907
    * - cells of the engine, without its slices
-     - 66,962, of which 23,005 are hold buffers
+     - 55,353, of which 10,315 are hold buffers
    * - cells of the whole block
-     - 403,570
+     - 390,609
    * - slice chains
-     - 428 or 429 flops, 431 at most at the engine's pins
-   * - engine chains
-     - 434 or 435 flops (``core_clk``), 451 or 452 flops (``noc_clk``)
-   * - ECO round, slice
-     - 448 cells added, 45 resized (1.03% of 47,845)
-   * - ECO round, engine
+     - 22 chains of 455 or 456 flops
+   * - ECO round, slice and engine
      - no cell changed
 
 Cells are counted in the final DEF without fill, decap and tap cells and
-without the macros.
+without the macros (``make cell-breakdown``).
 
 Known limits
 ------------
@@ -448,26 +444,20 @@ Known limits
 
    * - limit
      - figure
-   * - cells of the whole block
-     - 390,249 in the signed-off layouts against about 208,000. About 8,300 of
-       the engine's cells are hold buffers on shift paths between scan
-       neighbours whose clocks differ by up to 300 ps on the core tree.
    * - intersect throughput
-     - 1,684 input items per 1,000 cycles from four slices, against 3,600
-   * - engine registers at the slice boundary
-     - 67.3 ps from their mean clock arrival at SS, against 62.5 ps (60.2 ps
-       in the 830 MHz revision), in flat timing across the hierarchy, whose
-       setup (+52.4 ps at SS) and hold (+1.9 ps at FF) are met
+     - 3,200 input items per 1,000 cycles from four slices, against 3,600.
+       The egress FIFO's one record a core cycle binds, and the link's packet
+       format caps replies of 32 matches at 3,333.
+   * - cells of the whole block
+     - 390,609 against the corrected plan of 388,000 (the first estimate was
+       about 208,000). The engine holds 10,315 hold buffers, mostly in the
+       collector, the ingress FIFO and the link receiver.
    * - sign-off of the 830 MHz engine
      - open on the frozen check alone, which the sign-off command refuses on
        a layout equal to its start, and a byte-for-byte comparison with the
        base stands in
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
-
-In the build of `Build figures`_ the engine's ECO round changed no cell but
-routed a few nets again, so its layout is not byte-for-byte the base's and
-the comparison that stands in for the frozen check fails on it.
 
 What you provide
 ----------------

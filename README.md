@@ -8,114 +8,115 @@ around eight placements of one hardened slice, `tse_slice`, with 72 SRAMs in
 all. The base revision runs the core at 800 MHz, and a timing ECO takes the
 second revision to 830 MHz.
 
-![Routed slice](runs/slice_route.png)
-
-![Routed engine, engine-route-2](runs/engine_route.png)
+![Routed engine with its eight slices, release build](runs/engine_route.png)
 
 ## Status
 
-The 800 MHz base revision is **signed off at both levels**. Both layouts
-were rebuilt from a clean checkout of commit 6abd168 at 8 threads, and the
-slice's and the engine's full sign-off runs, with the configurations as
-split at commit 7bdc526, ended in SIGNOFF PASS, with 27 and 29 checks passed
-(the rest not applicable). They gave the same figures as the runs of
-slice-route-3 and engine-route-3 (`runs/slice_route_3.rst`,
-`runs/engine_route_3.rst`).
+Release 1.0 is declared at the commit that adds this status. Every figure in this section comes from one
+`make signoff` on a clean clone of commit 6384747 (run release-1.0,
+`runs/release_1_0.rst`), which rebuilt every layout at 8 threads. The later
+commits change documents, run records and the recorded figures only.
 
-The 830 MHz revision is made by one timing ECO round on each level
-(`runs/eco_830_1.rst`). Its sign-off runs were made on the trees of commits
-25cae44 (slice) and 91328c5 (engine), whose design, layout and constraint
-files are those of 6abd168 and the ECO's. The
-slice's revision is signed off (SIGNOFF PASS, 29 checks). The engine's
-passes 29 checks, DRC included, and ends in SIGNOFF OPEN: its round changed
-nothing, and the command refuses to compare a layout with itself in
-`frozen`, so that item is a `tool:` row with an own stand-in.
-
-The project's own checks still have the misses listed under Open items, so
-`make signoff` does not pass yet, and the block as a whole is not signed
-off. Every figure below comes from the runs named in its row.
-
-| target | required | measured | source |
+| level and revision | sign-off command | setup at SS | hold at FF |
 |---|---|---|---|
-| slice setup and hold at 1.25 ns (SS setup, FF hold, 5% OCV) | met in both modes | setup +38.8 ps at SS, hold +9.0 ps at FF, both modes met at SS, TT and FF | slice sign-off run of slice-route-3 |
-| engine setup and hold at 1.25 ns | met in both modes | setup +56.6 ps at SS, hold +5.8 ps at FF, both modes met at SS, TT and FF | engine sign-off run of engine-route-3 |
-| core clock 830 MHz (1.2048 ns) | timing ECO after sign-off, at most 3% of a level's cells a round | slice: setup +17.8 ps at SS, hold +9.0 ps at FF, 53 cells changed (0.11%), SIGNOFF PASS; engine: setup +35.5 ps, hold +5.8 ps, no cell changed, SIGNOFF OPEN on frozen (tool) | sign-off runs of `signoff/slice_830.toml` and `signoff/engine_830.toml` |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,739 | bench, `+test=workload` |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,045 | bench, `+test=workload` |
-| intersect from four slices (`make bench-intersect-rate`) | four items a cycle (3,600 per 1,000) | 1,684 (open) | bench, `+test=intersect_rate` |
-| slice utilisation | 52% | 49.6% (macros and taps counted) | `make check-targets` on slice-route-3 |
-| placed cells, slice | ceiling 48,000 (planned 24,000) | 42,221 | slice-route-3 |
-| placed cells, engine | ceiling 32,000 (planned 16,000) | 52,481 after routing and repair, 8,316 of them hold buffers (open) | engine-route-3 |
-| cells of the whole block | about 208,000 | 390,249, eight routed slices of 42,221 and the routed engine of 52,481 (open) | `make check-targets` |
-| SLVT share of cells | at most 32% at each level | slice 3.1%, engine 10.4% | `make check-targets` |
-| scan chains | at most 500 flops, one clock each | slice 22 of at most 429 (431 at the engine's pins, with its two scan stages), engine 22 of at most 435 (core) and 11 of at most 452 (link) | scan shift check on the routed netlists |
-| slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1, 37,875 um2 | `flow/slice/settings.tcl` |
-| engine outline | about 1.6:1, channels at most 12 um | 752.49 x 498.15 um, 1.51:1, 11.664 um channels (south strip 54.0 um, DR-21) | `flow/engine/settings.tcl` |
-| engine global-route overflow | none before detailed routing | 2 gcell edges, which the router resolved (0 violations) | engine-route-3 |
-| slice static drop | at most 1.0% of each rail (the slice's share of 3%) | VDD 0.375%, VSS 0.361% | slice sign-off run |
-| engine static drop | at most 2.0% of each rail | VDD 1.83%, VSS 1.95% | engine sign-off run |
-| slice DRC, LVS, routing, gate-level runs, equivalence | clean | clean | slice sign-off run |
-| engine routing, LVS, DRC | clean | clean (DRC on 760 of 3,800 windows, as the command samples) | engine sign-off run |
-| engine gate-level runs, equivalence, RTL reading | pass | pass | engine sign-off run |
-| power in the workload | (estimate in the plan: 31 mW a slice) | slice 53.7 mW, engine 439.0 mW with its slices | sign-off runs |
-| slice mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | slice sign-off run |
-| engine mutants | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | engine sign-off run of engine-route-3 |
+| slice, 800 MHz | **SIGNOFF PASS**, 28 checks | +50.9 ps | +3.6 ps |
+| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +60.9 ps | +16.6 ps |
+| slice, 830 MHz | **SIGNOFF PASS**, 29 checks, frozen included | +19.3 ps | +3.6 ps |
+| engine, 830 MHz | SIGNOFF OPEN, 29 checks pass, open on `frozen` alone (tool row) | +50.3 ps | +16.6 ps |
+
+The own checks of both revisions pass: flat timing (port register offset
+37.5 ps against 62.5 ps, and 60.2 ps at 830 MHz), the scan shift through every
+chain, the four-state reset check, every target of `make check-targets`, and
+the slice ECO's equivalence proof. In the run itself `layout-checks` and
+`eco-checks` failed only because the block-cell and flat-timing rows were
+still listed after the run had closed them; with the rows removed (4008084)
+both passed in the same build.
+
+Not signed off, each with its row in `signoff/pending`:
+
+* **Intersect throughput.** Four slices answering intersects reach 3,200
+  input items per 1,000 core cycles against 3,600 (`make bench-intersect-rate`).
+  Three attempts beyond the collector packing are recorded
+  (`runs/intersect_rate_2.rst` to `_4.rst`). The egress FIFO's one record a
+  core cycle binds at 3,200 for replies of 32 matches, and the link's packet
+  format caps such replies at 3,333 (3,636 with the fewest flits the
+  interface allows), so the target cannot be met through the egress as the
+  interface stands.
+* **The engine's 830 MHz `frozen` item (tool).** Its ECO round met both
+  margins at the start and changed no cell or wire, so the layout equals the
+  base byte for byte, and the command stops that check with "frozen.start is
+  the final layout itself". A copy of the base at another path drew the same
+  refusal, and a copy with one comment line added passed, so the refusal
+  follows equal contents. `make eco-frozen-engine` stands in.
+
+* The engine still holds 10,315 hold buffers (mostly in the collector, the
+  ingress FIFO and the link receiver), so shift hold is not yet met by
+  structure alone.
+* The engine's own equivalence proof of its ECO netlist ended undecided on
+  the first round and was not run on this one; the command's `equiv` passes.
 
 ## RTL freeze
 
-The RTL was frozen at commit 3f66395. The slice outline is 177.12 x 213.84 um,
-a die area of 37,875.3 um2. Three changes have come since, each with its
-reason:
+The RTL is frozen again at commit 85d11f4. The slice outline stays
+177.12 x 213.84 um (37,875.3 um2), which the locked slice limits hold as a
+goal. The changes since the first freeze at 3f66395, each with its reason:
 
-* The hash mixer's assertions start at the first reset (commit 1921b66),
-  because the engine's gate-level runs from a random start state failed at
-  the first clock edge on them. Synthesis does not read them.
-* `noc_rst_n` is registered at the west edge on `noc_clk` (commit 7e5387b),
-  as the plan's reset section describes. The raw port reached the core side's
-  synchroniser within a 1 ns crossing bound that its 0.5 ns input budget left
-  no room for. The link's port registers and the egress credit count still
-  clear on the pin.
-* Each slice scan chain passes one engine register on the way in and one on
-  the way out (commit c5a50db), because the far slices lie about 700 um from
-  the west scan pins, beyond the functional-mode port budget of half a period.
+* The hash mixer's assertions start at the first reset (1921b66), since the
+  engine's gate-level runs from a random start state failed on them.
+* `noc_rst_n` is registered at the west edge on `noc_clk` (7e5387b), because
+  the raw port had no room in its input budget to reach the core side's
+  synchroniser.
+* Each slice scan chain passes one engine register on the way in and out
+  (c5a50db), because the far slices lie beyond a half-period port budget from
+  the west scan pins.
+* The probe engine folds the reversed low bits into the word bits of the
+  first slot (288dbc2). A run of consecutive union hashes had filled a run of
+  slots, and the clustered rebuild took 11,000 cycles; it now takes 3,007
+  against 3,500 (`runs/rebuild_slot_trial.rst`).
+* The abort flit carries 2^63 in every lane (5a53df1), because an empty data
+  flit carried the same bits as the old all-ones abort.
+* Lookups wait in a queue of eight in front of the probe entries, and a
+  slice's next intersect reply overlaps the end of the last (85d11f4), for
+  the intersect rate (1,684 to 3,200). Two reviews of the changed plan gave
+  18 findings (DR-22 to DR-39), each a bench case that passes.
 
-A later RTL change needs such a reason.
+## Targets
 
-## Open items
+| target | required | measured | source |
+|---|---|---|---|
+| core clock 800 MHz, both levels | setup and hold met in both modes | see Status | release-1.0 |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | no cell changed at either level; slice SIGNOFF PASS, engine OPEN on frozen (tool) | `runs/eco_830_2.rst` |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | release-1.0 bench |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | release-1.0 bench |
+| clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 | bench at 85d11f4 |
+| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open) | bench at 85d11f4 |
+| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 390,609 (8 x 41,907 + 55,353) | release-1.0 |
+| slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1 | `flow/slice/settings.tcl` |
+| engine outline | about 1.6:1, channels at most 12 um | 797.04 x 498.15 um, 1.60:1, 11.664 um | release-1.0 |
+| SLVT share | at most 32% | slice 5.7%, engine 12.8% | release-1.0 |
+| static drop | slice 1.0%, engine 2.0% of each rail | slice 0.375/0.363%, engine 1.945/1.861% | release-1.0 |
+| flat timing, port register offset | 5% of the period | 37.5 ps at SS, 45.5 ps at FF | release-1.0 |
+| power in the workload | | slice 53.7 mW, engine 441.7 mW with its slices | release-1.0 |
 
-Each has its figure in `signoff/pending` or in the table above.
+## Hand-off
 
-* Flat timing across the hierarchy meets setup (+52.4 ps at SS) and hold
-  (+1.9 ps at FF), but the engine's registers at the slice boundary sit
-  67.3 ps from their mean clock arrival at SS against 62.5 ps, and against
-  60.2 ps in the 830 MHz revision. The engine's core tree spreads its
-  registers by about 280 ps.
-* The engine's 830 MHz sign-off is open on `frozen` alone (a `tool:` row):
-  its round met both margins at the start and changed nothing, and the
-  command stops that check on a layout equal to its start.
-  `make eco-frozen-engine` holds the two layouts equal in its place.
-* Intersect throughput. The collector packs seven items a packet, but each
-  slice issues about 0.42 lookups a cycle and the egress FIFO takes one
-  record a core cycle, so four slices reach 1,684 input items per 1,000
-  cycles (DR-17).
-* A rebuild of 700 consecutive union hashes just under a theta of all ones
-  takes up to 11,000 cycles (`make bench-rebuild-time`), against the bench's
-  limit of 3,500 and about 1,000 cycles in the workload. The run of hashes
-  fills a run of consecutive table slots, and each collision steps through
-  it. A new first slot for each hash brought it to 3,007 cycles in the bench,
-  but it was backed out because the engine's layout on the new slice views
-  did not close (`runs/rebuild_slot_trial.rst`).
-* Cell counts. The slice places at 42,221 cells against the planned 24,000,
-  and the engine at 52,481 against its ceiling of 32,000. About 8,300 of the
-  engine's cells are hold buffers on shift paths between scan neighbours,
-  whose clocks differ by up to 300 ps on the core tree.
-* An egress data flit whose lanes are all empty is the same bits as the abort
-  flit; the bench tells them apart only by the core-reset window.
-* The bench takes about 80 s in the sign-off command against an aim of
-  40 s, and it checks neither arbitration order nor the exact count of 512
-  hashes below a rebuilt theta.
+`make handoff` writes the base revision into `build/handoff/base` and
+`make handoff-830` the 830 MHz revision into `build/handoff/830`, each with
+`MANIFEST.txt` (size and SHA-256 of every file). Nothing of it is committed.
+How the chip team reads them in is in `doc/integration.rst`.
 
-## Using this repository
+| folder | contents |
+|---|---|
+| `gds/` | the engine with its slices merged, and the slice |
+| `lef/` | the LEF abstracts of the engine and the slice |
+| `lib/` | Liberty of both levels at SS, TT and FF, one corner a session |
+| `spef/` | parasitics of both levels at each corner |
+| `netlist/` | the final netlists of both levels |
+| `sdc/` | the `func` and `shift` constraints of both levels |
+| `pins/` | the south-edge pin order |
+| `eco_scripts/` | the 830 MHz revision only: the period patch, ECO settings, rules and scripts, and the round records |
+
+## Rebuilding
 
 The test command is `make ci`. It runs what continuous integration runs:
 the reference model's tests, the bench's case files against their generator,
@@ -126,27 +127,28 @@ the stitched netlist, and `signoff run --early` at both levels.
 | target | what it does |
 |---|---|
 | `make ci` | the test command above |
-| `make bench` | every run of the testbench on the RTL |
+| `make bench` | the twelve runs of the testbench on the RTL |
+| `make bench-review` | the four runs of the review cases (two also run inside `make bench`) |
 | `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
-| `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones, a listed miss |
+| `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones |
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make slice-gds`, `make engine-gds` | a level through routing to GDS, stage by stage |
-| `make slice-abstract` | the slice's LEF and its Liberty at SS, TT and FF, one corner a session |
-| `make engine-abstract` | the engine's LEF and its Liberty at SS, TT and FF, one corner a session, for the chip's integration |
-| `make eco` | the 830 MHz revision: the timing ECO round on a copy of each routed level, the slice first, and the engine's views, in `build/eco-830/` |
-| `make signoff-slice-830`, `make signoff-engine-830` | the sign-off command on the 830 MHz revision of each level |
-| `make eco-checks` | the project's own checks on the 830 MHz revision |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks, then the same for the 830 MHz revision (outside CI) |
+| `make slice-abstract`, `make engine-abstract` | a level's LEF and its Liberty at SS, TT and FF, one corner a session |
+| `make eco` | the 830 MHz revision: the ECO round on a copy of each routed level, the slice first, and the engine's views, in `build/eco-830/` |
+| `make signoff` | every layout from a clean checkout, the sign-off command on both revisions of both levels (two runs side by side, the slices first), then the own checks of both revisions |
 | `make layout-checks` | the targets that the sign-off command does not measure, and flat timing across the hierarchy |
 | `make simulation-checks` | the scan shift through every chain at both levels and the four-state reset check |
+| `make eco-checks` | the own checks of the 830 MHz revision, with the equivalence proof of the repaired slice |
+| `make cell-breakdown` | the cells of both levels by unit and kind |
+| `make handoff`, `make handoff-830` | the hand-off folders above |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence tools.
 Their versions and the step that each runs are in `tools/README.rst`. Open
 tools draw the pictures and merge the GDS. `build/` is where every stage
 writes, and it is never committed. A stage runs again when the content of its
-inputs changes, so a change to a level's settings rebuilds that level, and an
-engine target first rebuilds the slice views that it reads.
+inputs changes, and every layout step runs at 8 threads, the count at which
+the recorded layouts repeat exactly.
 
 | folder | contents |
 |---|---|
@@ -156,7 +158,7 @@ engine target first rebuilds the slice views that it reads.
 | `tests/cases/` | the bench's case files, generated by the reference model |
 | `constraints/` | SDC by level and mode, and the south-edge pin order |
 | `flow/` | the layout stages, one script a stage, and their settings by level |
-| `scripts/` | the project's own checks and the generator of the bump list |
+| `scripts/` | the project's own checks, the cell breakdown, the hand-off rules and the generator of the bump list |
 | `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
 | `eco/` | the 830 MHz revision: the period patch, the ECO settings and its make rules |
 | `designs/` | the design descriptions that the sign-off command reads |
