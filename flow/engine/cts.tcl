@@ -436,3 +436,6 @@ if {$late > 0} {
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Run each scan chain through its registers in the order of the built trees
+source flow/engine/scan_order.tcl
