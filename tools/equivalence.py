@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence of a level's stitched netlist with its RTL, by eqcheck."""
+"""Equivalence of a level's netlist with its RTL, or with a golden netlist, by eqcheck."""
 
 import argparse
 import glob
@@ -61,10 +61,12 @@ def main():
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--golden-netlist", default="",
+                        help="prove against this netlist (an ECO round's start) in place of the RTL")
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
-    for path in [arguments.netlist, arguments.stages] + arguments.sources:
+    for path in [arguments.netlist, arguments.stages] + arguments.sources + ([arguments.golden_netlist] if arguments.golden_netlist else []):
         if not os.path.exists(path):
             sys.exit(f"ERROR: missing input {path}")
     for tool in ("gatesyn", "eqcheck"):
@@ -104,12 +106,21 @@ def main():
     # a read past the end of an array, since synthesis may pick any value there
     found = open(os.path.join(inputs, "ref.found")).read().split("\n")
     golden_x = "dont_care" if any(line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case") for line in found) else "free"
+    golden = "in/ref.v"
+    if arguments.golden_netlist:
+        # A netlist holds no x of the RTL: the two netlists agree bit for bit.
+        # The reference still gives the black boxes' ports.
+        print("removing the scan outputs from a copy of the golden netlist")
+        text = open(arguments.golden_netlist).read()
+        open(os.path.join(inputs, "golden.v"), "w").write(without_outputs(text, arguments.top, arguments.remove_port))
+        golden = "in/golden.v"
+        golden_x = "free"
     print(f"x in the reference: golden_x {golden_x}")
 
     holds = dict(item.split("=") for item in arguments.hold)
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
@@ -118,12 +129,13 @@ def main():
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [" + ", ".join(arguments.clock) + "]",
-        "hints: ['in/stages']",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if not arguments.golden_netlist:
+        job.append("hints: ['in/stages']")
     if holds:
         job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in holds.items()) + "}")
     if arguments.reset:
@@ -134,7 +146,7 @@ def main():
         job.append("control_rule: off")
     open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
 
-    print(f"proving {arguments.netlist} against the RTL in {work}")
+    print(f"proving {arguments.netlist} against {arguments.golden_netlist or 'the RTL'} in {work}")
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "not run")
     print(f"eqcheck: {verdict} (exit {result.returncode})")
