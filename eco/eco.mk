@@ -70,8 +70,9 @@ $(ECO_DIR)/build/engine/views/tse_engine.lef: $(ECO_DIR)/build/engine/final.odb
 eco-abstract: $(ECO_DIR)/build/engine/views/tse_engine.lef
 eco: eco-slice eco-engine eco-abstract
 
-# Prove each level's repaired netlist equal to the RTL, in functional mode,
-# with the same proof as the base's stitched netlist
+# Prove the slice's repaired netlist equal to the RTL, in functional mode,
+# with the same proof as the base's stitched netlist, and the engine's equal
+# to the routed base engine, whose own proof against the RTL ran out of time
 .PHONY: eco-equivalence eco-equivalence-slice eco-equivalence-engine
 eco-equivalence-slice: $(ECO_DIR)/build/slice/final.odb
 	$(PYTHON) tools/equivalence.py --top tse_slice --work $(ECO_DIR)/equivalence/slice --netlist $(ECO_DIR)/build/slice/final.v \
@@ -80,6 +81,7 @@ eco-equivalence-slice: $(ECO_DIR)/build/slice/final.odb
 	  $(SLICE_SOURCES)
 eco-equivalence-engine: $(ECO_DIR)/build/engine/final.odb
 	$(PYTHON) tools/equivalence.py --top tse_engine --work $(ECO_DIR)/equivalence/engine --netlist $(ECO_DIR)/build/engine/final.v \
+	  --golden-netlist build/engine/final.v \
 	  --stages build/engine/synth_stages --platform $(PLATFORM_DIR) --vt $(SYNTH_VT) --macros $(MACROS) --blackbox tse_slice \
 	  --clock core_clk noc_clk --reset core_rst_n=0 --hold scan_en=0 --remove-port scan_out --threads $(THREADS) \
 	  $(ENGINE_SOURCES)
@@ -88,7 +90,7 @@ eco-equivalence: eco-equivalence-slice eco-equivalence-engine
 # The project's own checks on the revision, with the netlists and parasitics
 # of its sign-off runs; every check runs to its end
 ECO_FROZEN_STAND_IN := $(shell grep -q '^engine_830:frozen' signoff/pending && echo eco-frozen-engine)
-ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine eco-equivalence-slice $(ECO_FROZEN_STAND_IN)
+ECO_CHECKS := check-targets flat-timing scan-shift-slice scan-shift-engine eco-equivalence-slice eco-equivalence-engine $(ECO_FROZEN_STAND_IN)
 .PHONY: eco-checks eco-frozen-engine
 
 # Stand in for the sign-off command's frozen check, which refuses a layout that
