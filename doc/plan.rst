@@ -602,7 +602,8 @@ Scan neighbours on one branch share the trunk down to their branch's
 driver, so only the branch's own tree (140 to 290 ps at SS, about half at
 FF) is outside the common path. Its derates cost about 15 ps of hold at FF,
 which a shift path's clock-to-output and short wire do not always cover, so
-some shift paths inside a branch still take hold buffers. The engine's core
+some shift paths inside a branch took hold buffers until the chains were
+ordered along the tree (see `Scan`_). The engine's core
 chains are stitched by branch, one
 chain on the channel and 21 on the strip (4 on ``strip0``, 10 on
 ``strip1`` and 7 on ``strip2`` and ``strip3`` together). A branch too small
@@ -1434,7 +1435,7 @@ Cell breakdown
 ~~~~~~~~~~~~~~
 
 The tables count the cells of each level by unit in the synthesised and the
-routed netlist of the release build (commit 9074c27, 8 threads), as
+routed netlist of the release build (commit ecbd830, 8 threads), as
 ``make cell-breakdown`` writes them. Fill, decap and tap cells and the macros
 are left out. A gate that synthesis names without its unit is counted in the
 unit of the cells that it drives.
@@ -1560,88 +1561,88 @@ unit of the cells that it drives.
      - repair and port buffers
    * - ``u_collector``
      - 9,018
-     - 18,409
+     - 14,620
      - 7,245
      - 1,606
-     - 3,978
-     - 3,219
-   * - ``u_ingress_fifo``
-     - 4,486
-     - 8,126
-     - 4,355
-     - 849
-     - 2,099
-     - 692
+     - 230
+     - 3,201
    * - ``u_slice[*]``
      - 458
-     - 7,407
+     - 6,717
      - 0
      - 46
      - 0
-     - 6,915
+     - 6,223
+   * - ``u_ingress_fifo``
+     - 4,486
+     - 6,470
+     - 4,355
+     - 849
+     - 417
+     - 718
    * - ``u_egress_fifo``
      - 4,665
-     - 6,634
+     - 5,823
      - 2,179
      - 249
-     - 784
-     - 903
+     - 41
+     - 881
    * - ``u_dispatch``
      - 2,765
-     - 3,660
+     - 3,419
      - 338
      - 71
-     - 192
-     - 601
-   * - ``u_noc_tx``
-     - 1,944
-     - 2,959
-     - 329
-     - 53
-     - 254
-     - 707
+     - 7
+     - 546
    * - scan stages
      - 528
-     - 2,854
+     - 2,883
      - 352
      - 87
-     - 903
-     - 1,336
+     - 939
+     - 1,329
+   * - ``u_noc_tx``
+     - 1,944
+     - 2,711
+     - 329
+     - 53
+     - 47
+     - 667
    * - ``u_spine_stage``
      - 584
-     - 2,647
+     - 2,125
      - 621
      - 103
-     - 669
-     - 1,239
+     - 304
+     - 1,083
    * - ``u_noc_rx``
      - 398
-     - 2,315
+     - 2,088
      - 298
      - 53
-     - 1,375
-     - 488
+     - 1,261
+     - 375
    * - ``u_status``
      - 117
-     - 306
+     - 293
      - 34
      - 4
-     - 47
-     - 146
+     - 36
+     - 148
    * - reset synchronisers
      - 9
-     - 36
+     - 31
      - 6
      - 6
-     - 14
-     - 7
+     - 8
+     - 8
    * - total
      - 25,006
-     - 55,353
+     - 47,180
      - 15,757
      - 3,127
-     - 10,315
-     - 16,253
+     - 3,290
+     - 15,179
 
 The first plan of 24,000 cells a slice and 16,000 at the top came from a
 flop count of about 5,400 a slice and an average cell of 0.14 um2. Synthesis
@@ -1655,16 +1656,20 @@ The engine adds more, for three reasons that follow from its floorplan. Its
 24 item lanes reach all eight slices over up to 600 um, so the spine's buffer
 trees (``u_slice[*]``, about 6,900 cells) are wires and not logic. The core
 clock is copied into each branch of its trunk, so 880 clock gates and 3,127
-tree cells serve 14,877 registers. Hold buffers (10,315) sit mostly in the
-collector, the ingress FIFO and the link receiver, where registers of one
-branch feed registers of another or of the ``noc_clk`` tree, and on the scan
-paths between them.
+tree cells serve 14,877 registers. Hold buffers (3,290) sit mostly in the
+link receiver, on the link inputs against their port budgets, and between the
+scan input pins and the slice chains' stage registers. Before the engine's
+chains followed the clock tree (see `Scan`_) the same layout held 10,315, most
+of them on shift paths between leaves of the tree.
 
 The plan is therefore corrected to 42,000 cells a slice (36,400 synthesised
 and 15% for placement) and 52,000 at the engine (25,000 synthesised, 7,000 of
 spine buffers, 4,000 of clock tree and 16,000 of hold and repair buffers at a
 die of 0.4 mm2), or 388,000 for the block against the first estimate of
-about 208,000. ``PROBES`` stays at 8, as the probes calibration run set it,
+about 208,000. The placed block now holds 382,436 cells (8 x 41,907 and
+47,180), under the plan since the engine's shift paths lost their hold
+buffers; the plan keeps its room for the hold and repair buffers that a
+later layout may need. ``PROBES`` stays at 8, as the probes calibration run set it,
 and no function was removed. ``make check-targets`` compares the placed block
 with 388,000 and allows 10% over.
 
@@ -1683,6 +1688,16 @@ The flow swaps the flops for scan flops after the floorplan and stitches the
 chains by location after a first global placement. Each slice stitches its own
 chains, and the eight placements keep one layout. ``scan_en`` gets its own
 buffer tree at both levels.
+
+Once the engine's clock trees are built, each engine chain keeps its flops
+and its pins and is ordered again along the tree: the flops of one tree net
+follow each other, nearest neighbour first, so that a shift path's two flops
+share their leaf, or the lowest buffer above both, and the common path's
+credit covers the derates below it. The order leaves every logic input on
+its source, which the step checks. At release 1.0 this took the chain links
+on one leaf from 8,407 to 11,548 of 14,492 and the engine's hold buffers
+from 10,315 to 3,290 (``runs/engine_scan_order.rst``). Chains through a
+slice keep their order.
 
 Each slice chain passes one engine register on ``core_clk`` between its scan
 input pin and the slice, and one between the slice and its scan output pin.

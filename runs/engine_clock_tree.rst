@@ -299,6 +299,8 @@ Not run or not met
 * Equivalence of the engine with its 150 copied clock gates.
 * Shift hold by structure inside a branch: the tree builder's own leaves
   still differ by enough that 3,129 buffers stand on shift paths.
+  The chains were later ordered along the built tree, which took the
+  engine's hold buffers from 10,315 to 3,290 (``runs/engine_scan_order.rst``).
 * View set B was not routed, and the global route's figures of the two view
   sets differ by up to 22.5 ps by region.
 * ``make engine-check`` fails on "every flop is a scan flop (352 are not)".
