@@ -373,27 +373,30 @@ outline are those of the base.
      - engine
    * - cells changed in the round
      - none (the round was taken back for too little gain)
-     - none (both margins met at the start)
+     - 41 resized (0.08%), none added or moved
    * - setup at SS, both modes
      - +19.3 ps (base +50.9 ps)
-     - +50.3 ps (base +60.9 ps)
+     - +60.8 ps (base +66.4 ps)
    * - hold at FF, both modes
      - +3.6 ps (base +3.6 ps)
-     - +16.6 ps (base +16.6 ps)
+     - +6.7 ps (base +6.7 ps)
 
 These figures come from the sign-off runs of the release build (run
-release-1.0, a clean clone of commit 6384747 at 8 threads). Neither level's
-cells changed in the revision's round, so both revisions have the same
-netlists and layouts, timed at the two periods. The engine's timing models
-of the revision are written on the slice's views of the revision.
+release-1.0, a clean clone of commit ecbd830 at 8 threads). The slice's
+cells did not change in the revision's round, so its two revisions have the
+same netlist and layout, timed at the two periods. The engine's revision
+differs from its base in the 41 resized cells, and its netlist was proved
+equal to the base's. The engine's timing models of the revision are written
+on the slice's views of the revision.
 
 Build figures
 -------------
 
 The figures below come from the release build (run release-1.0, commit
-6384747, 8 threads). Insertion delays are those of a rising clock edge at
-20 ps of input transition, read from the engine's Liberty views of the
-830 MHz revision, whose engine layout equals the base's.
+ecbd830, 8 threads). Insertion delays are those of a rising clock edge at
+20 ps of input transition (the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables), read from the Liberty views of the 830 MHz
+revision, whose clock trees are the base's.
 
 .. list-table::
    :header-rows: 1
@@ -403,17 +406,17 @@ The figures below come from the release build (run release-1.0, commit
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 694 and 806 ps
-     - 512 and 616 ps
-     - 403 and 503 ps
+     - 698 and 808 ps
+     - 521 and 605 ps
+     - 410 and 493 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 346 and 397 ps
-     - 248 and 281 ps
-     - 191 and 219 ps
+     - 349 and 401 ps
+     - 253 and 285 ps
+     - 194 and 221 ps
    * - ``core_clk`` insertion delay, slice, min and max
-     - 159 and 231 ps
-     - 122 and 175 ps
-     - 101 and 142 ps
+     - 164 and 236 ps
+     - 126 and 178 ps
+     - 104 and 144 ps
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +428,13 @@ The figures below come from the release build (run release-1.0, commit
    * - cells of the slice
      - 41,907
    * - cells of the engine, without its slices
-     - 55,353, of which 10,315 are hold buffers
+     - 47,180, of which 3,290 are hold buffers
    * - cells of the whole block
-     - 390,609
+     - 382,436
    * - slice chains
      - 22 chains of 455 or 456 flops
    * - ECO round, slice and engine
-     - no cell changed
+     - slice no cell changed, engine 41 cells resized
 
 Cells are counted in the final DEF without fill, decap and tap cells and
 without the macros (``make cell-breakdown``).
@@ -449,13 +452,15 @@ Known limits
        The egress FIFO's one record a core cycle binds, and the link's packet
        format caps replies of 32 matches at 3,333.
    * - cells of the whole block
-     - 390,609 against the corrected plan of 388,000 (the first estimate was
-       about 208,000). The engine holds 10,315 hold buffers, mostly in the
-       collector, the ingress FIFO and the link receiver.
-   * - sign-off of the 830 MHz engine
-     - open on the frozen check alone, which the sign-off command refuses on
-       a layout equal to its start, and a byte-for-byte comparison with the
-       base stands in
+     - 382,436 against the corrected plan of 388,000 (the first estimate was
+       about 208,000). The engine holds 3,290 hold buffers, mostly on the
+       link inputs and between the scan input pins and the slice chains'
+       stage registers.
+   * - flat timing of the engine with its slices
+     - hold at FF -1.0 ps on ``scan_out_stage[5]`` to the ``scan_out[5]``
+       pin, whose budget flat timing takes against a slice register's clock;
+       the engine alone reads every output's hold at +46.6 ps or more. The
+       scan outputs' hold budget at the chip's scan pins should allow for it.
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
 

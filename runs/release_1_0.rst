@@ -1,11 +1,13 @@
 Release 1.0: make signoff on a clean clone
 ==========================================
 
-``make signoff`` ran on a clean clone of commit 6384747, with ``build/`` empty,
-at 8 threads. It rebuilt both levels to GDS, the 830 MHz ECO round of each
-level and the views, then ran the sign-off command on both revisions of both
-levels (the slices first, two runs side by side, each with ``--record``), and
-the own checks. It took 7,961 s (2 h 13 min).
+``make signoff`` ran on a clean clone of commit ecbd830, with ``build/``
+empty, at 8 threads (``THREADS=8``). It rebuilt both levels to GDS, the
+830 MHz ECO round of each level and the views, then ran the sign-off command
+on both revisions of both levels (the slices first, two runs side by side,
+each with ``--record``), and the own checks. It started at 13:06:58 UTC on
+2026-12-24 and took 6,797 s (1 h 53 min). The engine's chains follow its
+clock tree in this build (``runs/engine_scan_order.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -27,43 +29,69 @@ the own checks. It took 7,961 s (2 h 13 min).
      - 54.9 mW
    * - engine, 1.25 ns
      - SIGNOFF PASS, 29 checks, DRC included
-     - +60.9 ps
-     - +16.6 ps
-     - 441.7 mW
+     - +66.4 ps
+     - +6.7 ps
+     - 441.1 mW
    * - engine, 1.2048 ns
-     - SIGNOFF OPEN, 29 checks pass, open on ``frozen`` (tool row)
-     - +50.3 ps
-     - +16.6 ps
-     - 451.8 mW
+     - SIGNOFF PASS, 30 checks, ``frozen`` and DRC included
+     - +60.8 ps
+     - +6.7 ps
+     - 451.1 mW
 
-Own checks. ``simulation-checks`` passed (scan shift through all 22 slice
-chains and every engine chain, and the four-state reset check of both
-levels). Flat timing passed in both modes at SS and FF: setup +48.5 ps at
-1.25 ns and +18.0 ps at 1.2048 ns, hold +5.7 ps, port register offset 37.5 ps
-at SS and 45.5 ps at FF against 62.5 ps (60.2 ps at 1.2048 ns). Every target
-of ``check-targets`` passed, the block at 390,609 cells against the corrected
-plan of 388,000. The slice's ECO netlist was proved equal to the RTL, and
-``eco-frozen-engine`` held the engine's two layouts equal. ``layout-checks``
-and ``eco-checks`` still ended in failure, on one line each::
+Own checks. ``simulation-checks`` passed: the scan shift through all 22
+slice chains (longest 456 flops) and all 209 engine chains (longest 462),
+and the four-state reset check of both levels. Every target of
+``check-targets`` passed, at both revisions: utilisation, channels
+(11.664 um), pin sides and order, SLVT share (slice 5.7%, engine 8.3%), the
+block at 382,436 cells against the corrected plan of 388,000, and the static
+drop (slice 0.375% and 0.363%, engine 1.945% and 1.861%). The slice ECO's
+equivalence proof passed.
 
-  FAIL  pending row targets-cells covers nothing that fails: remove it
+``layout-checks`` and ``eco-checks`` failed, each on flat timing alone::
 
-The run closed the block-cell and flat-timing items, whose rows were still
-listed. Commit 4008084 removed both rows, and ``make layout-checks
-eco-checks`` was run again in the same build; its result is in the README's
-status.
+  func FF worst hold slack             -1.0 ps     at least 0 ps     FAIL
+  shift FF worst hold slack            -1.0 ps     at least 0 ps     FAIL
+
+Flat timing's other figures were met: setup +47.1 ps at SS, port register
+offset 32.5 ps at SS and 41.7 ps at FF against 62.5 ps (60.2 ps at
+1.2048 ns), boundary spread 47.9 and 59.1 ps. The failing path runs from
+``scan_out_stage[5]`` to the ``scan_out[5]`` pin. Flat timing takes the
+pin's output budget against the clock of a register inside a slice (the
+reference pin, 506.4 ps at FF, less 19.7 ps of common path), while the
+stage register launches at 411.8 ps and reaches the pin 82 ps later. The
+engine's own run reads the hold of every output at +46.6 ps or more, so the
+gap lies in where the two runs put the budget's reference, not in the
+engine's own hold repair. Why the same path passed in the first release run
+was not analysed in this session. The item is listed in ``signoff/pending``
+(``flat-timing``).
+
+The engine's ECO netlist was proved equal to the base engine's routed
+netlist (``make eco-equivalence-engine``, equivalent in 79 s). That proof ran
+in the trial build of commit 8a2486a, whose base and ECO layouts are equal
+byte for byte to this run's, and was added to ``eco-checks`` after this run,
+at commit 9611fb5.
 
 Worst paths at sign-off::
 
   slice, func, SS setup +50.9 ps: scan_in[15] -> record_data[161]
   slice, func, FF hold +3.6 ps: scan_in[6] -> u_ingress.g_record[1].data_value[28]
   slice, 830, SS setup +19.3 ps: u_rebuild.candidate_index[1] -> u_rebuild.candidate_less[4]
-  engine, func, SS setup +60.9 ps: noc_rst_n -> u_egress_fifo.read_gray[1] (noc_clk)
-  engine, func, FF hold +16.6 ps: scan_in[139] -> slice_scan_in[139]
-  engine, 830, SS setup +50.3 ps: scan_in[136] -> slice_scan_in[136]
+  engine, func, SS setup +66.4 ps: scan_in[97] -> slice_scan_in[97]
+  engine, func, FF hold +6.7 ps: u_noc_rx.dropping -> u_noc_rx.header_group[0] (SI)
+  engine, 830, SS setup +60.8 ps: scan_in[138] -> slice_scan_in[138]
+  engine, shift, SS setup +177.6 ps: u_egress_fifo.g_entry[2].entry[20] -> u_noc_tx.credits[2]
 
-Cells: slice 41,907, engine 55,353 with 10,315 hold buffers (mostly in the
-collector, the ingress FIFO and the link receiver), block 390,609. The
-engine's hold buffers are not gone: the branch-stitched chains removed the
-slice-to-engine hold buffers, but shift and data paths between branches and
-to the ``noc_clk`` tree still carry them.
+Cells: slice 41,907 with 1,400 hold buffers, engine 47,180 with 3,290 hold
+buffers, block 382,436. The 830 MHz round resized 41 engine cells (0.08%)
+and changed none in the slice (``runs/eco_830_3.rst``).
+
+First release run
+-----------------
+
+An earlier ``make signoff`` on a clean clone of commit 6384747 took 7,961 s.
+It signed off the slice at both periods and the engine at 1.25 ns (setup
++60.9 ps, hold +16.6 ps); the 830 MHz engine ended OPEN on the ``frozen``
+tool row, since its ECO round changed nothing. Its own checks failed only
+on two pending rows that the run had closed. That engine held 55,353 cells
+with 10,315 hold buffers, most of them on shift paths between leaves of the
+clock tree, which the chain order of ``runs/engine_scan_order.rst`` removed.

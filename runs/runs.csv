@@ -19,3 +19,5 @@ engine-route-2,engine,route,-356.7,,7.3,1024,17257,,53727,,21.5,"channels and si
 engine-route-3,engine,route,56.6,0.0,5.8,2,0,9815.5,52481,,10.4,"RTL of c5a50db (registered noc_rst_n, slice scan stages) in the 752.49 x 498.15 um die with the strip 54.0 um tall, on slice-route-3's views; wide M7 on the 603 nets across the south row; sign-off setup and hold met in both modes at every corner, static drop 1.83% and 1.95%, DRC clean; figures from the sign-off run"
 slice-eco-830-1,slice,eco,17.8,0.0,9.0,,0,7119.2,42247,50.1,,"830 MHz revision: first ECO round on slice-route-3 at 1.2048 ns, 26 hold buffers added, 26 cells resized, 1 moved (0.11%); sign-off setup and hold met in both modes at every corner, SIGNOFF PASS"
 engine-eco-830-1,engine,eco,35.5,0.0,5.8,,0,9815.5,52481,,10.4,"830 MHz revision: ECO round on engine-route-3 at 1.2048 ns with the views of slice-eco-830-1; both margins met at the start, so no cell changed; sign-off setup and hold met in both modes at every corner, DRC clean; SIGNOFF OPEN only on frozen, which refuses a layout equal to its start"
+engine-route-4,engine,route,66.4,0.0,6.7,0,0,,47180,,8.3,"release build of ecbd830: engine chains ordered along the built clock tree (runs/engine_scan_order.rst), 3,290 hold buffers against 10,315; sign-off setup and hold met in both modes at every corner, static drop 1.945% and 1.861%, DRC clean; flat timing hold -1.0 ps at FF on scan_out[5] (pending); figures from the sign-off run"
+engine-eco-830-3,engine,eco,60.8,0.0,6.7,,0,,47180,,8.3,"830 MHz revision: ECO round on engine-route-4 at 1.2048 ns, 41 cells resized (0.08%), proved equal to the base netlist; sign-off setup and hold met in both modes at every corner, DRC clean, frozen passes; SIGNOFF PASS"

@@ -1,34 +1,34 @@
 name,figure,value
 engine,bench_items_per_kcycle,3747
 engine,bench_rebuild_cycles,1054
-engine,cell_area_um2,10143.6
+engine,cell_area_um2,9248.79
 engine,core_area_um2,222216
 engine,die_area_um2,397045
 engine,excepted_endpoints,2852
 engine,exceptions,18
-engine,hold_slack_ns,0.016596
+engine,hold_slack_ns,0.006724
 engine,max_delays_ns,1
 engine,period_ns,1.25
-engine,power_mw,441.716
-engine,setup_slack_ns,0.060892
+engine,power_mw,441.057
+engine,setup_slack_ns,0.066428
 engine,synth_cells,25006
 engine,timed_endpoints,66178
-engine,wire_length_um,1.26189e+06
+engine,wire_length_um,1.23193e+06
 engine_830,bench_items_per_kcycle,3747
 engine_830,bench_rebuild_cycles,1054
-engine_830,cell_area_um2,10143.6
+engine_830,cell_area_um2,9247.86
 engine_830,core_area_um2,222216
 engine_830,die_area_um2,397045
 engine_830,excepted_endpoints,2852
 engine_830,exceptions,18
-engine_830,hold_slack_ns,0.016596
+engine_830,hold_slack_ns,0.006724
 engine_830,max_delays_ns,1
 engine_830,period_ns,1.2048
-engine_830,power_mw,451.814
-engine_830,setup_slack_ns,0.050306
+engine_830,power_mw,451.134
+engine_830,setup_slack_ns,0.060751
 engine_830,synth_cells,25006
 engine_830,timed_endpoints,66178
-engine_830,wire_length_um,1.26189e+06
+engine_830,wire_length_um,1.23193e+06
 slice,bench_items_per_kcycle,3747
 slice,bench_rebuild_cycles,1054
 slice,cell_area_um2,7341.31

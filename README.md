@@ -12,28 +12,43 @@ second revision to 830 MHz.
 
 ## Status
 
-Release 1.0 is declared at the commit that adds this status. Every figure in this section comes from one
-`make signoff` on a clean clone of commit 6384747 (run release-1.0,
-`runs/release_1_0.rst`), which rebuilt every layout at 8 threads. The later
-commits change documents, run records and the recorded figures only.
+Release 1.0 is declared at the commit that adds this status. Every figure in
+this section comes from one `make signoff` on a clean clone of commit ecbd830
+(run release-1.0, `runs/release_1_0.rst`, 6,797 s), which rebuilt every
+layout at 8 threads. The later commits add the engine's ECO proof against its
+base netlist to `eco-checks` and change documents, run records and the
+recorded figures only; the layouts are those of ecbd830.
 
 | level and revision | sign-off command | setup at SS | hold at FF |
 |---|---|---|---|
 | slice, 800 MHz | **SIGNOFF PASS**, 28 checks | +50.9 ps | +3.6 ps |
-| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +60.9 ps | +16.6 ps |
+| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +66.4 ps | +6.7 ps |
 | slice, 830 MHz | **SIGNOFF PASS**, 29 checks, frozen included | +19.3 ps | +3.6 ps |
-| engine, 830 MHz | SIGNOFF OPEN, 29 checks pass, open on `frozen` alone (tool row) | +50.3 ps | +16.6 ps |
+| engine, 830 MHz | **SIGNOFF PASS**, 30 checks, frozen included | +60.8 ps | +6.7 ps |
 
-The own checks of both revisions pass: flat timing (port register offset
-37.5 ps against 62.5 ps, and 60.2 ps at 830 MHz), the scan shift through every
-chain, the four-state reset check, every target of `make check-targets`, and
-the slice ECO's equivalence proof. In the run itself `layout-checks` and
-`eco-checks` failed only because the block-cell and flat-timing rows were
-still listed after the run had closed them; with the rows removed (4008084)
-both passed in the same build.
+The engine's scan chains now follow its clock tree (`runs/engine_scan_order.rst`),
+which took its hold buffers from 10,315 to 3,290 and its cells from 55,353
+to 47,180. Its 830 MHz round then resized 41 cells (0.08%), so the command's
+`frozen` check judged the revision and passed, and the earlier tool row for
+it is gone (`runs/eco_830_3.rst`).
+
+Own checks of both revisions: the scan shift through every chain, the
+four-state reset check, every target of `make check-targets` and the slice
+ECO's equivalence proof pass. The engine's ECO netlist was proved equal to
+its base netlist on a build with the same layouts (79 s). **Flat timing does
+not pass**: hold at FF reads -1.0 ps in both modes on `scan_out_stage[5]` to
+the `scan_out[5]` pin, so `make layout-checks` and `make eco-checks` fail on
+that item alone; its setup (+47.1 ps) and port register offset (32.5 ps at
+SS, 41.7 ps at FF, against 62.5 ps and 60.2 ps at 830 MHz) are met.
 
 Not signed off, each with its row in `signoff/pending`:
 
+* **Flat timing, hold at FF** (`flat-timing`). -1.0 ps on one scan output
+  pin, whose budget flat timing takes against a slice register's clock
+  (506.4 ps at FF) while the stage register launches at 411.8 ps; the engine
+  alone reads every output's hold at +46.6 ps or more. One attempt (the
+  release run); the cause in the budget's reference was not analysed
+  further.
 * **Intersect throughput.** Four slices answering intersects reach 3,200
   input items per 1,000 core cycles against 3,600 (`make bench-intersect-rate`).
   Three attempts beyond the collector packing are recorded
@@ -42,18 +57,17 @@ Not signed off, each with its row in `signoff/pending`:
   format caps such replies at 3,333 (3,636 with the fewest flits the
   interface allows), so the target cannot be met through the egress as the
   interface stands.
-* **The engine's 830 MHz `frozen` item (tool).** Its ECO round met both
-  margins at the start and changed no cell or wire, so the layout equals the
-  base byte for byte, and the command stops that check with "frozen.start is
-  the final layout itself". A copy of the base at another path drew the same
-  refusal, and a copy with one comment line added passed, so the refusal
-  follows equal contents. `make eco-frozen-engine` stands in.
 
-* The engine still holds 10,315 hold buffers (mostly in the collector, the
-  ingress FIFO and the link receiver), so shift hold is not yet met by
-  structure alone.
-* The engine's own equivalence proof of its ECO netlist ended undecided on
-  the first round and was not run on this one; the command's `equiv` passes.
+Weaknesses that are listed but have no row:
+
+* The engine's routed repair, which aims at 20 ps of hold, undid its rounds
+  on this layout because one scan input (`u_noc_rx.header_group[0]`) did not
+  improve, so the engine's hold at FF is +6.7 ps at sign-off (+16.6 ps on
+  the first release run).
+* The engine's remaining 3,290 hold buffers stand mostly on the link inputs
+  (`u_noc_rx`, 1,261) and between the scan input pins and the slice chains'
+  stage registers (939).
+* `make handoff` was not run on this build.
 
 ## RTL freeze
 
@@ -85,18 +99,18 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 | target | required | measured | source |
 |---|---|---|---|
 | core clock 800 MHz, both levels | setup and hold met in both modes | see Status | release-1.0 |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | no cell changed at either level; slice SIGNOFF PASS, engine OPEN on frozen (tool) | `runs/eco_830_2.rst` |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 41 resized (0.08%); SIGNOFF PASS at both levels | `runs/eco_830_3.rst`, release-1.0 |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | release-1.0 bench |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | release-1.0 bench |
 | clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 | bench at 85d11f4 |
 | intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open) | bench at 85d11f4 |
-| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 390,609 (8 x 41,907 + 55,353) | release-1.0 |
+| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 382,436 (8 x 41,907 + 47,180) | release-1.0 |
 | slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1 | `flow/slice/settings.tcl` |
 | engine outline | about 1.6:1, channels at most 12 um | 797.04 x 498.15 um, 1.60:1, 11.664 um | release-1.0 |
-| SLVT share | at most 32% | slice 5.7%, engine 12.8% | release-1.0 |
+| SLVT share | at most 32% | slice 5.7%, engine 8.3% | release-1.0 |
 | static drop | slice 1.0%, engine 2.0% of each rail | slice 0.375/0.363%, engine 1.945/1.861% | release-1.0 |
-| flat timing, port register offset | 5% of the period | 37.5 ps at SS, 45.5 ps at FF | release-1.0 |
-| power in the workload | | slice 53.7 mW, engine 441.7 mW with its slices | release-1.0 |
+| flat timing, port register offset | 5% of the period | 32.5 ps at SS, 41.7 ps at FF; hold at FF -1.0 ps (open) | release-1.0 |
+| power in the workload | | slice 53.7 mW, engine 441.1 mW with its slices | release-1.0 |
 
 ## Hand-off
 
