@@ -67,7 +67,9 @@ Weaknesses that are listed but have no row:
 * The engine's remaining 3,290 hold buffers stand mostly on the link inputs
   (`u_noc_rx`, 1,261) and between the scan input pins and the slice chains'
   stage registers (939).
-* `make handoff` was not run on this build.
+* `make handoff` and `make handoff-830` ran on the release build after the
+  release commit's documents were added (206426b): 23 and 31 files, each
+  folder with its `MANIFEST.txt`.
 
 ## RTL freeze
 
