@@ -61,8 +61,15 @@ reference pin, 506.4 ps at FF, less 19.7 ps of common path), while the
 stage register launches at 411.8 ps and reaches the pin 82 ps later. The
 engine's own run reads the hold of every output at +46.6 ps or more, so the
 gap lies in where the two runs put the budget's reference, not in the
-engine's own hold repair. Why the same path passed in the first release run
-was not analysed in this session. The item is listed in ``signoff/pending``
+engine's own hold repair. In the first release run the worst such path,
+``scan_out_stage[91]`` to ``scan_out[91]``, read +5.7 ps with its stage
+register clocked at 441.9 ps against a reference at 510.7 ps; here the stage
+register of ``scan_out[5]`` is clocked at 411.8 ps against 506.4 ps, about
+30 ps earlier. The stage registers' leaves therefore moved against the
+slices' registers between the two layouts; which step moved them was not
+traced in this session. Holding the scan output pins' hold in the engine
+against the slices' register arrivals, as flat timing reads them, would
+cover it at its cause. The item is listed in ``signoff/pending``
 (``flat-timing``).
 
 The engine's ECO netlist was proved equal to the base engine's routed
