@@ -46,9 +46,10 @@ Not signed off, each with its row in `signoff/pending`:
 * **Flat timing, hold at FF** (`flat-timing`). -1.0 ps on one scan output
   pin, whose budget flat timing takes against a slice register's clock
   (506.4 ps at FF) while the stage register launches at 411.8 ps; the engine
-  alone reads every output's hold at +46.6 ps or more. One attempt (the
-  release run); the cause in the budget's reference was not analysed
-  further.
+  alone reads every output's hold at +46.6 ps or more. The same kind of
+  path read +5.7 ps in the first release run, with its stage register
+  clocked about 30 ps later; which step moved those leaves was not traced.
+  One attempt (the release run).
 * **Intersect throughput.** Four slices answering intersects reach 3,200
   input items per 1,000 core cycles against 3,600 (`make bench-intersect-rate`).
   Three attempts beyond the collector packing are recorded
