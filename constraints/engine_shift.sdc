@@ -57,23 +57,34 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set noc_outside [at_mean_arrival noc_clk]
 
+# Flow margin on the core_clk ports
+# Sign-off takes each core_clk port's budget from the mean clock arrival. The
+# layout flow times the inputs' setup and the outputs' hold against a point
+# later by core_port_margin (flow/engine/settings.tcl), since the mean of the
+# whole block, slices' registers included, sits later than the engine's own.
+# Sign-off and flat timing leave it unset, so their budgets are the ones below.
+set core_flow_margin 0
+if {[info exists ::core_port_margin]} {
+  set core_flow_margin $::core_port_margin
+}
+
 # Time every port at half the shift period, on its own clock
 set_input_delay {*}$noc_outside -max [expr {0.50 * $noc_period}] $link_inputs
 set_input_delay {*}$noc_outside -min 0 $link_inputs
 set_output_delay {*}$noc_outside -max [expr {0.50 * $noc_period}] $link_outputs
 set_output_delay {*}$noc_outside -min 0 $link_outputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports stat_*]
-set_output_delay {*}$core_outside -min 0 [get_ports stat_*]
-set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports core_rst_n]
+set_output_delay {*}$core_outside -min [expr {-$core_flow_margin}] [get_ports stat_*]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period + $core_flow_margin}] [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$noc_outside -max [expr {0.50 * $noc_period}] [get_ports noc_rst_n]
 set_input_delay {*}$noc_outside -min 0 [get_ports noc_rst_n]
 
 # Scan chains
-set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period + $core_flow_margin}] [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min [expr {-$core_flow_margin}] [get_ports $core_scan_out]
 set_input_delay {*}$noc_outside -max [expr {0.50 * $noc_period}] [get_ports $noc_scan_in]
 set_input_delay {*}$noc_outside -min 0 [get_ports $noc_scan_in]
 set_output_delay {*}$noc_outside -max [expr {0.50 * $noc_period}] [get_ports $noc_scan_out]

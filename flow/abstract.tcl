@@ -4,6 +4,9 @@
 # gets its own clock-to-output times.
 set ::env(SDC_NO_DRIVING_CELL) 1
 source flow/common.tcl
+# The views carry the sign-off constraints, without the layout flow's own
+# margin on the engine's ports
+unset -nocomplain ::core_port_margin
 set view_stage final
 if {[info exists ::env(VIEW_STAGE)]} {
   set view_stage $::env(VIEW_STAGE)

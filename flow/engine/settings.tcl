@@ -94,6 +94,16 @@ set hold_margin 0
 # 221 um net up a channel between slices where the flow read 0.17 ns, so slew
 # repair aims at 60% of the limit.
 set routed_hold_margin 20
+# Time the core_clk ports 40 ps past the engine's mean clock arrival: the
+# inputs' setup and the outputs' hold. The port budgets count from the mean
+# arrival of the layout that reads them: the engine alone averages its own
+# registers, and flat timing averages the whole block, whose slices hold most
+# of the registers and are clocked later. On the release layout of ecbd830
+# that put flat timing's reference 29.6 ps later at FF (scan_out[5]: +28.6 ps
+# alone, -1.0 ps flat), and on the first trial of this margin 22.4 ps later at
+# SS (scan_in[91]: +28.9 ps alone, +6.5 ps flat); the rest allows for the tree
+# moving between layouts. Sign-off keeps the budgets of the constraints.
+set ::core_port_margin 40
 set design_repair_options {-slew_margin 40 -cap_margin 10}
 set repair_slew_target 250
 set slew_repair_constants {scan_en}
