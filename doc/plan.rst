@@ -1435,7 +1435,8 @@ Cell breakdown
 ~~~~~~~~~~~~~~
 
 The tables count the cells of each level by unit in the synthesised and the
-routed netlist of the release build (commit ecbd830, 8 threads), as
+routed netlist of the release build (commit 12b441b, 8 threads, whose slice
+layout is byte for byte that of the first release build at ecbd830), as
 ``make cell-breakdown`` writes them. Fill, decap and tap cells and the macros
 are left out. A gate that synthesis names without its unit is counted in the
 unit of the cells that it drives.
@@ -1561,88 +1562,88 @@ unit of the cells that it drives.
      - repair and port buffers
    * - ``u_collector``
      - 9,018
-     - 14,620
-     - 7,245
-     - 1,606
-     - 230
-     - 3,201
+     - 14,364
+     - 7,223
+     - 1,025
+     - 692
+     - 3,045
    * - ``u_slice[*]``
      - 458
-     - 6,717
+     - 6,716
      - 0
-     - 46
+     - 38
      - 0
-     - 6,223
+     - 6,229
    * - ``u_ingress_fifo``
      - 4,486
-     - 6,470
+     - 6,373
      - 4,355
-     - 849
-     - 417
-     - 718
+     - 708
+     - 477
+     - 702
    * - ``u_egress_fifo``
      - 4,665
-     - 5,823
-     - 2,179
-     - 249
-     - 41
-     - 881
+     - 5,882
+     - 2,212
+     - 159
+     - 191
+     - 812
    * - ``u_dispatch``
      - 2,765
-     - 3,419
-     - 338
-     - 71
-     - 7
-     - 546
+     - 3,436
+     - 336
+     - 48
+     - 40
+     - 558
    * - scan stages
      - 528
-     - 2,883
+     - 3,052
      - 352
-     - 87
-     - 939
-     - 1,329
+     - 63
+     - 1,071
+     - 1,390
    * - ``u_noc_tx``
      - 1,944
-     - 2,711
+     - 2,686
      - 329
-     - 53
-     - 47
-     - 667
+     - 51
+     - 30
+     - 661
    * - ``u_spine_stage``
      - 584
-     - 2,125
-     - 621
-     - 103
-     - 304
-     - 1,083
+     - 1,956
+     - 629
+     - 102
+     - 183
+     - 1,026
    * - ``u_noc_rx``
      - 398
-     - 2,088
+     - 1,928
      - 298
-     - 53
-     - 1,261
-     - 375
+     - 59
+     - 1,080
+     - 390
    * - ``u_status``
      - 117
-     - 293
+     - 308
      - 34
      - 4
-     - 36
-     - 148
+     - 45
+     - 145
    * - reset synchronisers
      - 9
-     - 31
+     - 26
      - 6
-     - 6
-     - 8
-     - 8
+     - 0
+     - 7
+     - 10
    * - total
      - 25,006
-     - 47,180
-     - 15,757
-     - 3,127
-     - 3,290
-     - 15,179
+     - 46,727
+     - 15,774
+     - 2,257
+     - 3,816
+     - 14,968
 
 The first plan of 24,000 cells a slice and 16,000 at the top came from a
 flop count of about 5,400 a slice and an average cell of 0.14 um2. Synthesis
@@ -1655,10 +1656,14 @@ on the SRAM inputs and the input registers.
 The engine adds more, for three reasons that follow from its floorplan. Its
 24 item lanes reach all eight slices over up to 600 um, so the spine's buffer
 trees (``u_slice[*]``, about 6,900 cells) are wires and not logic. The core
-clock is copied into each branch of its trunk, so 880 clock gates and 3,127
-tree cells serve 14,877 registers. Hold buffers (3,290) sit mostly in the
-link receiver, on the link inputs against their port budgets, and between the
-scan input pins and the slice chains' stage registers. Before the engine's
+clock is copied into each branch of its trunk, so 897 clock gates and 2,257
+tree cells serve 14,877 registers. Hold buffers (3,816) sit mostly in the
+link receiver, on the link inputs against their port budgets, between the
+scan input pins and the slice chains' stage registers, and in the collector.
+The flow times the core_clk ports 40 ps past the engine's mean arrival, as
+flat timing reads them (``runs/engine_port_margin.rst``), and its routed hold
+repair now keeps its rounds, which added about 500 to the first release
+build's 3,290. Before the engine's
 chains followed the clock tree (see `Scan`_) the same layout held 10,315, most
 of them on shift paths between leaves of the tree.
 
@@ -1666,8 +1671,8 @@ The plan is therefore corrected to 42,000 cells a slice (36,400 synthesised
 and 15% for placement) and 52,000 at the engine (25,000 synthesised, 7,000 of
 spine buffers, 4,000 of clock tree and 16,000 of hold and repair buffers at a
 die of 0.4 mm2), or 388,000 for the block against the first estimate of
-about 208,000. The placed block now holds 382,436 cells (8 x 41,907 and
-47,180), under the plan since the engine's shift paths lost their hold
+about 208,000. The placed block now holds 381,983 cells (8 x 41,907 and
+46,727), under the plan since the engine's shift paths lost their hold
 buffers; the plan keeps its room for the hold and repair buffers that a
 later layout may need. ``PROBES`` stays at 8, as the probes calibration run set it,
 and no function was removed. ``make check-targets`` compares the placed block
