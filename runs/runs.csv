@@ -21,3 +21,5 @@ slice-eco-830-1,slice,eco,17.8,0.0,9.0,,0,7119.2,42247,50.1,,"830 MHz revision: 
 engine-eco-830-1,engine,eco,35.5,0.0,5.8,,0,9815.5,52481,,10.4,"830 MHz revision: ECO round on engine-route-3 at 1.2048 ns with the views of slice-eco-830-1; both margins met at the start, so no cell changed; sign-off setup and hold met in both modes at every corner, DRC clean; SIGNOFF OPEN only on frozen, which refuses a layout equal to its start"
 engine-route-4,engine,route,66.4,0.0,6.7,0,0,,47180,,8.3,"release build of ecbd830: engine chains ordered along the built clock tree (runs/engine_scan_order.rst), 3,290 hold buffers against 10,315; sign-off setup and hold met in both modes at every corner, static drop 1.945% and 1.861%, DRC clean; flat timing hold -1.0 ps at FF on scan_out[5] (pending); figures from the sign-off run"
 engine-eco-830-3,engine,eco,60.8,0.0,6.7,,0,,47180,,8.3,"830 MHz revision: ECO round on engine-route-4 at 1.2048 ns, 41 cells resized (0.08%), proved equal to the base netlist; sign-off setup and hold met in both modes at every corner, DRC clean, frozen passes; SIGNOFF PASS"
+engine-route-5,engine,route,80.1,0.0,18.0,0,0,,46727,,8.1,"release build of 12b441b: the flow times the core_clk ports 40 ps past the engine's mean arrival (runs/engine_port_margin.rst), 3,816 hold buffers; sign-off setup and hold met in both modes at every corner, DRC clean; flat timing setup +58.6 ps, hold +8.1 ps, port register offset 45.6/45.7 ps; figures from the sign-off run"
+engine-eco-830-4,engine,eco,86.5,0.0,18.0,,0,,46727,,8.1,"830 MHz revision: ECO round on engine-route-5 at 1.2048 ns, 240 cells resized (0.47%), proved equal to the base netlist; sign-off setup and hold met in both modes at every corner, DRC clean, frozen passes; SIGNOFF PASS; flat timing setup +18.0 ps, hold +8.1 ps"
