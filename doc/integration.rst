@@ -221,6 +221,15 @@ arrival at the block's registers.
 The link budgets assume that the router registers the link on its side and
 shares the block's ``noc_clk`` with skew inside those figures.
 
+Every budget counts from the mean clock arrival of the layout that reads it.
+Timed with its slices flat, the block's ``core_clk`` mean sits about 30 ps
+later than the engine's own, since the slices hold most of the registers.
+The layout holds the ``core_clk`` outputs (``stat_*`` and the scan outputs)
+at least 40 ps past the engine's mean and meets the ``core_clk`` inputs'
+setup (``core_rst_n`` and the scan inputs) 40 ps before the budget's end, so
+that both readings are met (``runs/engine_port_margin.rst``); the SDC that
+you receive carries the budgets of the table.
+
 The south pins follow the router's bit order in the pin-order file, one pin a
 line from west to east: ``tx_credit``, ``rx_valid``, ``rx_head``,
 ``rx_tail``, then ``rx_data[i]`` and ``tx_data[i]`` side by side for ``i`` from
@@ -373,19 +382,19 @@ outline are those of the base.
      - engine
    * - cells changed in the round
      - none (the round was taken back for too little gain)
-     - 41 resized (0.08%), none added or moved
+     - 240 resized (0.47%), none added or moved
    * - setup at SS, both modes
      - +19.3 ps (base +50.9 ps)
-     - +60.8 ps (base +66.4 ps)
+     - +86.5 ps (base +80.1 ps)
    * - hold at FF, both modes
      - +3.6 ps (base +3.6 ps)
-     - +6.7 ps (base +6.7 ps)
+     - +18.0 ps (base +18.0 ps)
 
 These figures come from the sign-off runs of the release build (run
-release-1.0, a clean clone of commit ecbd830 at 8 threads). The slice's
+release-1.0, a clean clone of commit 12b441b at 8 threads). The slice's
 cells did not change in the revision's round, so its two revisions have the
 same netlist and layout, timed at the two periods. The engine's revision
-differs from its base in the 41 resized cells, and its netlist was proved
+differs from its base in the 240 resized cells, and its netlist was proved
 equal to the base's. The engine's timing models of the revision are written
 on the slice's views of the revision.
 
@@ -393,7 +402,7 @@ Build figures
 -------------
 
 The figures below come from the release build (run release-1.0, commit
-ecbd830, 8 threads). Insertion delays are those of a rising clock edge at
+12b441b, 8 threads). Insertion delays are those of a rising clock edge at
 20 ps of input transition (the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables), read from the Liberty views of the 830 MHz
 revision, whose clock trees are the base's.
@@ -406,13 +415,13 @@ revision, whose clock trees are the base's.
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 698 and 808 ps
-     - 521 and 605 ps
-     - 410 and 493 ps
+     - 683 and 802 ps
+     - 505 and 608 ps
+     - 398 and 495 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 349 and 401 ps
-     - 253 and 285 ps
-     - 194 and 221 ps
+     - 344 and 387 ps
+     - 246 and 276 ps
+     - 189 and 215 ps
    * - ``core_clk`` insertion delay, slice, min and max
      - 164 and 236 ps
      - 126 and 178 ps
@@ -428,13 +437,13 @@ revision, whose clock trees are the base's.
    * - cells of the slice
      - 41,907
    * - cells of the engine, without its slices
-     - 47,180, of which 3,290 are hold buffers
+     - 46,727, of which 3,816 are hold buffers
    * - cells of the whole block
-     - 382,436
+     - 381,983
    * - slice chains
      - 22 chains of 455 or 456 flops
    * - ECO round, slice and engine
-     - slice no cell changed, engine 41 cells resized
+     - slice no cell changed, engine 240 cells resized
 
 Cells are counted in the final DEF without fill, decap and tap cells and
 without the macros (``make cell-breakdown``).
@@ -452,15 +461,14 @@ Known limits
        The egress FIFO's one record a core cycle binds, and the link's packet
        format caps replies of 32 matches at 3,333.
    * - cells of the whole block
-     - 382,436 against the corrected plan of 388,000 (the first estimate was
-       about 208,000). The engine holds 3,290 hold buffers, mostly on the
-       link inputs and between the scan input pins and the slice chains'
-       stage registers.
-   * - flat timing of the engine with its slices
-     - hold at FF -1.0 ps on ``scan_out_stage[5]`` to the ``scan_out[5]``
-       pin, whose budget flat timing takes against a slice register's clock;
-       the engine alone reads every output's hold at +46.6 ps or more. The
-       scan outputs' hold budget at the chip's scan pins should allow for it.
+     - 381,983 against the corrected plan of 388,000 (the first estimate was
+       about 208,000). The engine holds 3,816 hold buffers, mostly in the
+       link receiver, among the scan stages between the scan input pins and
+       the slice chains' stage registers, and in the collector.
+   * - hold margins
+     - the slice's hold at FF is +3.6 ps and the engine's +18.0 ps at
+       sign-off; timed flat, the block's worst hold is +8.1 ps, inside a
+       slice.
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
 

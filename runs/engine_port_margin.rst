@@ -147,7 +147,10 @@ which the release layout had undone.
 830 MHz round on trial 3, as ``make eco`` runs it: the slice unchanged, the
 engine 240 cells resized (0.47%), flow setup +3.9 to +46.1 ps; flat timing
 at 1.2048 ns with the flow's own parasitics read setup +8.5 ps and hold
-+8.0 ps. The release run below gives the sign-off figures.
++8.0 ps. The release run of 12b441b (``runs/release_1_0.rst``) read the
+same layouts: SIGNOFF PASS at both levels and both periods, and flat timing
+at 1.2048 ns with the sign-off command's parasitics setup +18.0 ps, hold
++8.1 ps, port register offset 45.6 and 45.7 ps against 60.2 ps.
 
 What stays weak
 ---------------

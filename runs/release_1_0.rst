@@ -1,13 +1,16 @@
 Release 1.0: make signoff on a clean clone
 ==========================================
 
-``make signoff`` ran on a clean clone of commit ecbd830, with ``build/``
+``make signoff`` ran on a clean clone of commit 12b441b, with ``build/``
 empty, at 8 threads (``THREADS=8``). It rebuilt both levels to GDS, the
 830 MHz ECO round of each level and the views, then ran the sign-off command
 on both revisions of both levels (the slices first, two runs side by side,
-each with ``--record``), and the own checks. It started at 13:06:58 UTC on
-2026-12-24 and took 6,797 s (1 h 53 min). The engine's chains follow its
-clock tree in this build (``runs/engine_scan_order.rst``).
+each with ``--record``), and the own checks. It started at 17:27:54 UTC on
+2026-12-24 and took 7,605 s (2 h 7 min), and ended with "signoff: every
+level and every own check passed". The engine's flow times its core_clk
+ports as flat timing reads them in this build
+(``runs/engine_port_margin.rst``); the slice's layout is byte for byte that
+of the earlier release run at ecbd830 below.
 
 .. list-table::
    :header-rows: 1
@@ -29,68 +32,68 @@ clock tree in this build (``runs/engine_scan_order.rst``).
      - 54.9 mW
    * - engine, 1.25 ns
      - SIGNOFF PASS, 29 checks, DRC included
-     - +66.4 ps
-     - +6.7 ps
-     - 441.1 mW
+     - +80.1 ps
+     - +18.0 ps
+     - 440.4 mW
    * - engine, 1.2048 ns
      - SIGNOFF PASS, 30 checks, ``frozen`` and DRC included
-     - +60.8 ps
-     - +6.7 ps
-     - 451.1 mW
+     - +86.5 ps
+     - +18.0 ps
+     - 450.4 mW
 
-Own checks. ``simulation-checks`` passed: the scan shift through all 22
-slice chains (longest 456 flops) and all 209 engine chains (longest 462),
-and the four-state reset check of both levels. Every target of
-``check-targets`` passed, at both revisions: utilisation, channels
-(11.664 um), pin sides and order, SLVT share (slice 5.7%, engine 8.3%), the
-block at 382,436 cells against the corrected plan of 388,000, and the static
-drop (slice 0.375% and 0.363%, engine 1.945% and 1.861%). The slice ECO's
-equivalence proof passed.
+Own checks, all passed:
 
-``layout-checks`` and ``eco-checks`` failed, each on flat timing alone::
+* ``simulation-checks``: the scan shift through all 22 slice chains
+  (longest 456 flops) and all 209 engine chains (longest 458), and the
+  four-state reset check of both levels.
+* ``layout-checks``: every target of ``check-targets`` (utilisation 50.2%,
+  channels 11.664 um, pin sides and order, SLVT share slice 5.7% and engine
+  8.1%, the block at 381,983 cells against the corrected plan of 388,000,
+  static drop slice 0.375% and 0.363%, engine 1.945% and 1.861%) and flat
+  timing at 1.25 ns.
+* ``eco-checks``: the same targets on the revision (static drop slice
+  0.387% and 0.377%, engine 1.988% and 1.903%), flat timing at 1.2048 ns,
+  the scan shift of both levels, and both ECO proofs (slice against its RTL,
+  engine against its routed base netlist, each "equivalent (exit 0)").
 
-  func FF worst hold slack             -1.0 ps     at least 0 ps     FAIL
-  shift FF worst hold slack            -1.0 ps     at least 0 ps     FAIL
+Flat timing, from ``check_targets.py flat``::
 
-Flat timing's other figures were met: setup +47.1 ps at SS, port register
-offset 32.5 ps at SS and 41.7 ps at FF against 62.5 ps (60.2 ps at
-1.2048 ns), boundary spread 47.9 and 59.1 ps. The failing path runs from
-``scan_out_stage[5]`` to the ``scan_out[5]`` pin. Flat timing takes the
-pin's output budget against the clock of a register inside a slice (the
-reference pin, 506.4 ps at FF, less 19.7 ps of common path), while the
-stage register launches at 411.8 ps and reaches the pin 82 ps later. The
-engine's own run reads the hold of every output at +46.6 ps or more, so the
-gap lies in where the two runs put the budget's reference, not in the
-engine's own hold repair. In the first release run the worst such path,
-``scan_out_stage[91]`` to ``scan_out[91]``, read +5.7 ps with its stage
-register clocked at 441.9 ps against a reference at 510.7 ps; here the stage
-register of ``scan_out[5]`` is clocked at 411.8 ps against 506.4 ps, about
-30 ps earlier. The stage registers' leaves therefore moved against the
-slices' registers between the two layouts; which step moved them was not
-traced in this session. Holding the scan output pins' hold in the engine
-against the slices' register arrivals, as flat timing reads them, would
-cover it at its cause. The item is listed in ``signoff/pending``
-(``flat-timing``).
+  1.25 ns   func SS worst setup slack     58.6 ps   at least 0 ps     pass
+  1.25 ns   func FF worst hold slack       8.1 ps   at least 0 ps     pass
+  1.25 ns   func SS port register offset  45.6 ps   at most 62.5 ps   pass
+  1.25 ns   func FF port register offset  45.7 ps   at most 62.5 ps   pass
+  1.2048 ns func SS worst setup slack     18.0 ps   at least 0 ps     pass
+  1.2048 ns func FF worst hold slack       8.1 ps   at least 0 ps     pass
+  1.2048 ns func SS port register offset  45.6 ps   at most 60.2 ps   pass
+  1.2048 ns func FF port register offset  45.7 ps   at most 60.2 ps   pass
 
-The engine's ECO netlist was proved equal to the base engine's routed
-netlist (``make eco-equivalence-engine``, equivalent in 79 s). That proof ran
-in the trial build of commit 8a2486a, whose base and ECO layouts are equal
-byte for byte to this run's, and was added to ``eco-checks`` after this run,
-at commit 9611fb5.
+The shift mode reads the same hold and offsets, and setup +159.2 ps.
 
 Worst paths at sign-off::
 
   slice, func, SS setup +50.9 ps: scan_in[15] -> record_data[161]
   slice, func, FF hold +3.6 ps: scan_in[6] -> u_ingress.g_record[1].data_value[28]
   slice, 830, SS setup +19.3 ps: u_rebuild.candidate_index[1] -> u_rebuild.candidate_less[4]
-  engine, func, SS setup +66.4 ps: scan_in[97] -> slice_scan_in[97]
-  engine, func, FF hold +6.7 ps: u_noc_rx.dropping -> u_noc_rx.header_group[0] (SI)
-  engine, 830, SS setup +60.8 ps: scan_in[138] -> slice_scan_in[138]
-  engine, shift, SS setup +177.6 ps: u_egress_fifo.g_entry[2].entry[20] -> u_noc_tx.credits[2]
+  engine, func, SS setup +80.1 ps: scan_in[95] -> slice_scan_in[95]
+  engine, func, FF hold +18.0 ps: u_dispatch.spine_data[144] -> u_spine_stage.record_out_n[144]
+  engine, 830, SS setup +86.5 ps: u_egress_fifo.read_pointer[0] -> u_noc_tx.credits[2]
 
-Cells: slice 41,907 with 1,400 hold buffers, engine 47,180 with 3,290 hold
-buffers, block 382,436. The 830 MHz round resized 41 engine cells (0.08%)
-and changed none in the slice (``runs/eco_830_3.rst``).
+Cells: slice 41,907 with 1,400 hold buffers, engine 46,727 with 3,816 hold
+buffers, block 381,983. The 830 MHz round resized 240 engine cells (0.47%)
+and changed none in the slice (``runs/eco_830_4.rst``).
+
+Earlier release run at ecbd830
+------------------------------
+
+``make signoff`` on a clean clone of commit ecbd830 took 6,797 s. It ended
+in SIGNOFF PASS for both levels at both periods, with the same slice
+figures as above and the engine at +66.4 ps and +6.7 ps (1.25 ns) and
++60.8 ps and +6.7 ps (1.2048 ns, 41 cells resized, ``runs/eco_830_3.rst``).
+Its own checks passed but for flat timing, whose hold at FF read -1.0 ps in
+both modes on ``scan_out_stage[5]`` to the ``scan_out[5]`` pin, so
+``layout-checks`` and ``eco-checks`` failed on that item. The engine then
+held 47,180 cells with 3,290 hold buffers. The cause and the change are in
+``runs/engine_port_margin.rst``; the run above is the one that closes it.
 
 First release run
 -----------------

@@ -1,34 +1,34 @@
 name,figure,value
 engine,bench_items_per_kcycle,3747
 engine,bench_rebuild_cycles,1054
-engine,cell_area_um2,9248.79
+engine,cell_area_um2,9148.8
 engine,core_area_um2,222216
 engine,die_area_um2,397045
-engine,excepted_endpoints,2852
+engine,excepted_endpoints,2844
 engine,exceptions,18
-engine,hold_slack_ns,0.006724
+engine,hold_slack_ns,0.017998
 engine,max_delays_ns,1
 engine,period_ns,1.25
-engine,power_mw,441.057
-engine,setup_slack_ns,0.066428
+engine,power_mw,440.374
+engine,setup_slack_ns,0.080069
 engine,synth_cells,25006
-engine,timed_endpoints,66178
-engine,wire_length_um,1.23193e+06
+engine,timed_endpoints,66212
+engine,wire_length_um,1.21045e+06
 engine_830,bench_items_per_kcycle,3747
 engine_830,bench_rebuild_cycles,1054
-engine_830,cell_area_um2,9247.86
+engine_830,cell_area_um2,9143.8
 engine_830,core_area_um2,222216
 engine_830,die_area_um2,397045
-engine_830,excepted_endpoints,2852
+engine_830,excepted_endpoints,2844
 engine_830,exceptions,18
-engine_830,hold_slack_ns,0.006724
+engine_830,hold_slack_ns,0.017998
 engine_830,max_delays_ns,1
 engine_830,period_ns,1.2048
-engine_830,power_mw,451.134
-engine_830,setup_slack_ns,0.060751
+engine_830,power_mw,450.428
+engine_830,setup_slack_ns,0.08653
 engine_830,synth_cells,25006
-engine_830,timed_endpoints,66178
-engine_830,wire_length_um,1.23193e+06
+engine_830,timed_endpoints,66212
+engine_830,wire_length_um,1.21045e+06
 slice,bench_items_per_kcycle,3747
 slice,bench_rebuild_cycles,1054
 slice,cell_area_um2,7341.31

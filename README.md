@@ -13,43 +13,37 @@ second revision to 830 MHz.
 ## Status
 
 Release 1.0 is declared at the commit that adds this status. Every figure in
-this section comes from one `make signoff` on a clean clone of commit ecbd830
-(run release-1.0, `runs/release_1_0.rst`, 6,797 s), which rebuilt every
-layout at 8 threads. The later commits add the engine's ECO proof against its
-base netlist to `eco-checks` and change documents, run records and the
-recorded figures only; the layouts are those of ecbd830.
+this section comes from one `make signoff` on a clean clone of commit 12b441b
+(run release-1.0, `runs/release_1_0.rst`, 7,605 s), which rebuilt every
+layout at 8 threads and ended with "every level and every own check
+passed". The later commits change documents, run records and the recorded
+figures only; the layouts are those of 12b441b.
 
 | level and revision | sign-off command | setup at SS | hold at FF |
 |---|---|---|---|
 | slice, 800 MHz | **SIGNOFF PASS**, 28 checks | +50.9 ps | +3.6 ps |
-| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +66.4 ps | +6.7 ps |
+| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +80.1 ps | +18.0 ps |
 | slice, 830 MHz | **SIGNOFF PASS**, 29 checks, frozen included | +19.3 ps | +3.6 ps |
-| engine, 830 MHz | **SIGNOFF PASS**, 30 checks, frozen included | +60.8 ps | +6.7 ps |
+| engine, 830 MHz | **SIGNOFF PASS**, 30 checks, frozen included | +86.5 ps | +18.0 ps |
 
-The engine's scan chains now follow its clock tree (`runs/engine_scan_order.rst`),
-which took its hold buffers from 10,315 to 3,290 and its cells from 55,353
-to 47,180. Its 830 MHz round then resized 41 cells (0.08%), so the command's
-`frozen` check judged the revision and passed, and the earlier tool row for
-it is gone (`runs/eco_830_3.rst`).
+Own checks of both revisions pass: `make layout-checks`,
+`make simulation-checks` and `make eco-checks` (the scan shift through every
+chain, the four-state reset check, every target of `make check-targets`,
+flat timing across the hierarchy and both ECO equivalence proofs). Flat
+timing reads setup +58.6 ps (+18.0 ps at 830 MHz), hold +8.1 ps, and a port
+register offset of 45.6 ps at SS and 45.7 ps at FF against 62.5 ps (60.2 ps
+at 830 MHz).
 
-Own checks of both revisions: the scan shift through every chain, the
-four-state reset check, every target of `make check-targets` and the slice
-ECO's equivalence proof pass. The engine's ECO netlist was proved equal to
-its base netlist on a build with the same layouts (79 s). **Flat timing does
-not pass**: hold at FF reads -1.0 ps in both modes on `scan_out_stage[5]` to
-the `scan_out[5]` pin, so `make layout-checks` and `make eco-checks` fail on
-that item alone; its setup (+47.1 ps) and port register offset (32.5 ps at
-SS, 41.7 ps at FF, against 62.5 ps and 60.2 ps at 830 MHz) are met.
+The earlier declaration of release 1.0, at 206426b on the layouts of ecbd830,
+missed flat timing's hold by 1.0 ps on one scan output pin and is
+superseded. Flat timing takes the port budgets from the mean clock arrival
+of the whole block, which the slices' registers put about 30 ps later than
+the engine's own; the engine's flow now repairs its core_clk outputs' hold
+and its inputs' setup against that later point (`runs/engine_port_margin.rst`),
+and the `flat-timing` row is gone.
 
-Not signed off, each with its row in `signoff/pending`:
+Not signed off, with its row in `signoff/pending`:
 
-* **Flat timing, hold at FF** (`flat-timing`). -1.0 ps on one scan output
-  pin, whose budget flat timing takes against a slice register's clock
-  (506.4 ps at FF) while the stage register launches at 411.8 ps; the engine
-  alone reads every output's hold at +46.6 ps or more. The same kind of
-  path read +5.7 ps in the first release run, with its stage register
-  clocked about 30 ps later; which step moved those leaves was not traced.
-  One attempt (the release run).
 * **Intersect throughput.** Four slices answering intersects reach 3,200
   input items per 1,000 core cycles against 3,600 (`make bench-intersect-rate`).
   Three attempts beyond the collector packing are recorded
@@ -61,16 +55,23 @@ Not signed off, each with its row in `signoff/pending`:
 
 Weaknesses that are listed but have no row:
 
-* The engine's routed repair, which aims at 20 ps of hold, undid its rounds
-  on this layout because one scan input (`u_noc_rx.header_group[0]`) did not
-  improve, so the engine's hold at FF is +6.7 ps at sign-off (+16.6 ps on
-  the first release run).
-* The engine's remaining 3,290 hold buffers stand mostly on the link inputs
-  (`u_noc_rx`, 1,261) and between the scan input pins and the slice chains'
-  stage registers (939).
-* `make handoff` and `make handoff-830` ran on the release build after the
-  release commit's documents were added (206426b): 23 and 31 files, each
-  folder with its `MANIFEST.txt`.
+* The engine's port margin of 40 ps is a measured figure (29.6 ps between
+  the two references on the ecbd830 layout), not derived from the slice's
+  view; flat timing is the check that shows if it runs short.
+* The engine holds 3,816 hold buffers, mostly in the link receiver (1,080),
+  among the scan stages (1,071, between the scan input pins and the stage
+  registers in the channel between the slice rows) and in the collector
+  (692). The flow estimates the channel branch's clock about 66 ps late at
+  FF before routing, so the repair over-delays those scan inputs (one reads
+  +55.8 ps of hold at FF when routed); that estimate was not corrected.
+* The slice's hold at FF is +3.6 ps at sign-off, its chains keep their
+  clock-gate stitching (1,400 hold buffers).
+* The duplicates report still lists repeated blocks in the RTL (the eight
+  slice instances written out by hand) and the benches; they were not
+  refactored, since the RTL is frozen.
+* `make handoff` and `make handoff-830` last ran on the earlier release
+  build (206426b, 23 and 31 files with their manifests); they were not run
+  again on the 12b441b build.
 
 ## RTL freeze
 
@@ -101,19 +102,19 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock 800 MHz, both levels | setup and hold met in both modes | see Status | release-1.0 |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 41 resized (0.08%); SIGNOFF PASS at both levels | `runs/eco_830_3.rst`, release-1.0 |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | release-1.0 bench |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | release-1.0 bench |
+| core clock 800 MHz, both levels | setup and hold met in both modes | see Status | release-1.0 (12b441b) |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%); SIGNOFF PASS at both levels | `runs/eco_830_4.rst`, release-1.0 (12b441b) |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | release-1.0 (12b441b) bench |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | release-1.0 (12b441b) bench |
 | clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 | bench at 85d11f4 |
 | intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open) | bench at 85d11f4 |
-| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 382,436 (8 x 41,907 + 47,180) | release-1.0 |
+| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 381,983 (8 x 41,907 + 46,727) | release-1.0 (12b441b) |
 | slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1 | `flow/slice/settings.tcl` |
-| engine outline | about 1.6:1, channels at most 12 um | 797.04 x 498.15 um, 1.60:1, 11.664 um | release-1.0 |
-| SLVT share | at most 32% | slice 5.7%, engine 8.3% | release-1.0 |
-| static drop | slice 1.0%, engine 2.0% of each rail | slice 0.375/0.363%, engine 1.945/1.861% | release-1.0 |
-| flat timing, port register offset | 5% of the period | 32.5 ps at SS, 41.7 ps at FF; hold at FF -1.0 ps (open) | release-1.0 |
-| power in the workload | | slice 53.7 mW, engine 441.1 mW with its slices | release-1.0 |
+| engine outline | about 1.6:1, channels at most 12 um | 797.04 x 498.15 um, 1.60:1, 11.664 um | release-1.0 (12b441b) |
+| SLVT share | at most 32% | slice 5.7%, engine 8.1% | release-1.0 (12b441b) |
+| static drop | slice 1.0%, engine 2.0% of each rail | slice 0.375/0.363%, engine 1.945/1.861% (830 MHz: 0.387/0.377%, 1.988/1.903%) | release-1.0 (12b441b) |
+| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | release-1.0 (12b441b) |
+| power in the workload | | slice 53.7 mW, engine 440.4 mW with its slices | release-1.0 (12b441b) |
 
 ## Hand-off
 
