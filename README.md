@@ -69,9 +69,9 @@ Weaknesses that are listed but have no row:
 * The duplicates report still lists repeated blocks in the RTL (the eight
   slice instances written out by hand) and the benches; they were not
   refactored, since the RTL is frozen.
-* `make handoff` and `make handoff-830` last ran on the earlier release
-  build (206426b, 23 and 31 files with their manifests); they were not run
-  again on the 12b441b build.
+* `make handoff` and `make handoff-830` ran on the release build of
+  12b441b after the run: 23 and 31 files, each folder with its
+  `MANIFEST.txt`.
 
 ## RTL freeze
 
