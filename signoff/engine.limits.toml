@@ -88,3 +88,8 @@ min = 3600
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 1100
+
+# Engine outline at release 1.0: 797.04 x 498.15 um, 1.60:1, slice channels 11.664 um
+[[goal]]
+figure = "die_area_um2"
+max = 397046
