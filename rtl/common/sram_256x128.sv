@@ -8,8 +8,21 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_ram (
+  // The SRAM's clock pin draws its full energy on every edge, whatever its
+  // chip enable says, so its clock runs only on a cycle that accesses it.
+  // On an edge without chip enable the model only blanks its read word; with
+  // the clock held the word stays as it was.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .scan_en(1'b0),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram_256x128 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
