@@ -73,7 +73,7 @@ build/$(1)/stamps/checks.sha: build/$(1)/stamps/stitch.sha FORCE
 build/$(1)/stamps/place.sha: build/$(1)/stamps/stitch.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/place.tcl $(PNR_HOOKS))
 build/$(1)/stamps/cts.sha: build/$(1)/stamps/place.sha FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_branches.tcl flow/$(1)/scan_order.tcl) $(PNR_HOOKS))
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_branches.tcl) flow/scan_order.tcl $(PNR_HOOKS))
 build/$(1)/stamps/groute.sha: build/$(1)/stamps/cts.sha FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(PNR_HOOKS))
 build/$(1)/stamps/route.sha: build/$(1)/stamps/groute.sha FORCE

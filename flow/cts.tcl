@@ -22,13 +22,31 @@ if {[file exists flow/$level/cts.tcl]} {
   # from their input registers, which costs hold buffers at every input.
   set detached {}
   set detached_pins {}
+  proc clock_gate_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [$driver getInst]
+      }
+    }
+    return NULL
+  }
+  # An SRAM clocked through its own clock gate keeps the gate, and the
+  # gate's clock pin comes off the tree instead.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
-      lappend detached [list $inst $iterm [$iterm getNet]]
+      set pin $iterm
+      set gate [clock_gate_driver [$iterm getNet]]
+      if {$gate ne "NULL"} {
+        set pin [$gate findITerm CLK]
+      }
       lappend detached_pins $iterm
-      $iterm disconnect
+      if {[lsearch -exact $detached_pins $pin] >= 0 && $pin ne $iterm} continue
+      lappend detached [list $inst $pin [$pin getNet] $iterm]
+      lappend detached_pins $pin
+      $pin disconnect
     }
   }
   puts "took [llength $detached] SRAM clock pins off the tree"
@@ -100,8 +118,9 @@ if {[file exists flow/$level/cts.tcl]} {
   set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
   set macro_clock_nets {}
   foreach entry $detached {
-    lassign $entry inst iterm root_net
+    lassign $entry inst iterm root_net macro_pin
     set name [$inst getName]
+    set gated [expr {$iterm ne $macro_pin}]
     if {![dict exists $macro_clock_nets $name]} {
       # Find the earliest leaf among the SRAM's input registers
       set leaf_net NULL
@@ -123,32 +142,133 @@ if {[file exists flow/$level/cts.tcl]} {
         error "no input register found for $name"
       }
 
-      # Take the nearest tree net that is early enough for a new buffer
+      # Take the nearest tree net that is early enough for a new buffer, and
+      # for the SRAM's clock gate where it has one
+      set delay [expr {$macro_clock_buffer_delay + ($gated ? $macro_clock_gate_delay : 0)}]
+      # Nets driven by fewer than macro_clock_top_depth buffers from the port
+      # span a large part of the die, and the wire to the SRAM would load
+      # them, so that the registers below are clocked later; the lead is cut
+      # short there instead.
       set source_net [tree_parent $leaf_net]
       while {$source_net ne "NULL"} {
         set arrival [clock_arrival [net_driver_pin $source_net]]
-        if {$arrival + $macro_clock_buffer_delay <= $leaf_arrival - $macro_clock_lead} break
+        if {$arrival + $delay <= $leaf_arrival - $macro_clock_lead} break
         set parent [tree_parent $source_net]
         if {$parent eq "NULL"} break
+        set depth 0
+        for {set up $parent} {[tree_parent $up] ne "NULL"} {set up [tree_parent $up]} { incr depth }
+        if {$depth < $macro_clock_top_depth} break
         set source_net $parent
       }
-      set box [$iterm getBBox]
-      set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-      set net [odb::dbNet_create $block ${name}_clock]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $source_net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      dict set macro_clock_nets $name $net
+      dict set macro_clock_nets $name $source_net
       puts [format "clocked %s from %s at %.1f ps, leaf %s at %.1f ps" $name [$source_net getName] $arrival [$leaf_net getName] $leaf_arrival]
     }
-    $iterm connect [dict get $macro_clock_nets $name]
+    set source_net [dict get $macro_clock_nets $name]
+
+    # The buffer stands beside the SRAM's clock pin. A clock gate takes the
+    # tree net, and the buffer drives the pin from the gate's output, so
+    # that the gate sees one small load.
+    if {$gated} {
+      $iterm connect $source_net
+      set buffer_input [$macro_pin getNet]
+      $macro_pin disconnect
+    } else {
+      set buffer_input $source_net
+    }
+    set box [$macro_pin getBBox]
+    set buffer_name ${name}_[[$macro_pin getMTerm] getName]_buffer
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $buffer_input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $macro_pin connect $net
+  }
+
+  # Clock the registers that write the SRAMs a little later
+  # The clock gate in front of an SRAM takes part of the lead that covers its
+  # 50 ps of hold. The registers that drive its write data through buffers
+  # and inverters alone each take a clock buffer below their leaf buffer,
+  # which gives that back on every SRAM that they write at once, for a
+  # buffer's delay less of setup on the paths into them.
+  if {[info exists macro_late_pins]} {
+    proc launch_register {net depth} {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        if {[$cell findITerm CLK] ne "NULL"} {
+          return $cell
+        }
+        set input [$cell findITerm A]
+        if {$depth > 0 && $input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [launch_register [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+      return NULL
+    }
+    set late {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach input [$inst getITerms] {
+        set pin [[$input getMTerm] getName]
+        set wanted 0
+        foreach pattern $macro_late_pins {
+          if {[string match $pattern $pin]} { set wanted 1 }
+        }
+        if {!$wanted || [$input getNet] eq "NULL"} continue
+        set register [launch_register [$input getNet] 4]
+        if {$register eq "NULL"} continue
+        set leaf [[$register findITerm CLK] getNet]
+        if {$leaf eq "NULL" || [lsearch -exact $detached_pins [$register findITerm CLK]] >= 0} continue
+        dict set late [$leaf getName] [$register getName] $register
+      }
+    }
+    set late_master [[ord::get_db] findMaster $macro_late_buffer]
+    set moved 0
+    dict for {leaf_name registers} $late {
+      set leaf [$block findNet $leaf_name]
+      set x 0
+      set y 0
+      dict for {name register} $registers {
+        set box [$register getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+      }
+      set count [dict size $registers]
+      set net $leaf
+      for {set stage 0} {$stage < $macro_late_stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $late_master ${leaf_name}_late_buffer_$stage]
+        set input $net
+        set net [odb::dbNet_create $block ${leaf_name}_late_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setPlacementStatus PLACED
+      }
+      dict for {name register} $registers {
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr moved
+      }
+    }
+    puts "clocked $moved SRAM write registers later, below [dict size $late] leaf buffers"
   }
 }
 
 # Legalise the tree buffers
 detailed_placement
+
+# Run each scan chain through its registers in the order of the built tree,
+# where the level's own tree has not done so
+if {![file exists flow/$level/cts.tcl]} {
+  estimate_parasitics -placement
+  source flow/scan_order.tcl
+  detailed_placement
+}
 
 # Read the port budgets again against the built tree
 set ::clock_tree_built 1
@@ -161,6 +281,10 @@ report_clock_latency > $reports/cts_latency.txt
 # Repair setup, then hold, against the built tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+# Hold repair may take the kit's delay cells, which pad a path in fewer cells
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -67,7 +67,7 @@ output at FF.
 Fix
 ---
 
-``flow/engine/scan_order.tcl`` runs at the end of the engine's tree step,
+``flow/scan_order.tcl`` runs at the end of the engine's tree step,
 before the timing repair. For each chain that runs from its scan input pin
 to its scan output pin through engine flops only, it keeps the chain's flops
 and ports and orders the flops by their clock paths: the children of each

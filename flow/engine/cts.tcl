@@ -438,4 +438,4 @@ check_placement
 estimate_parasitics -placement
 
 # Run each scan chain through its registers in the order of the built trees
-source flow/engine/scan_order.tcl
+source flow/scan_order.tcl

@@ -67,11 +67,24 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # which with a register's clock to output covers the SRAMs' 50 ps of hold
 set macro_clock_lead 60
 set macro_clock_buffer_delay 25
+# Each SRAM clock pin sits behind a clock gate of its own, which drives only
+# the SRAM's clock buffer, in about 30 ps at SS
+set macro_clock_gate_delay 30
+# The SRAMs are clocked from no net above the tree's third buffer
+set macro_clock_top_depth 3
+# The registers that write the SRAMs' data are clocked some buffers later
+set macro_late_pins {wd_in* wdata_in*}
+set macro_late_buffer BUFx4_ASAP7_75t_L
+set macro_late_stages 3
 set clock_max_skew 30
 
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
-set hold_margin 0
+# Hold repair before routing mends the ends that miss and pads no others
+set hold_margin -0.5
+# Hold repair after the tree may take the kit's delay cells, each of which
+# pads a path by as much as two to four buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The last repair on extracted wires keeps a few ps of hold in hand, since
 # sign-off's own extraction reads the scan inputs' short paths a little faster
 set routed_hold_margin 5

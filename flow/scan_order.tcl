@@ -1,6 +1,6 @@
-# Engine scan chains in the order of the built clock tree
-# The chains were stitched by location before the tree existed, so about
-# 6,000 of their 14,500 links joined registers on different leaves of a
+# Scan chains in the order of the built clock tree
+# The chains were stitched by location before the tree existed; at the engine
+# about 6,000 of their 14,500 links joined registers on different leaves of a
 # branch, and those links took about 7,800 hold buffers after routing. Each
 # chain keeps its registers and its ports here, and runs through them leaf by
 # leaf in the tree's own order, so that neighbours share their leaf or the
