@@ -17,8 +17,10 @@ function: function-slice function-engine
 # since each engine run reads its slice's report; every step runs to its
 # end, and a failure is listed at the end
 SIGNOFF_FULL_CORES ?= 7
-# Each full run adds its figures to runs/signoff.csv, which its record check reads
-SIGNOFF_RECORD ?= --record
+# A run's record check compares its figures with runs/signoff.csv. Recording
+# them there is a step of its own, after a change that moves them:
+# make signoff RECORD=1
+SIGNOFF_RECORD := $(if $(RECORD),--record,)
 .PHONY: signoff signoff-slice signoff-engine signoff-slice-830 signoff-engine-830 signoff-layouts signoff-slices signoff-engines
 signoff-slice: build/slice/final.gds
 	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_FULL_CORES) --out build/signoff/slice
