@@ -110,6 +110,7 @@ eco-checks:
 	  $(MAKE) --no-print-directory $$target \
 	    TARGETS_SLICE_DEF=$(ECO_DIR)/build/slice/final.def TARGETS_ENGINE_DEF=$(ECO_DIR)/build/engine/final.def \
 	    TARGETS_SLICE_REPORT=build/signoff/slice-830/report.json TARGETS_ENGINE_REPORT=build/signoff/engine-830/report.json \
+	    TARGETS_REVISION=830 \
 	    FLAT_DIR=build/own/flat-830 FLAT_SDC_DIR=$(ECO_DIR)/constraints \
 	    FLAT_SLICE_NETLIST=build/signoff/slice-830/layout/final.v FLAT_ENGINE_NETLIST=build/signoff/engine-830/layout/final.v \
 	    FLAT_SLICE_PARASITICS=build/signoff/slice-830/parasitics FLAT_ENGINE_PARASITICS=build/signoff/engine-830/parasitics \

@@ -21,6 +21,13 @@ BLOCK_CELLS = 388000
 BLOCK_CELLS_SLACK = 1.1
 RAIL_DROP_LIMIT_PCT = 3.0
 
+# Release 1.1 targets: buffer counts of each layout, the recorded sign-off
+# power, and the engine's static drop on each rail
+HOLD_BUFFER_LIMITS = {"slice": 700, "engine": 1900}
+REPAIR_BUFFER_LIMITS = {"engine": 11200}
+POWER_LIMITS_MW = {"base": {"slice": 48.3, "engine": 396.0}, "830": {"engine_830": 405.0}}
+ENGINE_DROP_LIMIT_PCT = 1.8
+
 # Sign-off rule for port registers on ASAP7: within 5% of the period or 30 ps of the mean clock arrival
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_LEAST_PS = 30.0
@@ -331,6 +338,71 @@ def check_ir(table, arguments):
                   f"at most {RAIL_DROP_LIMIT_PCT:g}%", total <= RAIL_DROP_LIMIT_PCT)
 
 
+def recorded_figures(path):
+    """Figures of runs/signoff.csv by run and figure name."""
+    if not os.path.isfile(path):
+        raise InputError(f"no record {path}")
+    figures = {}
+    with open(path) as stream:
+        header = stream.readline().strip()
+        if header != "name,figure,value":
+            raise InputError(f"{path} starts with {header!r}, not name,figure,value")
+        for number, line in enumerate(stream, 2):
+            fields = line.strip().split(",")
+            if len(fields) != 3:
+                raise InputError(f"{path}:{number}: {line.strip()!r} is not name,figure,value")
+            figures[(fields[0], fields[1])] = float(fields[2])
+    return figures
+
+
+def check_release_targets(table, levels, arguments):
+    from cell_breakdown import name_kind
+
+    suffix = "" if arguments.revision == "base" else f" ({arguments.revision})"
+
+    # Buffers of each layout
+    for name, level in sorted(levels.items()):
+        kinds = [name_kind(instance) for instance in level.design["components"]]
+        if name in HOLD_BUFFER_LIMITS:
+            count = kinds.count("hold")
+            table.row(f"{name} hold buffers{suffix}", f"{count:,}", f"at most {HOLD_BUFFER_LIMITS[name]:,}",
+                      count <= HOLD_BUFFER_LIMITS[name], f"targets-hold-{name}")
+        if name in REPAIR_BUFFER_LIMITS:
+            count = kinds.count("repair") + kinds.count("port buffers")
+            table.row(f"{name} repair and port buffers{suffix}", f"{count:,}", f"at most {REPAIR_BUFFER_LIMITS[name]:,}",
+                      count <= REPAIR_BUFFER_LIMITS[name], f"targets-repair-{name}")
+    for name in sorted(set(HOLD_BUFFER_LIMITS) - set(levels)):
+        table.error(f"{name} hold buffers{suffix}", "no layout", f"targets-hold-{name}")
+
+    # Recorded sign-off power
+    try:
+        figures = recorded_figures(arguments.record)
+    except InputError as error:
+        table.error(f"recorded power{suffix}", str(error), "targets-power")
+        figures = None
+    if figures is not None:
+        for run, limit in sorted(POWER_LIMITS_MW[arguments.revision].items()):
+            label = "block" if run.startswith("engine") else "slice"
+            key = f"targets-power-{label}" + ("" if arguments.revision == "base" else f"-{arguments.revision}")
+            if (run, "power_mw") not in figures:
+                table.error(f"{label} power{suffix}", f"{arguments.record} records no power_mw of {run}", key)
+                continue
+            value = figures[(run, "power_mw")]
+            table.row(f"{label} power{suffix}", f"{value:.1f} mW (recorded run {run})", f"at most {limit:g} mW",
+                      value <= limit, key)
+
+    # Engine static drop on each rail
+    key = "targets-drop-engine" + ("" if arguments.revision == "base" else f"-{arguments.revision}")
+    try:
+        drops = rail_drops(arguments.engine_report, "tse_engine")
+    except (InputError, ValueError, KeyError) as error:
+        table.error(f"engine static drop{suffix}", str(error), key)
+        return
+    for net, value in sorted(drops.items()):
+        table.row(f"engine static drop {net}{suffix}", f"{value:.3f}%", f"at most {ENGINE_DROP_LIMIT_PCT:g}%",
+                  value <= ENGINE_DROP_LIMIT_PCT, key)
+
+
 def layout_main(arguments):
     if not arguments.platform or not os.path.isdir(arguments.platform):
         raise InputError("PLATFORM_DIR is not a folder")
@@ -374,6 +446,7 @@ def layout_main(arguments):
     else:
         table.error("block cells", "needs the layouts of both levels", "targets-cells")
     check_ir(table, arguments)
+    check_release_targets(table, levels, arguments)
     return table.finish()
 
 
@@ -487,6 +560,8 @@ def main():
     layout.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     layout.add_argument("--package", default="rtl/common/tse_pkg.sv")
     layout.add_argument("--pending", default="signoff/pending")
+    layout.add_argument("--record", default="runs/signoff.csv")
+    layout.add_argument("--revision", choices=["base", "830"], default="base")
     flat = commands.add_parser("flat")
     flat.add_argument("--package", default="rtl/common/tse_pkg.sv")
     flat.add_argument("logs", nargs="+")

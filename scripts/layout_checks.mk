@@ -5,11 +5,13 @@ TARGETS_SLICE_DEF ?= build/slice/final.def
 TARGETS_ENGINE_DEF ?= build/engine/final.def
 TARGETS_SLICE_REPORT ?= build/signoff/slice/report.json
 TARGETS_ENGINE_REPORT ?= build/signoff/engine/report.json
+TARGETS_REVISION ?= base
 
 .PHONY: check-targets flat-timing layout-checks
 check-targets:
 	$(PYTHON) scripts/check_targets.py layout --slice-def $(TARGETS_SLICE_DEF) --engine-def $(TARGETS_ENGINE_DEF) \
-	  --slice-report $(TARGETS_SLICE_REPORT) --engine-report $(TARGETS_ENGINE_REPORT) --platform $(PLATFORM_DIR)
+	  --slice-report $(TARGETS_SLICE_REPORT) --engine-report $(TARGETS_ENGINE_REPORT) --platform $(PLATFORM_DIR) \
+	  --revision $(TARGETS_REVISION)
 
 # Netlists and parasitics from the sign-off run of each level
 # Empty parasitics folders time the netlists without wires, and the check then fails.
