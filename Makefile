@@ -5,6 +5,7 @@
 -include signoff/signoff.mk
 -include scripts/layout_checks.mk
 -include scripts/simulation_checks.mk
+-include flow/picture.mk
 include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
