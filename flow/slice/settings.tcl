@@ -72,10 +72,13 @@ set macro_clock_buffer_delay 25
 set macro_clock_gate_delay 30
 # The SRAMs are clocked from no net above the tree's third buffer
 set macro_clock_top_depth 3
-# The registers that write the SRAMs' data are clocked some buffers later
+# The registers that write the SRAMs' data are clocked one strong buffer
+# later, about 55 ps past the mean arrival at SS. Three buffers took them
+# 110 ps past it, over sign-off's 62.5 ps rule for port registers, which
+# counts every register of the slice.
 set macro_late_pins {wd_in* wdata_in*}
-set macro_late_buffer BUFx4_ASAP7_75t_L
-set macro_late_stages 3
+set macro_late_buffer BUFx12f_ASAP7_75t_L
+set macro_late_stages 1
 set clock_max_skew 30
 
 # Repair after the tree, at SS for setup and FF for hold
