@@ -87,13 +87,16 @@ set slice_register_lead 45
 
 # Repair after the tree, at SS for setup and FF for hold
 set setup_margin 20
-set hold_margin 0
-# On the branch-stitched tree the sign-off run reads hold within a few ps of
-# the flow, and a margin of 35 ps, set for the old tree's scan inputs, put
-# 15,000 hold buffers on shift paths. Sign-off read 0.38 ns of slew on a
-# 221 um net up a channel between slices where the flow read 0.17 ns, so slew
-# repair aims at 60% of the limit.
-set routed_hold_margin 20
+# Hold repair before routing mends the ends that miss and pads no others; the
+# link receiver's and scan stages' inputs, read about 56 and 26 ps late at FF
+# before routing, took about four times the delay that they needed
+set hold_margin -0.5
+# Hold repair after the tree may take the kit's delay cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The routed repair keeps 6 ps of hold in hand. Each ps of margin costs about
+# 120 hold buffers there (1,871 in all at 6 ps, 2,114 at 8 and 2,717 at 12),
+# and the flow read hold +12.6 ps after the repair at 6 ps and at 8 ps.
+set routed_hold_margin 6
 # Time the core_clk ports 40 ps past the engine's mean clock arrival: the
 # inputs' setup and the outputs' hold. The port budgets count from the mean
 # arrival of the layout that reads them: the engine alone averages its own
@@ -104,8 +107,10 @@ set routed_hold_margin 20
 # SS (scan_in[91]: +28.9 ps alone, +6.5 ps flat); the rest allows for the tree
 # moving between layouts. Sign-off keeps the budgets of the constraints.
 set ::core_port_margin 40
-set design_repair_options {-slew_margin 40 -cap_margin 10}
-set repair_slew_target 250
+# Sign-off's worst slew was 189 ps against the 320 ps limit with slew repair
+# aimed at 150 ps, so it aims at 250 ps of a 280 ps target
+set design_repair_options {-slew_margin 10 -cap_margin 10}
+set repair_slew_target 280
 set slew_repair_constants {scan_en}
 set setup_repair_options -skip_last_gasp
 
