@@ -478,6 +478,13 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
 rarely (record buffer entries, probe entries, seeds, candidate buffer, FIFO
 entries, packing registers), and synthesis may infer more.
 
+Each SRAM clock pin has a gate of its own inside its wrapper, enabled by the
+access (``ce_in`` of a table SRAM, the write and the read enable of the
+queue's two clocks), with its test enable tied low. The SRAM model charges
+its clock pin on every edge whatever its enables say, and the enables are high
+on 0.6 to 15% of the workload's cycles. The layout flow clocks each gate from
+the tree ahead of the SRAM's input registers, as it did the SRAM itself.
+
 Core clock tree
 ~~~~~~~~~~~~~~~
 
