@@ -39,7 +39,7 @@ BUFFER_MASTERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 NO_POWER_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 # Names that the layout tools give to the cells they add
-CLOCK_TREE_NAMES = re.compile(r"^(clkbuf_|clkload|clknet_|core_clock_|u_slice\d+_clock_delay\d+$)|_clock_buffer$")
+CLOCK_TREE_NAMES = re.compile(r"^(clkbuf_|clkload|clknet_|core_clock_|u_slice\d+_clock_delay\d+$)|_clock_buffer$|_(clk|wclk|rclk)_buffer$|_late_buffer_\d+$")
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|load_slew|input|output|split|wire|max_[a-z]+|remap|clkgate_enable)\d+$")
 
