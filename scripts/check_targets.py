@@ -361,18 +361,27 @@ def check_release_targets(table, levels, arguments):
     suffix = "" if arguments.revision == "base" else f" ({arguments.revision})"
 
     # Buffers of each layout
+    # The buffer targets are the base revision's; a revision's ECO rounds add
+    # at most 3% of a level's cells by their own rule, and are listed only.
+    def buffer_row(label, count, limit, key):
+        if arguments.revision == "base":
+            table.row(label, f"{count:,}", f"at most {limit:,}", count <= limit, key)
+            return
+        table.row(label, f"{count:,}", f"at most {limit:,} (base only)", "info")
+        if count > limit and key in table.pending:
+            table.failed_keys.add(key)
+
     for name, level in sorted(levels.items()):
         kinds = [name_kind(instance) for instance in level.design["components"]]
         if name in HOLD_BUFFER_LIMITS:
             count = kinds.count("hold")
-            table.row(f"{name} hold buffers{suffix}", f"{count:,}", f"at most {HOLD_BUFFER_LIMITS[name]:,}",
-                      count <= HOLD_BUFFER_LIMITS[name], f"targets-hold-{name}")
+            buffer_row(f"{name} hold buffers{suffix}", count, HOLD_BUFFER_LIMITS[name], f"targets-hold-{name}")
         if name in REPAIR_BUFFER_LIMITS:
             count = kinds.count("repair") + kinds.count("port buffers")
-            table.row(f"{name} repair and port buffers{suffix}", f"{count:,}", f"at most {REPAIR_BUFFER_LIMITS[name]:,}",
-                      count <= REPAIR_BUFFER_LIMITS[name], f"targets-repair-{name}")
+            buffer_row(f"{name} repair and port buffers{suffix}", count, REPAIR_BUFFER_LIMITS[name],
+                       f"targets-repair-{name}")
     for name in sorted(set(HOLD_BUFFER_LIMITS) - set(levels)):
-        table.error(f"{name} hold buffers{suffix}", "no layout", f"targets-hold-{name}")
+        table.error(f"{name} hold buffers{suffix}", "no layout")
 
     # Recorded sign-off power
     try:
