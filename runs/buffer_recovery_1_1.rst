@@ -9,6 +9,12 @@ breakdown of release 1.0 (``runs/power_breakdown.rst``). This record gives
 the trials that led to the 1.1 settings, in the order in which they ran, and
 what each one showed.
 
+The engine's repair counts of the trials below add up the ``rebuffer``,
+``load_slew``, port, enable buffer and remapped cells of the final DEF. The
+count of ``make check-targets``, by the cell breakdown's kinds, also takes in
+the cloned and split cells: 15,660 for release 1.0 and 15,639 for the 1.1
+engine, whose trial count is 14,815.
+
 Every trial ran the layout flow from synthesis or from the stage that changed,
 in a work tree of its own. The slice trials ran at 8 threads, the engine
 trials at 3 or 4 threads beside other runs, so the engine's figures differ a

@@ -1419,6 +1419,69 @@ read 0.17 ns, more than twice as much. On the release build the worst slew is
 flow's and sign-off's slews net by net, nor measure how many buffers a looser
 aim would save.
 
+Release 1.1
+-----------
+
+The breakdown above decided the first change of release 1.1: each SRAM is
+clocked through a clock gate of its own, enabled by its access (commit
+0094c8d). The slice's sign-off power fell from 53.73 to 34.09 mW at 800 MHz
+and from 54.94 to 34.58 mW at 830 MHz, almost all of it on the SRAM clock
+pins. The table compares the slice's sign-off runs of release 1.0 (layouts of
+12b441b) and of the release 1.1 development build (layouts of db76b72, whose
+figures the release run compares with its record).
+
+.. list-table:: Slice power by kind at 800 MHz (mW)
+   :header-rows: 1
+
+   * - kind
+     - release 1.0
+     - release 1.1
+   * - clock tree buffers
+     - 2.125
+     - 2.031
+   * - clock gates
+     - 0.034
+     - 0.041
+   * - registers, clock pin
+     - 3.554
+     - 3.526
+   * - registers, data and output
+     - 1.252
+     - 1.204
+   * - combinational logic
+     - 2.223
+     - 2.124
+   * - hold buffers
+     - 0.198
+     - 0.109
+   * - repair and port buffers
+     - 0.706
+     - 0.707
+   * - SRAMs, clock pins (Liberty)
+     - 21.520
+     - 2.298
+   * - SRAMs, other pins (Liberty)
+     - 1.319
+     - 1.254
+   * - SRAMs, ``power.macro_mw``
+     - 20.800
+     - 20.800
+   * - total
+     - 53.731
+     - 34.093
+
+The other candidates of the breakdown were weighed against it. The 3,790
+ungated registers of the slice draw 3.5 mW on their clock pins, the
+combinational logic 2.1 mW and leakage outside the SRAMs about 0.04 mW, so
+gating or holding operands there could save at most a few mW, against the
+19 mW of the SRAM clocks, and needs RTL changes that the bench would have to
+cover. They were not taken.
+
+The engine's own cells draw 10.34 mW at 800 MHz (release 1.0: 10.52 mW) and
+the block 283.1 mW against 440.4 mW (830 MHz: 287.3 against 450.4 mW). The
+static drop of the engine falls with it, from 1.945 and 1.861% to 1.234 and
+1.182% of VDD and VSS (830 MHz: 1.251 and 1.199%).
+
 What was run and what was not checked
 -------------------------------------
 
