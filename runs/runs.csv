@@ -23,3 +23,7 @@ engine-route-4,engine,route,66.4,0.0,6.7,0,0,,47180,,8.3,"release build of ecbd8
 engine-eco-830-3,engine,eco,60.8,0.0,6.7,,0,,47180,,8.3,"830 MHz revision: ECO round on engine-route-4 at 1.2048 ns, 41 cells resized (0.08%), proved equal to the base netlist; sign-off setup and hold met in both modes at every corner, DRC clean, frozen passes; SIGNOFF PASS"
 engine-route-5,engine,route,80.1,0.0,18.0,0,0,,46727,,8.1,"release build of 12b441b: the flow times the core_clk ports 40 ps past the engine's mean arrival (runs/engine_port_margin.rst), 3,816 hold buffers; sign-off setup and hold met in both modes at every corner, DRC clean; flat timing setup +58.6 ps, hold +8.1 ps, port register offset 45.6/45.7 ps; figures from the sign-off run"
 engine-eco-830-4,engine,eco,86.5,0.0,18.0,,0,,46727,,8.1,"830 MHz revision: ECO round on engine-route-5 at 1.2048 ns, 240 cells resized (0.47%), proved equal to the base netlist; sign-off setup and hold met in both modes at every corner, DRC clean, frozen passes; SIGNOFF PASS; flat timing setup +18.0 ps, hold +8.1 ps"
+slice-route-4,slice,route,16.9,0.0,1.9,0,0,7346.7,42276,50.2,4.8,"release 1.1 build of 0018cc3: SRAMs clocked through their own clock gates, SRAM writers one clock buffer later, chains in tree order, 1,064 hold buffers (runs/buffer_recovery_1_1.rst); sign-off power 34.09 mW against 53.73; setup and hold met in both modes at every corner; figures from the release run"
+slice-eco-830-2,slice,eco,26.3,0.0,2.1,,0,7365.4,42529,,,"830 MHz revision of release 1.1: ECO round on slice-route-4 at 1.2048 ns, 253 hold buffers added, 36 cells resized, 1 moved (0.60%), proved equal to the RTL; 34.58 mW; SIGNOFF PASS"
+engine-route-6,engine,route,60.2,0.0,12.0,0,0,8938.1,44870,,7.1,"release 1.1 build of 0018cc3: hold repair before routing mends failing ends only, delay cells, routed hold margin 6 ps, slew repair at 250 of 280 ps; 1,871 hold buffers, 15,639 repair and port buffers; 283.1 mW with its slices, static drop 1.234% and 1.182%; flat timing setup +33.7 ps, hold +5.4 ps, port register offset 36.0/38.6 ps; figures from the release run"
+engine-eco-830-5,engine,eco,81.2,0.0,12.0,,0,8941.0,44901,,,"830 MHz revision of release 1.1: ECO round on engine-route-6 at 1.2048 ns, 31 cells added, 109 resized, 6 moved (0.30%), proved equal to the base netlist; 287.3 mW, static drop 1.251% and 1.199%; flat timing setup +25.4 ps, hold +10.7 ps"
