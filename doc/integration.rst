@@ -319,17 +319,19 @@ package and bumps add comes on top.
      - base
      - 830 MHz
    * - static drop, engine, VDD and VSS (limit 2.0%)
-     - 1.83% and 1.95%
-     - 1.87% and 2.00%
+     - 1.234% and 1.182%
+     - 1.251% and 1.199%
    * - static drop, slice, VDD and VSS (limit 1.0%)
-     - 0.375% and 0.361%
-     - not recorded
+     - 0.368% and 0.352%
+     - 0.382% and 0.366%
    * - power in the throughput workload, with the slices
-     - 439.0 mW
-     - 449.1 mW
+     - 283.1 mW
+     - 287.3 mW
 
-These are the figures of the sign-off runs of engine-route-3 and
-slice-route-3, and of the first ECO round.
+These are the figures of the sign-off runs of release 1.1 (run release-1.1,
+commit 0018cc3; the base engine's from the development build of the same
+layouts, since its run in the release build was killed). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
+1.988%; the SRAMs' own clock gates make the difference.
 
 Scan
 ----
@@ -381,28 +383,26 @@ outline are those of the base.
      - slice
      - engine
    * - cells changed in the round
-     - none (the round was taken back for too little gain)
-     - 240 resized (0.47%), none added or moved
+     - 253 hold buffers added, 36 resized, 1 moved (0.60%)
+     - 31 added, 109 resized, 6 moved (0.30%)
    * - setup at SS, both modes
-     - +19.3 ps (base +50.9 ps)
-     - +86.5 ps (base +80.1 ps)
+     - +26.3 ps (base +16.9 ps)
+     - +81.2 ps (base +60.2 ps)
    * - hold at FF, both modes
-     - +3.6 ps (base +3.6 ps)
-     - +18.0 ps (base +18.0 ps)
+     - +2.1 ps (base +1.9 ps)
+     - +12.0 ps (base +12.0 ps)
 
-These figures come from the sign-off runs of the release build (run
-release-1.0, a clean clone of commit 12b441b at 8 threads). The slice's
-cells did not change in the revision's round, so its two revisions have the
-same netlist and layout, timed at the two periods. The engine's revision
-differs from its base in the 240 resized cells, and its netlist was proved
-equal to the base's. The engine's timing models of the revision are written
-on the slice's views of the revision.
+These figures come from the sign-off runs of release 1.1 (run release-1.1, a
+clean clone of commit 0018cc3 at 8 threads; the base engine's from the
+development build of the same layouts). The slice's revision was proved
+equal to the RTL and the engine's to its base netlist. The engine's timing
+models of the revision are written on the slice's views of the revision.
 
 Build figures
 -------------
 
-The figures below come from the release build (run release-1.0, commit
-12b441b, 8 threads). Insertion delays are those of a rising clock edge at
+The figures below come from the release build (run release-1.1, commit
+0018cc3, 8 threads). Insertion delays are those of a rising clock edge at
 20 ps of input transition (the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables), read from the Liberty views of the 830 MHz
 revision, whose clock trees are the base's.
@@ -415,17 +415,17 @@ revision, whose clock trees are the base's.
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 683 and 802 ps
-     - 505 and 608 ps
-     - 398 and 495 ps
+     - 679 and 821 ps
+     - 508 and 618 ps
+     - 400 and 505 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 344 and 387 ps
-     - 246 and 276 ps
-     - 189 and 215 ps
+     - 331 and 374 ps
+     - 241 and 269 ps
+     - 188 and 209 ps
    * - ``core_clk`` insertion delay, slice, min and max
-     - 164 and 236 ps
-     - 126 and 178 ps
-     - 104 and 144 ps
+     - 193 and 287 ps
+     - 146 and 222 ps
+     - 118 and 184 ps
 
 .. list-table::
    :header-rows: 1
@@ -435,15 +435,15 @@ revision, whose clock trees are the base's.
    * - engine outline
      - 797.04 x 498.15 um (1.60 to 1)
    * - cells of the slice
-     - 41,907
+     - 42,276, of which 1,064 are hold buffers
    * - cells of the engine, without its slices
-     - 46,727, of which 3,816 are hold buffers
+     - 44,870, of which 1,871 are hold buffers
    * - cells of the whole block
-     - 381,983
+     - 383,078
    * - slice chains
      - 22 chains of 455 or 456 flops
    * - ECO round, slice and engine
-     - slice no cell changed, engine 240 cells resized
+     - slice 290 cells changed (0.60%), engine 146 (0.30%)
 
 Cells are counted in the final DEF without fill, decap and tap cells and
 without the macros (``make cell-breakdown``).
@@ -461,14 +461,12 @@ Known limits
        The egress FIFO's one record a core cycle binds, and the link's packet
        format caps replies of 32 matches at 3,333.
    * - cells of the whole block
-     - 381,983 against the corrected plan of 388,000 (the first estimate was
-       about 208,000). The engine holds 3,816 hold buffers, mostly in the
-       link receiver, among the scan stages between the scan input pins and
-       the slice chains' stage registers, and in the collector.
+     - 383,078 against the corrected plan of 388,000 (the first estimate was
+       about 208,000). The engine holds 15,639 repair and port buffers, most
+       of them on the spine's wires to the slice pins and in the collector.
    * - hold margins
-     - the slice's hold at FF is +3.6 ps and the engine's +18.0 ps at
-       sign-off; timed flat, the block's worst hold is +8.1 ps, inside a
-       slice.
+     - the slice's hold at FF is +1.9 ps and the engine's +12.0 ps at
+       sign-off; timed flat, the block's worst hold is +5.4 ps.
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
 
