@@ -8,39 +8,47 @@ around eight placements of one hardened slice, `tse_slice`, with 72 SRAMs in
 all. The base revision runs the core at 800 MHz, and a timing ECO takes the
 second revision to 830 MHz.
 
-![Routed engine with its eight slices, release build](runs/engine_route.png)
+![Routed engine with its eight slices drawn from their layout, release 1.1 run](runs/engine_route.png)
 
 ## Status
 
-Release 1.0 is declared at the commit that adds this status. Every figure in
-this section comes from one `make signoff` on a clean clone of commit 12b441b
-(run release-1.0, `runs/release_1_0.rst`, 7,605 s), which rebuilt every
-layout at 8 threads and ended with "every level and every own check
-passed". The later commits change documents, run records and the recorded
-figures only; the layouts are those of 12b441b.
+Release 1.0 (commit 12b441b, declared at ce2a2f1) is the signed-off
+release. Release 1.1 is built and recorded at commit 0018cc3 but not yet
+declared. Its release run, one `make signoff` on a clean clone of 0018cc3
+(run release-1.1, `runs/release_1_1.rst`, 8,390 s), rebuilt every layout at
+8 threads and compared every level's figures with the recorded ones in
+`runs/signoff.csv`. It signed off three of the four runs, each with its
+`record` check passed, but the base engine's sign-off run was killed by the
+out-of-memory killer six minutes in, while a trial of the continuous
+integration ran beside it, so that run wrote no report. Until a whole run of
+the base engine passes on that build, release 1.1 stays open. The base
+engine's figures below come from the development build, whose layouts are the
+same byte for byte, in a run of the sign-off command over the 17 checks that
+give the recorded figures (all passed).
 
-| level and revision | sign-off command | setup at SS | hold at FF |
-|---|---|---|---|
-| slice, 800 MHz | **SIGNOFF PASS**, 28 checks | +50.9 ps | +3.6 ps |
-| engine, 800 MHz | **SIGNOFF PASS**, 29 checks | +80.1 ps | +18.0 ps |
-| slice, 830 MHz | **SIGNOFF PASS**, 29 checks, frozen included | +19.3 ps | +3.6 ps |
-| engine, 830 MHz | **SIGNOFF PASS**, 30 checks, frozen included | +86.5 ps | +18.0 ps |
+| level and revision | sign-off command | setup at SS | hold at FF | power |
+|---|---|---|---|---|
+| slice, 800 MHz | **SIGNOFF PASS, 29 checks, record included** | +16.9 ps | +1.9 ps | 34.1 mW |
+| engine, 800 MHz | killed in the release run; 17 checks passed on the development build | +60.2 ps | +12.0 ps | 283.1 mW |
+| slice, 830 MHz | **SIGNOFF PASS, 30 checks, frozen and record included** | +26.3 ps | +2.1 ps | 34.6 mW |
+| engine, 830 MHz | **SIGNOFF PASS, 31 checks, frozen, DRC and record included** | +81.2 ps | +12.0 ps | 287.3 mW |
 
-Own checks of both revisions pass: `make layout-checks`,
-`make simulation-checks` and `make eco-checks` (the scan shift through every
-chain, the four-state reset check, every target of `make check-targets`,
-flat timing across the hierarchy and both ECO equivalence proofs). Flat
-timing reads setup +58.6 ps (+18.0 ps at 830 MHz), hold +8.1 ps, and a port
-register offset of 45.6 ps at SS and 45.7 ps at FF against 62.5 ps (60.2 ps
-at 830 MHz).
+In the release run `make simulation-checks` and `make eco-checks` passed
+(the scan shift through every chain, the four-state reset check, the targets
+of the 830 MHz revision, flat timing and both ECO equivalence proofs), and
+`make layout-checks` failed only on the three items that read the base
+engine's missing report. Flat timing reads setup +33.7 ps (+25.4 ps at
+830 MHz), hold +5.4 ps (+10.7 ps), and a port register offset of 36.0 ps at
+SS and 38.6 ps at FF against 62.5 ps (60.2 ps at 830 MHz).
 
-The earlier declaration of release 1.0, at 206426b on the layouts of ecbd830,
-missed flat timing's hold by 1.0 ps on one scan output pin and is
-superseded. Flat timing takes the port budgets from the mean clock arrival
-of the whole block, which the slices' registers put about 30 ps later than
-the engine's own; the engine's flow now repairs its core_clk outputs' hold
-and its inputs' setup against that later point (`runs/engine_port_margin.rst`),
-and the `flat-timing` row is gone.
+Release 1.1 keeps the function, the ports and their pins, the outlines and
+the 72 SRAMs of release 1.0. Each SRAM is now clocked only on a cycle that
+accesses it, which takes the slice from 53.7 to 34.1 mW and the
+block from 440.4 to 283.1 mW in the sign-off workload
+(`runs/power_breakdown.rst` has the breakdown of release 1.0 that led there).
+Hold buffers were cut at their causes, in the engine from 3,816 to 1,871
+and in the slice from 1,400 to 1,064, while the engine's repair buffers
+stayed where they were (`runs/buffer_recovery_1_1.rst`).
 
 Not signed off, with its row in `signoff/pending`:
 
@@ -52,30 +60,66 @@ Not signed off, with its row in `signoff/pending`:
   format caps such replies at 3,333 (3,636 with the fewest flits the
   interface allows), so the target cannot be met through the egress as the
   interface stands.
+* **Release 1.1 base engine sign-off.** The whole run on the release build
+  of 0018cc3 was killed (out of memory beside a CI trial), and 13 of its
+  checks (coverage, mutants, gatesim, equiv, rtl, structure, crossings,
+  frozen, macros, grid, DRC, LVS, levels) have not run on the 1.1 base
+  engine; they passed on the 830 MHz engine, which differs by the ECO round's
+  146 cells. Rerun `make signoff-engine` on that build, or `make signoff` on
+  a clean clone of 0018cc3, with no other job beside it.
+* **Slice hold buffers.** 1,064 against 700 (release 1.0: 1,400). The
+  SRAMs' clock gates shorten the SRAMs' lead over their input registers, and
+  sign-off's port register rule keeps the registers that write the SRAMs
+  within 62.5 ps of the mean clock arrival, so they can be clocked only about
+  one buffer later. The 830 MHz round adds 253 more.
+* **Engine repair and port buffers.** 15,639 against 11,200 (release 1.0:
+  15,660 by the same count; the plan's breakdown gave 14,968). The spine's
+  wires to the slice pins and the collector bind. Three different attempts
+  are recorded in `runs/buffer_recovery_1_1.rst`; the best cut the count by
+  about 12% but broke setup by 184 ps before routing.
 
 Weaknesses that are listed but have no row:
 
 * The engine's port margin of 40 ps is a measured figure (29.6 ps between
   the two references on the ecbd830 layout), not derived from the slice's
   view; flat timing is the check that shows if it runs short.
-* The engine holds 3,816 hold buffers, mostly in the link receiver (1,080),
-  among the scan stages (1,071, between the scan input pins and the stage
-  registers in the channel between the slice rows) and in the collector
-  (692). The flow estimates the channel branch's clock about 66 ps late at
-  FF before routing, so the repair over-delays those scan inputs (one reads
-  +55.8 ps of hold at FF when routed); that estimate was not corrected.
-* The slice's hold at FF is +3.6 ps at sign-off, its chains keep their
-  clock-gate stitching (1,400 hold buffers).
+* The routed repair of each level keeps a few ps of hold in hand (slice 5,
+  engine 6 ps) because the flow's fresh extraction after the repair has read
+  up to 6 ps below the repair's own figure. A smaller margin saves about 120
+  buffers a ps in the engine, and was not taken.
+* The SRAM power is what the SRAM Liberty and the fixed SRAM figures of the
+  limits state; the gain of the SRAM clock gates is a property of that model.
+* The slice's hold at FF is +1.9 ps at sign-off (830 MHz +2.1 ps), on a scan
+  input whose port buffer the hold repair turned into a delay cell.
 * The duplicates report still lists repeated blocks in the RTL (the eight
   slice instances written out by hand) and the benches; they were not
-  refactored, since the RTL is frozen.
-* `make handoff` and `make handoff-830` ran on the release build of
-  12b441b after the run: 23 and 31 files, each folder with its
-  `MANIFEST.txt`.
+  refactored.
+* `make handoff` and `make handoff-830` ran on the release 1.1 build after
+  the run: 23 and 32 files, each folder with its `MANIFEST.txt`.
+
+## Releases
+
+| release | commit | rebuilt by | record |
+|---|---|---|---|
+| 1.0 | 12b441b (declared at ce2a2f1) | `git checkout 12b441b && make signoff` (that revision's `make signoff` records as it runs) | `runs/release_1_0.rst` |
+| 1.1, not yet declared | 0018cc3 | `git checkout 0018cc3 && make signoff` | `runs/release_1_1.rst` |
+
+Each release is rebuilt from its commit alone, with `build/` empty; every
+layout step runs at 8 threads, at which the layouts repeat exactly.
 
 ## RTL freeze
 
-The RTL is frozen again at commit 85d11f4. The slice outline stays
+The RTL of release 1.1 is frozen at commit 0094c8d, with one change since
+release 1.0:
+
+* Each SRAM is clocked through a clock gate of its own inside its wrapper,
+  enabled by its access (0094c8d). The SRAM model charges its clock pin on
+  every edge whatever the enables say, and the enables are high on 0.6 to
+  15% of the workload's cycles: the SRAM clock pins took 21.5 of the slice's
+  53.7 mW at sign-off. The locked bench passes unchanged, with the same
+  figures.
+
+Release 1.0's RTL was frozen at commit 85d11f4. The slice outline stays
 177.12 x 213.84 um (37,875.3 um2), which the locked slice limits hold as a
 goal. The changes since the first freeze at 3f66395, each with its reason:
 
@@ -100,21 +144,33 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 
 ## Targets
 
-| target | required | measured | source |
+Release 1.0 figures come from its release run (release-1.0, commit 12b441b),
+release 1.1 figures from its own (release-1.1, commit 0018cc3), and those of
+the base engine from the development build of the same layouts, unless the
+row names another source. `make check-targets` judges the rows marked *.
+
+| target | required | release 1.0 (12b441b) | release 1.1 (0018cc3) |
 |---|---|---|---|
-| core clock 800 MHz, both levels | setup and hold met in both modes | see Status | release-1.0 (12b441b) |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%); SIGNOFF PASS at both levels | `runs/eco_830_4.rst`, release-1.0 (12b441b) |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | release-1.0 (12b441b) bench |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | release-1.0 (12b441b) bench |
-| clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 | bench at 85d11f4 |
-| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open) | bench at 85d11f4 |
-| cells of the whole block | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 381,983 (8 x 41,907 + 46,727) | release-1.0 (12b441b) |
-| slice outline | at most 1.5:1 | 177.12 x 213.84 um, 1.21:1 | `flow/slice/settings.tcl` |
-| engine outline | about 1.6:1, channels at most 12 um | 797.04 x 498.15 um, 1.60:1, 11.664 um | release-1.0 (12b441b) |
-| SLVT share | at most 32% | slice 5.7%, engine 8.1% | release-1.0 (12b441b) |
-| static drop | slice 1.0%, engine 2.0% of each rail | slice 0.375/0.363%, engine 1.945/1.861% (830 MHz: 0.387/0.377%, 1.988/1.903%) | release-1.0 (12b441b) |
-| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | release-1.0 (12b441b) |
-| power in the workload | | slice 53.7 mW, engine 440.4 mW with its slices | release-1.0 (12b441b) |
+| core clock 800 MHz, both levels | setup and hold met in both modes | met (see `runs/release_1_0.rst`) | met at both levels (see Status) |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 290 cells (0.60%), engine 146 (0.30%), `runs/eco_830_5.rst` |
+| block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 283.1 mW |
+| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 287.3 mW |
+| slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.1 mW (830 MHz: 34.6 mW) |
+| hold buffers, slice * | at most 700 in 1.1 | 1,400 | 1,064 (open) |
+| hold buffers, engine * | at most 1,900 in 1.1 | 3,816 | 1,871 |
+| repair and port buffers, engine * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 15,639 (open) |
+| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.234/1.182% (830 MHz: 1.251/1.199%) |
+| slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.368/0.352% (830 MHz: 0.382/0.366%) |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,747 |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,054 |
+| clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at 0018cc3) |
+| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4) | 3,200 (open, bench at 0018cc3) |
+| cells of the whole block * | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 381,983 (8 x 41,907 + 46,727) | 383,078 (8 x 42,276 + 44,870) |
+| slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
+| engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
+| SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 4.8%, engine 7.1% |
+| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 36.0 ps at SS, 38.6 ps at FF; setup +33.7 ps, hold +5.4 ps (830 MHz: setup +25.4 ps, hold +10.7 ps, against 60.2 ps) |
+| chains | at most 500 flops | slice 456, engine 458 | slice 456, engine 467 |
 
 ## Hand-off
 
@@ -153,11 +209,14 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make slice-gds`, `make engine-gds` | a level through routing to GDS, stage by stage |
 | `make slice-abstract`, `make engine-abstract` | a level's LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make eco` | the 830 MHz revision: the ECO round on a copy of each routed level, the slice first, and the engine's views, in `build/eco-830/` |
-| `make signoff` | every layout from a clean checkout, the sign-off command on both revisions of both levels (two runs side by side, the slices first), then the own checks of both revisions |
+| `make signoff` | every layout from a clean checkout, the sign-off command on both revisions of both levels (two runs side by side, the slices first), whose `record` check compares each level's figures with `runs/signoff.csv`, then the own checks of both revisions |
+| `make signoff RECORD=1` | the same, recording each level's figures in `runs/signoff.csv` instead, after a change that moves them |
 | `make layout-checks` | the targets that the sign-off command does not measure, and flat timing across the hierarchy |
 | `make simulation-checks` | the scan shift through every chain at both levels and the four-state reset check |
 | `make eco-checks` | the own checks of the 830 MHz revision, with the equivalence proof of the repaired slice |
 | `make cell-breakdown` | the cells of both levels by unit and kind |
+| `python3 scripts/power_breakdown.py build/signoff/slice build/signoff/engine` | the sign-off power of each level by kind and unit, clock gating and SRAM duties |
+| `make engine-gds-picture` | the picture above, from the merged GDS of the routed engine |
 | `make handoff`, `make handoff-830` | the hand-off folders above |
 
 The project needs the installed `signoff` command, which is the project's
