@@ -18,7 +18,11 @@ figures were not measured"). ``layout-checks`` failed only on the three items
 that read the base engine's report (its static drop and the drop per rail);
 its other items and flat timing passed. ``simulation-checks`` and
 ``eco-checks`` passed. So release 1.1 is not declared by this run: the base
-engine still needs a whole sign-off run on this build.
+engine still needs a whole sign-off run on this build. A run of the base
+engine alone on the same build was started afterwards, and had passed every
+check up to ``mutants`` (bench, gatesim, power, ir, slack, clocks, sdc among
+them) when it was stopped unfinished, before DRC, routing and the last checks
+ended, so it counts for nothing here.
 
 .. list-table::
    :header-rows: 1
