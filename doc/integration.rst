@@ -461,9 +461,14 @@ Known limits
        The egress FIFO's one record a core cycle binds, and the link's packet
        format caps replies of 32 matches at 3,333.
    * - cells of the whole block
-     - 383,078 against the corrected plan of 388,000 (the first estimate was
-       about 208,000). The engine holds 15,639 repair and port buffers, most
-       of them on the spine's wires to the slice pins and in the collector.
+     - 383,078 against about 208,000 in the requirements, 1.84 times the
+       figure. The slices hold 338,208 of them, and the engine holds 15,639
+       repair and port buffers, most of them on the spine's wires to the slice
+       pins and in the collector.
+   * - hold and repair buffers
+     - slice 1,064 hold buffers against 700 (830 MHz: 1,317), engine 1,871
+       against 1,900 (830 MHz: 1,902, over), engine repair and port buffers
+       15,639 against 11,200 in both revisions
    * - hold margins
      - the slice's hold at FF is +1.9 ps and the engine's +12.0 ps at
        sign-off; timed flat, the block's worst hold is +5.4 ps.

@@ -1682,8 +1682,8 @@ about 208,000. The placed block now holds 381,983 cells (8 x 41,907 and
 46,727), under the plan since the engine's shift paths lost their hold
 buffers; the plan keeps its room for the hold and repair buffers that a
 later layout may need. ``PROBES`` stays at 8, as the probes calibration run set it,
-and no function was removed. ``make check-targets`` compares the placed block
-with 388,000 and allows 10% over.
+and no function was removed. ``make check-targets`` holds the placed block to
+the requirements' about 208,000 with 10% allowed, which the block misses.
 
 Scan
 ----

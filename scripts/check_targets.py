@@ -14,10 +14,9 @@ from check_floorplan import InputError, read_def, read_lef_sizes, read_package, 
 # Targets that neither the settings nor the limits files hold
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT = 0.32
-# The specification's estimate, and the plan as corrected from the measured
-# breakdown by unit (Lorcha-TSE plan, Cell breakdown): 8 x 42,000 + 52,000
-BLOCK_CELLS_ESTIMATE = 208000
-BLOCK_CELLS = 388000
+# The requirements size the placed block at about 208,000 cells, taken as
+# at most 10% over
+BLOCK_CELLS = 208000
 BLOCK_CELLS_SLACK = 1.1
 RAIL_DROP_LIMIT_PCT = 3.0
 
@@ -42,13 +41,19 @@ SOUTH_PINS = re.compile(r"^(rx_\w+|tx_\w+|noc_clk)(\[\d+\])?$")
 
 
 class Table:
-    """Prints one row a check; a failure whose key is pending is open, and an input error is never pending."""
+    """Prints one row a check; a failure whose key is pending is open, and an input error is never pending.
 
-    def __init__(self, pending, own_prefix):
+    Keys that end in a revision's suffix (-830) belong to that revision's run,
+    the others to the base run, and a run judges only its own stale rows.
+    """
+
+    def __init__(self, pending, own_prefix, revision="base"):
         self.pending = pending
         self.own_prefix = own_prefix
+        self.revision = revision
         self.failures = 0
         self.failed_keys = set()
+        self.judged_keys = set()
         self.started = False
 
     def header(self):
@@ -58,6 +63,8 @@ class Table:
 
     def row(self, name, figure, limit, passed, key=None, note=None):
         self.header()
+        if key:
+            self.judged_keys.add(key)
         if passed == "info":
             result = "info"
         elif passed is None:
@@ -81,9 +88,17 @@ class Table:
         if key:
             self.failed_keys.add(key)
 
+    def owns(self, key):
+        """Whether a pending key is this run's to judge."""
+        if key in self.judged_keys:
+            return True
+        if self.revision == "base":
+            return not key.endswith("-830")
+        return key.endswith(f"-{self.revision}")
+
     def finish(self):
         for key in sorted(self.pending):
-            if key.startswith(self.own_prefix) and key not in self.failed_keys:
+            if key.startswith(self.own_prefix) and self.owns(key) and key not in self.failed_keys:
                 print(f"FAIL  pending row {key} covers nothing that fails: remove it")
                 self.failures += 1
         print(f"{self.failures} failures")
@@ -278,9 +293,8 @@ def check_cells(table, engine, slice_level, slices):
     total = len(engine.logic) + placements * len(slice_level.logic)
     ceiling = BLOCK_CELLS * BLOCK_CELLS_SLACK
     table.row("block cells", f"{total:,} ({len(engine.logic):,} + {placements} x {len(slice_level.logic):,}), "
-              f"{total / BLOCK_CELLS:.2f}x", f"about {BLOCK_CELLS:,} (corrected plan)", total <= ceiling, "targets-cells",
-              f"'about' is taken as at most {ceiling:,.0f} (10% over); the specification's estimate was "
-              f"{BLOCK_CELLS_ESTIMATE:,}; fill, decap, tap cells and macros left out")
+              f"{total / BLOCK_CELLS:.2f}x", f"about {BLOCK_CELLS:,}", total <= ceiling, "targets-cells",
+              f"'about' is taken as at most {ceiling:,.0f} (10% over); fill, decap, tap cells and macros left out")
 
 
 def rail_drops(path, top):
@@ -359,27 +373,19 @@ def check_release_targets(table, levels, arguments):
     from cell_breakdown import name_kind
 
     suffix = "" if arguments.revision == "base" else f" ({arguments.revision})"
+    key_suffix = "" if arguments.revision == "base" else f"-{arguments.revision}"
 
-    # Buffers of each layout
-    # The buffer targets are the base revision's; a revision's ECO rounds add
-    # at most 3% of a level's cells by their own rule, and are listed only.
-    def buffer_row(label, count, limit, key):
-        if arguments.revision == "base":
-            table.row(label, f"{count:,}", f"at most {limit:,}", count <= limit, key)
-            return
-        table.row(label, f"{count:,}", f"at most {limit:,} (base only)", "info")
-        if count > limit and key in table.pending:
-            table.failed_keys.add(key)
-
+    # Buffers of each layout, in both revisions
     for name, level in sorted(levels.items()):
         kinds = [name_kind(instance) for instance in level.design["components"]]
         if name in HOLD_BUFFER_LIMITS:
             count = kinds.count("hold")
-            buffer_row(f"{name} hold buffers{suffix}", count, HOLD_BUFFER_LIMITS[name], f"targets-hold-{name}")
+            table.row(f"{name} hold buffers{suffix}", f"{count:,}", f"at most {HOLD_BUFFER_LIMITS[name]:,}",
+                      count <= HOLD_BUFFER_LIMITS[name], f"targets-hold-{name}{key_suffix}")
         if name in REPAIR_BUFFER_LIMITS:
             count = kinds.count("repair") + kinds.count("port buffers")
-            buffer_row(f"{name} repair and port buffers{suffix}", count, REPAIR_BUFFER_LIMITS[name],
-                       f"targets-repair-{name}")
+            table.row(f"{name} repair and port buffers{suffix}", f"{count:,}", f"at most {REPAIR_BUFFER_LIMITS[name]:,}",
+                      count <= REPAIR_BUFFER_LIMITS[name], f"targets-repair-{name}{key_suffix}")
     for name in sorted(set(HOLD_BUFFER_LIMITS) - set(levels)):
         table.error(f"{name} hold buffers{suffix}", "no layout")
 
@@ -416,7 +422,7 @@ def layout_main(arguments):
     if not arguments.platform or not os.path.isdir(arguments.platform):
         raise InputError("PLATFORM_DIR is not a folder")
     slices = read_package(arguments.package)["SLICES"]
-    table = Table(read_pending(arguments.pending), "targets-")
+    table = Table(read_pending(arguments.pending), "targets-", arguments.revision)
 
     levels = {}
     for name, def_path, settings in (("slice", arguments.slice_def, arguments.slice_settings),

@@ -78,6 +78,19 @@ Not signed off, with its row in `signoff/pending`:
   are recorded in `runs/buffer_recovery_1_1.rst`; the best cut the count by
   about 12% but broke setup by 184 ps before routing.
 
+* **830 MHz buffer counts.** The 830 MHz revision holds 1,317 hold buffers
+  in the slice (700 allowed), 1,902 in the engine (1,900 allowed) and 15,639
+  repair and port buffers in the engine (11,200 allowed): the base
+  revision's counts and the hold buffers that the 830 MHz round adds at the
+  shorter period (`runs/eco_830_5.rst`).
+* **Cells of the whole block.** 383,078 placed cells against the
+  requirements' about 208,000 (at most 228,800 with 10% allowed). Synthesis
+  gives a slice 10,021 registers where the first estimate counted about
+  5,400, with about 2.6 cells each, and the engine's spine, clock tree, hold
+  and repair buffers add about 20,000 (`doc/plan.rst`, Cell breakdown).
+  Meeting the figure would take about 45% of every slice's cells, and it
+  has not been tried.
+
 Weaknesses that are listed but have no row:
 
 * The engine's port margin of 40 ps is a measured figure (29.6 ps between
@@ -156,16 +169,16 @@ row names another source. `make check-targets` judges the rows marked *.
 | block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 283.1 mW |
 | block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 287.3 mW |
 | slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.1 mW (830 MHz: 34.6 mW) |
-| hold buffers, slice * | at most 700 in 1.1 | 1,400 | 1,064 (open) |
-| hold buffers, engine * | at most 1,900 in 1.1 | 3,816 | 1,871 |
-| repair and port buffers, engine * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 15,639 (open) |
+| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,064, open (830 MHz: 1,317, open) |
+| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,871 (830 MHz: 1,902, open) |
+| repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 15,639, open (830 MHz: 15,639, open) |
 | engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.234/1.182% (830 MHz: 1.251/1.199%) |
 | slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.368/0.352% (830 MHz: 0.382/0.366%) |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,747 |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,054 |
 | clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at 0018cc3) |
 | intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4) | 3,200 (open, bench at 0018cc3) |
-| cells of the whole block * | about 208,000, corrected plan 388,000 (`doc/plan.rst`, Cell breakdown) | 381,983 (8 x 41,907 + 46,727) | 383,078 (8 x 42,276 + 44,870) |
+| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 383,078 (8 x 42,276 + 44,870), open |
 | slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
 | engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
 | SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 4.8%, engine 7.1% |
