@@ -26,6 +26,12 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THR
 SIM := poppy
 SIM_BUILD = $(SIM) verilate
 
+# Self-checking bench with assertions on, and the log lines of a failed
+# assertion or a simulator error: $(1) top, $(2) build folder
+SIM_ASSERT_BENCH = $(SIM_BUILD) --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(1) -Mdir $(2) -o $(1)
+SIM_FAILURE_LINES := Assertion failed\|%Error
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
