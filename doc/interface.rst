@@ -397,25 +397,31 @@ Resets in traffic
 ``noc_rst_n`` alone resets the link framing and both credit counts. A packet
 that it cuts on the ingress link is closed on the core side: its slice finishes
 it as if the last flit had arrived, and sends any reply of it. On the egress
-link the block drops the rest of every reply that had sent a packet before the
-reset. It does this for each slice: the packets of a slice are dropped up to
-that slice's next packet with ``first`` = 1. A reply is therefore either
-received whole after the reset or not at all.
+link the block drops the rest of every reply whose first header it had sent
+before the reset, also when that header was on the link at the first edge at
+which ``noc_rst_n`` is 0 and so was not taken. It does this for each slice:
+the packets of a slice are dropped up to that slice's next packet with
+``first`` = 1. A reply is therefore either received whole after the reset or
+not at all.
 
 ``core_rst_n`` alone resets the core side and every slice, which lose their
 sketches. The link side keeps its framing. While the core side is in reset the
 block returns no ingress credit and discards every packet that overlaps the
-reset. Once the core side is out of reset it returns the credits of what it
-discarded. On the egress link, replies still waiting in the block are lost. A
-packet that is open when the core side enters reset is closed with one abort
-flit: a data flit with ``tx_tail`` = 1 whose four lanes each hold 2^63 (bit 63
-set, bits 62:0 clear). No data flit of a reply can carry it, since a data lane
-holds either an item with bit 63 clear or all ones. Then every
-reply that has sent its first packet but not its end packet gets an aborted
-end packet of its kind and group, so that no reply is left open and a later
-reply of the same group is never joined to it. The aborted ends of different
-slices can come in any order, but each comes before any later packet of that
-slice.
+reset, also one whose data flits all come after the release. The crossing
+between the clocks leaves a window at the release: a packet whose header
+arrives less than two ``core_clk`` cycles before the last rising edge of
+``core_clk`` at which ``core_rst_n`` is 0 may still be processed, and every
+packet whose header arrives after that edge is processed. Once the core side is
+out of reset it returns the credits of what it discarded. On the egress link,
+replies still waiting in the block are lost. A packet that is open when the
+core side enters reset is closed with one abort flit: a data flit with
+``tx_tail`` = 1 whose four lanes each hold 2^63 (bit 63 set, bits 62:0 clear).
+No data flit of a reply can carry it, since a data lane holds either an item
+with bit 63 clear or all ones. Then every reply that has sent its first packet
+but not its end packet gets an aborted end packet of its kind and group, so
+that no reply is left open and a later reply of the same group is never joined
+to it. The aborted ends of different slices can come in any order, but each
+comes before any later packet of that slice.
 
 Slice partition
 ---------------

@@ -906,12 +906,12 @@ Resets
 Both resets are synchronous and active low. ``core_rst_n`` and ``noc_rst_n``
 are each registered once at the west end of the south strip, on their own
 clock. ``core_rst_n`` is registered once more in every slice. The link's port
-registers and the egress credit count also clear on the ``noc_rst_n`` pin
-itself, so the link is quiet from the first cycle of a NoC reset and counts a
-credit in the first cycle after it. Each side sees
-the other side's reset through a two-stage synchroniser. What each reset does
-at the ports is given in Lorcha-TSE interface, Clocks and resets and Resets in
-traffic.
+registers, the ingress flit registers included, and the egress credit count
+also clear on the ``noc_rst_n`` pin itself. A flit at the first edge of a NoC
+reset is therefore ignored, the link is quiet from that edge, and a credit in
+the first cycle after the reset counts. Each side sees the other side's reset
+through a two-stage synchroniser. What each reset does at the ports is given in
+Lorcha-TSE interface, Clocks and resets and Resets in traffic.
 
 .. list-table::
    :header-rows: 1
@@ -940,9 +940,28 @@ is never used (DR-2). When the other side is not in reset, the pointers are
 kept and the reader empties the FIFO one Gray step at a time.
 
 During a core reset alone, the core side empties the ingress FIFO one record a
-cycle, and ``noc_rx`` discards every packet that overlaps the reset. The NoC
-side empties the egress FIFO, and ``noc_tx`` closes an open packet with the
-abort flit (2^63 in every lane) when it next holds a credit. ``noc_tx`` keeps
+cycle. After the release it goes on up to the write pointer that it sees in its
+first cycle out of reset, so that all it had seen by the release is discarded
+however full the FIFO is. Since a header normally writes no record, ``noc_rx``
+marks where packets start. While it sees the core side in reset, and for the
+first header after that, every header writes a start record (opcode 7), which
+holds a FIFO entry and its credit until ``dispatch`` frees it. After its reset
+``dispatch`` drops every record up to the first start record that it pops, and
+never passes a start record on. A packet whose header came during the reset is
+thereby dropped whole, even when its data flits come after the release.
+
+Call E the last rising edge of ``core_clk`` at which ``core_rst_n`` is 0. The
+pointer taken after the release holds every write made more than one
+``core_clk`` cycle before E and none made after E, and a metastable pointer bit
+decides a write in between. A start record is written one ``noc_clk`` cycle
+after its header. A packet whose header comes after E, or less than one
+``noc_clk`` cycle before it, is therefore processed, and one whose header comes
+more than one ``core_clk`` and one ``noc_clk`` cycle before E (2.25 ns, or 1.8
+``core_clk`` cycles) is dropped.
+
+On the egress side of a core reset alone, the NoC side empties the egress
+FIFO, and ``noc_tx`` closes an open packet with the abort flit (2^63 in every
+lane) when it next holds a credit. ``noc_tx`` keeps
 the open reply of each slice (one at most, since a slice sends its replies in
 order), with its kind and local group, from the reply's first header until
 its end count has gone. After the abort flit it sends every open reply an end
@@ -952,13 +971,19 @@ abort flit and followed by an aborted end. Records written after the core
 reset wait until the last aborted end has gone.
 
 During a NoC reset alone, the core side takes the write pointer that it sees
-two cycles after it has seen the reset. That pointer marks the cut. When
-``dispatch`` has popped up to it, it sends an abort record (opcode 7, last
-flag set) to every slice whose packet is still open, and the slice finishes
-that packet as if its last record had come (DR-1). After the reset ``noc_tx``
-drops the data records up to the next header, and then every packet of a
-slice up to that slice's next header with ``first`` set. While ``noc_rst_n`` is
-low it pops no record, so nothing in the FIFO is lost to the reset itself.
+two cycles after it has seen the reset. That pointer marks the cut, and the
+records before it, the cut packet's own among them, may still be waiting in
+the ingress FIFO. When ``dispatch`` has popped up to it and a packet is still
+open, it sends that packet's slice an abort record (opcode 7, last flag set),
+and the slice finishes the packet as if its last record had come (DR-1). After
+the reset ``noc_tx`` drops the data records up to the next header, and then
+every packet of a slice up to that slice's next header with ``first`` set. A
+record that expands into several flits (a header with its items and the reply
+count, or a data record with the count) stays at the head of the egress FIFO
+until its last flit. ``noc_tx`` keeps a flag through the reset that the head
+record has sent a flit, and drops the rest of such a record after the reset
+too, ``first`` set or not. While ``noc_rst_n`` is low it pops no record, so
+nothing in the FIFO is lost to the reset itself.
 
 The minimum lengths are 32 cycles of each clock, as Lorcha-TSE interface,
 Clocks and resets states. They cover the following.

@@ -2,7 +2,8 @@
 module cdc_fifo #(
   parameter int WIDTH = 268,
   parameter int DEPTH = 16,
-  parameter bit COMPLEMENT = 1'b0
+  parameter bit COMPLEMENT = 1'b0,
+  parameter bit MARKS = 1'b0
 ) (
   input  logic                       scan_en,
 
@@ -15,6 +16,8 @@ module cdc_fifo #(
 
   input  logic                       read_clk,
   input  logic                       read_drain,
+  input  logic                       read_mark,
+  output logic                       read_at_mark,
   output logic                       read_valid,
   output logic [WIDTH-1:0]           read_data,
   input  logic                       read_pop
@@ -141,11 +144,14 @@ module cdc_fifo #(
   // a cycle instead of clearing its pointer, so the writer never sees the
   // pointer jump.
   logic read_window;
+  logic read_present;
+  logic read_discard;
   logic read_step;
 
   assign read_window = clear_request_seen | clear_ack;
-  assign read_valid = ~read_window & (read_gray != write_gray_seen);
-  assign read_step = read_valid & (read_pop | read_drain);
+  assign read_present = ~read_window & (read_gray != write_gray_seen);
+  assign read_valid = read_present & ~read_discard;
+  assign read_step = read_present & (read_pop | read_discard);
   assign read_data = storage[read_pointer[ADDRESS_WIDTH-1:0]];
 
   always_ff @(posedge read_clk) begin
@@ -160,7 +166,55 @@ module cdc_fifo #(
     end
   end
 
+  if (MARKS) begin : g_marks
+    // Drain tail
+    // The drain goes on after read_drain falls, up to the write pointer seen
+    // in the cycle after, so that all written before the end of the drain is
+    // discarded however full the FIFO is.
+    logic                     drain_last;
+    logic                     drain_tail;
+    logic [POINTER_WIDTH-1:0] drain_gray;
+    logic [POINTER_WIDTH-1:0] mark_gray;
+
+    assign read_discard = read_drain | drain_last | (drain_tail & (read_gray != drain_gray));
+
+    always_ff @(posedge read_clk) begin
+      drain_last <= read_drain;
+      drain_tail <= ~read_window & (drain_last | (drain_tail & (read_gray != drain_gray)));
+      if (drain_last) begin
+        drain_gray <= write_gray_seen;
+      end
+    end
+
+    // Mark of the write pointer seen, reached once everything before it is read
+    // A clear under the handshake leaves nothing before the mark.
+    assign read_at_mark = ~read_window & (read_gray == mark_gray);
+
+    always_ff @(posedge read_clk) begin
+      if (read_window) begin
+        mark_gray <= '0;
+      end
+      else if (read_mark) begin
+        mark_gray <= write_gray_seen;
+      end
+    end
+  end
+  else begin : g_no_marks
+    assign read_discard = read_drain;
+    assign read_at_mark = 1'b0;
+  end
+
   // Checks
-  assert property (@(posedge write_clk) disable iff (!write_rst_n) write_valid |-> write_free != '0);
+  // Hold them off from power-up or scan shift until the next reset, because
+  // either leaves any state.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge write_clk) begin
+    checks_on <= ~scan_en & (checks_on | ~write_rst_n);
+  end
+
+  assert property (@(posedge write_clk) disable iff (!write_rst_n || scan_en || !checks_on) write_valid |-> write_free != '0);
+`endif
 
 endmodule

@@ -192,7 +192,17 @@ module collector
     assign lane_fill[s] = fill;
     assign slice_holding[s] = (count != '0) | (fill != 3'd0) | data_held;
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) item_valid[s] |-> count != (BUFFER_ADDRESS+1)'(BUFFER_DEPTH) || take);
+    // Check the buffer, from the first reset after power-up or scan shift on,
+    // because either leaves any state
+`ifndef SYNTHESIS
+    logic checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+      checks_on <= ~scan_en & (checks_on | ~core_rst_n);
+    end
+
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en || !checks_on) item_valid[s] |-> count != (BUFFER_ADDRESS+1)'(BUFFER_DEPTH) || take);
+`endif
   end
 
   // Round robin between slices with a packet ready

@@ -10,6 +10,8 @@ module dispatch
   input  logic               record_valid,
   input  logic [267:0]       record,
   output logic               record_pop,
+  output logic               cut_mark,
+  input  logic               cut_reached,
 
   input  logic [SLICES-1:0]  slice_credit,
 
@@ -45,6 +47,8 @@ module dispatch
   logic [SLICES-1:0]       credit_spent;
 
   // Open packet and cut detection
+  // Wait one cycle after the reset is first seen, so the write pointer of the
+  // last flit before it has crossed too. That pointer marks the cut.
   logic       open;
   logic [2:0] open_slice;
   logic [1:0] open_local;
@@ -52,13 +56,15 @@ module dispatch
   logic [1:0] noc_reset_delay;
   logic       noc_reset_event;
 
-  // Wait one cycle after the reset is first seen, so the write pointer of the
-  // last flit before it has crossed too and an empty FIFO really is empty.
   assign noc_reset_event = noc_reset_delay[0] & ~noc_reset_delay[1];
+  assign cut_mark = noc_reset_event;
 
   // Send decision
-  // After a core reset the records up to the next first record belong to a
-  // packet that overlapped the reset, so they are dropped.
+  // After a core reset every record up to the next start record belongs to a
+  // packet that overlapped the reset, so it is dropped. Start records go no
+  // further. Once the records before the cut have gone, a packet still open
+  // is closed with an abort record.
+  logic head_start;
   logic resync;
   logic drop_record;
   logic abort_before;
@@ -66,11 +72,12 @@ module dispatch
   logic send_abort;
   logic send_record;
 
-  assign drop_record = record_valid & resync & ~head_first;
+  assign head_start = head_opcode == OP_ABORT;
   assign abort_before = record_valid & head_first & open;
-  assign abort_cut = ~record_valid & cut_pending & open;
+  assign abort_cut = cut_pending & cut_reached & open;
+  assign drop_record = record_valid & (resync | head_start) & ~abort_cut;
   assign send_abort = (abort_before | abort_cut) & (credit[open_slice] != '0);
-  assign send_record = record_valid & ~drop_record & ~abort_before & (credit[head_slice] != '0);
+  assign send_record = record_valid & ~resync & ~head_start & ~abort_before & ~abort_cut & (credit[head_slice] != '0);
   assign record_pop = send_record | drop_record;
 
   always_comb begin
@@ -102,7 +109,7 @@ module dispatch
       cut_pending <= 1'b0;
     end
     else begin
-      if (record_valid && head_first) begin
+      if (drop_record && head_start) begin
         resync <= 1'b0;
       end
       if (send_record) begin
@@ -114,7 +121,7 @@ module dispatch
       if (noc_reset_event) begin
         cut_pending <= 1'b1;
       end
-      else if (send_abort || (send_record && (head_first || head_last))) begin
+      else if (cut_reached && (!open || send_abort)) begin
         cut_pending <= 1'b0;
       end
     end
@@ -164,8 +171,18 @@ module dispatch
   assign busy = (|spine_valid) | (cut_pending & open);
 
   // Checks
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(send_record && send_abort));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) record_valid |-> head_group < 5'(GROUPS));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) send_record && !head_first |-> open && open_slice == head_slice);
+  // Hold them off from power-up or scan shift until the next reset, because
+  // either leaves any state.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    checks_on <= ~scan_en & (checks_on | ~core_rst_n);
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en || !checks_on) !(send_record && send_abort));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en || !checks_on) record_valid |-> head_group < 5'(GROUPS));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en || !checks_on) send_record && !head_first |-> open && open_slice == head_slice);
+`endif
 
 endmodule

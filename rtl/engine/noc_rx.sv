@@ -39,8 +39,9 @@ module noc_rx
     flit_data <= rx_data;
   end
 
+  // Clear on the pin too, so that a flit at the first edge of a NoC reset is ignored
   always_ff @(posedge noc_clk) begin
-    if (!noc_rst_n) begin
+    if (!noc_rst_n || !link_rst_n) begin
       flit_valid <= 1'b0;
       flit_head <= 1'b0;
       flit_tail <= 1'b0;
@@ -97,14 +98,35 @@ module noc_rx
     end
   end
 
+  // Start records around a core reset
+  // While this side sees the core side in reset, and for the first header
+  // after that, each header writes a start record (opcode 7). After its reset
+  // the core side drops every record up to the first start record that it had
+  // not seen by the release, so a packet whose header came during the reset is
+  // dropped even when its data flits come after it.
+  logic start_due;
+  logic write_start;
+
+  assign write_start = header_flit & start_due;
+
+  always_ff @(posedge noc_clk) begin
+    if (!core_rst_n_seen) begin
+      start_due <= 1'b1;
+    end
+    else if (header_flit) begin
+      start_due <= 1'b0;
+    end
+  end
+
   // Record to the ingress FIFO
   logic       last_flit_counted;
   logic [1:0] record_count;
 
   assign last_flit_counted = flit_tail & (header_opcode <= OP_INTERSECT);
   assign record_count = last_flit_counted ? header_last_items : 2'd3;
-  assign record_valid = write_data_flit;
-  assign record = {header_opcode, header_group, first_pending, flit_tail, record_count, flit_data};
+  assign record_valid = write_data_flit | write_start;
+  assign record = {header_opcode | {3{write_start}}, header_group & ~{5{write_start}}, first_pending & ~write_start,
+                   flit_tail, record_count, flit_data};
 
   // Credits
   // Outstanding counts the credits returned less the flits resolved, and
@@ -115,7 +137,7 @@ module noc_rx
   logic       flit_freed;
   logic       credit_next;
 
-  assign flit_freed = flit_valid & ~write_data_flit;
+  assign flit_freed = flit_valid & ~record_valid;
   assign credit_next = core_rst_n_seen & ({1'b0, outstanding} < {1'b0, fifo_free} + 6'(flit_freed));
 
   always_ff @(posedge noc_clk) begin

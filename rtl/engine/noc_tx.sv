@@ -131,6 +131,7 @@ module noc_tx
   logic        send_end_count;
   logic        send;
   logic        pop;
+  logic        head_sent;
 
   // Select the credit count late, since send is the deepest signal here
   logic [CREDIT_WIDTH-1:0] credits_kept;
@@ -141,7 +142,7 @@ module noc_tx
   assign closing = ending | core_reset;
   assign pass_record = record_valid & ~closing & (phase == PHASE_RECORD);
   assign drop_header = record_head & resyncing[record_slice] & ~record_first;
-  assign drop_record = pass_record & (record_head ? drop_header : skipping);
+  assign drop_record = pass_record & (head_sent | (record_head ? drop_header : skipping));
   assign take_count = pass_record & ~drop_record & record_head & record_tail & ~has_items;
   assign send_record = pass_record & ~drop_record & ~take_count & have_credit;
   assign send_empty = record_valid & ~closing & (phase == PHASE_EMPTY) & have_credit;
@@ -167,6 +168,20 @@ module noc_tx
 
   // Pop nothing in the first cycle of a NoC reset, whose flit never leaves
   assign record_pop = noc_rst_n & link_rst_n & pop;
+
+  // Head record partly sent
+  // A record that expands into several flits stays at the head until its
+  // last one has gone. The flag outlives a NoC reset, so that the rest of
+  // such a record is dropped after it, as the rest of every reply that had
+  // sent a flit is.
+  always_ff @(posedge noc_clk) begin
+    if (core_reset || record_pop) begin
+      head_sent <= 1'b0;
+    end
+    else if (noc_rst_n && link_rst_n && send && !closing) begin
+      head_sent <= 1'b1;
+    end
+  end
 
   // Link credit count
   // It follows the pin's reset, so that a credit in the first cycle after a
@@ -328,8 +343,18 @@ module noc_tx
   assign tx_data = ~tx_data_n;
 
   // Checks
-  assert property (@(posedge noc_clk) disable iff (!noc_rst_n) !(tx_credit && &credits));
-  assert property (@(posedge noc_clk) disable iff (!noc_rst_n) send_record && !record_head |-> packet_open);
-  assert property (@(posedge noc_clk) disable iff (!noc_rst_n) send_record && record_head |-> !packet_open);
+  // Hold them off from power-up or scan shift until the next reset, because
+  // either leaves any state.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge noc_clk) begin
+    checks_on <= ~scan_en & (checks_on | ~noc_rst_n);
+  end
+
+  assert property (@(posedge noc_clk) disable iff (!noc_rst_n || scan_en || !checks_on) !(tx_credit && &credits));
+  assert property (@(posedge noc_clk) disable iff (!noc_rst_n || scan_en || !checks_on) send_record && !record_head |-> packet_open);
+  assert property (@(posedge noc_clk) disable iff (!noc_rst_n || scan_en || !checks_on) send_record && record_head |-> !packet_open);
+`endif
 
 endmodule

@@ -100,11 +100,14 @@ module tse_engine
   logic         ingress_valid;
   logic [267:0] ingress_record;
   logic         ingress_pop;
+  logic         cut_mark;
+  logic         cut_reached;
 
   cdc_fifo #(
     .WIDTH(268),
     .DEPTH(16),
-    .COMPLEMENT(1'b1)
+    .COMPLEMENT(1'b1),
+    .MARKS(1'b1)
   ) u_ingress_fifo (
     .scan_en(scan_en),
     .write_clk(noc_clk),
@@ -115,6 +118,8 @@ module tse_engine
     .write_free(ingress_free),
     .read_clk(core_clk),
     .read_drain(~core_reset_n),
+    .read_mark(cut_mark),
+    .read_at_mark(cut_reached),
     .read_valid(ingress_valid),
     .read_data(ingress_record),
     .read_pop(ingress_pop)
@@ -139,6 +144,8 @@ module tse_engine
     .record_valid(ingress_valid),
     .record(ingress_record),
     .record_pop(ingress_pop),
+    .cut_mark(cut_mark),
+    .cut_reached(cut_reached),
     .slice_credit(ing_credit),
     .spine_valid(spine_valid),
     .spine_opcode(spine_opcode),
@@ -520,6 +527,8 @@ module tse_engine
     .write_free(egress_free),
     .read_clk(noc_clk),
     .read_drain(1'b0),
+    .read_mark(1'b0),
+    .read_at_mark(),
     .read_valid(egress_valid),
     .read_data(egress_flit),
     .read_pop(egress_pop)

@@ -4,6 +4,7 @@ module hash_mixer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic                 in_bypass,
   input  logic [63:0]          in_key,
@@ -181,22 +182,21 @@ module hash_mixer #(
   end
 
 `ifndef SYNTHESIS
-  // Hold the checks off until the first reset, because a random start state
-  // can hold a valid flag over rows that were never computed
-  logic reset_seen = 1'b0;
+  // Hold the checks off from power-up or scan shift until the next reset,
+  // because a start state or a shifted one can hold a valid flag over rows
+  // that were never computed
+  logic checks_on = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
+    checks_on <= ~scan_en & (checks_on | ~rst_n);
   end
 
   // Check the trees against the product
-  first_tree_product : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) stage1_valid |-> stage1_rows[0] + stage1_rows[1] + stage1_rows[2] + stage1_rows[3] == $past(first_input) * FIRST_CONSTANT);
-  second_tree_product : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) stage3_valid |-> stage3_rows[0] + stage3_rows[1] + stage3_rows[2] + stage3_rows[3] == $past(stage2_mixed) * SECOND_CONSTANT);
+  first_tree_product : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checks_on) stage1_valid |-> stage1_rows[0] + stage1_rows[1] + stage1_rows[2] + stage1_rows[3] == $past(first_input) * FIRST_CONSTANT);
+  second_tree_product : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checks_on) stage3_valid |-> stage3_rows[0] + stage3_rows[1] + stage3_rows[2] + stage3_rows[3] == $past(stage2_mixed) * SECOND_CONSTANT);
 
   // Check the latency against the package
-  latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) out_valid |-> $past(in_valid, tse_pkg::HASH_LATENCY));
+  latency : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checks_on) out_valid |-> $past(in_valid, tse_pkg::HASH_LATENCY));
 `endif
 
 endmodule

@@ -317,6 +317,7 @@ module tse_slice
   ) u_hash (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(item_valid),
     .in_bypass(item_bypass),
     .in_key(item_key),
