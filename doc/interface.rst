@@ -283,10 +283,11 @@ Each group keeps a theta, a retained count and a table of distinct hashes.
   filtered against the new theta when it is in force.
 
 Which hashes are retained at the start of a rebuild depends on timing: up to
-``PROBES`` (8) admitted items may still be in flight when the count reaches
-960, and they are filtered against the new theta afterwards. Whatever the
-timing, the following holds at every dump and status read, and a testbench can
-check it.
+``PROBES`` (8) items admitted before the count reaches 960 may still be in
+flight, and they are filtered against the new theta afterwards. Every later
+item of the group, and every item after a union theta that starts a rebuild,
+waits in the slice from then on. Whatever the timing, the following holds at
+every dump and status read, and a testbench can check it.
 
 * Theta is 2^63 - 1, or the smaller of a union's theta and the values before,
   or one of the group's admitted hashes.

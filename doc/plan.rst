@@ -821,25 +821,35 @@ select pass. Waiting for another group's rebuild is not part of it.
 Rebuild
 -------
 
-A group whose count reaches 960 requests a rebuild. One rebuild runs at a time
-in a slice, and it needs the free region. A group that reaches 960 while the
-free region is still being cleared stalls the slice input until the clear ends.
+A group whose count reaches 960 requests a rebuild, and so does a group that
+retains hashes when a union lowers its theta. One rebuild runs at a time in a
+slice, and it needs the free region. A request that comes while another group
+rebuilds or while the free region is still being cleared waits, and the slice
+input stalls until the rebuild starts.
 
-At the request the group's probes that hold no claimed word are cancelled, and
-their hashes go to the survivor queue. Probes that hold a claim finish their
-write. Items of the group that arrive during the rebuild also wait in the
-survivor queue, and the slice input stalls while the queue is full. The select
+From the request on, the filter sends every item of the group to the survivor
+queue, the item compared in the cycle of the request included. The count
+therefore stays at 960, or at its value before the union, and a union's
+rebuild is never replaced by a count rebuild. The queue keeps the group of each
+entry, and while it holds survivors the unit next takes the group at its head.
+When the rebuild starts, the group's probes that hold no claimed word are
+cancelled, and their hashes go to the survivor queue. Probes that hold a claim
+finish their write. The slice input stalls while the queue is full. The select
 then counts a fixed set of hashes (DR-6).
 
 The select is a 16-bin radix select. The first pass bins the hashes below the
-current theta on the four bits starting at theta's leading one, and each later
-pass bins the chosen bin on the next four bits. Hashes at or above the current
-theta are never counted, so stale hashes that a union left above theta never
-become the new theta (DR-5). When the chosen bin holds 16 hashes or fewer, the
-next pass collects them into the candidate buffer, and they are ranked one
-candidate a cycle. The new theta is the smaller of the current theta and the
-selected hash. If fewer than 513 hashes lie below the current theta, theta is
-kept.
+current theta on the four bits starting at theta's leading one. When the bit
+below the leading one is clear, the first pass bins on the four bits below the
+leading one instead and leaves out the hashes at or above it, which lie in at
+most a third of the range. Uniform hashes below theta then spread over 12 to
+16 bins whatever theta is. If the wanted rank lies among the hashes left out, one
+more pass bins them on the same four bits. Each later pass bins the chosen bin
+on the next four bits. Hashes at or above the current theta are never counted,
+so stale hashes that a union left above theta never become the new theta
+(DR-5). When the chosen bin holds 16 hashes or fewer, the move collects them
+into the candidate buffer, and they are ranked one candidate every two cycles.
+The new theta is the smaller of the current theta and the selected hash. If
+fewer than 513 hashes lie below the current theta, theta is kept.
 
 The move reads the old region and inserts every hash below the new theta into
 the free region through the probe engine. The unit then switches the group to
@@ -860,22 +870,20 @@ engine moves ``PROBES/6.5`` hashes a cycle.
      - cycles (estimate)
      - counted in ``bench_rebuild_cycles``
    * - wait for claimed probes
-     - up to about 8
+     - up to about 12
      - no
-   * - select passes 1 and 2
-     - 256
+   * - select passes 1 and 2, each with its flush and bin walk
+     - 280 to 300
      - yes
-   * - collect pass
-     - 128
+   * - move of 512 hashes (``PROBES`` = 8), which collects the candidates in
+       the same read of the old region
+     - 690 to 740
      - yes
-   * - rank
-     - up to 16
-     - yes
-   * - move of 512 hashes (``PROBES`` = 8)
-     - about 530
+   * - rank and move of the candidates below the selected one
+     - up to 48
      - yes
    * - switch and new theta in force
-     - about 8
+     - up to about 40
      - yes
    * - survivor replay
      - up to 64
@@ -884,20 +892,22 @@ engine moves ``PROBES/6.5`` hashes a cycle.
      - 128
      - no
 
-The counted part comes to about 940 cycles, against the goal of
+The counted part comes to about 1,040 cycles, against the goal of
 ``bench_rebuild_cycles`` at most 1,100. The replay runs during the clear, so
-the rebuild holds the free region for about 1,070 cycles in all. The
+the rebuild holds the free region for about 1,180 cycles in all. The
 measured figure is the high time of ``stat_rebuild``, as Lorcha-TSE interface,
 Status outputs defines it. Bank conflicts with the other two groups' probes
 will add to the move, and the run records hold the measured figure.
 
-For 960 hashes from the hash, the chosen bin after two passes holds about 4 to
-8, and three passes are the rule. A fourth pass, needed in well under 1% of
-rebuilds, gives about 1,070 counted cycles. Hashes that a union supplies can be
-clustered, and then each pass resolves only four bits, up to 16 passes in
-all. Such a rebuild is correct but can last about 2,700 cycles. The move sets
-the lower bound on ``PROBES``. At 6 the move takes about 560 cycles, at 5
-about 670 and at 4 about 840, which would put the counted part near 1,250.
+For 960 uniform hashes each bin of the first pass holds 40 to 80 of them, and
+the chosen bin after two passes about 3.5 to 6, so three passes are the rule
+at every theta. A fourth pass adds about 140 cycles, to 1,120 to 1,170 counted
+cycles. It is needed in at most about 1 in 12,000 such rebuilds, with theta
+just above 1.5 times a power of two. Hashes that a union supplies can be
+clustered, and then each pass resolves only four bits, up to 17 passes in all.
+Such a rebuild is correct but can last about 3,000 cycles. The move sets the
+lower bound on ``PROBES``. At 6 the move takes about 30 cycles longer, at 5
+about 140 and at 4 about 310, which would put the counted part near 1,350.
 Keep ``PROBES`` at 6 or more.
 
 Resets

@@ -96,8 +96,10 @@ module rebuild_unit
   logic        reader_started;
 
   logic [62:0] theta_group;
+  logic [62:0] theta_pair;
   logic [6:0]  first_top;
   logic [62:0] first_mask;
+  logic        first_split;
 
   // Bank walk for clears and select passes
   logic [9:0]  bank_pointer [4];
@@ -110,6 +112,7 @@ module rebuild_unit
 
   // Select pass
   logic [6:0]  window_top;
+  logic        split_pending;
   logic [62:0] prefix_mask;
   logic [62:0] prefix_value;
   logic [10:0] rank;
@@ -165,23 +168,29 @@ module rebuild_unit
   endfunction
 
   // Start the first window at the leading one of theta, values below theta are
-  // zero above it. Smear the leading one downwards in six steps rather than a
-  // 63-bit priority chain, then count the smeared ones to place it.
+  // zero above it. When the bit below the leading one is clear, start one bit
+  // lower, so that the values below theta fill all 16 bins, and leave the
+  // values at or above the leading one out. theta_pair has its leading one at
+  // the window's top. Smear it downwards in six steps rather than a 63-bit
+  // priority chain, then count the smeared ones to place it.
   always_comb begin
     logic [62:0] smear;
     theta_group = theta_all[63*group +: 63];
-    smear = theta_group;
+    theta_pair = (theta_group >> 1) | (theta_group & (theta_group << 1));
+    smear = theta_pair;
     for (int step = 1; step < 63; step = step * 2) begin
       smear = smear | (smear >> step);
     end
     first_mask = ~smear;
+    first_split = |(theta_group & first_mask);
     first_top = 7'd4;
     for (int b = 0; b < 63; b++) begin
       first_top = first_top + 7'(smear[b]);
     end
   end
 
-  // Take a group whose survivors still wait only when the queue holds nothing else
+  // Take the group at the queue head while the queue holds survivors, so that
+  // the survivors of the other groups are replayed first
   always_comb begin
     pending_any = |request_pending;
     pending_group = request_pending[0] ? 2'd0 : (request_pending[1] ? 2'd1 : 2'd2);
@@ -336,6 +345,7 @@ module rebuild_unit
             mode_select <= 1'b0;
             moved_count <= '0;
             window_top <= first_top;
+            split_pending <= first_split;
             prefix_mask <= first_mask;
             prefix_value <= '0;
             rank <= 11'(SELECT_RANK);
@@ -368,6 +378,7 @@ module rebuild_unit
         // Walk the bin_count for the one that holds the wanted rank
         STATE_SELECT: begin
           if (rank <= selected_bin) begin
+            split_pending <= 1'b0;
             prefix_value <= prefix_value | digit_value_now;
             prefix_mask <= prefix_mask | digit_mask_now;
             if (selected_bin <= 11'(CANDIDATES) || window_top <= 7'd8) begin
@@ -387,6 +398,17 @@ module rebuild_unit
             select_index <= select_index + 4'd1;
             if (select_index == 4'd15) begin
               state <= STATE_MOVE_DRAIN;
+
+              // The rank lies above the 16 bins, bin the values at or above
+              // theta's leading one on the same window
+              if (split_pending) begin
+                split_pending <= 1'b0;
+                prefix_value <= theta_group & prefix_mask;
+                for (int b = 0; b < 4; b++) begin
+                  bank_pointer[b] <= '0;
+                end
+                state <= STATE_PASS;
+              end
             end
           end
         end

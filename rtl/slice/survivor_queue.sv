@@ -4,9 +4,11 @@ module survivor_queue (
   input  logic        rst_n,
   input  logic        write_valid,
   input  logic [63:0] write_entry,
+  input  logic [1:0]  write_group,
   output logic [6:0]  count,
   output logic        head_valid,
   output logic [63:0] head_entry,
+  output logic [1:0]  head_group,
   input  logic        pop
 );
 
@@ -16,6 +18,7 @@ module survivor_queue (
   logic [6:0] remaining;
   logic       read_enable;
   logic [5:0] read_address;
+  logic [1:0] entry_group [64];
 
   // Read the head again every cycle, so the SRAM output holds it without a register
   assign pop_taken = pop && head_valid;
@@ -47,6 +50,26 @@ module survivor_queue (
       end
       count <= remaining + 7'(write_valid);
       head_valid <= read_enable;
+    end
+  end
+
+  // Keep each entry's group beside the SRAM, since the survivors of a group
+  // that waits for its rebuild can queue behind those of the group rebuilding
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      entry_group[write_pointer] <= write_group;
+    end
+  end
+
+  // Register the head's group ahead of the pop, so the replay decision reads
+  // a flop rather than a 64-way multiplexer. A write into an empty queue
+  // becomes the head at once.
+  always_ff @(posedge clk) begin
+    if (remaining == '0) begin
+      head_group <= write_group;
+    end
+    else if (pop_taken) begin
+      head_group <= entry_group[read_pointer + 6'd1];
     end
   end
 

@@ -73,14 +73,18 @@ module theta_filter
 
   logic [10:0] count_next [3];
   logic [2:0]  admit;
+  logic        stage_held;
+  logic        stage_admit;
+  logic        stage_divert;
   logic [2:0]  trigger;
   logic [2:0]  purge;
 
-  // Compare with the group's theta
+  // Compare with the group's theta, holding the items of a group from its
+  // rebuild request until the rebuild ends
   always_comb begin
     theta_selected = theta[item_group];
     below = item_value < theta_selected;
-    held = divert_active && divert_group == item_group;
+    held = request_pending[item_group] || (divert_active && divert_group == item_group);
     lowers = item_valid && item_kind == KIND_THETA && !held && below;
     count_nonzero = count[item_group] != '0 || (stage_valid && stage_action == ACTION_ADMIT && stage_group == item_group);
     case (item_kind)
@@ -106,10 +110,16 @@ module theta_filter
     stage_epoch <= item_epoch;
   end
 
+  // Divert an admitted item whose group requested a rebuild in the cycle after
+  // its compare, so the select counts no item behind the one that reached 960
+  assign stage_held = request_pending[stage_group];
+  assign stage_admit = stage_action == ACTION_ADMIT && !stage_held;
+  assign stage_divert = stage_action == ACTION_DIVERT || stage_action == ACTION_DIVERT_THETA || (stage_action == ACTION_ADMIT && stage_held);
+
   // Update the counts one cycle later, with the probes' decrements
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      admit[g] = stage_valid && stage_action == ACTION_ADMIT && stage_group == 2'(g);
+      admit[g] = stage_valid && stage_action == ACTION_ADMIT && stage_group == 2'(g) && !request_pending[g];
       count_next[g] = count[g] + 11'(admit[g]) - 11'(decrement[3*g +: 3]);
       trigger[g] = admit[g] && count_next[g] >= 11'(REBUILD_COUNT) && !(divert_active && divert_group == 2'(g));
       purge[g] = lowers && count_nonzero && item_group == 2'(g);
@@ -156,7 +166,7 @@ module theta_filter
   // Release a dropped item at the compare, so its probe credit returns a cycle
   // early, and a survivor once it is staged for the queue
   assign drop_valid = item_valid && action == ACTION_DROP;
-  assign release_valid = stage_valid && (stage_action == ACTION_DIVERT || stage_action == ACTION_DIVERT_THETA);
+  assign release_valid = stage_valid && stage_divert;
 
   // Pass admitted items and lookups to the probes, survivors to the queue
   always_ff @(posedge clk) begin
@@ -165,8 +175,8 @@ module theta_filter
       divert_valid <= 1'b0;
     end
     else begin
-      probe_valid <= stage_valid && (stage_action == ACTION_ADMIT || stage_action == ACTION_LOOKUP);
-      divert_valid <= stage_valid && (stage_action == ACTION_DIVERT || stage_action == ACTION_DIVERT_THETA);
+      probe_valid <= stage_valid && (stage_admit || stage_action == ACTION_LOOKUP);
+      divert_valid <= stage_valid && stage_divert;
     end
   end
 

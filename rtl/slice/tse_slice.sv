@@ -213,6 +213,7 @@ module tse_slice
   logic [6:0]   queue_count;
   logic         queue_head_valid;
   logic [63:0]  queue_head_entry;
+  logic [1:0]   queue_head_group;
   logic         egress_busy;
   logic         send_valid;
   logic [63:0]  send_item;
@@ -289,9 +290,9 @@ module tse_slice
     .lookups_idle(lookups_idle),
     .replay_valid(queue_head_valid),
     .replay_entry(queue_head_entry),
-    .replay_group(divert_group),
+    .replay_group(queue_head_group),
     .divert_active(divert_active),
-    .replay_paused(request_pending[divert_group]),
+    .replay_paused(request_pending[queue_head_group]),
     .replay_pop(replay_pop),
     .item_issue(item_issue),
     .item_valid(item_valid),
@@ -460,7 +461,7 @@ module tse_slice
     .clear_group(clear_group),
     .pipeline_empty(pipeline_count == '0),
     .queue_empty(queue_count == '0),
-    .queue_group(divert_group),
+    .queue_group(queue_head_group),
     .group_busy(group_busy),
     .move_busy(move_busy),
     .theta_all(theta_all),
@@ -533,15 +534,18 @@ module tse_slice
     .capture_value(capture_value)
   );
 
-  // Survivors come from the filter while the group rebuilds, and from cancelled probes
+  // Survivors come from the filter while their group waits for or runs its
+  // rebuild, and from cancelled probes
   survivor_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .write_valid(divert_valid || cancel_valid),
     .write_entry(cancel_valid ? {1'b0, cancel_hash} : divert_entry),
+    .write_group(cancel_valid ? divert_group : probe_group),
     .count(queue_count),
     .head_valid(queue_head_valid),
     .head_entry(queue_head_entry),
+    .head_group(queue_head_group),
     .pop(replay_pop)
   );
 
