@@ -1,6 +1,7 @@
 # Lorcha-TSE build
 
 -include tb/bench.mk
+-include tb/faults.mk
 -include model/model.mk
 -include signoff/signoff.mk
 -include scripts/layout_checks.mk
@@ -203,11 +204,11 @@ engine-early: build/engine/synth.v build/slice/views/tse_slice_ss.lib build/slic
 	signoff run signoff/engine.toml --early build/engine/synth.v
 
 # Continuous integration, cheapest first: the model and the case files, the
-# bench and its mutants at both levels, the slice through global placement with
+# fault runs, the bench and its mutants at both levels, the slice through global placement with
 # its checks and proof, then the early sign-off of both levels
 .PHONY: ci
 ci:
-	$(MAKE) model-test vectors-check
+	$(MAKE) model-test vectors-check bench-faults
 	$(MAKE) -j 2 function SIGNOFF_CORES=7
 	$(MAKE) ci-slice
 	$(MAKE) slice-early engine-early VIEW_STAGE=7_place
