@@ -29,6 +29,10 @@ close $file
 puts "detailed route left $route_faults violations"
 if {$routed_repair && $route_faults == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route_repair_start.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/route_repair_start.spef
+  }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   run_hook after_detail_route
