@@ -156,7 +156,8 @@ Slice units
      - radix select of the new theta, move into the free region, region switch,
        survivor replay, clear of the old region
    * - ``survivor_queue``
-     - 64 entries in one ``sram_64x64_2p`` wrapper
+     - 64 entries in one ``sram_64x64_2p`` wrapper, with the group of each
+       entry in flops beside it
    * - ``slice_egress``
      - a reply FIFO of six items, one item a cycle to the collector against
        ``EGRESS_CREDITS`` (5) credits, the start of the next intersect reply
