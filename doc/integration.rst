@@ -457,9 +457,19 @@ Known limits
    * - limit
      - figure
    * - intersect throughput
-     - 3,200 input items per 1,000 cycles from four slices, against 3,600.
-       The egress FIFO's one record a core cycle binds, and the link's packet
-       format caps replies of 32 matches at 3,333.
+     - against 3,600 input items per 1,000 cycles, four slices answering
+       intersects of 32 retained hashes reach 3,200 at 800 MHz and 3,133 at
+       830 MHz in slices 0 to 3, and 2,612 at either clock in slices 4 to 7.
+       In the south row the egress FIFO's one record a core cycle binds, and
+       the link's packet format caps replies of 32 matches at 3,333. The
+       north row's egress credit loop is two cycles longer.
+   * - union hashes that share their low bits
+     - the first slot and the stride come from hash bits 18:0, so such hashes
+       share one probe sequence. 960 that share their low 16 bits take about
+       60,000 core cycles to insert and 13,700 to rebuild, and 960 that share
+       all of bits 18:0 about 234,000 and 68,600, while the engine waits behind
+       the slice. The interface's hash of update keys does not produce such
+       sets.
    * - cells of the whole block
      - 383,078 against about 208,000 in the requirements, 1.84 times the
        figure. The slices hold 338,208 of them, and the engine holds 15,639
@@ -492,6 +502,8 @@ What you provide
    * - the router against the south edge, with the link registered on its
        side
      - the link port budgets
+   * - at most 31 egress credits that the block has not yet spent
+     - the block's egress credit count
    * - ``core_clk`` and ``noc_clk`` within the stated uncertainty, and your
        tree balanced to the block's clock pins
      - setup and hold at the ports

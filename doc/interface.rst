@@ -126,12 +126,19 @@ returns a credit in each cycle where ``rx_credit`` is 1. After ``noc_rst_n``
 the router holds no credit, and the block returns one credit a cycle until the
 router holds 16, or as many as the ingress FIFO has free entries if records
 from before the reset are still waiting in it. While ``noc_rst_n`` is low,
-``rx_valid`` is ignored and ``rx_credit`` is 0.
+``rx_valid`` is ignored, and ``rx_credit`` is 0 after the first edge at which
+``noc_rst_n`` is low (see Egress link for that edge).
 
 A packet is a header flit (``rx_head`` = 1) followed by one or more data flits.
 ``rx_tail`` marks the last data flit. A header with ``rx_tail`` = 1 is
 malformed. A header that arrives while a packet is still open ends the open
-packet as a cut packet (see Resets in traffic) and starts a new one.
+packet as a cut packet (see Resets in traffic) and starts a new one. A packet
+cut before its first data flit is dropped without a reply or a count.
+
+The credit of a header flit comes back on ``rx_credit`` within 4 ``noc_clk``
+cycles of the flit. The first header after a core reset is the exception: it
+holds an entry of the ingress FIFO, and its credit comes back once the core
+side has freed that entry.
 
 Header flit
 ~~~~~~~~~~~
@@ -153,8 +160,10 @@ Header flit
      - items in the last data flit, less one (update, union and intersect)
 
 Every other bit is ignored. The block discards a packet whole when its opcode
-or group is undefined, or when its header has ``rx_tail`` set. It returns the
-packet's credits at once and adds one to ``stat_discards``. A flit with
+or group is undefined, or when its header has ``rx_tail`` set. The credits of
+a discarded packet come back on ``rx_credit`` within 4 ``noc_clk`` cycles of
+each flit, and ``stat_discards`` shows the discard within 4 ``noc_clk`` and 4
+``core_clk`` cycles of its header. A flit with
 ``rx_head`` = 0 that arrives outside a packet is discarded alone, without a
 count. Traffic before and after a discarded packet is not affected.
 
@@ -212,6 +221,8 @@ Config commands
    * - 3
      - clear
      - the group's theta becomes the maximum, its count 0 and its table empty
+
+Bits 63:2 of item 0 are ignored.
 
 After ``core_rst_n`` every group has seed 0, enable 1, theta 2^63 - 1 and an
 empty table. A group whose enable is 0 drops the items of update and union
@@ -306,13 +317,21 @@ Egress link
 
 The block sends a flit when it holds a credit, with ``tx_valid`` = 1, and each
 flit spends one credit. The router returns a credit in each cycle where
-``tx_credit`` is 1. After ``noc_rst_n`` the block holds no credit. While
-``noc_rst_n`` is low, ``tx_valid`` is 0.
+``tx_credit`` is 1. The router gives the block at most 31 egress credits that
+the block has not yet spent. After ``noc_rst_n`` the block holds no credit.
+While ``noc_rst_n`` is low, ``tx_valid`` is 0 after the first edge at which it
+is low.
+
+At the first edge at which ``noc_rst_n`` is low, ``rx_credit`` and
+``tx_valid`` can still be 1 from the cycle before. The router, reset at that
+edge, ignores them, so that credit is lost and that flit, which the block
+counts as sent, never arrives. An egress credit at that edge is lost too.
 
 Replies
 ~~~~~~~
 
-Every dump, intersect packet and status read gets one reply. A reply is sent as
+Every dump, intersect packet and status read gets one reply, except a packet
+cut before its first data flit (see Ingress link). A reply is sent as
 one or more packets of its kind and group, each a header flit and one to eight
 data flits. The packets of one reply are sent in order, but packets of replies
 from different slices can be interleaved. Replies from one slice are sent in
@@ -362,7 +381,7 @@ incomplete.
    * - intersect
      - theta in force when the reply starts, then each item of the request that is retained in the group and below the theta in force when the item is filtered, in any order
    * - status
-     - theta, then {enable, count} with enable in bit 16 and the count in bits 10:0, then seed bits 63:32, then seed bits 31:0
+     - theta, then {enable, count} with enable in bit 16, the count in bits 10:0 and every other bit 0, then seed bits 63:32, then seed bits 31:0
 
 An intersect item that appears twice in the request and is retained appears
 twice in the reply. A dump, status read or clear acts after every earlier item
@@ -374,11 +393,12 @@ Status outputs
 
 ``stat_rebuild[s]`` rises when slice ``s`` starts the first select pass of a
 rebuild and falls when the group's new theta is in force, after the retained
-hashes have moved to their new region. Its high time in ``core_clk`` cycles is
-the rebuild time. ``stat_busy`` is 1 while the ingress FIFO, the dispatcher, a
-slice or the collector holds anything. ``stat_discards`` counts in the
-``noc_clk`` domain and is passed to ``core_clk`` as a Gray code, so it can lag
-the discard by a few cycles.
+hashes have moved to their new region. For a rebuild that a union starts, it
+rises when the move starts. Its high time in ``core_clk`` cycles is the rebuild
+time. ``stat_busy`` is 1 while the ingress FIFO, the dispatcher, a slice or the
+collector holds anything. ``stat_discards`` counts in the ``noc_clk`` domain
+and is passed to ``core_clk`` as a Gray code. It shows a discard within 4
+``noc_clk`` and 4 ``core_clk`` cycles of the discarded packet's header.
 
 Throughput
 ----------
@@ -398,12 +418,11 @@ Resets in traffic
 ``noc_rst_n`` alone resets the link framing and both credit counts. A packet
 that it cuts on the ingress link is closed on the core side: its slice finishes
 it as if the last flit had arrived, and sends any reply of it. On the egress
-link the block drops the rest of every reply whose first header it had sent
-before the reset, also when that header was on the link at the first edge at
-which ``noc_rst_n`` is 0 and so was not taken. It does this for each slice:
-the packets of a slice are dropped up to that slice's next packet with
-``first`` = 1. A reply is therefore either received whole after the reset or
-not at all.
+link the block drops the rest of every reply that had sent a packet before the
+reset. It does this for each slice: the packets of a slice are dropped up to
+that slice's next packet with ``first`` = 1. A reply whose first packet the
+router did not take whole before the reset may be dropped or sent again whole.
+A reply is therefore either received whole after the reset or not at all.
 
 ``core_rst_n`` alone resets the core side and every slice, which lose their
 sketches. The link side keeps its framing. While the core side is in reset the

@@ -113,9 +113,11 @@ Engine units
      - ``stat_ready``, ``stat_busy``, ``stat_rebuild``, ``stat_discards``,
        registered next to the west edge
 
-``noc_rx`` discards a malformed packet whole and returns its credits at once.
-It returns the credit of a header flit at once too, because a header writes no
-record. Credits for records are returned as ``dispatch`` frees FIFO entries,
+``noc_rx`` discards a malformed packet whole and returns its credits within
+4 ``noc_clk`` cycles of each flit. It returns the credit of a header flit as
+soon, because a header writes no record, except around a core reset, where a
+header writes a start record (see `Resets`_) and its credit comes back as
+``dispatch`` frees that entry. Credits for records are returned as ``dispatch`` frees FIFO entries,
 and the credits that the router holds never exceed the free FIFO entries.
 ``stat_discards`` counts in ``noc_clk`` and crosses to ``core_clk`` as a Gray
 code.
@@ -233,6 +235,14 @@ A rebuild of 700 consecutive hashes under a theta of all ones then took up to
 11,000 cycles, 7,300 of them in the move (``+test=rebuild_time``). With the
 folded bits it takes about 3,000, and the bank and the slot in the word are
 unchanged.
+
+That figure covers runs of consecutive hashes. Hashes that share bits 18:0
+share one first slot and one stride, so each insert steps past every hash of
+the set before it. 960 union hashes that share their low 16 bits take about
+60,000 core cycles to insert and 13,700 to rebuild, and 960 that share all of
+bits 18:0 about 234,000 and 68,600, while the engine waits behind the slice
+(``runs/rebuild_shared_bits.rst``). The hash of update keys does not produce
+such sets.
 
 A region therefore takes half of one SRAM in every bank, and a region clear
 writes 128 words into each of four SRAMs.
@@ -905,8 +915,10 @@ the chosen bin after two passes about 3.5 to 6, so three passes are the rule
 at every theta. A fourth pass adds about 140 cycles, to 1,120 to 1,170 counted
 cycles. It is needed in at most about 1 in 12,000 such rebuilds, with theta
 just above 1.5 times a power of two. Hashes that a union supplies can be
-clustered, and then each pass resolves only four bits, up to 17 passes in all.
-Such a rebuild is correct but can last about 3,000 cycles. The move sets the
+clustered in value, and then each pass resolves only four bits, up to 17
+passes in all. Such a rebuild of a run of consecutive hashes is correct but can
+last about 3,000 cycles, and hashes that share their low bits take longer
+still in the move (see `Table organisation`_). The move sets the
 lower bound on ``PROBES``. At 6 the move takes about 30 cycles longer, at 5
 about 140 and at 4 about 310, which would put the counted part near 1,350.
 Keep ``PROBES`` at 6 or more.
@@ -919,8 +931,10 @@ are each registered once at the west end of the south strip, on their own
 clock. ``core_rst_n`` is registered once more in every slice. The link's port
 registers, the ingress flit registers included, and the egress credit count
 also clear on the ``noc_rst_n`` pin itself. A flit at the first edge of a NoC
-reset is therefore ignored, the link is quiet from that edge, and a credit in
-the first cycle after the reset counts. Each side sees the other side's reset
+reset is therefore ignored, and a credit in the first cycle after the reset
+counts. At that edge the registered outputs still hold their value from the
+cycle before, so ``rx_credit`` and ``tx_valid`` can be 1 there, and they are 0
+from the next edge on (Lorcha-TSE interface, Egress link). Each side sees the other side's reset
 through a two-stage synchroniser. What each reset does at the ports is given in
 Lorcha-TSE interface, Clocks and resets and Resets in traffic.
 
@@ -943,11 +957,11 @@ Lorcha-TSE interface, Clocks and resets and Resets in traffic.
      -
 
 A pointer that crosses between the clocks is cleared only while its side also
-sees the other side in reset. The clear is a request and acknowledge through
-the synchronisers, and each side sends its reset and clear state as a two-bit
-Gray code so that the steps are seen in order. Until the handshake has ended a
-side treats its FIFO as empty (reader) or full (writer), so a torn Gray value
-is never used (DR-2). When the other side is not in reset, the pointers are
+sees the other side in reset. The clear is a handshake of two bits: the writer
+raises one clear request bit and the reader answers with one acknowledge bit,
+each through one synchroniser. Each side holds its window until the cleared
+write pointer has crossed, and until then treats its FIFO as empty (reader) or
+full (writer), so a torn Gray value is never used (DR-2). When the other side is not in reset, the pointers are
 kept and the reader empties the FIFO one Gray step at a time.
 
 During a core reset alone, the core side empties the ingress FIFO one record a

@@ -52,9 +52,13 @@ stayed where they were (`runs/buffer_recovery_1_1.rst`).
 
 Not signed off, with its row in `signoff/pending`:
 
-* **Intersect throughput.** Four slices answering intersects reach 3,200
-  input items per 1,000 core cycles against 3,600 (`make bench-intersect-rate`).
-  Three attempts beyond the collector packing are recorded
+* **Intersect throughput.** Four slices answering intersects of 32 retained
+  hashes reach at most 3,200 input items per 1,000 core cycles against
+  3,600. The bench's run (`make bench-intersect-rate`) reads 3,200 at
+  800 MHz and 3,133 at 830 MHz in slices 0 to 3 of the south row, and the
+  same traffic reads 2,612 at either clock in slices 4 to 7 of the north
+  row, whose egress credit loop is two cycles longer
+  (`runs/intersect_rate_rows.rst`). Three attempts beyond the collector packing are recorded
   (`runs/intersect_rate_2.rst` to `_4.rst`). The egress FIFO's one record a
   core cycle binds at 3,200 for replies of 32 matches, and the link's packet
   format caps such replies at 3,333 (3,636 with the fewest flits the
@@ -176,8 +180,8 @@ row names another source. `make check-targets` judges the rows marked *.
 | slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.368/0.352% (830 MHz: 0.382/0.366%) |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,747 |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,054 |
-| clustered rebuild (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at 0018cc3) |
-| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4) | 3,200 (open, bench at 0018cc3) |
+| clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at 0018cc3) |
+| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4, slices 0 to 3 at 800 MHz) | 3,200 (open, bench at 0018cc3, slices 0 to 3 at 800 MHz) |
 | cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 383,078 (8 x 42,276 + 44,870), open |
 | slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
 | engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
