@@ -369,6 +369,14 @@ def recorded_figures(path):
     return figures
 
 
+def engine_levels_status(path):
+    """Status of the levels check in the engine's sign-off report, which adds the slices' power."""
+    if not os.path.isfile(path):
+        return "missing (no report)"
+    check = json.load(open(path)).get("checks", {}).get("levels")
+    return "missing" if check is None else check.get("status", "missing")
+
+
 def check_release_targets(table, levels, arguments):
     from cell_breakdown import name_kind
 
@@ -403,6 +411,12 @@ def check_release_targets(table, levels, arguments):
                 table.error(f"{label} power{suffix}", f"{arguments.record} records no power_mw of {run}", key)
                 continue
             value = figures[(run, "power_mw")]
+            if run.startswith("engine"):
+                levels = engine_levels_status(arguments.engine_report)
+                if levels != "pass":
+                    table.error(f"{label} power{suffix}", f"the engine run's levels check is {levels}, so its recorded "
+                                f"{value:.1f} mW may leave out the slices", key)
+                    continue
             table.row(f"{label} power{suffix}", f"{value:.1f} mW (recorded run {run})", f"at most {limit:g} mW",
                       value <= limit, key)
 
