@@ -319,18 +319,17 @@ package and bumps add comes on top.
      - base
      - 830 MHz
    * - static drop, engine, VDD and VSS (limit 2.0%)
-     - 1.234% and 1.182%
-     - 1.251% and 1.199%
+     - 1.255% and 1.202%
+     - not measured in release 1.2
    * - static drop, slice, VDD and VSS (limit 1.0%)
-     - 0.368% and 0.352%
-     - 0.382% and 0.366%
+     - 0.295% and 0.310%
+     - 0.306% and 0.321%
    * - power in the throughput workload, with the slices
-     - 283.1 mW
-     - 287.3 mW
+     - 288.1 mW
+     - not measured in release 1.2
 
-These are the figures of the sign-off runs of release 1.1 (run release-1.1,
-commit 0018cc3; the base engine's from the development build of the same
-layouts, since its run in the release build was killed). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
+These are the figures of the sign-off runs of release 1.2 (run release-1.2,
+commit 2ddef02). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
 1.988%; the SRAMs' own clock gates make the difference.
 
 Scan
@@ -383,26 +382,26 @@ outline are those of the base.
      - slice
      - engine
    * - cells changed in the round
-     - 253 hold buffers added, 36 resized, 1 moved (0.60%)
-     - 31 added, 109 resized, 6 moved (0.30%)
+     - 38 added, 61 resized, 54 moved (0.31%)
+     - 858 added, 97 resized, 2 moved (2.05%)
    * - setup at SS, both modes
-     - +26.3 ps (base +16.9 ps)
-     - +81.2 ps (base +60.2 ps)
+     - +30.6 ps (base +34.0 ps)
+     - +52.3 ps (base +66.3 ps)
    * - hold at FF, both modes
-     - +2.1 ps (base +1.9 ps)
-     - +12.0 ps (base +12.0 ps)
+     - +9.0 ps (base +9.1 ps)
+     - -5.5 ps, failed (base +0.8 ps)
 
-These figures come from the sign-off runs of release 1.1 (run release-1.1, a
-clean clone of commit 0018cc3 at 8 threads; the base engine's from the
-development build of the same layouts). The slice's revision was proved
+These figures come from the sign-off runs of release 1.2 (run release-1.2,
+commit 2ddef02, 8 threads, the engine's round from 2ea5677). The engine's
+round keeps 20 ps of hold in hand, so it adds mostly hold buffers. The slice's revision was proved
 equal to the RTL and the engine's to its base netlist. The engine's timing
 models of the revision are written on the slice's views of the revision.
 
 Build figures
 -------------
 
-The figures below come from the release build (run release-1.1, commit
-0018cc3, 8 threads). Insertion delays are those of a rising clock edge at
+The figures below come from the release build (run release-1.2, commit
+2ddef02, 8 threads). Insertion delays are those of a rising clock edge at
 20 ps of input transition (the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables), read from the Liberty views of the 830 MHz
 revision, whose clock trees are the base's.
@@ -415,17 +414,17 @@ revision, whose clock trees are the base's.
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 679 and 821 ps
-     - 508 and 618 ps
-     - 400 and 505 ps
+     - 684 and 843 ps
+     - 521 and 648 ps
+     - 419 and 539 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 331 and 374 ps
-     - 241 and 269 ps
-     - 188 and 209 ps
+     - 395 and 438 ps
+     - 282 and 313 ps
+     - 216 and 247 ps
    * - ``core_clk`` insertion delay, slice, min and max
-     - 193 and 287 ps
-     - 146 and 222 ps
-     - 118 and 184 ps
+     - 189 and 315 ps
+     - 145 and 250 ps
+     - 120 and 212 ps
 
 .. list-table::
    :header-rows: 1
@@ -435,15 +434,15 @@ revision, whose clock trees are the base's.
    * - engine outline
      - 797.04 x 498.15 um (1.60 to 1)
    * - cells of the slice
-     - 42,276, of which 1,064 are hold buffers
+     - 43,444, of which 1,268 are hold buffers
    * - cells of the engine, without its slices
-     - 44,870, of which 1,871 are hold buffers
+     - 42,336, of which 1,467 are hold buffers
    * - cells of the whole block
-     - 383,078
+     - 389,888
    * - slice chains
-     - 22 chains of 455 or 456 flops
+     - 22 chains of 461 or 462 flops
    * - ECO round, slice and engine
-     - slice 290 cells changed (0.60%), engine 146 (0.30%)
+     - slice 153 cells changed (0.31%), engine 957 (2.05%)
 
 Cells are counted in the final DEF without fill, decap and tap cells and
 without the macros (``make cell-breakdown``).
@@ -471,17 +470,17 @@ Known limits
        the slice. The interface's hash of update keys does not produce such
        sets.
    * - cells of the whole block
-     - 383,078 against about 208,000 in the requirements, 1.84 times the
-       figure. The slices hold 338,208 of them, and the engine holds 15,639
+     - 389,888 against about 208,000 in the requirements, 1.87 times the
+       figure. The slices hold 347,552 of them, and the engine holds 13,741
        repair and port buffers, most of them on the spine's wires to the slice
        pins and in the collector.
    * - hold and repair buffers
-     - slice 1,064 hold buffers against 700 (830 MHz: 1,317), engine 1,871
-       against 1,900 (830 MHz: 1,902, over), engine repair and port buffers
-       15,639 against 11,200 in both revisions
+     - slice 1,268 hold buffers against 700 (830 MHz: 1,306), engine 1,467
+       against 1,900 (830 MHz: 2,321, over), engine repair and port buffers
+       13,741 against 11,200 (830 MHz: 13,745)
    * - hold margins
-     - the slice's hold at FF is +1.9 ps and the engine's +12.0 ps at
-       sign-off; timed flat, the block's worst hold is +5.4 ps.
+     - the slice's hold at FF is +9.1 ps and the engine's +0.8 ps at
+       sign-off; timed flat, the block's worst hold is +7.2 ps.
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
 

@@ -27,3 +27,7 @@ slice-route-4,slice,route,16.9,0.0,1.9,0,0,7346.7,42276,50.2,4.8,"release 1.1 bu
 slice-eco-830-2,slice,eco,26.3,0.0,2.1,,0,7365.4,42529,,,"830 MHz revision of release 1.1: ECO round on slice-route-4 at 1.2048 ns, 253 hold buffers added, 36 cells resized, 1 moved (0.60%), proved equal to the RTL; 34.58 mW; SIGNOFF PASS"
 engine-route-6,engine,route,60.2,0.0,12.0,0,0,8938.1,44870,,7.1,"release 1.1 build of 0018cc3: hold repair before routing mends failing ends only, delay cells, routed hold margin 6 ps, slew repair at 250 of 280 ps; 1,871 hold buffers, 15,639 repair and port buffers; 283.1 mW with its slices, static drop 1.234% and 1.182%; flat timing setup +33.7 ps, hold +5.4 ps, port register offset 36.0/38.6 ps; figures from the release run"
 engine-eco-830-5,engine,eco,81.2,0.0,12.0,,0,8941.0,44901,,,"830 MHz revision of release 1.1: ECO round on engine-route-6 at 1.2048 ns, 31 cells added, 109 resized, 6 moved (0.30%), proved equal to the base netlist; 287.3 mW, static drop 1.251% and 1.199%; flat timing setup +25.4 ps, hold +10.7 ps"
+slice-route-5,slice,route,34.0,0.0,9.1,0,0,7520.1,43444,50.7,7.7,"release 1.2 build of 2ddef02: engine fault mends and the slice's rebuild mends, routed repair on the extraction read back for each corner (488 hold buffers in its round), 1,268 hold buffers; sign-off power 34.68 mW, static drop 0.295% and 0.310%; SIGNOFF PASS, figures recorded"
+slice-eco-830-3,slice,eco,30.6,0.0,9.0,,0,7523.5,43491,,,"830 MHz revision of release 1.2: ECO round on slice-route-5 at 1.2048 ns, 38 cells added, 61 resized, 54 moved (0.31%), 1,306 hold buffers; 35.17 mW, static drop 0.306% and 0.321%; SIGNOFF PASS, figures recorded"
+engine-route-7,engine,route,66.3,0.0,0.8,0,0,,42336,,6.6,"release 1.2 build of 2ddef02: engine fault mends, views of slice-route-5, routed repair on the extraction read back for each corner; 1,467 hold buffers, 13,741 repair and port buffers; 288.1 mW with its slices, static drop 1.255% and 1.202%; flat timing setup +54.5 ps, hold +7.2 ps, port register offset 40.5/31.1 ps; SIGNOFF PASS, figures recorded"
+engine-eco-830-6,engine,eco,52.3,,-5.5,,0,8781.9,43202,,,"830 MHz revision of release 1.2: ECO round on engine-route-7 at 1.2048 ns with 20 ps of hold in hand, 858 cells added, 97 resized, 2 moved (2.05%), proved equal to the base netlist; SIGNOFF FAIL on slack (hold -5.5 ps at FF on three scan inputs) and levels (the slice's GDS rewritten after its run); power and drop measured without the slices"
