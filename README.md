@@ -8,133 +8,191 @@ around eight placements of one hardened slice, `tse_slice`, with 72 SRAMs in
 all. The base revision runs the core at 800 MHz, and a timing ECO takes the
 second revision to 830 MHz.
 
-![Routed engine with its eight slices drawn from their layout, release 1.1 run](runs/engine_route.png)
+![Routed engine with its eight slices drawn from their layout, release 1.2 build](runs/engine_route.png)
 
 ## Status
 
-Release 1.0 (commit 12b441b, declared at ce2a2f1) is the signed-off
-release. Release 1.1 is built and recorded at commit 0018cc3 but not yet
-declared. Its release run, one `make signoff` on a clean clone of 0018cc3
-(run release-1.1, `runs/release_1_1.rst`, 8,390 s), rebuilt every layout at
-8 threads and compared every level's figures with the recorded ones in
-`runs/signoff.csv`. It signed off three of the four runs, each with its
-`record` check passed, but the base engine's sign-off run was killed by the
-out-of-memory killer six minutes in, while a trial of the continuous
-integration ran beside it, so that run wrote no report. Until a whole run of
-the base engine passes on that build, release 1.1 stays open. The base
-engine's figures below come from the development build, whose layouts are the
-same byte for byte, in a run of the sign-off command over the 17 checks that
-give the recorded figures (all passed).
+Release 1.0 (commit 12b441b, declared at ce2a2f1) is still the signed-off
+release. Release 1.2 is built and recorded but not declared, because its
+830 MHz engine fails sign-off on hold and on its levels check. Its release run, `make signoff
+RECORD=1` on the build of commit 2ddef02 (run release-1.2,
+`runs/release_1_2.rst`), built every layout at 8 threads from the committed
+sources and recorded the figures of each run in `runs/signoff.csv`. A clean
+clone of 2ddef02 rebuilt the same DEFs and netlists byte for byte. The
+830 MHz engine was run again on the round of 2ea5677, after its first run
+failed on hold.
 
 | level and revision | sign-off command | setup at SS | hold at FF | power |
 |---|---|---|---|---|
-| slice, 800 MHz | **SIGNOFF PASS, 29 checks, record included** | +16.9 ps | +1.9 ps | 34.1 mW |
-| engine, 800 MHz | killed in the release run; 17 checks passed on the development build | +60.2 ps | +12.0 ps | 283.1 mW |
-| slice, 830 MHz | **SIGNOFF PASS, 30 checks, frozen and record included** | +26.3 ps | +2.1 ps | 34.6 mW |
-| engine, 830 MHz | **SIGNOFF PASS, 31 checks, frozen, DRC and record included** | +81.2 ps | +12.0 ps | 287.3 mW |
+| slice, 800 MHz | **SIGNOFF PASS, 28 checks** | +34.0 ps | +9.1 ps | 34.7 mW |
+| engine, 800 MHz | **SIGNOFF PASS, 29 checks** | +66.3 ps | +0.8 ps | 288.1 mW |
+| slice, 830 MHz | **SIGNOFF PASS, 29 checks, frozen included** | +30.6 ps | +9.0 ps | 35.2 mW |
+| engine, 830 MHz | **SIGNOFF FAIL, 28 checks passed, slack and levels failed** | +52.3 ps | -5.5 ps | not measured, see below |
 
-In the release run `make simulation-checks` and `make eco-checks` passed
-(the scan shift through every chain, the four-state reset check, the targets
-of the 830 MHz revision, flat timing and both ECO equivalence proofs), and
-`make layout-checks` failed only on the three items that read the base
-engine's missing report. Flat timing reads setup +33.7 ps (+25.4 ps at
-830 MHz), hold +5.4 ps (+10.7 ps), and a port register offset of 36.0 ps at
-SS and 38.6 ps at FF against 62.5 ps (60.2 ps at 830 MHz).
+In the release run `make layout-checks` passed, its open rows on their
+pending keys, and flat timing across the hierarchy read setup +54.5 ps, hold
++7.2 ps and a port register offset of 40.5 ps at SS and 31.1 ps at FF
+against 62.5 ps. `make simulation-checks` passed: the scan shift through all
+22 slice chains and all 209 engine chains (10,152 and 96,107 flops) and the
+four-state reset check. `make eco-checks`, run again after the 830 MHz engine's run, gave the results listed in `runs/release_1_2.rst`; its targets step passed the 830 MHz block power on the engine alone (11.0 mW) before the check was mended to fail it (29b10e8). The locked bench passes unchanged with
+the figures below, and `make bench-faults` passes all eight fault runs.
 
-Release 1.1 keeps the function, the ports and their pins, the outlines and
-the 72 SRAMs of release 1.0. Each SRAM is now clocked only on a cycle that
-accesses it, which takes the slice from 53.7 to 34.1 mW and the
-block from 440.4 to 283.1 mW in the sign-off workload
-(`runs/power_breakdown.rst` has the breakdown of release 1.0 that led there).
-Hold buffers were cut at their causes, in the engine from 3,816 to 1,871
-and in the slice from 1,400 to 1,064, while the engine's repair buffers
-stayed where they were (`runs/buffer_recovery_1_1.rst`).
+Release 1.2 keeps the ports, pins, outlines and the 72 SRAMs of release
+1.0, and the SRAM clock gates of the undeclared release 1.1. It mends seven
+faults found at the engine's ports on release 1.1's RTL, each with a run of
+its own in `make bench-faults` that fails on the old RTL and passes on the
+new (`runs/engine_faults.rst`): a flit at the first edge of a NoC reset, a
+packet cut by a NoC reset behind a backlog, a one-record reply sent again
+after a NoC reset, packets that overlap a core reset, items admitted between
+a rebuild request and its start, four-pass rebuilds with theta just above a
+power of two, and assertions that fired in scan shift mode. The routed
+repair of both levels now reads the fast corner's hold from an extraction
+read back for each corner, where it had read the slice's scan inputs about
+12 ps too high.
 
 Not signed off, with its row in `signoff/pending`:
 
+* **830 MHz engine, hold at FF.** Sign-off's `slack` check fails by up to
+  5.5 ps on three `core_clk` scan inputs (scan_in[96] to
+  slice_scan_in[96]$_DFF_P_, in both modes), row `engine_830:slack`. The
+  capture registers hang on the late channel trunk, and sign-off reads these
+  port paths at least 25 ps below the 830 MHz round's own figure, so the
+  round's hold repair never sees them. Two attempts are recorded in
+  `runs/release_1_2.rst`: the round's aim of 5 ps (-4.6 ps at sign-off),
+  then 20 ps of hold in hand for the engine's round (-5.5 ps, and 854 more
+  hold buffers). Why the round and sign-off disagree on these paths was not
+  traced. The base engine passes with +0.8 ps on the same kind of path, and
+  flat timing across the hierarchy reads the 830 MHz block's worst hold at
+  +9.1 ps.
+* **830 MHz engine, levels.** The second 830 MHz round wrote the slice's GDS
+  again from the same DEF, with new date stamps, after the slice's 830 MHz
+  run had judged the first one, so the engine's run found no slice run for
+  that GDS (`levels`) and measured its power and drop without the slices
+  (11.0 mW, 0.488% and 0.483%). The slice's 830 MHz run has to be repeated
+  on the present GDS, then the engine's. Row `engine_830:levels`.
 * **Intersect throughput.** Four slices answering intersects of 32 retained
   hashes reach at most 3,200 input items per 1,000 core cycles against
   3,600. The bench's run (`make bench-intersect-rate`) reads 3,200 at
   800 MHz and 3,133 at 830 MHz in slices 0 to 3 of the south row, and the
   same traffic reads 2,612 at either clock in slices 4 to 7 of the north
   row, whose egress credit loop is two cycles longer
-  (`runs/intersect_rate_rows.rst`). Three attempts beyond the collector packing are recorded
-  (`runs/intersect_rate_2.rst` to `_4.rst`). The egress FIFO's one record a
-  core cycle binds at 3,200 for replies of 32 matches, and the link's packet
-  format caps such replies at 3,333 (3,636 with the fewest flits the
-  interface allows), so the target cannot be met through the egress as the
-  interface stands.
-* **Release 1.1 base engine sign-off.** The whole run on the release build
-  of 0018cc3 was killed (out of memory beside a CI trial), and 13 of its
-  checks (coverage, mutants, gatesim, equiv, rtl, structure, crossings,
-  frozen, macros, grid, DRC, LVS, levels) have not run on the 1.1 base
-  engine; they passed on the 830 MHz engine, which differs by the ECO round's
-  146 cells. Rerun `make signoff-engine` on that build, or `make signoff` on
-  a clean clone of 0018cc3, with no other job beside it.
-* **Slice hold buffers.** 1,064 against 700 (release 1.0: 1,400). The
-  SRAMs' clock gates shorten the SRAMs' lead over their input registers, and
-  sign-off's port register rule keeps the registers that write the SRAMs
-  within 62.5 ps of the mean clock arrival, so they can be clocked only about
-  one buffer later. The 830 MHz round adds 253 more.
-* **Engine repair and port buffers.** 15,639 against 11,200 (release 1.0:
-  15,660 by the same count; the plan's breakdown gave 14,968). The spine's
-  wires to the slice pins and the collector bind. Three different attempts
-  are recorded in `runs/buffer_recovery_1_1.rst`; the best cut the count by
-  about 12% but broke setup by 184 ps before routing.
-
-* **830 MHz buffer counts.** The 830 MHz revision holds 1,317 hold buffers
-  in the slice (700 allowed), 1,902 in the engine (1,900 allowed) and 15,639
-  repair and port buffers in the engine (11,200 allowed): the base
-  revision's counts and the hold buffers that the 830 MHz round adds at the
-  shorter period (`runs/eco_830_5.rst`).
-* **Cells of the whole block.** 383,078 placed cells against the
+  (`runs/intersect_rate_rows.rst`). Three attempts beyond the collector
+  packing are recorded (`runs/intersect_rate_2.rst` to `_4.rst`). The egress
+  FIFO's one record a core cycle binds at 3,200 for replies of 32 matches,
+  and the link's packet format caps such replies at 3,333 (3,636 with the
+  fewest flits the interface allows), so the target cannot be met through
+  the egress as the interface stands.
+* **Slice hold buffers, both revisions.** 1,268 against 700, and 1,306 in
+  the 830 MHz revision (release 1.0: 1,400). The SRAMs' clock gates shorten
+  the SRAMs' lead over their input registers, and sign-off's port register
+  rule keeps the registers that write the SRAMs within 62.5 ps of the mean
+  clock arrival, so they can be clocked only about one buffer later. The
+  routed repair, which now sees the fast corner's hold as sign-off does,
+  added 488 in its round. Three attempts are recorded in
+  `runs/buffer_recovery_1_1.rst`.
+* **Engine hold buffers, 830 MHz revision.** 2,321 against 1,900 (base
+  revision 1,467). The engine's 830 MHz round keeps 20 ps of hold in hand,
+  since a round that aimed at 5 ps read a scan input 12 ps above sign-off
+  after speeding it up for setup, and sign-off failed it at -4.6 ps. The
+  round then added 854 hold buffers. A margin fitted to the port paths alone
+  was not tried.
+* **Engine repair and port buffers, both revisions.** 13,741 against 11,200,
+  and 13,745 in the 830 MHz revision (release 1.0: 15,660 by the same
+  count). The spine's wires to the slice pins and the collector bind. Three
+  different attempts are recorded in `runs/buffer_recovery_1_1.rst`; the
+  best cut the count by about 12% but broke setup by 184 ps before routing.
+* **Cells of the whole block.** 389,888 placed cells against the
   requirements' about 208,000 (at most 228,800 with 10% allowed). Synthesis
-  gives a slice 10,021 registers where the first estimate counted about
+  gives a slice 10,152 registers where the first estimate counted about
   5,400, with about 2.6 cells each, and the engine's spine, clock tree, hold
-  and repair buffers add about 20,000 (`doc/plan.rst`, Cell breakdown).
+  and repair buffers add about 17,700 (`doc/plan.rst`, Cell breakdown).
   Meeting the figure would take about 45% of every slice's cells, and it
   has not been tried.
 
 Weaknesses that are listed but have no row:
 
+* The locked bench's `reset_sweep` run fails at `+seed=4`, a seed outside
+  its locked list, with "continuation packet kind 2 group 2 without an open
+  reply" at core cycle 8,000, on release 1.1's RTL and on this one alike.
+  The case is a core reset that cuts a status reply's end packet. Whether
+  the bench or the RTL is wrong has not been traced.
+* Union hashes that share their low bits share one probe sequence, since
+  the first slot and the stride come from bits 18:0. 960 of them that share
+  16 bits take 60,207 core cycles to insert and 13,715 to rebuild, and 960
+  that share all 19 bits 233,633 and 68,610 (`runs/rebuild_shared_bits.rst`).
+  The 3,007 of the clustered rebuild is a run of consecutive hashes.
+* A fourth select pass is still possible for uniform hashes, in about 1 of
+  12,000 rebuilds by the slice's model at its worst theta (just above 1.5
+  times a power of two), at about 1,120 to 1,170 counted cycles. Three-pass
+  rebuilds with bank conflicts reached 1,092 cycles against 1,100 in the
+  slice's scratch runs.
+* A packet whose header comes less than two `core_clk` cycles before the
+  last edge of a core reset may still be processed (Lorcha-TSE interface,
+  Resets in traffic). `make bench-faults` holds the release case to that
+  window in simulation, which has no metastability.
+* Survivors of a group that is not rebuilding can wait in the survivor queue
+  behind those of a group that waits for its rebuild, through that rebuild.
+  They are delayed, not lost.
+* Mutant 24 of the engine's sign-off run (the ingress FIFO's drain during a
+  core reset stuck off, `rtl/engine/tse_engine.sv:120`) survives both the
+  locked bench and `make bench-faults`, and has no better test yet. Mutant
+  105 (`dispatch` taking the cut as reached at once) survives the locked
+  bench and fails `noc_reset_backlog`.
+* `scan_shift_assert` shows only that no assertion fires in 300 shift
+  cycles from one busy state, since the simulator stops at the first one.
 * The engine's port margin of 40 ps is a measured figure (29.6 ps between
   the two references on the ecbd830 layout), not derived from the slice's
   view; flat timing is the check that shows if it runs short.
 * The routed repair of each level keeps a few ps of hold in hand (slice 5,
-  engine 6 ps) because the flow's fresh extraction after the repair has read
-  up to 6 ps below the repair's own figure. A smaller margin saves about 120
-  buffers a ps in the engine, and was not taken.
+  engine 6 ps). A smaller margin saves about 120 buffers a ps in the engine,
+  and was not taken.
 * The SRAM power is what the SRAM Liberty and the fixed SRAM figures of the
   limits state; the gain of the SRAM clock gates is a property of that model.
-* The slice's hold at FF is +1.9 ps at sign-off (830 MHz +2.1 ps), on a scan
-  input whose port buffer the hold repair turned into a delay cell.
+* The GDS of the clean clone's rebuild differ from the release build's in
+  1,686 bytes of the same size, about what the date stamps of the slice's
+  282 structures hold. The geometry of the two was not compared.
 * The duplicates report still lists repeated blocks in the RTL (the eight
-  slice instances written out by hand) and the benches; they were not
-  refactored.
-* `make handoff` and `make handoff-830` ran on the release 1.1 build after
-  the run: 23 and 32 files, each folder with its `MANIFEST.txt`.
+  slice instances written out by hand, and the simulation-only enable of the
+  assertions in five modules) and the benches (the fault testbench repeats
+  the locked testbench's port list and instance); they were not refactored.
+* `make handoff` and `make handoff-830` were not run on the release 1.2
+  build.
 
 ## Releases
 
 | release | commit | rebuilt by | record |
 |---|---|---|---|
 | 1.0 | 12b441b (declared at ce2a2f1) | `git checkout 12b441b && make signoff` (that revision's `make signoff` records as it runs) | `runs/release_1_0.rst` |
-| 1.1, not yet declared | 0018cc3 | `git checkout 0018cc3 && make signoff` | `runs/release_1_1.rst` |
+| 1.1, never declared | 0018cc3 | `git checkout 0018cc3 && make signoff` | `runs/release_1_1.rst` |
+| 1.2, not declared | 2ddef02 (figures recorded at 5593041) | `git checkout 5593041 && make signoff` | `runs/release_1_2.rst` |
 
 Each release is rebuilt from its commit alone, with `build/` empty; every
-layout step runs at 8 threads, at which the layouts repeat exactly.
+layout step runs at 8 threads, at which the layouts repeat exactly. Release
+1.1 was built and recorded but its base engine's run never finished, and
+release 1.2 replaces it. No ECO script or metal patch of an earlier layout
+is left in the tree: the 830 MHz round (`eco/`) runs on each new layout.
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit 0094c8d, with one change since
-release 1.0:
+The RTL of release 1.2 is frozen at commit a8c81bb, with these changes since
+release 1.1's freeze at 0094c8d:
+
+* The link's flit registers clear on the `noc_rst_n` pin, the ingress FIFO
+  marks the cut of a NoC reset for `dispatch`, `noc_tx` keeps a flag through
+  a NoC reset that its head record has sent a flit, and `noc_rx` writes
+  start records around a core reset, after which the core side drops every
+  record up to the first one (5d0a75f). Assertions are off in shift mode and
+  until the next reset after it.
+* The slice holds a group's items from its rebuild request on, and the
+  select's first pass starts one bit lower when the bit below theta's
+  leading one is clear (a8c81bb).
+
+Release 1.1's one change since release 1.0, frozen at 0094c8d:
 
 * Each SRAM is clocked through a clock gate of its own inside its wrapper,
-  enabled by its access (0094c8d). The SRAM model charges its clock pin on
-  every edge whatever the enables say, and the enables are high on 0.6 to
-  15% of the workload's cycles: the SRAM clock pins took 21.5 of the slice's
-  53.7 mW at sign-off. The locked bench passes unchanged, with the same
-  figures.
+  enabled by its access. The SRAM model charges its clock pin on every edge
+  whatever the enables say, and the SRAM clock pins took 21.5 of the
+  slice's 53.7 mW at sign-off of release 1.0.
 
 Release 1.0's RTL was frozen at commit 85d11f4. The slice outline stays
 177.12 x 213.84 um (37,875.3 um2), which the locked slice limits hold as a
@@ -161,33 +219,33 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 
 ## Targets
 
-Release 1.0 figures come from its release run (release-1.0, commit 12b441b),
-release 1.1 figures from its own (release-1.1, commit 0018cc3), and those of
-the base engine from the development build of the same layouts, unless the
-row names another source. `make check-targets` judges the rows marked *.
+Release 1.0 figures come from its release run (release-1.0, commit 12b441b)
+and release 1.2 figures from its own (release-1.2, commit 2ddef02), unless
+the row names another source. The release 1.1 targets hold for release 1.2.
+`make check-targets` judges the rows marked *.
 
-| target | required | release 1.0 (12b441b) | release 1.1 (0018cc3) |
+| target | required | release 1.0 (12b441b) | release 1.2 (2ddef02) |
 |---|---|---|---|
 | core clock 800 MHz, both levels | setup and hold met in both modes | met (see `runs/release_1_0.rst`) | met at both levels (see Status) |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 290 cells (0.60%), engine 146 (0.30%), `runs/eco_830_5.rst` |
-| block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 283.1 mW |
-| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 287.3 mW |
-| slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.1 mW (830 MHz: 34.6 mW) |
-| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,064, open (830 MHz: 1,317, open) |
-| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,871 (830 MHz: 1,902, open) |
-| repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 15,639, open (830 MHz: 15,639, open) |
-| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.234/1.182% (830 MHz: 1.251/1.199%) |
-| slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.368/0.352% (830 MHz: 0.382/0.366%) |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,747 |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,054 |
-| clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at 0018cc3) |
-| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4, slices 0 to 3 at 800 MHz) | 3,200 (open, bench at 0018cc3, slices 0 to 3 at 800 MHz) |
-| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 383,078 (8 x 42,276 + 44,870), open |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 153 cells (0.31%), engine 957 (2.05%), `runs/release_1_2.rst` |
+| block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 288.1 mW |
+| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | not measured: the engine run's levels check failed, and `make check-targets` fails the row |
+| slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.7 mW (830 MHz: 35.2 mW) |
+| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,268, open (830 MHz: 1,306, open) |
+| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,467 (830 MHz: 2,321, open) |
+| repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 13,741, open (830 MHz: 13,745, open) |
+| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.255/1.202% (830 MHz: not measured with the slices) |
+| slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.295/0.310% (830 MHz: 0.306/0.321%) |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,754 |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,041 (`make bench-faults`, theta just above 2^62: at most 1,060) |
+| clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at e9390c9) |
+| intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4, slices 0 to 3 at 800 MHz) | 3,200 (open, slices 0 to 3 at 800 MHz; 3,133 at 830 MHz; slices 4 to 7: 2,612, `runs/intersect_rate_rows.rst`) |
+| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 389,888 (8 x 43,444 + 42,336), open |
 | slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
 | engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
-| SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 4.8%, engine 7.1% |
-| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 36.0 ps at SS, 38.6 ps at FF; setup +33.7 ps, hold +5.4 ps (830 MHz: setup +25.4 ps, hold +10.7 ps, against 60.2 ps) |
-| chains | at most 500 flops | slice 456, engine 458 | slice 456, engine 467 |
+| SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 7.7%, engine 6.6% |
+| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 40.5 ps at SS, 31.1 ps at FF; setup +54.5 ps, hold +7.2 ps (830 MHz: setup +26.7 ps, hold +9.1 ps, against 60.2 ps) |
+| chains | at most 500 flops | slice 456, engine 458 | slice 462, engine 486 |
 
 ## Hand-off
 
@@ -211,6 +269,7 @@ How the chip team reads them in is in `doc/integration.rst`.
 
 The test command is `make ci`. It runs what continuous integration runs:
 the reference model's tests, the bench's case files against their generator,
+the fault runs,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 slice flow through placement with its own checks and the equivalence proof of
 the stitched netlist, and `signoff run --early` at both levels.
@@ -220,6 +279,7 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make ci` | the test command above |
 | `make bench` | the twelve runs of the testbench on the RTL |
 | `make bench-review` | the four runs of the review cases (two also run inside `make bench`) |
+| `make bench-faults` | the eight fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
 | `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
 | `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones |
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
@@ -247,7 +307,7 @@ the recorded layouts repeat exactly.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file (`common/` wrappers and package, `slice/`, `engine/`) |
-| `tb/` | the self-checking top-level testbench, the SRAM and clock gate models, and the benches of the own checks (`tb/checks/`) |
+| `tb/` | the self-checking top-level testbench, the fault testbench beside it, the SRAM and clock gate models, and the benches of the own checks (`tb/checks/`) |
 | `model/` | the Python reference model and the Murphi models of the table protocol |
 | `tests/cases/` | the bench's case files, generated by the reference model |
 | `constraints/` | SDC by level and mode, and the south-edge pin order |
