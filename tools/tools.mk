@@ -22,6 +22,12 @@ ECO_HOOKS := tools/eco_hooks.tcl
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
 
+# Extraction that the timing ECO reads beside the router's own: the router's
+# read the 830 MHz engine's clock trunks with about a fifth less coupling than
+# sign-off's, and missed a hold failure of 5.5 ps there (tools/README.rst)
+EXTRACT := openroad
+EXTRACT_RUN = $(EXTRACT) -exit -no_splash -threads $(THREADS)
+
 # Simulation, four-state, through its Verilator-compatible front end
 SIM := poppy
 SIM_BUILD = $(SIM) verilate
