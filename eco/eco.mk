@@ -8,7 +8,7 @@ ECO_DIR := build/eco-830
 ECO_TREE := constraints designs flow rtl tools
 ECO_PATCH := eco/830/period.patch
 ECO_SETTINGS := eco/830/settings.tcl
-ECO_RUN = cd $(ECO_DIR) && PNR_HOOKS=$(ECO_HOOKS) ECO_SETTINGS=$(CURDIR)/$(ECO_SETTINGS) $(PNR_RUN)
+ECO_RUN = cd $(ECO_DIR) && PNR_HOOKS=$(ECO_HOOKS) ECO_SETTINGS=$(CURDIR)/$(ECO_SETTINGS) EXTRACT_RUN='$(EXTRACT_RUN)' $(PNR_RUN)
 
 # Copy the scripts and apply the revision's patch
 $(ECO_DIR)/stamps/tree.sha: FORCE
@@ -22,7 +22,7 @@ $(ECO_DIR)/tree.done: $(ECO_DIR)/stamps/tree.sha
 # Repair a copy of a routed base level: $(1) level, $(2) inputs beside the base layout
 define eco_level
 $(ECO_DIR)/stamps/$(1).sha: FORCE | $(2)
-	$$(call content_stamp,build/$(1)/final.odb $(ECO_SETTINGS) $(ECO_HOOKS) flow/eco.tcl $(2),)
+	$$(call content_stamp,build/$(1)/final.odb $(ECO_SETTINGS) $(ECO_HOOKS) flow/eco.tcl flow/extract.tcl $(2),$(EXTRACT_RUN))
 $(ECO_DIR)/build/$(1)/final.odb: $(ECO_DIR)/stamps/$(1).sha $(ECO_DIR)/tree.done build/$(1)/final.odb $(2)
 	@mkdir -p $(ECO_DIR)/build/$(1)/logs
 	cp build/$(1)/final.odb $(ECO_DIR)/build/$(1)/eco_start.odb

@@ -8,14 +8,9 @@ set eco_setup_margin 15
 if {$level eq "engine"} {
   set eco_setup_margin 45
 }
+# Hold repair aims 5 ps above; the inputs' hold budgets take up the
+# difference between the two extractions (flow/eco.tcl, Port hold margins)
 set eco_hold_margin 5
-
-# Sign-off read the engine's scan input scan_in[96] at -4.6 ps of hold after
-# a round that aimed at 5 and read +7.6 there, so the engine's round keeps
-# 20 ps in hand
-if {$level eq "engine"} {
-  set eco_hold_margin 20
-}
 
 # A round may change at most this share of the level's cells
 set eco_change_limit_pct 3.0
