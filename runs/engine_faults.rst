@@ -94,6 +94,15 @@ Runs
        no reply. An update sent whole before the window of
        ``FAULTS_RELEASE_WINDOW`` is discarded, and the update after the
        release is processed (count 4).
+   * - ``core_reset_backlog``
+     - During a core reset of 32 cycles, all 16 credits go back to back: a
+       56-key update to group 10 (a header and 14 data flits), then the header
+       of a 16-key update to group 19, placed 2.5, 3.0 and 4.0 core cycles
+       before the release in three resets. Its four data flits come 19
+       ``noc_clk`` cycles after the release. Records leave the ingress FIFO
+       one a core cycle, so the last header still waits there at the release.
+     - Groups 19 and 10 keep count 0, since both packets overlap the reset and
+       the header comes before the window of two core cycles.
    * - ``rebuild_wait_count``
      - In six slices, group 3s+1 holds 959 hashes in [2^61, 2^62). One update
        packet carries its 960th hash (the largest) and 7 keys below 2^60, and
@@ -224,3 +233,27 @@ A union that arrives before the fall of ``stat_rebuild`` lengthened the
 neighbour's rebuild by up to 19 cycles in these runs. ``rebuild_wait_union`` therefore
 measures each arrival against the fall that it sees, and it fails as a bench
 error unless the arrivals reach 20 cycles before and 115 after.
+
+Mutant of the ingress drain
+---------------------------
+
+``core_reset_backlog`` was added after the mends, because the sign-off
+command's mutant 24 (the ingress FIFO's ``read_drain`` tied off in
+``tse_engine``) survived the locked testbench and the eight runs above.
+While the core side is in reset, dispatch drops every record it sees, so the
+drain matters only after the release. Without it, dispatch drops records only
+up to the first start record, and a header that waits behind a backlog at
+the release has its packet processed. On the RTL of a8c81bb the run passes
+(counts 0). On a copy with the mutant applied it fails in all three resets,
+and the other eight runs pass::
+
+   BENCH FAIL at 1629.80 ns (core cycle 1303): core reset backlog 1: group 19 count 16, expected 0 (its header came 2.75 core cycles before the release)
+   BENCH FAIL at 2643.55 ns (core cycle 2114): core reset backlog 2: group 19 count 16, expected 0 (its header came 3.55 core cycles before the release)
+   BENCH FAIL at 3649.80 ns (core cycle 2919): core reset backlog 3: group 19 count 16, expected 0 (its header came 4.55 core cycles before the release)
+
+Without the drain a header up to about 4.5 to 6 core cycles before the
+release is processed. A header 6 cycles before passes on the mutant too,
+so the run leaves that lead out. The run was also tried at seeds 1 to 7 and
+at 1.2 and 1.3 ns on the RTL (all pass). On the mutant it failed 3 of 3
+resets at every seed and at 1.3 ns, and 2 of 3 at 1.2 ns.
+

@@ -1171,6 +1171,79 @@ module engine_faults_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // core_reset_backlog: a packet whose header waits behind a backlog at the core release
+
+  task automatic backlog_reset(real lead, string label);
+    bit taken[logic [63:0]];
+    logic [63:0] fill_keys[$];
+    logic [63:0] keys[$];
+    logic [63:0] theta;
+    realtime fall;
+    realtime rise;
+    realtime header_time;
+    real measured;
+    int count;
+    int fill_group;
+    int group;
+
+    fill_group = 10;
+    group = 19;
+    info($sformatf("%s: 15 flits of a 56-key update to group %0d, then the header of a 16-key update to group %0d %0.1f core cycles before the release, its data flits after it",
+                   label, fill_group, group, lead));
+    wait_quiet({label, ": before"});
+    if (router_credits != ROUTER_CREDITS)
+      fail($sformatf("%s: bench error, router holds %0d credits before the reset", label, router_credits));
+
+    // Spend all 16 credits back to back late in the reset
+    // Records arrive one a noc cycle and leave one a core cycle, so the last
+    // header's start record still waits in the ingress FIFO at the release.
+    core_reset_start(RESET_CYCLES, fall);
+    rise = fall + RESET_CYCLES * core_step;
+    header_time = rise - lead * core_step;
+    keys_in(56, 0, THETA_MAX, taken, fill_keys);
+    keys_in(16, 0, THETA_MAX, taken, keys);
+    push_flit(1, 0, header(OP_UPDATE, fill_group, 3), header_time - 16 * NOC_PERIOD + 0.001, 3);
+    for (int f = 0; f < 14; f++)
+      push_flit(0, f == 13, pack4(fill_keys[4 * f], fill_keys[4 * f + 1], fill_keys[4 * f + 2], fill_keys[4 * f + 3]));
+    push_flit(1, 0, header(OP_UPDATE, group, 3), 0, 1);
+
+    // Send the update's data flits after the release
+    for (int f = 0; f < 4; f++)
+      push_flit(0, f == 3, pack4(keys[4 * f], keys[4 * f + 1], keys[4 * f + 2], keys[4 * f + 3]),
+                f == 0 ? rise + 19 * NOC_PERIOD + 0.001 : 0, f == 0 ? 2 : 0);
+    wait_core_release();
+    while (link_queue.size() > 0)
+      @(posedge noc_clk);
+    measured = (rise - tag_time[1]) / core_step;
+    info($sformatf("%s: fill header %0.2f ns after core_rst_n fell, update header %0.2f core cycles before the release, first data flit %0.2f ns after it",
+                   label, tag_time[3] - fall, measured, tag_time[2] - rise));
+    if (tag_time[1] - tag_time[3] > 15 * NOC_PERIOD + 0.01)
+      fail($sformatf("%s: bench error, the 16 flits were not sent back to back", label));
+    if (measured < 2.0 || tag_time[2] < rise)
+      fail($sformatf("%s: bench error, update header %0.2f core cycles before the release", label, measured));
+
+    // Check that neither packet left a count
+    wait_ready(label);
+    wait_quiet(label);
+    read_status(group, label, theta, count);
+    info($sformatf("%s: group %0d count %0d", label, group, count));
+    figure($sformatf("backlog_update_%0d_count", int'(lead * 10.0)), count);
+    if (count != 0)
+      fail($sformatf("%s: group %0d count %0d, expected 0 (its header came %0.2f core cycles before the release)", label,
+                     group, count, measured));
+    read_status(fill_group, label, theta, count);
+    if (count != 0)
+      fail($sformatf("%s: group %0d count %0d, expected 0 (the fill update lies inside the reset)", label, fill_group,
+                     count));
+  endtask
+
+  task automatic run_core_reset_backlog();
+    real leads[3] = '{2.5, 3.0, 4.0};
+    foreach (leads[i])
+      backlog_reset(leads[i], $sformatf("core reset backlog %0d", i + 1));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // rebuild_wait_count: items behind the 960th hash of a group
 
   // A rebuild of hashes whose last PROBES may still be in flight: theta has a rank of 512 to 520
@@ -1621,6 +1694,7 @@ module engine_faults_tb;
       "noc_reset_backlog": run_noc_reset_backlog();
       "noc_reset_short_reply": run_noc_reset_short_reply();
       "core_reset_overlap": run_core_reset_overlap();
+      "core_reset_backlog": run_core_reset_backlog();
       "rebuild_wait_count": run_rebuild_wait_count();
       "rebuild_wait_union": run_rebuild_wait_union();
       "rebuild_four_pass": run_rebuild_four_pass();
