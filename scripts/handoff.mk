@@ -12,14 +12,18 @@ endif
 endif
 
 # Write one corner's parasitics of a routed level, one session a corner
+# OpenROAD's extraction writes them, as sign-off's does, since the router's own
+# read the clock trunks with less coupling (tools/README.rst). ASAP7's rules
+# hold one RC corner, so the three files carry the same wires; a kit with
+# corner rules needs a rules file for each here.
 # $(1) folder that holds the level's build/ ("" or $(ECO_DIR)/), $(2) level, $(3) design
 define handoff_parasitics
-$(1)build/$(2)/spef/$(3)_%.spef: $(1)build/$(2)/final.odb scripts/handoff_spef.tcl
-	@mkdir -p $$(@D)
-	cd $(CURDIR)/$(1) && VIEW_CORNER=`echo $$* | tr a-z A-Z` LEVEL=$(2) BUILD_DIR=build/$(2) \
-	  $$(PNR_RUN) -log build/$(2)/logs/spef_$$*.log $(CURDIR)/scripts/handoff_spef.tcl > /dev/null \
-	  || { grep -B2 -A8 -m1 "Error" $(1)build/$(2)/logs/spef_$$*.log; exit 1; }
-	@grep -h "^spef:" $(1)build/$(2)/logs/spef_$$*.log
+$(1)build/$(2)/spef/$(3)_%.spef: $(1)build/$(2)/final.def flow/extract.tcl
+	@mkdir -p $$(@D) $(1)build/$(2)/logs
+	cd $(CURDIR)/$(1) && LEVEL=$(2) BUILD_DIR=build/$(2) EXTRACT_DEF=build/$(2)/final.def EXTRACT_SPEF=$(CURDIR)/$$@ \
+	  $$(EXTRACT_RUN) flow/extract.tcl > $(CURDIR)/$(1)build/$(2)/logs/spef_$$*.log 2>&1 \
+	  || { tail -20 $(1)build/$(2)/logs/spef_$$*.log; exit 1; }
+	@grep -h "^extracted" $(1)build/$(2)/logs/spef_$$*.log
 endef
 
 $(eval $(call handoff_parasitics,,slice,tse_slice))
@@ -52,7 +56,7 @@ handoff_files = \
 HANDOFF_BASE := $(call handoff_files,,)
 
 # The revision adds its ECO scripts and the figures of each round
-HANDOFF_ECO_SCRIPTS := $(ECO_PATCH) $(ECO_SETTINGS) eco/eco.mk flow/eco.tcl $(ECO_HOOKS) $(wildcard runs/eco_830_*.rst)
+HANDOFF_ECO_SCRIPTS := $(ECO_PATCH) $(ECO_SETTINGS) eco/eco.mk flow/eco.tcl flow/extract.tcl $(ECO_HOOKS) $(wildcard runs/eco_830_*.rst)
 HANDOFF_830 := $(call handoff_files,$(ECO_DIR)/,$(ECO_DIR)/) $(foreach file,$(HANDOFF_ECO_SCRIPTS),eco_scripts/$(file):$(file))
 
 handoff_sources = $(foreach pair,$(1),$(lastword $(subst :, ,$(pair))))
