@@ -67,8 +67,8 @@ every figure that rests on their timing is an estimate until the production
 models replace them.
 
 ASAP7's extraction rules hold one RC corner. The three SPEF files of a level
-therefore hold the same wires and the same values, and differ only in how a
-few nets' internal nodes are numbered.
+therefore hold the same wires and the same values. They are written by
+OpenROAD's extraction, the one that sign-off times on.
 
 Reading the views in
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,16 +320,16 @@ package and bumps add comes on top.
      - 830 MHz
    * - static drop, engine, VDD and VSS (limit 2.0%)
      - 1.255% and 1.202%
-     - not measured in release 1.2
+     - 1.273% and 1.219%
    * - static drop, slice, VDD and VSS (limit 1.0%)
      - 0.295% and 0.310%
      - 0.306% and 0.321%
    * - power in the throughput workload, with the slices
      - 288.1 mW
-     - not measured in release 1.2
+     - 292.3 mW
 
-These are the figures of the sign-off runs of release 1.2 (run release-1.2,
-commit 2ddef02). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
+These are the figures of the sign-off runs of release 1.2 (run release-1.2
+on the build of commit 2ddef02, and release-1.2-830 on that of 1f2e9aa). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
 1.988%; the SRAMs' own clock gates make the difference.
 
 Scan
@@ -382,18 +382,20 @@ outline are those of the base.
      - slice
      - engine
    * - cells changed in the round
-     - 38 added, 61 resized, 54 moved (0.31%)
-     - 858 added, 97 resized, 2 moved (2.05%)
+     - 30 added, 18 resized (0.10%)
+     - 6 added, 55 resized, 12 moved (0.16%)
    * - setup at SS, both modes
-     - +30.6 ps (base +34.0 ps)
-     - +52.3 ps (base +66.3 ps)
+     - +17.7 ps (base +34.0 ps)
+     - +52.4 ps (base +66.3 ps)
    * - hold at FF, both modes
-     - +9.0 ps (base +9.1 ps)
-     - -5.5 ps, failed (base +0.8 ps)
+     - +9.1 ps (base +9.1 ps)
+     - +7.2 ps (base +0.8 ps)
 
-These figures come from the sign-off runs of release 1.2 (run release-1.2,
-commit 2ddef02, 8 threads, the engine's round from 2ea5677). The engine's
-round keeps 20 ps of hold in hand, so it adds mostly hold buffers. The slice's revision was proved
+These figures come from the sign-off runs of release 1.2's 830 MHz revision
+(run release-1.2-830, commit 1f2e9aa, 8 threads). The round times the
+layout on OpenROAD's extraction as well as its own, and lowers each input's
+hold budget in its repair by what its own extraction reads better there, up
+to 41.5 ps at the engine's scan inputs. The slice's revision was proved
 equal to the RTL and the engine's to its base netlist. The engine's timing
 models of the revision are written on the slice's views of the revision.
 
@@ -442,7 +444,7 @@ revision, whose clock trees are the base's.
    * - slice chains
      - 22 chains of 461 or 462 flops
    * - ECO round, slice and engine
-     - slice 153 cells changed (0.31%), engine 957 (2.05%)
+     - slice 48 cells changed (0.10%), engine 73 (0.16%)
 
 Cells are counted in the final DEF without fill, decap and tap cells and
 without the macros (``make cell-breakdown``).
@@ -475,8 +477,8 @@ Known limits
        repair and port buffers, most of them on the spine's wires to the slice
        pins and in the collector.
    * - hold and repair buffers
-     - slice 1,268 hold buffers against 700 (830 MHz: 1,306), engine 1,467
-       against 1,900 (830 MHz: 2,321, over), engine repair and port buffers
+     - slice 1,268 hold buffers against 700 (830 MHz: 1,298), engine 1,467
+       against 1,900 (830 MHz: 1,469), engine repair and port buffers
        13,741 against 11,200 (830 MHz: 13,745)
    * - hold margins
      - the slice's hold at FF is +9.1 ps and the engine's +0.8 ps at

@@ -196,7 +196,7 @@ ports can catch them:
      - the final rows keep only the bits above their lowest possible set bit, so the wrong carry never reaches the hash (a scratch copy in both multipliers of every slice passes ``config`` and ``repeat``)
    * - engine 24
      - ingress FIFO not drained during a core reset
-     - ``dispatch`` pops a record every cycle of the reset by itself (a scratch copy without the drain of either FIFO passes the three reset runs)
+     - ``dispatch`` pops a record every cycle of the reset by itself (a scratch copy without the drain of either FIFO passes the three reset runs). Since the mends of 5d0a75f the drain also discards records after the release, and ``core_reset_backlog`` of ``make bench-faults`` catches the mutant (``runs/engine_faults.rst``)
    * - engine 26, 91 and 92
      - the writer's exclusion or start point changed
      - the entry being written can be chosen again, which writes the same word twice, or the writer order changes

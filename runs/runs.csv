@@ -31,3 +31,5 @@ slice-route-5,slice,route,34.0,0.0,9.1,0,0,7520.1,43444,50.7,7.7,"release 1.2 bu
 slice-eco-830-3,slice,eco,30.6,0.0,9.0,,0,7523.5,43491,,,"830 MHz revision of release 1.2: ECO round on slice-route-5 at 1.2048 ns, 38 cells added, 61 resized, 54 moved (0.31%), 1,306 hold buffers; 35.17 mW, static drop 0.306% and 0.321%; SIGNOFF PASS, figures recorded"
 engine-route-7,engine,route,66.3,0.0,0.8,0,0,,42336,,6.6,"release 1.2 build of 2ddef02: engine fault mends, views of slice-route-5, routed repair on the extraction read back for each corner; 1,467 hold buffers, 13,741 repair and port buffers; 288.1 mW with its slices, static drop 1.255% and 1.202%; flat timing setup +54.5 ps, hold +7.2 ps, port register offset 40.5/31.1 ps; SIGNOFF PASS, figures recorded"
 engine-eco-830-6,engine,eco,52.3,,-5.5,,0,8781.9,43202,,,"830 MHz revision of release 1.2: ECO round on engine-route-7 at 1.2048 ns with 20 ps of hold in hand, 858 cells added, 97 resized, 2 moved (2.05%), proved equal to the base netlist; SIGNOFF FAIL on slack (hold -5.5 ps at FF on three scan inputs) and levels (the slice's GDS rewritten after its run); power and drop measured without the slices"
+slice-eco-830-4,slice,eco,17.7,0.0,9.1,,0,7522.5,43474,,,"830 MHz revision of release 1.2 at 1f2e9aa: ECO round on slice-route-5 at 1.2048 ns timed on both extractions, input hold budgets from their difference (285 inputs, up to 2.5 ps), 30 cells added, 18 resized (0.10%), 1,298 hold buffers, proved equal to the RTL; 35.17 mW, static drop 0.306% and 0.321%; SIGNOFF PASS, figures recorded"
+engine-eco-830-7,engine,eco,52.4,0.0,7.2,,0,8721.4,42342,,6.7,"830 MHz revision of release 1.2 at 1f2e9aa: ECO round on engine-route-7 at 1.2048 ns timed on both extractions, input hold budgets from their difference (393 inputs, up to 41.5 ps), hold margin 5 ps, 6 cells added, 55 resized, 12 moved (0.16%), 1,469 hold buffers, 13,745 repair and port buffers, proved equal to the base netlist; 292.3 mW with its slices, static drop 1.273% and 1.219%; flat timing setup +26.9 ps, hold +7.2 ps; SIGNOFF PASS, figures recorded"
