@@ -1900,11 +1900,14 @@ The revision is built by ``make eco``. The base layouts stay as the base
 flow builds them. A patch in ``eco/830/`` sets the core period to 1.2048 ns in
 a copy of the ``func`` constraints and of the design files, and each round
 runs on a copy of a routed level: the fill comes out, repair works on
-extracted wires to 15 ps of setup and 5 ps of hold, the changed nets are
-routed again, and the rows are filled. The margin of setup covers the
-sign-off extraction, which read the routed slice 4 to 11 ps slower than the
-layout tool's. A round that changes more than 3% of its level's cells stops
-with an error. The slice goes first, and the engine's round reads the
+extracted wires to 15 ps of setup (45 ps in the engine) and 5 ps of hold,
+the changed nets are routed again, and the rows are filled. The layout tool's
+extraction gives long wires less coupling than OpenROAD's, which sign-off
+uses, so the round extracts its start and result with OpenROAD as well. Where
+an input's hold reads better on the layout tool's extraction, the input's
+hold budget in the repair is lowered by the difference (up to 41.5 ps at the
+engine's scan inputs). A round that changes more than 3% of its level's cells
+stops with an error. The slice goes first, and the engine's round reads the
 repaired slice's views. Each level has its own sign-off configuration
 (``signoff/slice_830.toml``, ``signoff/engine_830.toml``) with the base limits,
 a ``[frozen]`` table that keeps ports, logic, pins, pin order and outline,

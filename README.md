@@ -12,30 +12,40 @@ second revision to 830 MHz.
 
 ## Status
 
-Release 1.0 (commit 12b441b, declared at ce2a2f1) is still the signed-off
-release. Release 1.2 is built and recorded but not declared, because its
-830 MHz engine fails sign-off on hold and on its levels check. Its release run, `make signoff
-RECORD=1` on the build of commit 2ddef02 (run release-1.2,
-`runs/release_1_2.rst`), built every layout at 8 threads from the committed
-sources and recorded the figures of each run in `runs/signoff.csv`. A clean
-clone of 2ddef02 rebuilt the same DEFs and netlists byte for byte. The
-830 MHz engine was run again on the round of 2ea5677, after its first run
-failed on hold.
+Release 1.2 is the signed-off release, at commit a87c62d (RTL frozen at
+a8c81bb). Every level and revision passes the sign-off command:
 
 | level and revision | sign-off command | setup at SS | hold at FF | power |
 |---|---|---|---|---|
 | slice, 800 MHz | **SIGNOFF PASS, 28 checks** | +34.0 ps | +9.1 ps | 34.7 mW |
 | engine, 800 MHz | **SIGNOFF PASS, 29 checks** | +66.3 ps | +0.8 ps | 288.1 mW |
-| slice, 830 MHz | **SIGNOFF PASS, 29 checks, frozen included** | +30.6 ps | +9.0 ps | 35.2 mW |
-| engine, 830 MHz | **SIGNOFF FAIL, 28 checks passed, slack and levels failed** | +52.3 ps | -5.5 ps | not measured, see below |
+| slice, 830 MHz | **SIGNOFF PASS, 29 checks, frozen included** | +17.7 ps | +9.1 ps | 35.2 mW |
+| engine, 830 MHz | **SIGNOFF PASS, 30 checks, frozen included** | +52.4 ps | +7.2 ps | 292.3 mW |
 
-In the release run `make layout-checks` passed, its open rows on their
+The base levels' runs come from the release run, `make signoff RECORD=1` on
+the build of commit 2ddef02 (run release-1.2). The 830 MHz revision was made
+again after its engine failed hold there, because the round's own extraction
+read the clock trunks with less coupling than sign-off's. The round now
+times on OpenROAD's extraction too and sets its inputs' hold budgets from
+the difference (4d2b288), and `make signoff-slice-830 RECORD=1` and `make
+signoff-engine-830 RECORD=1` ran on the build of 1f2e9aa (run
+release-1.2-830). A clean clone of 1f2e9aa rebuilt every DEF and netlist of
+both levels and both revisions byte for byte, the base ones equal to those
+that the release run judged, and GDS files whose layouts are equal. The
+figures are recorded in `runs/signoff.csv` and the runs in
+`runs/release_1_2.rst`.
+
+On the same builds, `make layout-checks` passed with its open rows on their
 pending keys, and flat timing across the hierarchy read setup +54.5 ps, hold
 +7.2 ps and a port register offset of 40.5 ps at SS and 31.1 ps at FF
 against 62.5 ps. `make simulation-checks` passed: the scan shift through all
 22 slice chains and all 209 engine chains (10,152 and 96,107 flops) and the
-four-state reset check. `make eco-checks`, run again after the 830 MHz engine's run, gave the results listed in `runs/release_1_2.rst`; its targets step passed the 830 MHz block power on the engine alone (11.0 mW) before the check was mended to fail it (29b10e8). The locked bench passes unchanged with
-the figures below, and `make bench-faults` passes all eight fault runs.
+four-state reset check. `make eco-checks` passed on the 830 MHz build: flat
+timing read setup +26.9 ps and hold +7.2 ps with the same offsets against
+60.2 ps, the scan shift passed at both levels, and both equivalence proofs
+passed (the slice's round against the RTL, the engine's against its base
+netlist). The locked bench passes unchanged with the figures below, and
+`make bench-faults` passes all nine fault runs.
 
 Release 1.2 keeps the ports, pins, outlines and the 72 SRAMs of release
 1.0, and the SRAM clock gates of the undeclared release 1.1. It mends seven
@@ -50,26 +60,8 @@ repair of both levels now reads the fast corner's hold from an extraction
 read back for each corner, where it had read the slice's scan inputs about
 12 ps too high.
 
-Not signed off, with its row in `signoff/pending`:
+Targets that are not met, each with its row in `signoff/pending`:
 
-* **830 MHz engine, hold at FF.** Sign-off's `slack` check fails by up to
-  5.5 ps on three `core_clk` scan inputs (scan_in[96] to
-  slice_scan_in[96]$_DFF_P_, in both modes), row `engine_830:slack`. The
-  capture registers hang on the late channel trunk, and sign-off reads these
-  port paths at least 25 ps below the 830 MHz round's own figure, so the
-  round's hold repair never sees them. Two attempts are recorded in
-  `runs/release_1_2.rst`: the round's aim of 5 ps (-4.6 ps at sign-off),
-  then 20 ps of hold in hand for the engine's round (-5.5 ps, and 854 more
-  hold buffers). Why the round and sign-off disagree on these paths was not
-  traced. The base engine passes with +0.8 ps on the same kind of path, and
-  flat timing across the hierarchy reads the 830 MHz block's worst hold at
-  +9.1 ps.
-* **830 MHz engine, levels.** The second 830 MHz round wrote the slice's GDS
-  again from the same DEF, with new date stamps, after the slice's 830 MHz
-  run had judged the first one, so the engine's run found no slice run for
-  that GDS (`levels`) and measured its power and drop without the slices
-  (11.0 mW, 0.488% and 0.483%). The slice's 830 MHz run has to be repeated
-  on the present GDS, then the engine's. Row `engine_830:levels`.
 * **Intersect throughput.** Four slices answering intersects of 32 retained
   hashes reach at most 3,200 input items per 1,000 core cycles against
   3,600. The bench's run (`make bench-intersect-rate`) reads 3,200 at
@@ -82,20 +74,14 @@ Not signed off, with its row in `signoff/pending`:
   and the link's packet format caps such replies at 3,333 (3,636 with the
   fewest flits the interface allows), so the target cannot be met through
   the egress as the interface stands.
-* **Slice hold buffers, both revisions.** 1,268 against 700, and 1,306 in
+* **Slice hold buffers, both revisions.** 1,268 against 700, and 1,298 in
   the 830 MHz revision (release 1.0: 1,400). The SRAMs' clock gates shorten
   the SRAMs' lead over their input registers, and sign-off's port register
   rule keeps the registers that write the SRAMs within 62.5 ps of the mean
   clock arrival, so they can be clocked only about one buffer later. The
-  routed repair, which now sees the fast corner's hold as sign-off does,
-  added 488 in its round. Three attempts are recorded in
+  routed repair, which now reads the fast corner's hold from an extraction
+  read back for each corner, added 488 in its round. Three attempts are recorded in
   `runs/buffer_recovery_1_1.rst`.
-* **Engine hold buffers, 830 MHz revision.** 2,321 against 1,900 (base
-  revision 1,467). The engine's 830 MHz round keeps 20 ps of hold in hand,
-  since a round that aimed at 5 ps read a scan input 12 ps above sign-off
-  after speeding it up for setup, and sign-off failed it at -4.6 ps. The
-  round then added 854 hold buffers. A margin fitted to the port paths alone
-  was not tried.
 * **Engine repair and port buffers, both revisions.** 13,741 against 11,200,
   and 13,745 in the 830 MHz revision (release 1.0: 15,660 by the same
   count). The spine's wires to the slice pins and the collector bind. Three
@@ -113,9 +99,15 @@ Weaknesses that are listed but have no row:
 
 * The locked bench's `reset_sweep` run fails at `+seed=4`, a seed outside
   its locked list, with "continuation packet kind 2 group 2 without an open
-  reply" at core cycle 8,000, on release 1.1's RTL and on this one alike.
-  The case is a core reset that cuts a status reply's end packet. Whether
-  the bench or the RTL is wrong has not been traced.
+  reply" at core cycle 8,000 (seeds 21, 28 and 29 of the first 40 fail the
+  same way). A core reset cuts a status reply's end packet after its header.
+  `noc_tx` closes the packet with the abort flit and, since the reply's end
+  count never went, then sends an aborted end, as Lorcha-TSE plan, Resets
+  says. The locked bench and the fault bench take the abort-closed end
+  packet as the reply's end and expect no aborted end. Lorcha-TSE interface,
+  Resets in traffic, allows either reading. Making the RTL follow the benches
+  means closing the reply at its end header in `noc_tx`, restating the rule
+  in both documents, a new fault run and a new layout, which were not done.
 * Union hashes that share their low bits share one probe sequence, since
   the first slot and the stride come from bits 18:0. 960 of them that share
   16 bits take 60,207 core cycles to insert and 13,715 to rebuild, and 960
@@ -133,30 +125,32 @@ Weaknesses that are listed but have no row:
 * Survivors of a group that is not rebuilding can wait in the survivor queue
   behind those of a group that waits for its rebuild, through that rebuild.
   They are delayed, not lost.
-* Mutant 24 of the engine's sign-off run (the ingress FIFO's drain during a
-  core reset stuck off, `rtl/engine/tse_engine.sv:120`) survives both the
-  locked bench and `make bench-faults`, and has no better test yet. Mutant
-  105 (`dispatch` taking the cut as reached at once) survives the locked
-  bench and fails `noc_reset_backlog`.
+* Mutant 105 of the engine's sign-off run (`dispatch` taking the cut as
+  reached at once) and mutant 24 (no drain of the ingress FIFO during a core
+  reset) survive the locked bench. `make bench-faults` kills both, mutant 24
+  in `core_reset_backlog`, which was added for it (`runs/engine_faults.rst`).
 * `scan_shift_assert` shows only that no assertion fires in 300 shift
   cycles from one busy state, since the simulator stops at the first one.
 * The engine's port margin of 40 ps is a measured figure (29.6 ps between
   the two references on the ecbd830 layout), not derived from the slice's
   view; flat timing is the check that shows if it runs short.
+* The base layouts' routed repair times only on the router's own
+  extraction, which reads the clock trunks with less coupling than
+  sign-off's. Only the 830 MHz round also times on OpenROAD's extraction
+  (`tools/README.rst`). The base engine passes hold with +0.8 ps. Moving the
+  base flow to both extractions needs a new base layout and new runs of all
+  four, which were not done.
 * The routed repair of each level keeps a few ps of hold in hand (slice 5,
   engine 6 ps). A smaller margin saves about 120 buffers a ps in the engine,
   and was not taken.
 * The SRAM power is what the SRAM Liberty and the fixed SRAM figures of the
   limits state; the gain of the SRAM clock gates is a property of that model.
-* The GDS of the clean clone's rebuild differ from the release build's in
-  1,686 bytes of the same size, about what the date stamps of the slice's
-  282 structures hold. The geometry of the two was not compared.
 * The duplicates report still lists repeated blocks in the RTL (the eight
   slice instances written out by hand, and the simulation-only enable of the
   assertions in five modules) and the benches (the fault testbench repeats
-  the locked testbench's port list and instance); they were not refactored.
-* `make handoff` and `make handoff-830` were not run on the release 1.2
-  build.
+  the locked testbench's port list and instance, and its runs declare their
+  locals alike), and `flow/extract.tcl` repeats the reading of the views in
+  `flow/picture.tcl`. They were not refactored.
 
 ## Releases
 
@@ -164,12 +158,12 @@ Weaknesses that are listed but have no row:
 |---|---|---|---|
 | 1.0 | 12b441b (declared at ce2a2f1) | `git checkout 12b441b && make signoff` (that revision's `make signoff` records as it runs) | `runs/release_1_0.rst` |
 | 1.1, never declared | 0018cc3 | `git checkout 0018cc3 && make signoff` | `runs/release_1_1.rst` |
-| 1.2, not declared | 2ddef02 (figures recorded at 5593041) | `git checkout 5593041 && make signoff` | `runs/release_1_2.rst` |
+| 1.2 | a87c62d (base levels built as at 2ddef02) | `git checkout a87c62d && make signoff` | `runs/release_1_2.rst` |
 
 Each release is rebuilt from its commit alone, with `build/` empty; every
 layout step runs at 8 threads, at which the layouts repeat exactly. Release
 1.1 was built and recorded but its base engine's run never finished, and
-release 1.2 replaces it. No ECO script or metal patch of an earlier layout
+release 1.2 replaces it. Release 1.0 stays rebuildable from its commit. No ECO script or metal patch of an earlier layout
 is left in the tree: the 830 MHz round (`eco/`) runs on each new layout.
 
 ## RTL freeze
@@ -220,31 +214,32 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 ## Targets
 
 Release 1.0 figures come from its release run (release-1.0, commit 12b441b)
-and release 1.2 figures from its own (release-1.2, commit 2ddef02), unless
+and release 1.2 figures from its own (release-1.2 on the build of 2ddef02,
+and release-1.2-830 on the build of 1f2e9aa for the 830 MHz revision), unless
 the row names another source. The release 1.1 targets hold for release 1.2.
 `make check-targets` judges the rows marked *.
 
-| target | required | release 1.0 (12b441b) | release 1.2 (2ddef02) |
+| target | required | release 1.0 (12b441b) | release 1.2 (a87c62d) |
 |---|---|---|---|
 | core clock 800 MHz, both levels | setup and hold met in both modes | met (see `runs/release_1_0.rst`) | met at both levels (see Status) |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 153 cells (0.31%), engine 957 (2.05%), `runs/release_1_2.rst` |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 48 cells (0.10%), engine 73 (0.16%), `runs/release_1_2.rst` |
 | block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 288.1 mW |
-| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | not measured: the engine run's levels check failed, and `make check-targets` fails the row |
+| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 292.3 mW |
 | slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.7 mW (830 MHz: 35.2 mW) |
-| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,268, open (830 MHz: 1,306, open) |
-| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,467 (830 MHz: 2,321, open) |
+| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,268, open (830 MHz: 1,298, open) |
+| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,467 (830 MHz: 1,469) |
 | repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 13,741, open (830 MHz: 13,745, open) |
-| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.255/1.202% (830 MHz: not measured with the slices) |
+| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.255/1.202% (830 MHz: 1.273/1.219%) |
 | slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.295/0.310% (830 MHz: 0.306/0.321%) |
 | sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,754 |
 | longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,041 (`make bench-faults`, theta just above 2^62: at most 1,060) |
 | clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at e9390c9) |
 | intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4, slices 0 to 3 at 800 MHz) | 3,200 (open, slices 0 to 3 at 800 MHz; 3,133 at 830 MHz; slices 4 to 7: 2,612, `runs/intersect_rate_rows.rst`) |
-| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 389,888 (8 x 43,444 + 42,336), open |
+| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 389,888 (8 x 43,444 + 42,336), open (830 MHz: 390,134) |
 | slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
 | engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
 | SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 7.7%, engine 6.6% |
-| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 40.5 ps at SS, 31.1 ps at FF; setup +54.5 ps, hold +7.2 ps (830 MHz: setup +26.7 ps, hold +9.1 ps, against 60.2 ps) |
+| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 40.5 ps at SS, 31.1 ps at FF; setup +54.5 ps, hold +7.2 ps (830 MHz: setup +26.9 ps, hold +7.2 ps, against 60.2 ps) |
 | chains | at most 500 flops | slice 456, engine 458 | slice 462, engine 486 |
 
 ## Hand-off
@@ -279,7 +274,7 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make ci` | the test command above |
 | `make bench` | the twelve runs of the testbench on the RTL |
 | `make bench-review` | the four runs of the review cases (two also run inside `make bench`) |
-| `make bench-faults` | the eight fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
+| `make bench-faults` | the nine fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
 | `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
 | `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones |
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
