@@ -73,6 +73,12 @@ view by the difference (4d2b288). The engine's hold margin went back to
            eco changes: 6 added, 0 removed, 55 resized, 12 moved, 0.16% of 46586 cells
            eco final open extraction setup_wns_ps 47.8 hold_wns_ps 7.2
 
+The round stops with an error where an input's hold budget in the level's
+constraints is not 0, which the margins replace, and where the extraction
+exits nonzero or writes no SPEF. Each was seen to stop a scratch copy of
+those lines in ``tclsh``: a constraints file with ``-min 5`` on an input,
+and ``EXTRACT_RUN`` set to ``false`` and to ``true``.
+
 On the router's extraction alone the engine's start read setup -21.8 ps,
 where OpenROAD's read +5.1 ps, so the second round's setup repair had also
 worked on paths that sign-off did not see failing. A slack and electrical
