@@ -189,8 +189,8 @@ On the build of 1f2e9aa, ``make eco-checks`` passed with exit 0: the
 targets (block power 292.3 mW against 405, engine hold buffers 1,469
 against 1,900, drop 1.579% and 1.541% over both levels), flat timing (setup
 +26.9 ps, hold +7.2 ps, offsets 40.5 and 31.1 ps against 60.2 ps), the scan
-shift of both levels and both equivalence proofs ("eqcheck: equivalent
-(exit 0)"). Its open rows are targets-cells, targets-repair-engine-830 and
+shift of both levels and both equivalence proofs, each of which ended
+equivalent with exit 0. Its open rows are targets-cells, targets-repair-engine-830 and
 targets-hold-slice-830.
 
 Changes of the 830 MHz round
