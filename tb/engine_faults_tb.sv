@@ -24,6 +24,20 @@ module engine_faults_tb;
   // Theta of a group after its first rebuild of hashed keys, just above 2^62
   localparam logic [63:0] FOUR_PASS_THETA = 64'h4480_0000_0000_0000;
 
+  // Thetas just above 1.5 x 2^62 whose uniform sets can need a third pass under a first pass of four bits
+  localparam logic [63:0] THIRD_PASS_THETAS [4] = '{64'h60a4_977e_d80a_4240, 64'h6093_25fa_7ffd_a215,
+                                                     64'h6029_a866_3dac_6808, 64'h60c9_a9d3_4056_a728};
+
+  // Thetas of the planted sets, near 1, 1.25, 1.5, 1.75 and 2 times 2^62
+  localparam logic [63:0] PLANT_THETA_100 = 64'h4009_3c5e_a71b_d2f4;
+  localparam logic [63:0] PLANT_THETA_125 = 64'h5002_b7e1_4c9a_635d;
+  localparam logic [63:0] PLANT_THETA_150 = 64'h6004_d91f_2a6c_8b37;
+  localparam logic [63:0] PLANT_THETA_175 = 64'h7001_6a8d_e53f_09c2;
+  localparam logic [63:0] PLANT_THETA_200 = 64'h7ffb_4e27_91d6_ac85;
+
+  // Theta near 1.25 x 2^62 with the bit below its leading one clear
+  localparam logic [63:0] SPLIT_THETA_125 = 64'h4fd2_6b19_c8e3_5a07;
+
   // Ports
   logic core_clk;
   logic core_rst_n;
@@ -1558,6 +1572,277 @@ module engine_faults_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rebuild_third_pass: rebuilds whose select needs a third binning pass
+
+  function automatic int leading_one(logic [63:0] theta);
+    int lead;
+    lead = 62;
+    while (lead > 0 && !theta[lead])
+      lead--;
+    return lead;
+  endfunction
+
+  // Size of the chosen bin after two passes, the first on width bits from top and the second on the
+  // next four. Only hashes below theta with no bit set above top are binned, and -1 means that the
+  // wanted rank lies above them.
+  function automatic int chosen_bin(logic [63:0] theta, logic [63:0] hashes[$], int top, int width);
+    int counts[32];
+    int rank;
+    int chosen;
+    int shift;
+    logic [63:0] prefix;
+    rank = KEEP;
+    prefix = 0;
+    shift = top + 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0)
+        width = 4;
+      shift -= width;
+      foreach (counts[i])
+        counts[i] = 0;
+      foreach (hashes[i])
+        if (hashes[i] < theta && (hashes[i] >> (shift + width)) == prefix)
+          counts[int'((hashes[i] >> shift) & ((64'd1 << width) - 1))]++;
+      chosen = 0;
+      while (chosen < (1 << width) && rank >= counts[chosen]) begin
+        rank -= counts[chosen];
+        chosen++;
+      end
+      if (chosen == (1 << width))
+        return -1;
+      prefix = (prefix << width) | 64'(chosen);
+    end
+    return counts[chosen];
+  endfunction
+
+  // First pass on five bits from the leading one
+  function automatic int select_bin(logic [63:0] theta, logic [63:0] hashes[$]);
+    return chosen_bin(theta, hashes, leading_one(theta), 5);
+  endfunction
+
+  // Release 1.2 select, whose first pass takes the four bits below the leading one when the bit
+  // below it is clear
+  function automatic int split_select_bin(logic [63:0] theta, logic [63:0] hashes[$]);
+    int lead;
+    lead = leading_one(theta);
+    return theta[lead - 1] ? chosen_bin(theta, hashes, lead, 4) : chosen_bin(theta, hashes, lead - 1, 4);
+  endfunction
+
+  function automatic bit all_distinct(logic [63:0] hashes[$]);
+    logic [63:0] sorted[$];
+    sorted = hashes;
+    sorted.sort();
+    for (int i = 1; i < sorted.size(); i++)
+      if (sorted[i] == sorted[i - 1])
+        return 0;
+    return 1;
+  endfunction
+
+  // Replace hashes by others inside the nine-bit bin from theta's leading one that holds the
+  // 513th-smallest, until the bin holds size with the 513th-smallest still in it. A bin that already
+  // holds more returns 0.
+  function automatic bit plant_bin(logic [63:0] theta, int size, ref bit taken[logic [63:0]], ref logic [63:0] hashes[$]);
+    logic [63:0] sorted[$];
+    logic [63:0] low;
+    logic [63:0] high;
+    logic [63:0] value;
+    int shift;
+    int below;
+    int held;
+    int extra;
+    int least;
+    int most;
+    int kept_below;
+    int swap;
+
+    // Place the bin
+    shift = leading_one(theta) - 8;
+    sorted = hashes;
+    sorted.sort();
+    low = (sorted[KEEP] >> shift) << shift;
+    high = low + (64'd1 << shift);
+    if (high > theta)
+      high = theta;
+    below = rank_of(sorted, low);
+    held = rank_of(sorted, high) - below;
+    if (held > size)
+      return 0;
+
+    // Take the room from both sides, with the 513th-smallest at a random place in the bin
+    extra = size - held;
+    least = below - extra > KEEP - size + 1 ? below - extra : KEEP - size + 1;
+    most = below < KEEP ? below : KEEP;
+    kept_below = least + random_below(most - least + 1);
+    for (int i = 0; i < extra - (below - kept_below); i++)
+      sorted.delete(below + held + random_below(sorted.size() - below - held));
+    for (int i = 0; i < below - kept_below; i++)
+      sorted.delete(random_below(below - i));
+
+    // Fill the bin and mix the order
+    while (sorted.size() < REBUILD_COUNT) begin
+      value = random_hash(low, high);
+      if (taken.exists(value))
+        continue;
+      taken[value] = 1;
+      sorted.push_back(value);
+    end
+    for (int i = sorted.size() - 1; i > 0; i--) begin
+      swap = random_below(i + 1);
+      value = sorted[i];
+      sorted[i] = sorted[swap];
+      sorted[swap] = value;
+    end
+    hashes = sorted;
+    return 1;
+  endfunction
+
+  // Send a set to a cleared group, all but the 8 largest first, and check its one rebuild
+  task automatic third_pass_rebuild(string label, int group, logic [63:0] union_theta, logic [63:0] hashes[$],
+                                    output int high);
+    logic [63:0] largest;
+    logic [63:0] theta;
+    int slice;
+    int count;
+    int rises;
+    int waited;
+
+    slice = group / 3;
+    high = -1;
+    largest = nth_smallest(hashes, REBUILD_COUNT - PROBES);
+    push_union(group, union_theta, hashes.find(h) with (h < largest));
+    wait_quiet({label, ": fill"});
+    rises = rebuild_rises[slice];
+    push_union(group, union_theta, hashes.find(h) with (h >= largest));
+    waited = 0;
+    while (rebuild_rises[slice] == rises && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_quiet(label);
+    if (rebuild_rises[slice] != rises + 1) begin
+      fail($sformatf("%s: %0d rebuilds of slice %0d, expected 1", label, rebuild_rises[slice] - rises, slice));
+      return;
+    end
+    high = high_log[slice][high_log[slice].size() - 1];
+    read_status(group, label, theta, count);
+    info($sformatf("%s: group %0d, union theta %h, chosen bin after two passes %0d (release 1.2 select %0d), stat_rebuild high %0d core cycles, theta rank %0d, count %0d",
+                   label, group, union_theta, select_bin(union_theta, hashes), split_select_bin(union_theta, hashes), high,
+                   rank_of(hashes, theta), count));
+    if (high > REBUILD_GOAL)
+      fail($sformatf("%s: stat_rebuild[%0d] high for %0d core cycles, at most %0d allowed", label, slice, high, REBUILD_GOAL));
+    check_rebuilt(label, group, hashes, theta, count);
+  endtask
+
+  task automatic run_rebuild_third_pass();
+    logic [63:0] plant_thetas[5] = '{PLANT_THETA_100, PLANT_THETA_125, PLANT_THETA_150, PLANT_THETA_175, PLANT_THETA_200};
+    logic [63:0] split_thetas[2] = '{FOUR_PASS_THETA, SPLIT_THETA_125};
+    int sizes[2] = '{17, 24};
+    bit taken[logic [63:0]];
+    logic [63:0] hashes[$];
+    logic [63:0] theta;
+    int rebuild;
+    int tried;
+    int bin;
+    int high;
+    int longest;
+    int shortest[3];
+    int slowest[3];
+    int sets[3];
+    string label;
+
+    longest = 0;
+    rebuild = 0;
+    foreach (sets[c]) begin
+      sets[c] = 0;
+      shortest[c] = 1000000;
+      slowest[c] = 0;
+    end
+
+    // Draw uniform sets until more than 16 share bits 62:55 with the 513th-smallest
+    info("rebuild third pass 1: two uniform sets of 960 under each of four thetas just above 1.5 x 2^62, more than 16 in the chosen bin of a first pass of four bits");
+    tried = 0;
+    for (int s = 0; s < 8; s++) begin
+      theta = THIRD_PASS_THETAS[s / 2];
+      label = $sformatf("rebuild third pass 1.%0d", s + 1);
+
+      // Draw without the distinct check, which only the kept set needs
+      do begin
+        hashes.delete();
+        repeat (REBUILD_COUNT)
+          hashes.push_back(random_hash(0, theta));
+        bin = split_select_bin(theta, hashes);
+        tried++;
+      end while (bin <= 16 || !all_distinct(hashes));
+      third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+      rebuild++;
+      if (high >= 0) begin
+        sets[0]++;
+        shortest[0] = high < shortest[0] ? high : shortest[0];
+        slowest[0] = high > slowest[0] ? high : slowest[0];
+      end
+    end
+    info($sformatf("rebuild third pass 1: %0d sets drawn for 8", tried));
+
+    // Plant sets over [2^62, 2^63) that need a third binning pass
+    info("rebuild third pass 2: uniform sets of 960 under five thetas from 2^62 to 2^63, with 17 or 24 planted in the nine-bit bin of the 513th-smallest");
+    foreach (plant_thetas[t]) begin
+      foreach (sizes[z]) begin
+        theta = plant_thetas[t];
+        label = $sformatf("rebuild third pass 2.%0d", 2 * t + z + 1);
+        do begin
+          taken.delete();
+          fresh_hashes(REBUILD_COUNT, 0, theta, taken, hashes);
+        end while (!plant_bin(theta, sizes[z], taken, hashes));
+        bin = select_bin(theta, hashes);
+        if (bin != sizes[z] || !all_distinct(hashes) || hashes.size() != REBUILD_COUNT) begin
+          fail($sformatf("%s: bench error, chosen bin after two passes %0d, planted %0d", label, bin, sizes[z]));
+          continue;
+        end
+        third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+        rebuild++;
+        if (high >= 0) begin
+          sets[1]++;
+          shortest[1] = high < shortest[1] ? high : shortest[1];
+          slowest[1] = high > slowest[1] ? high : slowest[1];
+        end
+      end
+    end
+
+    // Plant sets under thetas with bit 61 clear, where release 1.2 bins bits 61:58 first
+    info("rebuild third pass 3: uniform sets of 960 under two thetas with bit 61 clear, with 17 or 24 planted in the bin of bits 61:54 of the 513th-smallest");
+    foreach (split_thetas[t]) begin
+      foreach (sizes[z]) begin
+        theta = split_thetas[t];
+        label = $sformatf("rebuild third pass 3.%0d", 2 * t + z + 1);
+        do begin
+          taken.delete();
+          fresh_hashes(REBUILD_COUNT, 0, theta, taken, hashes);
+        end while (!plant_bin(theta, sizes[z], taken, hashes));
+        bin = split_select_bin(theta, hashes);
+        if (bin != sizes[z] || !all_distinct(hashes) || hashes.size() != REBUILD_COUNT) begin
+          fail($sformatf("%s: bench error, chosen bin after two passes of the release 1.2 select %0d, planted %0d", label, bin,
+                         sizes[z]));
+          continue;
+        end
+        third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+        rebuild++;
+        if (high >= 0) begin
+          sets[2]++;
+          shortest[2] = high < shortest[2] ? high : shortest[2];
+          slowest[2] = high > slowest[2] ? high : slowest[2];
+        end
+      end
+    end
+
+    foreach (sets[c]) begin
+      info($sformatf("rebuild third pass %0d: %0d rebuilds, stat_rebuild high %0d to %0d core cycles", c + 1, sets[c],
+                     shortest[c], slowest[c]));
+      longest = slowest[c] > longest ? slowest[c] : longest;
+    end
+    figure("third_pass_rebuild_cycles", longest);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // scan_shift_assert: shift mode entered from a busy block
 
   task automatic run_scan_shift_assert();
@@ -1698,6 +1983,7 @@ module engine_faults_tb;
       "rebuild_wait_count": run_rebuild_wait_count();
       "rebuild_wait_union": run_rebuild_wait_union();
       "rebuild_four_pass": run_rebuild_four_pass();
+      "rebuild_third_pass": run_rebuild_third_pass();
       "scan_shift_assert": run_scan_shift_assert();
       default: fail({"unknown test ", test_name});
     endcase

@@ -4,7 +4,7 @@ FAULTS_DIR ?= build/faults
 FAULTS_CHECKOUT ?= .
 FAULTS_PERIOD ?= 1.25
 FAULTS_RUNS := noc_reset_edge noc_reset_backlog noc_reset_short_reply core_reset_overlap core_reset_backlog \
-	rebuild_wait_count rebuild_wait_union rebuild_four_pass scan_shift_assert
+	rebuild_wait_count rebuild_wait_union rebuild_four_pass rebuild_third_pass scan_shift_assert
 FAULTS_SOURCES := tb/tse_bench_pkg.sv tb/engine_faults_tb.sv
 FAULTS_MODELS := $(wildcard tb/models/*.v)
 FAULTS_RTL = $(addprefix $(FAULTS_CHECKOUT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAULTS_CHECKOUT)/designs/engine.json"))["files"]))'))
