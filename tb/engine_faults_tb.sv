@@ -1512,17 +1512,11 @@ module engine_faults_tb;
   task automatic run_rebuild_four_pass();
     bit taken[logic [63:0]];
     logic [63:0] hashes[$];
-    logic [63:0] theta;
     int tried;
     int bin;
     int group;
-    int slice;
-    int count;
-    int rises;
-    int waited;
     int longest;
     int high;
-    logic [63:0] largest;
     string label;
 
     longest = 0;
@@ -1530,7 +1524,6 @@ module engine_faults_tb;
     info($sformatf("rebuild four pass: twelve groups, each a union theta of %h and 960 uniform hashes below it", FOUR_PASS_THETA));
     for (int r = 0; r < 12; r++) begin
       group = 3 * (r % 8) + r / 8;
-      slice = group / 3;
       label = $sformatf("rebuild four pass %0d", r + 1);
 
       // Draw sets until the chosen bin after the second pass holds more than 16
@@ -1541,31 +1534,10 @@ module engine_faults_tb;
         tried++;
       end while (bin <= 16);
 
-      // Insert all but the 8 largest first, so that no item still in flight at 960 lies in the chosen bin
-      largest = nth_smallest(hashes, REBUILD_COUNT - PROBES);
-      push_union(group, FOUR_PASS_THETA, hashes.find(h) with (h < largest));
-      wait_quiet({label, ": fill"});
-      rises = rebuild_rises[slice];
-      push_union(group, FOUR_PASS_THETA, hashes.find(h) with (h >= largest));
-      waited = 0;
-      while (rebuild_rises[slice] == rises && waited < 20000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      wait_quiet(label);
-      if (rebuild_rises[slice] != rises + 1) begin
-        fail($sformatf("%s: %0d rebuilds of slice %0d, expected 1", label, rebuild_rises[slice] - rises, slice));
-        continue;
-      end
-      high = high_log[slice][high_log[slice].size() - 1];
+      info($sformatf("%s: group %0d, chosen bin after two passes %0d", label, group, bin));
+      union_rebuild(label, group, FOUR_PASS_THETA, hashes, high);
       if (high > longest)
         longest = high;
-      read_status(group, label, theta, count);
-      info($sformatf("%s: group %0d, chosen bin after two passes %0d, stat_rebuild high %0d core cycles, theta rank %0d, count %0d",
-                     label, group, bin, high, rank_of(hashes, theta), count));
-      if (high > REBUILD_GOAL)
-        fail($sformatf("%s: stat_rebuild[%0d] high for %0d core cycles, at most %0d allowed", label, slice, high, REBUILD_GOAL));
-      check_rebuilt(label, group, hashes, theta, count);
     end
     info($sformatf("rebuild four pass: %0d sets drawn for 12 with more than 16 in the chosen bin", tried));
     figure("four_pass_rebuild_cycles", longest);
@@ -1696,9 +1668,10 @@ module engine_faults_tb;
     return 1;
   endfunction
 
-  // Send a set to a cleared group, all but the 8 largest first, and check its one rebuild
-  task automatic third_pass_rebuild(string label, int group, logic [63:0] union_theta, logic [63:0] hashes[$],
-                                    output int high);
+  // Send a set to a cleared group and check its one rebuild. All but the 8 largest go first, so
+  // that no item still in flight at 960 lies in the chosen bin.
+  task automatic union_rebuild(string label, int group, logic [63:0] union_theta, logic [63:0] hashes[$],
+                               output int high);
     logic [63:0] largest;
     logic [63:0] theta;
     int slice;
@@ -1773,7 +1746,7 @@ module engine_faults_tb;
         bin = split_select_bin(theta, hashes);
         tried++;
       end while (bin <= 16 || !all_distinct(hashes));
-      third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+      union_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
       rebuild++;
       if (high >= 0) begin
         sets[0]++;
@@ -1798,7 +1771,7 @@ module engine_faults_tb;
           fail($sformatf("%s: bench error, chosen bin after two passes %0d, planted %0d", label, bin, sizes[z]));
           continue;
         end
-        third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+        union_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
         rebuild++;
         if (high >= 0) begin
           sets[1]++;
@@ -1824,7 +1797,7 @@ module engine_faults_tb;
                          sizes[z]));
           continue;
         end
-        third_pass_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
+        union_rebuild(label, 3 * (rebuild % 8) + rebuild / 8, theta, hashes, high);
         rebuild++;
         if (high >= 0) begin
           sets[2]++;
