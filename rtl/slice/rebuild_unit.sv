@@ -41,7 +41,6 @@ module rebuild_unit
   output logic [35:0]  maint_address,
   input  logic [3:0]   maint_grant,
   input  logic [3:0]   response_valid,
-  input  logic [35:0]  response_address,
   input  logic [511:0] response_data,
 
   // Region reader for the move
@@ -85,8 +84,6 @@ module rebuild_unit
 
   localparam int SELECT_RANK = KEEP_COUNT + 1;
   localparam int CANDIDATES = 16;
-  localparam int GROUPS = 4;
-  localparam int GROUP_WIDTH = $clog2(GROUPS);
 
   rebuild_state_t state;
 
@@ -99,15 +96,10 @@ module rebuild_unit
   logic        reader_started;
 
   logic [62:0] theta_group;
+  logic [62:0] theta_pair;
   logic [6:0]  first_top;
   logic [62:0] first_mask;
-  logic [67:0] first_low;
-  logic [67:0] first_window;
-  logic [6:0]  first_top_held;
-  logic [62:0] first_mask_held;
-  logic [67:0] first_low_held;
-  logic [67:0] first_window_held;
-  logic        cancel_held;
+  logic        first_split;
 
   // Bank walk for clears and select passes
   logic [9:0]  bank_pointer [4];
@@ -118,46 +110,25 @@ module rebuild_unit
   logic [3:0]  bank_done;
   logic [2:0]  flush_count;
 
-  // Words of the region that a select pass still reads, and the bin groups
-  // that each word held in the last pass
-  logic [127:0]           word_pending [4];
-  logic [GROUPS-1:0]      word_group [4][128];
-  logic [GROUPS-1:0]      response_group [4];
-  logic [GROUP_WIDTH-1:0] chosen_group;
-  logic [GROUP_WIDTH-1:0] pass_group;
-  logic                   pass_active;
-  logic [6:0]             word_first [4];
-  logic [3:0]             word_take;
-  logic [3:0]             word_valid;
-  logic [3:0]             word_started;
-  logic [3:0]             response_seen;
-  logic [6:0]             response_word [4];
-  logic                   pass_start;
-
   // Select pass
   logic [6:0]  window_top;
-  logic [67:0] window_low;
-  logic [67:0] window_mask;
-  logic        pass_wide;
-  logic        last_window;
-  logic        next_pass;
+  logic        split_pending;
   logic [62:0] prefix_mask;
   logic [62:0] prefix_value;
   logic [10:0] rank;
   logic [3:0]  select_index;
-  logic [10:0] bin_count [32];
+  logic [10:0] bin_count [16];
   logic [7:0]  slot_match;
   logic [3:0]  slot_less [8];
   logic [2:0]  slot_equal [8];  // pieces 1 to 3 in bits 0 to 2
   logic [7:0]  slot_counted;
-  logic [4:0]  slot_digit [8];
-  logic [10:0] even_bin;
-  logic [10:0] odd_bin;
-  logic [10:0] pair_bin;
-  logic        pair_high;
-  logic [10:0] chosen_bin;
-  logic [4:0]  chosen_digit;
-  logic [67:0] chosen_value;
+  logic [3:0]  slot_digit [8];
+  logic [10:0] selected_bin;
+  logic [3:0]  index_pattern;
+  logic [67:0] window_mask;
+  logic [67:0] window_value;
+  logic [62:0] digit_mask_now;
+  logic [62:0] digit_value_now;
 
   logic [62:0] new_theta;
   logic        new_theta_load;
@@ -180,10 +151,10 @@ module rebuild_unit
   logic        pending_any;
   logic [1:0]  pending_group;
 
-  // Take the five bits from bit top downwards of the value with five zeros
+  // Bin on the four bits from bit top downwards of the value with five zeros
   // appended, so a window can start at any bit. Taking the 8-bit field of the
   // window's two nibbles first keeps the selection to 16 and then 4 ways.
-  function automatic logic [4:0] window_of(input logic [62:0] value, input logic [6:0] top);
+  function automatic logic [3:0] window_of(input logic [62:0] value, input logic [6:0] top);
     logic [67:0] extended;
     logic [7:0]  field;
     extended = {value, 5'b0};
@@ -193,68 +164,29 @@ module rebuild_unit
         field = extended[4*q+3 -: 8];
       end
     end
-    return field[4 + int'(top[1:0]) -: 5];
-  endfunction
-
-  // Find the lowest set bit in two levels of 16 groups of 8
-  function automatic logic [2:0] first_of8(input logic [7:0] bits);
-    logic [1:0] low;
-    logic [1:0] high;
-    low = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
-    high = bits[4] ? 2'd0 : bits[5] ? 2'd1 : bits[6] ? 2'd2 : 2'd3;
-    return |bits[3:0] ? {1'b0, low} : {1'b1, high};
-  endfunction
-
-  function automatic logic [6:0] first_of128(input logic [127:0] bits);
-    logic [15:0] any;
-    logic [2:0]  group_low;
-    logic [2:0]  group_high;
-    logic [3:0]  group;
-    for (int g = 0; g < 16; g++) begin
-      any[g] = |bits[8*g +: 8];
-    end
-    group_low = first_of8(any[7:0]);
-    group_high = first_of8(any[15:8]);
-    group = |any[7:0] ? {1'b0, group_low} : {1'b1, group_high};
-    return {group, first_of8(bits[8*group +: 8])};
+    return field[4 + int'(top[1:0]) -: 4];
   endfunction
 
   // Start the first window at the leading one of theta, values below theta are
-  // zero above it. It takes five bits, so that the values below theta fill 16
-  // to 32 bins whatever theta is. Smear the leading one downwards in six steps
-  // rather than a 63-bit priority chain, then encode its place.
+  // zero above it. When the bit below the leading one is clear, start one bit
+  // lower, so that the values below theta fill all 16 bins, and leave the
+  // values at or above the leading one out. theta_pair has its leading one at
+  // the window's top. Smear it downwards in six steps rather than a 63-bit
+  // priority chain, then count the smeared ones to place it.
   always_comb begin
     logic [62:0] smear;
-    logic [62:0] lead;
-    logic [5:0]  place;
-    logic [67:0] leading;
     theta_group = theta_all[63*group +: 63];
-    smear = theta_group;
+    theta_pair = (theta_group >> 1) | (theta_group & (theta_group << 1));
+    smear = theta_pair;
     for (int step = 1; step < 63; step = step * 2) begin
       smear = smear | (smear >> step);
     end
     first_mask = ~smear;
-    lead = smear & ~(smear >> 1);
-    place = '0;
+    first_split = |(theta_group & first_mask);
+    first_top = 7'd4;
     for (int b = 0; b < 63; b++) begin
-      if (lead[b]) begin
-        place = place | 6'(b);
-      end
+      first_top = first_top + 7'(smear[b]);
     end
-    first_top = |lead ? 7'(place) + 7'd5 : 7'd4;
-    leading = {lead, 5'b0};
-    first_low = leading >> 4;
-    first_window = leading | (leading >> 1) | (leading >> 2) | (leading >> 3) | (leading >> 4);
-  end
-
-  // Register the first window, theta no longer changes once the unit has
-  // spent a cycle in the cancel state
-  always_ff @(posedge clk) begin
-    first_top_held <= first_top;
-    first_mask_held <= first_mask;
-    first_low_held <= first_low;
-    first_window_held <= first_window;
-    cancel_held <= state == STATE_CANCEL;
   end
 
   // Take the group at the queue head while the queue holds survivors, so that
@@ -270,82 +202,13 @@ module rebuild_unit
   assign take_valid = state == STATE_IDLE && !clear_valid && request_pending[pending_group] && (queue_empty || pending_group == queue_group);
   assign take_group = pending_group;
 
-  // Walk the region of every bank, one word a bank a cycle. A select pass
-  // reads only its pending words, lowest first.
+  // Walk the region of every bank, one word a bank a cycle
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_done[b] = pass_active ? word_started[b] && !word_valid[b] : bank_pointer[b] == bank_limit;
-      maint_request[b] = (state == STATE_INIT || state == STATE_CLEAR_OLD || state == STATE_CLEAR) && !bank_done[b] || pass_active && word_valid[b];
+      bank_done[b] = bank_pointer[b] == bank_limit;
+      maint_request[b] = (state == STATE_INIT || state == STATE_CLEAR_OLD || state == STATE_CLEAR || state == STATE_PASS) && !bank_done[b];
       maint_write[b] = walk_write;
       maint_address[9*b +: 9] = walk_all ? bank_pointer[b][8:0] : {walk_region, bank_pointer[b][6:0]};
-      word_first[b] = first_of128(word_pending[b]);
-      word_take[b] = pass_active && !pass_start && (!word_started[b] || word_valid[b] && maint_grant[b]);
-    end
-  end
-
-  // Record for each word read in a pass which groups of bins its counted slots
-  // fall in. Bins that share their top digit bits form a group, and the groups
-  // interleave, so each holds an equal share of the hashes at any theta. The
-  // next pass reads only the words that held a hash of the chosen bin's group.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      response_group[b] = '0;
-      for (int s = 0; s < 2; s++) begin
-        if (slot_counted[2*b+s]) begin
-          response_group[b][slot_digit[2*b+s][3 -: GROUP_WIDTH]] = 1'b1;
-        end
-      end
-    end
-    chosen_group = chosen_digit[3 -: GROUP_WIDTH];
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      response_seen[b] <= state inside {STATE_PASS, STATE_FLUSH} && response_valid[b];
-      response_word[b] <= response_address[9*b +: 7];
-      if (pass_start) begin
-        for (int w = 0; w < 128; w++) begin
-          word_group[b][w] <= '0;
-        end
-      end
-      else if (response_seen[b]) begin
-        word_group[b][response_word[b]] <= response_group[b];
-      end
-    end
-  end
-
-  // Step each bank's scan to its next pending word
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid <= '0;
-      word_started <= '0;
-    end
-    else begin
-      for (int b = 0; b < 4; b++) begin
-        if (pass_start) begin
-          word_valid[b] <= 1'b0;
-          word_started[b] <= 1'b0;
-        end
-        else if (word_take[b]) begin
-          word_valid[b] <= |word_pending[b];
-          word_started[b] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Mark every word pending for the first pass, and only the chosen group's
-  // words for a later one
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (pass_start) begin
-        for (int w = 0; w < 128; w++) begin
-          word_pending[b][w] <= pass_wide || word_group[b][w][pass_group];
-        end
-      end
-      else if (word_take[b]) begin
-        word_pending[b][word_first[b]] <= 1'b0;
-      end
     end
   end
 
@@ -366,7 +229,7 @@ module rebuild_unit
         for (int piece = 1; piece < 3; piece++) begin
           slot_equal[2*b+s][piece-1] <= value[16*piece +: 16] == theta_group[16*piece +: 16];
         end
-        slot_digit[2*b+s] <= pass_wide ? window_of(value[62:0], window_top) : {1'b0, window_of(value[62:0], window_top)[4:1]};
+        slot_digit[2*b+s] <= window_of(value[62:0], window_top);
       end
     end
   end
@@ -379,13 +242,13 @@ module rebuild_unit
 
   // Count the slots of this pass below theta and under the prefix
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < 16; j++) begin
       logic [3:0] hits;
       hits = '0;
       for (int k = 0; k < 8; k++) begin
-        hits = hits + 4'(slot_counted[k] && slot_digit[k] == 5'(j));
+        hits = hits + 4'(slot_counted[k] && slot_digit[k] == 4'(j));
       end
-      if (!(state inside {STATE_PASS, STATE_FLUSH, STATE_SELECT}) || pass_start) begin
+      if (!(state inside {STATE_PASS, STATE_FLUSH, STATE_SELECT}) || (state == STATE_PASS && bank_pointer[0] == '0 && bank_pointer[1] == '0 && bank_pointer[2] == '0 && bank_pointer[3] == '0)) begin
         bin_count[j] <= '0;
       end
       else begin
@@ -394,27 +257,20 @@ module rebuild_unit
     end
   end
 
-  // Walk the bins two a cycle
+  // Place the chosen bin under the window, the index repeats with the window's phase
   always_comb begin
-    even_bin = bin_count[{select_index, 1'b0}];
-    odd_bin = bin_count[{select_index, 1'b1}];
-    pair_bin = even_bin + odd_bin;
-    pair_high = rank > even_bin;
-    chosen_bin = pair_high ? odd_bin : even_bin;
-    chosen_digit = {select_index, pair_high};
-    last_window = window_low[5:0] != '0;
-    next_pass = rank <= pair_bin && chosen_bin > 11'(CANDIDATES) && !last_window;
+    for (int j = 0; j < 4; j++) begin
+      // Cast the bit place to unsigned. A size cast keeps the sign of the int, so
+      // places 2 and 3 would be -2 and -1 and read out of range.
+      index_pattern[j] = select_index[unsigned'(2'(j - int'(window_top[1:0]) - 1))];
+    end
+    window_mask = 68'hf << (window_top - 7'd3);
+    window_value = window_mask & {17{index_pattern}};
   end
 
-  // Place the chosen bin's digit above the window's lowest bit
-  always_comb begin
-    chosen_value = '0;
-    for (int i = 0; i < 5; i++) begin
-      if (chosen_digit[i]) begin
-        chosen_value = chosen_value | (window_low << i);
-      end
-    end
-  end
+  assign selected_bin = bin_count[select_index];
+  assign digit_mask_now = window_mask[67:5];
+  assign digit_value_now = window_value[67:5];
 
   // Sequence the rebuild
   always_ff @(posedge clk) begin
@@ -432,8 +288,6 @@ module rebuild_unit
       bank_limit <= 10'd512;
       walk_all <= 1'b1;
       walk_write <= 1'b1;
-      pass_start <= 1'b0;
-      pass_active <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         bank_pointer[b] <= '0;
       end
@@ -441,14 +295,8 @@ module rebuild_unit
     else begin
       finish_valid <= 1'b0;
       reader_start <= 1'b0;
-      pass_start <= 1'b0;
       for (int b = 0; b < 4; b++) begin
-        if (pass_active) begin
-          if (word_take[b]) begin
-            bank_pointer[b] <= {3'b0, word_first[b]};
-          end
-        end
-        else if (maint_request[b] && maint_grant[b]) begin
+        if (maint_request[b] && maint_grant[b]) begin
           bank_pointer[b] <= bank_pointer[b] + 10'd1;
         end
       end
@@ -491,30 +339,29 @@ module rebuild_unit
         // the queue. The group's theta is read live from here on, because the
         // filter diverts the group's items and holds it until the finish.
         STATE_CANCEL: begin
-          if (!group_busy[group] && cancel_held) begin
+          if (!group_busy[group]) begin
             old_region <= region[group];
             rebuilding <= 1'b1;
             mode_select <= 1'b0;
             moved_count <= '0;
-            window_top <= first_top_held;
-            window_low <= first_low_held;
-            window_mask <= first_window_held;
-            pass_wide <= 1'b1;
-            prefix_mask <= first_mask_held;
+            window_top <= first_top;
+            split_pending <= first_split;
+            prefix_mask <= first_mask;
             prefix_value <= '0;
             rank <= 11'(SELECT_RANK);
             walk_region <= region[group];
             walk_all <= 1'b0;
             walk_write <= 1'b0;
-            pass_start <= mode_rebuild;
-            pass_active <= mode_rebuild;
+            bank_limit <= 10'd128;
+            for (int b = 0; b < 4; b++) begin
+              bank_pointer[b] <= '0;
+            end
             state <= mode_rebuild ? STATE_PASS : STATE_MOVE_DRAIN;
           end
         end
 
         STATE_PASS: begin
-          if (&bank_done && !pass_start) begin
-            pass_active <= 1'b0;
+          if (&bank_done) begin
             flush_count <= 3'd5;
             state <= STATE_FLUSH;
           end
@@ -528,35 +375,40 @@ module rebuild_unit
           end
         end
 
-        // Walk the bin_count for the one that holds the wanted rank. Each
-        // later pass bins the chosen bin on the next four bits.
+        // Walk the bin_count for the one that holds the wanted rank
         STATE_SELECT: begin
-          if (rank <= pair_bin) begin
-            if (pair_high) begin
-              rank <= rank - even_bin;
-            end
-            prefix_value <= prefix_value | chosen_value[67:5];
-            prefix_mask <= prefix_mask | window_mask[67:5];
-            if (!next_pass) begin
+          if (rank <= selected_bin) begin
+            split_pending <= 1'b0;
+            prefix_value <= prefix_value | digit_value_now;
+            prefix_mask <= prefix_mask | digit_mask_now;
+            if (selected_bin <= 11'(CANDIDATES) || window_top <= 7'd8) begin
               mode_select <= 1'b1;
               state <= STATE_MOVE_DRAIN;
             end
             else begin
-              window_top <= window_top - (pass_wide ? 7'd5 : 7'd4);
-              window_low <= window_low >> 4;
-              window_mask <= (window_low >> 1) | (window_low >> 2) | (window_low >> 3) | (window_low >> 4);
-              pass_wide <= 1'b0;
-              pass_group <= chosen_group;
-              pass_start <= 1'b1;
-              pass_active <= 1'b1;
+              window_top <= window_top - 7'd4;
+              for (int b = 0; b < 4; b++) begin
+                bank_pointer[b] <= '0;
+              end
               state <= STATE_PASS;
             end
           end
           else begin
-            rank <= rank - pair_bin;
+            rank <= rank - selected_bin;
             select_index <= select_index + 4'd1;
             if (select_index == 4'd15) begin
               state <= STATE_MOVE_DRAIN;
+
+              // The rank lies above the 16 bins, bin the values at or above
+              // theta's leading one on the same window
+              if (split_pending) begin
+                split_pending <= 1'b0;
+                prefix_value <= theta_group & prefix_mask;
+                for (int b = 0; b < 4; b++) begin
+                  bank_pointer[b] <= '0;
+                end
+                state <= STATE_PASS;
+              end
             end
           end
         end

@@ -482,7 +482,6 @@ module tse_slice
     .maint_address(unit_maint_address),
     .maint_grant(maint_grant),
     .response_valid(maint_response),
-    .response_address(read_address),
     .response_data(read_data),
     .reader_start(unit_reader_start),
     .reader_region(unit_reader_region),
