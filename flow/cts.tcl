@@ -103,7 +103,7 @@ if {[file exists flow/$level/cts.tcl]} {
 
   # Late arrival of the clock at a pin of the slow corner, in ps
   proc clock_arrival {name} {
-    set objects [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set objects [get_pins -quiet $name]
     if {[llength $objects] == 0} {
       set objects [get_ports $name]
     }
@@ -226,7 +226,6 @@ if {[file exists flow/$level/cts.tcl]} {
       }
     }
     set late_master [[ord::get_db] findMaster $macro_late_buffer]
-    set late_nets {}
     set moved 0
     dict for {leaf_name registers} $late {
       set leaf [$block findNet $leaf_name]
@@ -255,48 +254,8 @@ if {[file exists flow/$level/cts.tcl]} {
         $clock_pin connect $net
         incr moved
       }
-      dict set late_nets $leaf_name $net
     }
     puts "clocked $moved SRAM write registers later, below [dict size $late] leaf buffers"
-
-    # Put back on their leaf the registers of a late leaf that would end too far
-    # past the mean clock arrival of the registers, which sign-off's port
-    # register rule bounds
-    estimate_parasitics -placement
-    set arrival_sum 0.0
-    set register_count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm QN] ne "NULL"} {
-          incr sinks
-        }
-      }
-      if {$sinks == 0} continue
-      set arrival_sum [expr {$arrival_sum + $sinks * [clock_arrival [net_driver_pin $net]]}]
-      incr register_count $sinks
-    }
-    set mean_arrival [expr {$arrival_sum / $register_count}]
-    set restored 0
-    dict for {leaf_name net} $late_nets {
-      set arrival [clock_arrival [net_driver_pin $net]]
-      if {$arrival <= $mean_arrival + $macro_late_limit} continue
-      set leaf [$block findNet $leaf_name]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $leaf
-          incr restored
-        }
-      }
-      for {set stage [expr {$macro_late_stages - 1}]} {$stage >= 0} {incr stage -1} {
-        odb::dbInst_destroy [$block findInst ${leaf_name}_late_buffer_$stage]
-        odb::dbNet_destroy [$block findNet ${leaf_name}_late_$stage]
-      }
-      puts [format "kept %s on its leaf, %.1f ps past the mean arrival of %.1f ps" $leaf_name [expr {$arrival - $mean_arrival}] $mean_arrival]
-    }
-    puts "put $restored SRAM write registers back on their leaf"
   }
 }
 

@@ -79,11 +79,6 @@ set macro_clock_top_depth 3
 set macro_late_pins {wd_in* wdata_in*}
 set macro_late_buffer BUFx12f_ASAP7_75t_L
 set macro_late_stages 1
-# The rule allows 5% of the period past the mean, 60.2 ps at 830 MHz. A late
-# leaf that the placement estimate puts more than 52 ps past it keeps its
-# registers. The estimate reads high: one leaf at 94 ps was 67.9 ps at
-# sign-off of the layout of f775f28, and no other leaf reached 40 ps there.
-set macro_late_limit 52
 set clock_max_skew 30
 
 # Repair after the tree, at SS for setup and FF for hold
