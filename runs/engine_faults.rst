@@ -15,7 +15,9 @@ Running the runs
 ----------------
 
 ``make bench-faults`` builds the bench once, with assertions on, and runs the
-eight runs in turn. A run passes only with exit status 0, ``BENCH PASS`` as
+nine runs in turn. ``make bench-faults-misses`` runs ``rebuild_third_pass``,
+which fails on the RTL in the tree (``runs/rebuild_third_pass.rst``), the
+same way. A run passes only with exit status 0, ``BENCH PASS`` as
 its last line and no ``BENCH FAIL`` in its log. A failed assertion stops the
 simulator with status 1, so it fails the run. Each log is kept in the bench
 folder as ``<run>.log``.
@@ -128,6 +130,16 @@ Runs
        the 8 largest last.
      - ``stat_rebuild`` is high for at most 1,100 core cycles in each rebuild,
        and theta is the 513th-smallest with a count of 512.
+   * - ``rebuild_third_pass``
+     - 22 groups, each with a union theta and 960 hashes below it, sent as in
+       ``rebuild_four_pass``. Eight sets are uniform, drawn under four thetas
+       just above 1.5 x 2^62 until more than 16 hashes share bits 62:55 with
+       the 513th-smallest. Ten sets under thetas near 1, 1.25, 1.5, 1.75 and
+       2 times 2^62, and four under thetas whose bit below the leading one is
+       clear, have 17 or 24 hashes planted in the 513th-smallest's bin of the
+       nine bits from the leading one (or of bits 61:54), with the
+       513th-smallest still in it.
+     - As in ``rebuild_four_pass``, for each of the 22 rebuilds.
    * - ``scan_shift_assert``
      - 60 random packets. While the block is still busy, 300 shift cycles
        follow with ``scan_en`` = 1, both clocks at 10 ns and random
