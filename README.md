@@ -62,6 +62,19 @@ read back for each corner, where it had read the slice's scan inputs about
 
 Targets that are not met, each with its row in `signoff/pending`:
 
+* **Rebuild time of a select that needs a third binning pass.** A rebuild
+  whose chosen bin after two select passes holds more than 16 hashes takes
+  1,131 to 1,179 core cycles against 1,100 (`make bench-faults-misses`, the
+  fault run `rebuild_third_pass`, a listed miss). Uniform sets meet this
+  under thetas just above 1.5 times a power of two about once in 13,600
+  rebuilds by the select's model (`scripts/select_passes.py`). A third pass
+  reads the whole old region again. Three mends are recorded in
+  `runs/rebuild_third_pass.rst`: the two that let a third pass read only the
+  words that hold the chosen bin met 1,098 and 1,001 cycles, but need 11,076
+  and 13,329 slice registers, beyond the 22 scan chains of 500 flops and
+  the slice's floorplan budget. A first pass of five bits into 32 bins fits
+  and takes the uniform sets to two passes, but leaves a set that still
+  needs a third pass at 1,117 to 1,174 cycles, and it was not signed off.
 * **Intersect throughput.** Four slices answering intersects of 32 retained
   hashes reach at most 3,200 input items per 1,000 core cycles against
   3,600. The bench's run (`make bench-intersect-rate`) reads 3,200 at
@@ -113,11 +126,16 @@ Weaknesses that are listed but have no row:
   16 bits take 60,207 core cycles to insert and 13,715 to rebuild, and 960
   that share all 19 bits 233,633 and 68,610 (`runs/rebuild_shared_bits.rst`).
   The 3,007 of the clustered rebuild is a run of consecutive hashes.
-* A fourth select pass is still possible for uniform hashes, in about 1 of
-  12,000 rebuilds by the slice's model at its worst theta (just above 1.5
-  times a power of two), at about 1,120 to 1,170 counted cycles. Three-pass
-  rebuilds with bank conflicts reached 1,092 cycles against 1,100 in the
-  slice's scratch runs.
+* The fault bench draws its uniform hashes as a 64-bit random value modulo
+  the range, which is not uniform. Under a theta just above 1.5 x 2^62 the
+  lower two thirds of the range come up three times to the upper third's
+  two, and sets needing a third pass under release 1.2's select came about
+  3 times as often as under NumPy's uniform draw (1 in 4,450 against 1 in
+  13,600). `rebuild_four_pass` and the first case of `rebuild_third_pass`
+  draw this way.
+* `rebuild_third_pass` sees only the ports, so it takes the pass count of
+  each set from the select's model, not from the RTL, and its planted sets
+  are not uniform.
 * A packet whose header comes less than two `core_clk` cycles before the
   last edge of a core reset may still be processed (Lorcha-TSE interface,
   Resets in traffic). `make bench-faults` holds the release case to that
@@ -275,6 +293,7 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make bench` | the twelve runs of the testbench on the RTL |
 | `make bench-review` | the four runs of the review cases (two also run inside `make bench`) |
 | `make bench-faults` | the nine fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
+| `make bench-faults-misses` | `rebuild_third_pass`, a fault run that fails on the RTL in the tree, a listed miss |
 | `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
 | `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones |
 | `make model` | the two protocol models (outside CI; needs the Debian package rumur) |
