@@ -848,19 +848,17 @@ cancelled, and their hashes go to the survivor queue. Probes that hold a claim
 finish their write. The slice input stalls while the queue is full. The select
 then counts a fixed set of hashes (DR-6).
 
-The select is a 16-bin radix select. The first pass bins the hashes below the
-current theta on the four bits starting at theta's leading one. When the bit
-below the leading one is clear, the first pass bins on the four bits below the
-leading one instead and leaves out the hashes at or above it, which lie in at
-most a third of the range. Uniform hashes below theta then spread over 12 to
-16 bins whatever theta is. If the wanted rank lies among the hashes left out, one
-more pass bins them on the same four bits. Each later pass bins the chosen bin
-on the next four bits. Hashes at or above the current theta are never counted,
-so stale hashes that a union left above theta never become the new theta
-(DR-5). When the chosen bin holds 16 hashes or fewer, the move collects them
-into the candidate buffer, and they are ranked one candidate every two cycles.
-The new theta is the smaller of the current theta and the selected hash. If
-fewer than 513 hashes lie below the current theta, theta is kept.
+The select is a radix select. The first pass bins the hashes below the
+current theta on the five bits starting at theta's leading one, into 32 bins,
+so that uniform hashes below theta fill 16 to 32 of them whatever theta is.
+Each later pass bins the chosen bin on the next four bits, into 16 bins. The
+unit walks the bins two a cycle. Hashes at or above the current theta are
+never counted, so stale hashes that a union left above theta never become the
+new theta (DR-5). When the chosen bin holds 16 hashes or fewer, the move
+collects them into the candidate buffer, and they are ranked one candidate
+every two cycles. The new theta is the smaller of the current theta and the
+selected hash. If fewer than 513 hashes lie below the current theta, theta is
+kept.
 
 The move reads the old region and inserts every hash below the new theta into
 the free region through the probe engine. The unit then switches the group to
@@ -884,7 +882,7 @@ engine moves ``PROBES/6.5`` hashes a cycle.
      - up to about 12
      - no
    * - select passes 1 and 2, each with its flush and bin walk
-     - 280 to 300
+     - 275 to 290
      - yes
    * - move of 512 hashes (``PROBES`` = 8), which collects the candidates in
        the same read of the old region
@@ -903,22 +901,24 @@ engine moves ``PROBES/6.5`` hashes a cycle.
      - 128
      - no
 
-The counted part comes to about 1,040 cycles, against the goal of
+The counted part comes to about 1,030 cycles, against the goal of
 ``bench_rebuild_cycles`` at most 1,100. The replay runs during the clear, so
-the rebuild holds the free region for about 1,180 cycles in all. The
+the rebuild holds the free region for about 1,170 cycles in all. The
 measured figure is the high time of ``stat_rebuild``, as Lorcha-TSE interface,
 Status outputs defines it. Bank conflicts with the other two groups' probes
 will add to the move, and the run records hold the measured figure.
 
-For 960 uniform hashes each bin of the first pass holds 40 to 80 of them, and
-the chosen bin after two passes about 3.5 to 6, so three passes are the rule
-at every theta. A fourth pass adds about 140 cycles, to 1,120 to 1,170 counted
-cycles. It is needed in at most about 1 in 12,000 such rebuilds, with theta
-just above 1.5 times a power of two. Hashes that a union supplies can be
-clustered in value, and then each pass resolves only four bits, up to 17
-passes in all. Such a rebuild of a run of consecutive hashes is correct but can
-last about 3,000 cycles, and hashes that share their low bits take longer
-still in the move (see `Table organisation`_). The move sets the
+For 960 uniform hashes each bin of the first pass holds 30 to 60 of them, and
+the chosen bin after the second pass about 2 to 4, so two passes are the rule
+at every theta. A third pass is needed only when more than 16 hashes share the
+nine bits from theta's leading one with the 513th-smallest. None of 300,000
+uniform sets under the worst theta, just above a power of two, needed one in
+the select's model. A third pass adds about 140 cycles, to 1,110 to 1,180
+counted cycles. Hashes that a union supplies can be clustered
+in value, and then each pass resolves only four bits, up to 16 passes in all.
+Such a rebuild of a run of consecutive hashes is correct but can last about
+2,900 cycles, and hashes that share their low bits take longer still in the
+move (see `Table organisation`_). The move sets the
 lower bound on ``PROBES``. At 6 the move takes about 30 cycles longer, at 5
 about 140 and at 4 about 310, which would put the counted part near 1,350.
 Keep ``PROBES`` at 6 or more.

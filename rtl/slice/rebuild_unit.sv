@@ -96,10 +96,9 @@ module rebuild_unit
   logic        reader_started;
 
   logic [62:0] theta_group;
-  logic [62:0] theta_pair;
   logic [6:0]  first_top;
   logic [62:0] first_mask;
-  logic        first_split;
+  logic [62:0] first_lead;
 
   // Bank walk for clears and select passes
   logic [9:0]  bank_pointer [4];
@@ -112,19 +111,27 @@ module rebuild_unit
 
   // Select pass
   logic [6:0]  window_top;
-  logic        split_pending;
+  logic        pass_wide;
+  logic        last_window;
   logic [62:0] prefix_mask;
   logic [62:0] prefix_value;
   logic [10:0] rank;
   logic [3:0]  select_index;
-  logic [10:0] bin_count [16];
+  logic [10:0] bin_count [32];
   logic [7:0]  slot_match;
   logic [3:0]  slot_less [8];
   logic [2:0]  slot_equal [8];  // pieces 1 to 3 in bits 0 to 2
   logic [7:0]  slot_counted;
-  logic [3:0]  slot_digit [8];
-  logic [10:0] selected_bin;
+  logic [4:0]  slot_digit [8];
+  logic [10:0] even_bin;
+  logic [10:0] odd_bin;
+  logic [10:0] pair_bin;
+  logic        pair_high;
+  logic [10:0] chosen_bin;
+  logic [4:0]  chosen_digit;
   logic [3:0]  index_pattern;
+  logic [62:0] wide_value;
+  logic [62:0] wide_mask;
   logic [67:0] window_mask;
   logic [67:0] window_value;
   logic [62:0] digit_mask_now;
@@ -151,10 +158,10 @@ module rebuild_unit
   logic        pending_any;
   logic [1:0]  pending_group;
 
-  // Bin on the four bits from bit top downwards of the value with five zeros
+  // Take the five bits from bit top downwards of the value with five zeros
   // appended, so a window can start at any bit. Taking the 8-bit field of the
   // window's two nibbles first keeps the selection to 16 and then 4 ways.
-  function automatic logic [3:0] window_of(input logic [62:0] value, input logic [6:0] top);
+  function automatic logic [4:0] window_of(input logic [62:0] value, input logic [6:0] top);
     logic [67:0] extended;
     logic [7:0]  field;
     extended = {value, 5'b0};
@@ -164,25 +171,22 @@ module rebuild_unit
         field = extended[4*q+3 -: 8];
       end
     end
-    return field[4 + int'(top[1:0]) -: 4];
+    return field[4 + int'(top[1:0]) -: 5];
   endfunction
 
   // Start the first window at the leading one of theta, values below theta are
-  // zero above it. When the bit below the leading one is clear, start one bit
-  // lower, so that the values below theta fill all 16 bins, and leave the
-  // values at or above the leading one out. theta_pair has its leading one at
-  // the window's top. Smear it downwards in six steps rather than a 63-bit
-  // priority chain, then count the smeared ones to place it.
+  // zero above it. It takes five bits, so that the values below theta fill 16
+  // to 32 bins whatever theta is. Smear the leading one downwards in six steps
+  // rather than a 63-bit priority chain, then count the smeared ones to place it.
   always_comb begin
     logic [62:0] smear;
     theta_group = theta_all[63*group +: 63];
-    theta_pair = (theta_group >> 1) | (theta_group & (theta_group << 1));
-    smear = theta_pair;
+    smear = theta_group;
     for (int step = 1; step < 63; step = step * 2) begin
       smear = smear | (smear >> step);
     end
     first_mask = ~smear;
-    first_split = |(theta_group & first_mask);
+    first_lead = smear & ~(smear >> 1);
     first_top = 7'd4;
     for (int b = 0; b < 63; b++) begin
       first_top = first_top + 7'(smear[b]);
@@ -229,7 +233,7 @@ module rebuild_unit
         for (int piece = 1; piece < 3; piece++) begin
           slot_equal[2*b+s][piece-1] <= value[16*piece +: 16] == theta_group[16*piece +: 16];
         end
-        slot_digit[2*b+s] <= window_of(value[62:0], window_top);
+        slot_digit[2*b+s] <= pass_wide ? window_of(value[62:0], window_top) : {1'b0, window_of(value[62:0], window_top)[4:1]};
       end
     end
   end
@@ -242,11 +246,11 @@ module rebuild_unit
 
   // Count the slots of this pass below theta and under the prefix
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 0; j < 32; j++) begin
       logic [3:0] hits;
       hits = '0;
       for (int k = 0; k < 8; k++) begin
-        hits = hits + 4'(slot_counted[k] && slot_digit[k] == 4'(j));
+        hits = hits + 4'(slot_counted[k] && slot_digit[k] == 5'(j));
       end
       if (!(state inside {STATE_PASS, STATE_FLUSH, STATE_SELECT}) || (state == STATE_PASS && bank_pointer[0] == '0 && bank_pointer[1] == '0 && bank_pointer[2] == '0 && bank_pointer[3] == '0)) begin
         bin_count[j] <= '0;
@@ -257,20 +261,39 @@ module rebuild_unit
     end
   end
 
-  // Place the chosen bin under the window, the index repeats with the window's phase
+  // Walk the bins two a cycle
+  always_comb begin
+    even_bin = bin_count[{select_index, 1'b0}];
+    odd_bin = bin_count[{select_index, 1'b1}];
+    pair_bin = even_bin + odd_bin;
+    pair_high = rank > even_bin;
+    chosen_bin = pair_high ? odd_bin : even_bin;
+    chosen_digit = {select_index, pair_high};
+    last_window = pass_wide ? window_top <= 7'd9 : window_top <= 7'd8;
+  end
+
+  // Place the chosen bin under the window. The first window's five bits hang
+  // from theta's leading one. A later window's index repeats with its phase.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       // Cast the bit place to unsigned. A size cast keeps the sign of the int, so
       // places 2 and 3 would be -2 and -1 and read out of range.
-      index_pattern[j] = select_index[unsigned'(2'(j - int'(window_top[1:0]) - 1))];
+      index_pattern[j] = chosen_digit[unsigned'(2'(j - int'(window_top[1:0]) - 1))];
     end
     window_mask = 68'hf << (window_top - 7'd3);
     window_value = window_mask & {17{index_pattern}};
+    wide_value = '0;
+    wide_mask = '0;
+    for (int i = 0; i < 5; i++) begin
+      wide_mask = wide_mask | (first_lead >> i);
+      if (chosen_digit[i]) begin
+        wide_value = wide_value | (first_lead >> (4 - i));
+      end
+    end
   end
 
-  assign selected_bin = bin_count[select_index];
-  assign digit_mask_now = window_mask[67:5];
-  assign digit_value_now = window_value[67:5];
+  assign digit_mask_now = pass_wide ? wide_mask : window_mask[67:5];
+  assign digit_value_now = pass_wide ? wide_value : window_value[67:5];
 
   // Sequence the rebuild
   always_ff @(posedge clk) begin
@@ -345,7 +368,7 @@ module rebuild_unit
             mode_select <= 1'b0;
             moved_count <= '0;
             window_top <= first_top;
-            split_pending <= first_split;
+            pass_wide <= 1'b1;
             prefix_mask <= first_mask;
             prefix_value <= '0;
             rank <= 11'(SELECT_RANK);
@@ -375,18 +398,22 @@ module rebuild_unit
           end
         end
 
-        // Walk the bin_count for the one that holds the wanted rank
+        // Walk the bin_count for the one that holds the wanted rank. Each
+        // later pass bins the chosen bin on the next four bits.
         STATE_SELECT: begin
-          if (rank <= selected_bin) begin
-            split_pending <= 1'b0;
+          if (rank <= pair_bin) begin
+            if (pair_high) begin
+              rank <= rank - even_bin;
+            end
             prefix_value <= prefix_value | digit_value_now;
             prefix_mask <= prefix_mask | digit_mask_now;
-            if (selected_bin <= 11'(CANDIDATES) || window_top <= 7'd8) begin
+            if (chosen_bin <= 11'(CANDIDATES) || last_window) begin
               mode_select <= 1'b1;
               state <= STATE_MOVE_DRAIN;
             end
             else begin
-              window_top <= window_top - 7'd4;
+              window_top <= window_top - (pass_wide ? 7'd5 : 7'd4);
+              pass_wide <= 1'b0;
               for (int b = 0; b < 4; b++) begin
                 bank_pointer[b] <= '0;
               end
@@ -394,21 +421,10 @@ module rebuild_unit
             end
           end
           else begin
-            rank <= rank - selected_bin;
+            rank <= rank - pair_bin;
             select_index <= select_index + 4'd1;
             if (select_index == 4'd15) begin
               state <= STATE_MOVE_DRAIN;
-
-              // The rank lies above the 16 bins, bin the values at or above
-              // theta's leading one on the same window
-              if (split_pending) begin
-                split_pending <= 1'b0;
-                prefix_value <= theta_group & prefix_mask;
-                for (int b = 0; b < 4; b++) begin
-                  bank_pointer[b] <= '0;
-                end
-                state <= STATE_PASS;
-              end
             end
           end
         end
