@@ -13,6 +13,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# A bench of the slice alone, which sees the slice's own outputs through and
+# after a core reset, where the engine's bench sees only the engine's ports
+[[extra_bench]]
+top = "slice_ports_tb"
+files = ["tb/slice_ports_tb.sv"]
+plusargs = ["+test=slice_ports"]
+
 # Port budgets of the slice. Every functional port is registered beside its
 # pin, so the engine's spine wire takes 70% of the period and the slice 30%.
 [[timing.port]]
