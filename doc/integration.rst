@@ -319,18 +319,18 @@ package and bumps add comes on top.
      - base
      - 830 MHz
    * - static drop, engine, VDD and VSS (limit 2.0%)
-     - 1.255% and 1.202%
-     - 1.273% and 1.219%
+     - 1.251% and 1.199%
+     - 1.270% and 1.216%
    * - static drop, slice, VDD and VSS (limit 1.0%)
-     - 0.295% and 0.310%
-     - 0.306% and 0.321%
+     - 0.315% and 0.369%
+     - 0.327% and 0.383%
    * - power in the throughput workload, with the slices
-     - 288.1 mW
-     - 292.3 mW
+     - 287.3 mW
+     - 291.7 mW
 
-These are the figures of the sign-off runs of release 1.2 (run release-1.2
-on the build of commit 2ddef02, and release-1.2-830 on that of 1f2e9aa). Release 1.0 drew 440.4 and 450.4 mW, with drops of up to
-1.988%; the SRAMs' own clock gates make the difference.
+These are the figures of the sign-off runs of release 1.3 (run release-1.3
+on the build of commit 5a7be7f). Release 1.0 drew 440.4 and 450.4 mW, with
+drops of up to 1.988%; the SRAMs' own clock gates make the difference.
 
 Scan
 ----
@@ -382,28 +382,28 @@ outline are those of the base.
      - slice
      - engine
    * - cells changed in the round
-     - 30 added, 18 resized (0.10%)
-     - 6 added, 55 resized, 12 moved (0.16%)
+     - 424 added, 28 resized (0.90%)
+     - 171 added, 130 resized, 4 moved (0.64%)
    * - setup at SS, both modes
-     - +17.7 ps (base +34.0 ps)
-     - +52.4 ps (base +66.3 ps)
+     - +16.9 ps (base +25.9 ps)
+     - +97.3 ps (base +101.7 ps)
    * - hold at FF, both modes
-     - +9.1 ps (base +9.1 ps)
-     - +7.2 ps (base +0.8 ps)
+     - +10.1 ps (base +5.4 ps)
+     - +8.4 ps (base +1.0 ps)
 
-These figures come from the sign-off runs of release 1.2's 830 MHz revision
-(run release-1.2-830, commit 1f2e9aa, 8 threads). The round times the
-layout on OpenROAD's extraction as well as its own, and lowers each input's
-hold budget in its repair by what its own extraction reads better there, up
-to 41.5 ps at the engine's scan inputs. The slice's revision was proved
+These figures come from the sign-off runs of release 1.3's 830 MHz revision
+(run release-1.3, commit 5a7be7f, 8 threads). The round times the layout on
+OpenROAD's extraction as well as its own, and lowers each input's hold
+budget in its repair by what its own extraction reads better there, up to
+35.9 ps at the engine's scan inputs. The slice's revision was proved
 equal to the RTL and the engine's to its base netlist. The engine's timing
 models of the revision are written on the slice's views of the revision.
 
 Build figures
 -------------
 
-The figures below come from the release build (run release-1.2, commit
-2ddef02, 8 threads). Insertion delays are those of a rising clock edge at
+The figures below come from the release build (run release-1.3, commit
+5a7be7f, 8 threads). Insertion delays are those of a rising clock edge at
 20 ps of input transition (the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables), read from the Liberty views of the 830 MHz
 revision, whose clock trees are the base's.
@@ -416,17 +416,17 @@ revision, whose clock trees are the base's.
      - TT
      - FF
    * - ``core_clk`` insertion delay, engine, min and max
-     - 684 and 843 ps
-     - 521 and 648 ps
-     - 419 and 539 ps
+     - 662 and 803 ps
+     - 488 and 608 ps
+     - 386 and 493 ps
    * - ``noc_clk`` insertion delay, engine, min and max
-     - 395 and 438 ps
-     - 282 and 313 ps
-     - 216 and 247 ps
+     - 343 and 400 ps
+     - 245 and 289 ps
+     - 189 and 225 ps
    * - ``core_clk`` insertion delay, slice, min and max
-     - 189 and 315 ps
-     - 145 and 250 ps
-     - 120 and 212 ps
+     - 163 and 251 ps
+     - 123 and 195 ps
+     - 100 and 162 ps
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +436,18 @@ revision, whose clock trees are the base's.
    * - engine outline
      - 797.04 x 498.15 um (1.60 to 1)
    * - cells of the slice
-     - 43,444, of which 1,268 are hold buffers
+     - 44,591, of which 1,225 are hold buffers
    * - cells of the engine, without its slices
-     - 42,336, of which 1,467 are hold buffers
+     - 43,507, of which 2,186 are hold buffers
    * - cells of the whole block
-     - 389,888
+     - 400,235
    * - slice chains
-     - 22 chains of 461 or 462 flops
+     - 22 chains of 469 or 470 flops
    * - ECO round, slice and engine
-     - slice 48 cells changed (0.10%), engine 73 (0.16%)
+     - slice 452 cells changed (0.90%), engine 305 (0.64%)
 
 Cells are counted in the final DEF without fill, decap and tap cells and
-without the macros (``make cell-breakdown``).
+without the macros (``make check-targets``).
 
 Known limits
 ------------
@@ -472,17 +472,22 @@ Known limits
        the slice. The interface's hash of update keys does not produce such
        sets.
    * - cells of the whole block
-     - 389,888 against about 208,000 in the requirements, 1.87 times the
-       figure. The slices hold 347,552 of them, and the engine holds 13,741
+     - 400,235 against about 208,000 in the requirements, 1.92 times the
+       figure. The slices hold 356,728 of them, and the engine holds 14,589
        repair and port buffers, most of them on the spine's wires to the slice
        pins and in the collector.
    * - hold and repair buffers
-     - slice 1,268 hold buffers against 700 (830 MHz: 1,298), engine 1,467
-       against 1,900 (830 MHz: 1,469), engine repair and port buffers
-       13,741 against 11,200 (830 MHz: 13,745)
+     - slice 1,225 hold buffers against 700 (830 MHz: 1,649), engine 2,186
+       against 1,900 (830 MHz: 2,357), engine repair and port buffers
+       14,589 against 11,200 in both revisions
    * - hold margins
-     - the slice's hold at FF is +9.1 ps and the engine's +0.8 ps at
-       sign-off; timed flat, the block's worst hold is +7.2 ps.
+     - the slice's hold at FF is +5.4 ps and the engine's +1.0 ps at
+       sign-off; timed flat, the block's worst hold is +5.4 ps.
+   * - rebuild of a set whose select needs a third pass
+     - 1,117 to 1,174 core cycles against the 1,100 of a rebuild. Uniform
+       hashes almost never need one, and a set of them under a theta just
+       above 1.5 times a power of two that did in release 1.2 now takes two
+       passes.
    * - SRAMs
      - abstract and typical timing model only, derated by 10%, and no layout
 

@@ -9,31 +9,31 @@ a third pass read all 128 words of each bank of the old region again, about
 140 cycles, and the rebuild took 1,130 to 1,200 core cycles against the 1,100
 of ``bench_rebuild_cycles``.
 
-The RTL in the tree is still that of release 1.2 (a8c81bb). Three mends were
-built. Two keep a record of the words that hold the chosen bin's hashes, so
-that a third pass reads only those, and meet the figure or nearly so, but
-need more registers than the slice's scan chains and floorplan hold. The
-third bins the first pass on five bits into 32 bins, which fits and takes the
-issue's sets to two passes, but leaves a set that still needs a third pass
-at its full cost. None of them is in the tree (see Attempts).
+Three mends were built. Two keep a record of the words that hold the chosen
+bin's hashes, so that a third pass reads only those, and meet the figure or
+nearly so, but need more registers than the slice's scan chains and
+floorplan hold. The third, now in the tree (4ef0525, release 1.3), bins the
+first pass on the five bits from theta's leading one into 32 bins. It fits,
+and it takes the issue's sets to two passes, but a set that still needs a
+third pass pays its full cost (see Attempts).
 
 The fault run
 -------------
 
 ``rebuild_third_pass`` (9f8cafa) sends 22 unions of 960 hashes, each to a
 group of its own, and checks one rebuild, a ``stat_rebuild`` high time of at
-most 1,100 core cycles, and theta of rank 512 with count 512. It fails on the
-RTL in the tree, so it runs in ``make bench-faults-misses`` and not in
-``make bench-faults``. Runs at 1.25 ns and seed 1, in core cycles:
+most 1,100 core cycles, and theta of rank 512 with count 512. Its cases 2 and
+3 fail on the RTL in the tree, so it runs in ``make bench-faults-misses`` and
+not in ``make bench-faults``. Runs at 1.25 ns and seed 1, in core cycles:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - sets
-     - release 1.2, in the tree
+     - release 1.2
      - four groups (f775f28)
-     - five-bit first pass
+     - five-bit first pass, in the tree
    * - 1: eight uniform sets under the four thetas just above 1.5 x 2^62,
        drawn until more than 16 share bits 62:55 with the 513th-smallest
      - 1,131 to 1,179
@@ -60,7 +60,7 @@ Theta and count were right in every rebuild. Other figures of the same runs:
    * - figure
      - release 1.2
      - four groups
-     - five-bit first pass
+     - five-bit first pass, in the tree
    * - ``rebuild_four_pass``, longest rebuild
      - 1,060
      - 990
@@ -130,10 +130,10 @@ five-bit first pass.
   against 62.5 ps, for which d5f41b5 added a limit to the tree step). Two
   groups in place of four synthesized to 12,100 registers. It was taken out
   again (e288f8d).
-* The five-bit first pass alone: 10,336 registers (470 a chain), 38,959
-  cells, and the clock met by 18 ps in synthesis. It was laid out and taken
-  through the 830 MHz round in a scratch clone, but not signed off in time,
-  and it fails cases 2 and 3 above.
+* The five-bit first pass alone (4ef0525): 10,336 registers (470 a chain),
+  38,959 cells, and the clock met by 18 ps in synthesis. It fails cases 2 and
+  3 above. Its layouts pass sign-off at both levels and both revisions, as
+  release 1.3 (``runs/release_1_3.rst``).
 
 The slice's chain count is fixed by its scan ports and the engine's, and
 its outline by the engine's floorplan, so at 22 chains it has room for about

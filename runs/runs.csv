@@ -33,3 +33,7 @@ engine-route-7,engine,route,66.3,0.0,0.8,0,0,,42336,,6.6,"release 1.2 build of 2
 engine-eco-830-6,engine,eco,52.3,,-5.5,,0,8781.9,43202,,,"830 MHz revision of release 1.2: ECO round on engine-route-7 at 1.2048 ns with 20 ps of hold in hand, 858 cells added, 97 resized, 2 moved (2.05%), proved equal to the base netlist; SIGNOFF FAIL on slack (hold -5.5 ps at FF on three scan inputs) and levels (the slice's GDS rewritten after its run); power and drop measured without the slices"
 slice-eco-830-4,slice,eco,17.7,0.0,9.1,,0,7522.5,43474,,,"830 MHz revision of release 1.2 at 1f2e9aa: ECO round on slice-route-5 at 1.2048 ns timed on both extractions, input hold budgets from their difference (285 inputs, up to 2.5 ps), 30 cells added, 18 resized (0.10%), 1,298 hold buffers, proved equal to the RTL; 35.17 mW, static drop 0.306% and 0.321%; SIGNOFF PASS, figures recorded"
 engine-eco-830-7,engine,eco,52.4,0.0,7.2,,0,8721.4,42342,,6.7,"830 MHz revision of release 1.2 at 1f2e9aa: ECO round on engine-route-7 at 1.2048 ns timed on both extractions, input hold budgets from their difference (393 inputs, up to 41.5 ps), hold margin 5 ps, 6 cells added, 55 resized, 12 moved (0.16%), 1,469 hold buffers, 13,745 repair and port buffers, proved equal to the base netlist; 292.3 mW with its slices, static drop 1.273% and 1.219%; flat timing setup +26.9 ps, hold +7.2 ps; SIGNOFF PASS, figures recorded"
+slice-route-6,slice,route,25.9,0.0,5.4,0,0,7671.4,44591,51.1,4.8,"release 1.3 build of 5a7be7f: the select's first pass on five bits into 32 bins (4ef0525); 1,225 hold buffers; 34.58 mW, static drop 0.315% and 0.369%; SIGNOFF PASS, figures recorded"
+engine-route-8,engine,route,101.7,0.0,1.0,0,0,,43507,,6.6,"release 1.3 build of 5a7be7f: views of slice-route-6; 2,186 hold buffers (1,207 from the routed repair), 14,589 repair and port buffers; 287.3 mW with its slices, static drop 1.251% and 1.199%; flat timing setup +59.7 ps, hold +5.4 ps, port register offset 43.3/50.8 ps; SIGNOFF PASS, figures recorded"
+slice-eco-830-5,slice,eco,16.9,0.0,10.1,,0,7702.7,45015,51.2,4.7,"830 MHz revision of release 1.3: ECO round on slice-route-6 at 1.2048 ns timed on both extractions (282 inputs, up to 1.7 ps), 424 cells added, 28 resized (0.90%), 1,649 hold buffers, proved equal to the RTL; 35.08 mW, static drop 0.327% and 0.383%; SIGNOFF PASS, figures recorded"
+engine-eco-830-8,engine,eco,97.3,0.0,8.4,,0,,43678,,6.6,"830 MHz revision of release 1.3: ECO round on engine-route-8 at 1.2048 ns timed on both extractions (434 inputs, up to 35.9 ps), 171 cells added, 130 resized, 4 moved (0.64%), 2,357 hold buffers, proved equal to the base netlist; 291.7 mW with its slices, static drop 1.270% and 1.216%; flat timing setup +28.9 ps, hold +8.4 ps; SIGNOFF PASS, figures recorded"
