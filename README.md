@@ -8,73 +8,66 @@ around eight placements of one hardened slice, `tse_slice`, with 72 SRAMs in
 all. The base revision runs the core at 800 MHz, and a timing ECO takes the
 second revision to 830 MHz.
 
-![Routed engine with its eight slices drawn from their layout, release 1.2 build](runs/engine_route.png)
+![Routed engine with its eight slices drawn from their layout, release 1.3 build](runs/engine_route.png)
 
 ## Status
 
-Release 1.2 is the signed-off release, at commit a87c62d (RTL frozen at
-a8c81bb). Every level and revision passes the sign-off command:
+Release 1.3 is the signed-off release, at commit 3d3c152 (RTL frozen at
+4ef0525). Every level and revision passes the sign-off command:
 
 | level and revision | sign-off command | setup at SS | hold at FF | power |
 |---|---|---|---|---|
-| slice, 800 MHz | **SIGNOFF PASS, 28 checks** | +34.0 ps | +9.1 ps | 34.7 mW |
-| engine, 800 MHz | **SIGNOFF PASS, 29 checks** | +66.3 ps | +0.8 ps | 288.1 mW |
-| slice, 830 MHz | **SIGNOFF PASS, 29 checks, frozen included** | +17.7 ps | +9.1 ps | 35.2 mW |
-| engine, 830 MHz | **SIGNOFF PASS, 30 checks, frozen included** | +52.4 ps | +7.2 ps | 292.3 mW |
+| slice, 800 MHz | **SIGNOFF PASS, 28 checks** | +25.9 ps | +5.4 ps | 34.6 mW |
+| engine, 800 MHz | **SIGNOFF PASS, 29 checks** | +101.7 ps | +1.0 ps | 287.3 mW |
+| slice, 830 MHz | **SIGNOFF PASS, 29 checks, frozen included** | +16.9 ps | +10.1 ps | 35.1 mW |
+| engine, 830 MHz | **SIGNOFF PASS, 30 checks, frozen included** | +97.3 ps | +8.4 ps | 291.7 mW |
 
-The base levels' runs come from the release run, `make signoff RECORD=1` on
-the build of commit 2ddef02 (run release-1.2). The 830 MHz revision was made
-again after its engine failed hold there, because the round's own extraction
-read the clock trunks with less coupling than sign-off's. The round now
-times on OpenROAD's extraction too and sets its inputs' hold budgets from
-the difference (4d2b288), and `make signoff-slice-830 RECORD=1` and `make
-signoff-engine-830 RECORD=1` ran on the build of 1f2e9aa (run
-release-1.2-830). A clean clone of 1f2e9aa rebuilt every DEF and netlist of
-both levels and both revisions byte for byte, the base ones equal to those
-that the release run judged, and GDS files whose layouts are equal. The
-figures are recorded in `runs/signoff.csv` and the runs in
-`runs/release_1_2.rst`.
+The four runs are `make signoff-slice RECORD=1`, `make signoff-slice-830
+RECORD=1`, `make signoff-engine RECORD=1` and `make signoff-engine-830
+RECORD=1` on the build of commit 5a7be7f (run release-1.3), the slices'
+first. The figures are recorded in `runs/signoff.csv` and the runs in
+`runs/release_1_3.rst`.
 
-On the same builds, `make layout-checks` passed with its open rows on their
-pending keys, and flat timing across the hierarchy read setup +54.5 ps, hold
-+7.2 ps and a port register offset of 40.5 ps at SS and 31.1 ps at FF
-against 62.5 ps. `make simulation-checks` passed: the scan shift through all
-22 slice chains and all 209 engine chains (10,152 and 96,107 flops) and the
-four-state reset check. `make eco-checks` passed on the 830 MHz build: flat
-timing read setup +26.9 ps and hold +7.2 ps with the same offsets against
-60.2 ps, the scan shift passed at both levels, and both equivalence proofs
-passed (the slice's round against the RTL, the engine's against its base
-netlist). The locked bench passes unchanged with the figures below, and
-`make bench-faults` passes all nine fault runs.
+On the same build, `make simulation-checks` passed: the scan shift through
+all 22 slice chains and all 209 engine chains (10,336 and 97,579 flops,
+longest 470 and 487) and the four-state reset check. Flat timing across the
+hierarchy read setup +59.7 ps, hold +5.4 ps and a port register offset of
+43.3 ps at SS and 50.8 ps at FF against 62.5 ps, and on the 830 MHz revision
++28.9 ps and +8.4 ps with the same offsets against 60.2 ps. Of `make
+eco-checks`, the scan shift of both levels and both equivalence proofs (the
+slice's round against the RTL, the engine's against its base netlist)
+passed. `make check-targets` of both revisions ended with 0 failures, its
+open rows on their pending keys (targets-cells, targets-hold-slice,
+targets-hold-engine and targets-repair-engine, and their 830 MHz rows). The
+locked bench passes unchanged with the figures below, and `make
+bench-faults` passes all nine fault runs.
 
-Release 1.2 keeps the ports, pins, outlines and the 72 SRAMs of release
-1.0, and the SRAM clock gates of the undeclared release 1.1. It mends seven
-faults found at the engine's ports on release 1.1's RTL, each with a run of
-its own in `make bench-faults` that fails on the old RTL and passes on the
-new (`runs/engine_faults.rst`): a flit at the first edge of a NoC reset, a
-packet cut by a NoC reset behind a backlog, a one-record reply sent again
-after a NoC reset, packets that overlap a core reset, items admitted between
-a rebuild request and its start, four-pass rebuilds with theta just above a
-power of two, and assertions that fired in scan shift mode. The routed
-repair of both levels now reads the fast corner's hold from an extraction
-read back for each corner, where it had read the slice's scan inputs about
-12 ps too high.
+Release 1.3 changes the rebuild's select: its first pass bins the five bits
+from theta's leading one into 32 bins, so that uniform hashes below theta
+fill 16 to 32 bins at any theta, and the split first pass of release 1.2 is
+gone. Uniform sets under thetas just above 1.5 times a power of two that
+needed a third select pass now take two, and rebuild in 1,011 to 1,059 core
+cycles where they took 1,131 to 1,179 (`runs/rebuild_third_pass.rst`). A set
+that still needs a third pass stays over 1,100 cycles (see below). The
+slice's sign-off also runs a bench of the slice alone at its ports
+(`tb/slice_ports_tb.sv`), which checks its outputs through a core reset.
+Release 1.3 keeps the ports, pins, outlines, SRAMs and every other unit of
+release 1.2, whose fault mends (`runs/engine_faults.rst`) it carries.
 
 Targets that are not met, each with its row in `signoff/pending`:
 
 * **Rebuild time of a select that needs a third binning pass.** A rebuild
   whose chosen bin after two select passes holds more than 16 hashes takes
-  1,131 to 1,179 core cycles against 1,100 (`make bench-faults-misses`, the
-  fault run `rebuild_third_pass`, a listed miss). Uniform sets meet this
-  under thetas just above 1.5 times a power of two about once in 13,600
-  rebuilds by the select's model (`scripts/select_passes.py`). A third pass
-  reads the whole old region again. Three mends are recorded in
-  `runs/rebuild_third_pass.rst`: the two that let a third pass read only the
+  1,117 to 1,174 core cycles against 1,100, since the third pass reads the
+  whole old region again (`make bench-faults-misses`, cases 2 and 3 of the
+  fault run `rebuild_third_pass`, a listed miss). Uniform sets almost never
+  need one under release 1.3's select: none of 300,000 under its worst
+  theta in the select's model (`scripts/select_passes.py`), where release
+  1.2's needed one about once in 13,600 rebuilds under thetas just above 1.5
+  times a power of two. The two mends that let a third pass read only the
   words that hold the chosen bin met 1,098 and 1,001 cycles, but need 11,076
-  and 13,329 slice registers, beyond the 22 scan chains of 500 flops and
-  the slice's floorplan budget. A first pass of five bits into 32 bins fits
-  and takes the uniform sets to two passes, but leaves a set that still
-  needs a third pass at 1,117 to 1,174 cycles, and it was not signed off.
+  and 13,329 slice registers, beyond the slice's 22 scan chains of 500 flops
+  and its floorplan budget (`runs/rebuild_third_pass.rst`).
 * **Intersect throughput.** Four slices answering intersects of 32 retained
   hashes reach at most 3,200 input items per 1,000 core cycles against
   3,600. The bench's run (`make bench-intersect-rate`) reads 3,200 at
@@ -87,22 +80,28 @@ Targets that are not met, each with its row in `signoff/pending`:
   and the link's packet format caps such replies at 3,333 (3,636 with the
   fewest flits the interface allows), so the target cannot be met through
   the egress as the interface stands.
-* **Slice hold buffers, both revisions.** 1,268 against 700, and 1,298 in
-  the 830 MHz revision (release 1.0: 1,400). The SRAMs' clock gates shorten
+* **Slice hold buffers, both revisions.** 1,225 against 700, and 1,649 in
+  the 830 MHz revision, whose round added 424 (release 1.0: 1,400). The SRAMs' clock gates shorten
   the SRAMs' lead over their input registers, and sign-off's port register
   rule keeps the registers that write the SRAMs within 62.5 ps of the mean
   clock arrival, so they can be clocked only about one buffer later. The
   routed repair, which now reads the fast corner's hold from an extraction
   read back for each corner, added 488 in its round. Three attempts are recorded in
   `runs/buffer_recovery_1_1.rst`.
-* **Engine repair and port buffers, both revisions.** 13,741 against 11,200,
-  and 13,745 in the 830 MHz revision (release 1.0: 15,660 by the same
-  count). The spine's wires to the slice pins and the collector bind. Three
+* **Engine hold buffers, both revisions.** 2,186 against 1,900, and 2,357
+  in the 830 MHz revision (release 1.2: 1,467). The routed repair, which
+  repairs every end within its 6 ps hold margin, inserted 1,207 of them
+  after routing on release 1.3's layout, where routing had left hold at
+  -17.6 ps on six ends. The cause was not traced further, and no attempt to
+  lower the count has been made on this layout.
+* **Engine repair and port buffers, both revisions.** 14,589 against 11,200
+  in both revisions (release 1.0: 15,660 by the same count). The spine's wires to the slice pins and the collector bind. Three
   different attempts are recorded in `runs/buffer_recovery_1_1.rst`; the
   best cut the count by about 12% but broke setup by 184 ps before routing.
-* **Cells of the whole block.** 389,888 placed cells against the
-  requirements' about 208,000 (at most 228,800 with 10% allowed). Synthesis
-  gives a slice 10,152 registers where the first estimate counted about
+* **Cells of the whole block.** 400,235 placed cells against the
+  requirements' about 208,000 (at most 228,800 with 10% allowed), and
+  403,798 in the 830 MHz revision. Synthesis gives a slice 10,336 registers
+  where the first estimate counted about
   5,400, with about 2.6 cells each, and the engine's spine, clock tree, hold
   and repair buffers add about 17,700 (`doc/plan.rst`, Cell breakdown).
   Meeting the figure would take about 45% of every slice's cells, and it
@@ -155,7 +154,7 @@ Weaknesses that are listed but have no row:
 * The base layouts' routed repair times only on the router's own
   extraction, which reads the clock trunks with less coupling than
   sign-off's. Only the 830 MHz round also times on OpenROAD's extraction
-  (`tools/README.rst`). The base engine passes hold with +0.8 ps. Moving the
+  (`tools/README.rst`). The base engine passes hold with +1.0 ps. Moving the
   base flow to both extractions needs a new base layout and new runs of all
   four, which were not done.
 * The routed repair of each level keeps a few ps of hold in hand (slice 5,
@@ -167,8 +166,9 @@ Weaknesses that are listed but have no row:
   slice instances written out by hand, and the simulation-only enable of the
   assertions in five modules) and the benches (the fault testbench repeats
   the locked testbench's port list and instance, and its runs declare their
-  locals alike), and `flow/extract.tcl` repeats the reading of the views in
-  `flow/picture.tcl`. They were not refactored.
+  locals alike), `tb/slice_ports_tb.sv` repeats the key hash of the bench
+  package and the port list of the slice, and `flow/extract.tcl` repeats
+  the reading of the views in `flow/picture.tcl`. They were not refactored.
 
 ## Releases
 
@@ -177,17 +177,26 @@ Weaknesses that are listed but have no row:
 | 1.0 | 12b441b (declared at ce2a2f1) | `git checkout 12b441b && make signoff` (that revision's `make signoff` records as it runs) | `runs/release_1_0.rst` |
 | 1.1, never declared | 0018cc3 | `git checkout 0018cc3 && make signoff` | `runs/release_1_1.rst` |
 | 1.2 | a87c62d (base levels built as at 2ddef02) | `git checkout a87c62d && make signoff` | `runs/release_1_2.rst` |
+| 1.3 | 3d3c152 (built as at 5a7be7f) | `git checkout 3d3c152 && make signoff` | `runs/release_1_3.rst` |
 
 Each release is rebuilt from its commit alone, with `build/` empty; every
 layout step runs at 8 threads, at which the layouts repeat exactly. Release
 1.1 was built and recorded but its base engine's run never finished, and
-release 1.2 replaces it. Release 1.0 stays rebuildable from its commit. No ECO script or metal patch of an earlier layout
+release 1.2 replaces it, as release 1.3 replaces release 1.2. Release 1.0
+stays rebuildable from its commit. No ECO script or metal patch of an earlier layout
 is left in the tree: the 830 MHz round (`eco/`) runs on each new layout.
 
 ## RTL freeze
 
-The RTL of release 1.2 is frozen at commit a8c81bb, with these changes since
-release 1.1's freeze at 0094c8d:
+The RTL of release 1.3 is frozen at commit 4ef0525, with one change since
+release 1.2's freeze at a8c81bb:
+
+* The select's first pass bins the five bits from theta's leading one into
+  32 bins, walked two a cycle, in place of four bits and the split pass
+  (4ef0525). Uniform sets that needed a third pass under release 1.2's
+  select now take two.
+
+Release 1.2's changes since release 1.1's freeze at 0094c8d:
 
 * The link's flit registers clear on the `noc_rst_n` pin, the ingress FIFO
   marks the cut of a NoC reset for `dispatch`, `noc_tx` keeps a flag through
@@ -232,33 +241,33 @@ goal. The changes since the first freeze at 3f66395, each with its reason:
 ## Targets
 
 Release 1.0 figures come from its release run (release-1.0, commit 12b441b)
-and release 1.2 figures from its own (release-1.2 on the build of 2ddef02,
-and release-1.2-830 on the build of 1f2e9aa for the 830 MHz revision), unless
-the row names another source. The release 1.1 targets hold for release 1.2.
+and release 1.3 figures from its own (release-1.3 on the build of 5a7be7f),
+unless the row names another source. Release 1.2's are in
+`runs/release_1_2.rst`. The release 1.1 targets hold for release 1.3.
 `make check-targets` judges the rows marked *.
 
-| target | required | release 1.0 (12b441b) | release 1.2 (a87c62d) |
+| target | required | release 1.0 (12b441b) | release 1.3 (3d3c152) |
 |---|---|---|---|
 | core clock 800 MHz, both levels | setup and hold met in both modes | met (see `runs/release_1_0.rst`) | met at both levels (see Status) |
-| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 48 cells (0.10%), engine 73 (0.16%), `runs/release_1_2.rst` |
-| block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 288.1 mW |
-| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 292.3 mW |
-| slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.7 mW (830 MHz: 35.2 mW) |
-| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,268, open (830 MHz: 1,298, open) |
-| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 1,467 (830 MHz: 1,469) |
-| repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 13,741, open (830 MHz: 13,745, open) |
-| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.255/1.202% (830 MHz: 1.273/1.219%) |
-| slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.295/0.310% (830 MHz: 0.306/0.321%) |
-| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,754 |
-| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,041 (`make bench-faults`, theta just above 2^62: at most 1,060) |
-| clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 3,007 (bench at e9390c9) |
+| core clock 830 MHz by timing ECO | at most 3% of a level's cells a round | slice no cell changed, engine 240 resized (0.47%) | slice 452 cells (0.90%), engine 305 (0.64%), `runs/release_1_3.rst` |
+| block power in the workload, 800 MHz * | at most 396 mW in 1.1 | 440.4 mW | 287.3 mW |
+| block power, 830 MHz * | at most 405 mW in 1.1 | 450.4 mW | 291.7 mW |
+| slice power, 800 MHz * | at most 48.3 mW in 1.1 | 53.7 mW | 34.6 mW (830 MHz: 35.1 mW) |
+| hold buffers, slice, both revisions * | at most 700 in 1.1 | 1,400 | 1,225, open (830 MHz: 1,649, open) |
+| hold buffers, engine, both revisions * | at most 1,900 in 1.1 | 3,816 | 2,186, open (830 MHz: 2,357, open) |
+| repair and port buffers, engine, both revisions * | at most 11,200 in 1.1 | 15,660 (the plan's breakdown: 14,968) | 14,589, open (830 MHz: 14,589, open) |
+| engine static drop, each rail, both revisions * | at most 1.8% in 1.1, 2.0% share | 1.945/1.861% (830 MHz: 1.988/1.903%) | 1.251/1.199% (830 MHz: 1.270/1.216%) |
+| slice static drop, each rail * | 1.0% share | 0.375/0.363% | 0.315/0.369% (830 MHz: 0.327/0.383%) |
+| sustained throughput (`bench_items_per_kcycle`) | at least 3,600 | 3,747 | 3,751 |
+| longest rebuild (`bench_rebuild_cycles`) | at most 1,100 | 1,054 | 1,030 (`make bench-faults`, theta just above 2^62: at most 1,050; `make bench-faults-misses`: 1,174, open) |
+| clustered rebuild, a run of consecutive union hashes (`make bench-rebuild-time`) | at most 3,500 | 3,007 (bench at 85d11f4) | 2,889 |
 | intersect from four slices | 3,600 per 1,000 cycles | 3,200 (open, bench at 85d11f4, slices 0 to 3 at 800 MHz) | 3,200 (open, slices 0 to 3 at 800 MHz; 3,133 at 830 MHz; slices 4 to 7: 2,612, `runs/intersect_rate_rows.rst`) |
-| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 389,888 (8 x 43,444 + 42,336), open (830 MHz: 390,134) |
+| cells of the whole block * | about 208,000 (at most 228,800) | 381,983 (8 x 41,907 + 46,727), missed | 400,235 (8 x 44,591 + 43,507), open (830 MHz: 403,798) |
 | slice outline | at most 1.5:1, goal 37,876 um2 | 177.12 x 213.84 um, 1.21:1 | the same |
 | engine outline | about 1.6:1, channels at most 12 um, goal 397,046 um2 | 797.04 x 498.15 um, 1.60:1, 11.664 um | the same |
-| SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 7.7%, engine 6.6% |
-| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 40.5 ps at SS, 31.1 ps at FF; setup +54.5 ps, hold +7.2 ps (830 MHz: setup +26.9 ps, hold +7.2 ps, against 60.2 ps) |
-| chains | at most 500 flops | slice 456, engine 458 | slice 462, engine 486 |
+| SLVT share * | at most 32% | slice 5.7%, engine 8.1% | slice 4.8%, engine 6.6% |
+| flat timing, port register offset | 5% of the period | 45.6 ps at SS, 45.7 ps at FF; setup +58.6 ps, hold +8.1 ps | 43.3 ps at SS, 50.8 ps at FF; setup +59.7 ps, hold +5.4 ps (830 MHz: setup +28.9 ps, hold +8.4 ps, against 60.2 ps) |
+| chains | at most 500 flops | slice 456, engine 458 | slice 470, engine 487 |
 
 ## Hand-off
 
