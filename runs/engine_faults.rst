@@ -8,14 +8,16 @@ core reset and are still processed, items admitted between a rebuild request
 and its start, rebuilds whose select needs a fourth pass, and assertions that
 fire in shift mode. Each has a run of its own in ``tb/engine_faults_tb.sv``,
 a testbench beside the locked one that drives the engine's ports and checks
-them against Lorcha-TSE interface. Every run must fail on the RTL before the
-mend and pass after it.
+them against Lorcha-TSE interface. Each of these runs fails on the RTL before
+the mend and passes after it. A tenth run, ``both_resets``, applies both resets
+together and kills a one-line fault of the clock-crossing FIFO that every
+other test of CI lets through (see Stale record after both resets).
 
 Running the runs
 ----------------
 
 ``make bench-faults`` builds the bench once, with assertions on, and runs the
-nine runs in turn. ``make bench-faults-misses`` runs ``rebuild_third_pass``,
+ten runs in turn. ``make bench-faults-misses`` runs ``rebuild_third_pass``,
 which fails on the RTL in the tree (``runs/rebuild_third_pass.rst``), the
 same way. A run passes only with exit status 0, ``BENCH PASS`` as
 its last line and no ``BENCH FAIL`` in its log. A failed assertion stops the
@@ -146,6 +148,19 @@ Runs
        ``scan_in``. Then both resets are held for 40 cycles.
      - No assertion fires. After the resets, group 0 is empty and counts one
        update.
+   * - ``both_resets``
+     - Sixteen one-hash intersects, two to an empty group of each slice, so
+       that every egress FIFO entry last holds the first header of a
+       one-record reply. Then both resets in three orders: ``noc_rst_n``
+       around a core reset of 32 cycles, a core reset of 32 cycles with
+       ``noc_rst_n`` falling about 4 ``noc_clk`` cycles into it, and
+       ``core_rst_n`` held past a NoC reset of 40 cycles. The later release
+       comes more than 110 cycles of its clock after the first, and the fill
+       is sent again before each case.
+     - No egress flit from the first reset edge until 2,000 core cycles after
+       both releases. Then every filled group has count 0 and theta
+       2^63 - 1, a one-hash intersect gets exactly one reply of theta alone,
+       and no reply comes that was not requested.
 
 Results
 -------
@@ -269,3 +284,97 @@ so the run leaves that lead out. The run was also tried at seeds 1 to 7 and
 at 1.2 and 1.3 ns on the RTL (all pass). On the mutant it failed 3 of 3
 resets at every seed and at 1.3 ns, and 2 of 3 at 1.2 ns.
 
+Stale record after both resets
+------------------------------
+
+``both_resets`` kills a fault that the other nine runs and every other test
+of CI let through. In the fault, ``cdc_fifo`` sets the reader's
+binary pointer to all ones instead of 0 under the clear handshake, while its
+Gray pointer is still cleared.
+When the handshake ends, the reader derives its Gray pointer from the binary
+one and sees exactly one record that was never written after the clear. That is
+entry 7 of the egress FIFO and entry 15 of the ingress FIFO. Only both resets
+together clear the pointers this way. ``scan_shift_assert`` applies both as
+well, but its FIFO entries are random after the shift and it counts replies
+only from ``stat_ready`` on.
+
+Lorcha-TSE interface, Resets in traffic, lets no reply through that was
+waiting at a core reset, so after both resets the block must send nothing
+until you send a request. The fill therefore leaves the first header of a
+one-record reply in every egress entry, since a stale data record or a later
+packet's header would be dropped by ``noc_tx`` after the NoC reset. The fill
+sends 16 requests rather than 8, so that every ingress entry also holds a data
+record of a defined group. An ingress entry that was never written holds no
+defined group. With only 8 requests the faulty checkout stops at the
+assertion in ``dispatch`` on the group of every record it pops, 8 core cycles
+after the core release of the first case and before any egress check. With 16 the
+stale ingress record is dropped by ``dispatch`` after its reset, and the run
+fails on the egress link instead. A probe of both FIFOs in the first case
+showed the stale ingress record popped 8 core cycles after the core release,
+with no egress record written after it. The reply on the link was the stale
+entry 7 of the egress FIFO, valid from 1061.61 ns while ``noc_rst_n`` was still
+low and popped after it rose.
+
+To run the fault yourself, build a checkout with it applied in a folder of its
+own:
+
+.. code-block:: text
+
+   make bench-faults FAULTS_DIR=build/faults_mut32 FAULTS_CHECKOUT=/path/to/faulty/checkout
+
+The results below are ``make bench-faults`` at 1.25 ns and seed 1, with the
+bench that adds ``both_resets``, on the RTL in the tree (as at 4ef0525) and on
+a copy of it with the fault applied. On the
+tree all ten runs passed in 36.6 s for the whole target including the build,
+``both_resets`` in 1.7 s. On the faulty copy ``both_resets`` failed and the
+other nine passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - RTL in the tree
+     - with the fault
+   * - 1, ``noc_rst_n`` falls first and rises last
+     - pass, no unrequested reply
+     - fail, one intersect reply of group 21 with nothing sent
+   * - 2, ``core_rst_n`` falls first and rises first
+     - pass, no unrequested reply
+     - fail, one intersect reply of group 19 with nothing sent
+   * - 3, ``noc_rst_n`` rises first
+     - pass, no unrequested reply
+     - pass
+
+On the faulty copy the stale header is taken at the third ``noc_clk`` edge
+after ``noc_rst_n`` rises, and it arrives as a complete reply of theta alone::
+
+   both resets 1: 2 egress headers, 4 egress flits and 1 replies from the first reset edge to 2000 core cycles after both releases
+   BENCH FAIL at 4282.30 ns (core cycle 3425): both resets 1: 2 egress headers and 4 egress flits after both resets, with nothing sent
+   both resets 1: egress header kind 1 group 21 first 1 end 0 after both resets
+   BENCH FAIL at 4703.55 ns (core cycle 3762): both resets 1: unrequested reply kind 1 group 21 with 1 items (first 7fffffffffffffff) after both resets
+   BENCH FAIL at 8703.55 ns (core cycle 6962): both resets 2: unrequested reply kind 1 group 19 with 1 items (first 7fffffffffffffff) after both resets
+
+A copy of the bench that prints every egress flit shows the four flits of the
+first case, ``noc_rst_n`` having risen at 1167.61 ns::
+
+   TRACE 1170.61 tx_valid 1 tx_head 1 tx_tail 0 tx_data[17:0] 11501 lane1 7fffffffffffffff
+   TRACE 1171.61 tx_valid 1 tx_head 0 tx_tail 1 tx_data[17:0] 3ffff lane1 ffffffffffffffff
+   TRACE 1172.61 tx_valid 1 tx_head 1 tx_tail 0 tx_data[17:0] 21501 lane1 ffffffffffffffff
+   TRACE 1173.61 tx_valid 1 tx_head 0 tx_tail 1 tx_data[17:0] 00001 lane1 ffffffffffffffff
+
+No output can show the fault in the third case. There the handshake ends
+while ``core_rst_n`` is still low, and a probe of both FIFOs showed the stale
+ingress record discarded by the drain and the stale egress record popped by
+``noc_tx``, which empties the FIFO while it sees the core side in reset. The
+case is kept because it covers the third release order on the RTL in the tree.
+
+``both_resets`` also passed on the tree at seeds 2 and 3 and at 1.2048 ns,
+and on the faulty copy it failed in the first two cases at each of these.
+Each of its other checks was seen to fail on the tree, in a copy of the bench
+with one expected value changed: a status count of 1, a status theta of
+2^63 - 2, two replies to the last intersect, a theta of 2^63 - 2 in its reply, three fill
+replies of each group and a fill theta of 2^63 - 2. The edge order check
+failed with the core reset started before the NoC reset in the first case,
+the NoC release 90 cycles after the core release in the second, and a NoC
+reset of 28 cycles in the third.

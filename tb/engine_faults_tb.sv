@@ -1917,6 +1917,247 @@ module engine_faults_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // both_resets: both resets together, released in three orders
+
+  // Reset hold that a run shortens later, and the gap from one release to the other
+  localparam int RESET_HOLD = 1000000;
+  localparam int RELEASE_GAP = 110;
+
+  realtime core_pin_fall;
+  realtime core_pin_rise;
+  realtime noc_pin_fall;
+  realtime noc_pin_rise;
+
+  always @(negedge core_rst_n) core_pin_fall = $realtime;
+  always @(posedge core_rst_n) core_pin_rise = $realtime;
+  always @(negedge noc_rst_n) noc_pin_fall = $realtime;
+  always @(posedge noc_rst_n) noc_pin_rise = $realtime;
+
+  // Set the reset counts just after an edge of their clock, since the drivers read them at the edge
+  task automatic hold_noc_reset(int cycles);
+    @(posedge noc_clk);
+    #0.1;
+    noc_reset_left = cycles;
+  endtask
+
+  task automatic hold_core_reset(int cycles);
+    @(posedge core_clk);
+    #0.05;
+    core_reset_left = cycles;
+  endtask
+
+  task automatic wait_noc_release();
+    while (noc_reset_left > 0 || noc_rst_n !== 1'b1)
+      @(posedge noc_clk);
+  endtask
+
+  // Send two one-hash intersects to an empty group of each slice and check the 16 theta-only replies.
+  // Each reply is one egress record, so every egress FIFO entry last holds a reply's first header.
+  // The 16 requests also write every ingress FIFO entry with a data record of a defined group.
+  task automatic both_resets_fill(string label, int groups[SLICES], ref bit taken[logic [63:0]]);
+    logic [63:0] hashes[$];
+    logic [63:0] none[$];
+    int start;
+    int headers;
+    int firsts;
+    longint flits;
+
+    wait_quiet({label, ": before the fill"});
+    start = answers.size();
+    headers = header_kind.size();
+    flits = tx_flits;
+    repeat (2) begin
+      foreach (groups[s]) begin
+        fresh_hashes(1, 0, THETA_MAX, taken, hashes);
+        push_items(OP_INTERSECT, groups[s], hashes);
+      end
+    end
+    wait_quiet({label, ": fill"});
+
+    // Check the replies and their packets
+    firsts = 0;
+    for (int i = headers; i < header_kind.size(); i++)
+      firsts += header_first[i] && !header_end[i];
+    info($sformatf("%s: fill of groups %0d to %0d, %0d replies, %0d first headers, %0d egress headers, %0d egress flits",
+                   label, groups[0], groups[SLICES - 1], answers.size() - start, firsts, header_kind.size() - headers,
+                   tx_flits - flits));
+    if (answers.size() - start != 2 * SLICES || firsts != 2 * SLICES || header_kind.size() - headers != 4 * SLICES ||
+        tx_flits - flits != 8 * SLICES)
+      fail($sformatf("%s: bench error, the fill did not send %0d replies of one packet and an end packet each", label,
+                     2 * SLICES));
+    foreach (groups[s])
+      if (count_answers(KIND_INTERSECT, groups[s], start) != 2)
+        fail($sformatf("%s: %0d fill replies of group %0d, expected 2", label, count_answers(KIND_INTERSECT, groups[s], start),
+                       groups[s]));
+    for (int i = start; i < answers.size(); i++)
+      check_reply($sformatf("%s: fill reply of group %0d", label, answers[i].group), answers[i], THETA_MAX, none);
+  endtask
+
+  task automatic both_resets_case(int order, ref bit taken[logic [63:0]]);
+    int groups[SLICES];
+    int wanted_kind[$];
+    int wanted_group[$];
+    logic [63:0] hashes[$];
+    logic [63:0] none[$];
+    logic [63:0] theta;
+    realtime first_fall;
+    realtime case_start;
+    real core_low;
+    real noc_low;
+    real release_gap;
+    bit order_right;
+    int count;
+    int start;
+    int headers;
+    int resets;
+    int replies;
+    int unrequested;
+    int final_group;
+    int match;
+    longint flits;
+    string label;
+    string first_rise;
+    string last_rise;
+    Answer answer;
+
+    label = $sformatf("both resets %0d", order);
+    foreach (groups[s])
+      groups[s] = 3 * s + order - 1;
+    final_group = groups[order];
+
+    // Fill both FIFOs
+    both_resets_fill(label, groups, taken);
+    start = answers.size();
+    headers = header_kind.size();
+    flits = tx_flits;
+    resets = noc_resets_seen;
+    case_start = $realtime;
+
+    // Apply both resets in the order of the case
+    case (order)
+      1: begin
+        info($sformatf("%s: noc_rst_n falls, core_rst_n falls 4 to 6 noc cycles later for %0d core cycles, noc_rst_n rises more than %0d noc cycles after it",
+                       label, RESET_CYCLES, RELEASE_GAP));
+        hold_noc_reset(RESET_HOLD);
+        repeat (4) @(posedge noc_clk);
+        hold_core_reset(RESET_CYCLES);
+        wait_core_release();
+        hold_noc_reset(RELEASE_GAP);
+        wait_noc_release();
+      end
+      2: begin
+        info($sformatf("%s: core_rst_n falls for %0d core cycles, noc_rst_n falls 3 to 5 noc cycles later and rises more than %0d noc cycles after core_rst_n",
+                       label, RESET_CYCLES, RELEASE_GAP));
+        hold_core_reset(RESET_CYCLES);
+        repeat (4) @(posedge noc_clk);
+        hold_noc_reset(RESET_HOLD);
+        wait_core_release();
+        hold_noc_reset(RELEASE_GAP);
+        wait_noc_release();
+      end
+      default: begin
+        info($sformatf("%s: core_rst_n falls, noc_rst_n falls 1 to 2 noc cycles later for %0d noc cycles, core_rst_n rises more than %0d core cycles after it",
+                       label, RESET_CYCLES + 8, RELEASE_GAP));
+        hold_core_reset(RESET_HOLD);
+        @(posedge core_clk);
+        hold_noc_reset(RESET_CYCLES + 8);
+        wait_noc_release();
+        hold_core_reset(RELEASE_GAP);
+        wait_core_release();
+      end
+    endcase
+
+    // Check the order of the edges, in periods as the simulator rounds them
+    first_fall = core_pin_fall < noc_pin_fall ? core_pin_fall : noc_pin_fall;
+    core_low = (core_pin_rise - core_pin_fall) / core_step;
+    noc_low = (noc_pin_rise - noc_pin_fall) / NOC_PERIOD;
+    release_gap = order == 3 ? (core_pin_rise - noc_pin_rise) / core_step : (noc_pin_rise - core_pin_rise) / NOC_PERIOD;
+    first_rise = core_pin_rise < noc_pin_rise ? "core_rst_n" : "noc_rst_n";
+    last_rise = core_pin_rise < noc_pin_rise ? "noc_rst_n" : "core_rst_n";
+    info($sformatf("%s: noc_rst_n low %0.2f to %0.2f ns (%0.1f noc cycles), core_rst_n low %0.2f to %0.2f ns (%0.1f core cycles) from the first fall, %s rose first and %s %0.1f cycles of its clock later",
+                   label, noc_pin_fall - first_fall, noc_pin_rise - first_fall, noc_low, core_pin_fall - first_fall,
+                   core_pin_rise - first_fall, core_low, first_rise, last_rise, release_gap));
+    order_right = first_fall > case_start && noc_resets_seen == resets + 1 && core_low >= RESET_CYCLES - 0.01 &&
+                  noc_low >= RESET_CYCLES - 0.01 && release_gap >= 100;
+    case (order)
+      1: order_right &= noc_pin_fall < core_pin_fall && core_pin_rise < noc_pin_rise;
+      2: order_right &= core_pin_fall < noc_pin_fall && noc_pin_fall < core_pin_rise && core_pin_rise < noc_pin_rise;
+      default: order_right &= core_pin_fall < noc_pin_fall && noc_pin_fall - core_pin_fall <= 4 * NOC_PERIOD &&
+                              noc_pin_rise < core_pin_rise;
+    endcase
+    if (!order_right)
+      fail($sformatf("%s: bench error, the reset edges are not in the order of the case", label));
+
+    // Check that nothing at all leaves on the egress link
+    wait_ready(label);
+    repeat (2000) @(posedge core_clk);
+    wait_quiet(label);
+    info($sformatf("%s: %0d egress headers, %0d egress flits and %0d replies from the first reset edge to 2000 core cycles after both releases",
+                   label, header_kind.size() - headers, tx_flits - flits, answers.size() - start));
+    if (header_kind.size() != headers || tx_flits != flits || answers.size() != start)
+      fail($sformatf("%s: %0d egress headers and %0d egress flits after both resets, with nothing sent", label,
+                     header_kind.size() - headers, tx_flits - flits));
+    for (int i = headers; i < header_kind.size(); i++)
+      info($sformatf("%s: egress header kind %0d group %0d first %b end %b after both resets", label, header_kind[i],
+                     header_group[i], header_first[i], header_end[i]));
+
+    // Check that every filled group is empty
+    foreach (groups[s]) begin
+      read_status(groups[s], label, theta, count);
+      wanted_kind.push_back(KIND_STATUS);
+      wanted_group.push_back(groups[s]);
+      if (count != 0 || theta != THETA_MAX)
+        fail($sformatf("%s: group %0d count %0d theta %h after both resets, expected count 0 and theta %h", label,
+                       groups[s], count, theta, THETA_MAX));
+    end
+
+    // Check one more intersect of the empty group
+    replies = answers.size();
+    fresh_hashes(1, 0, THETA_MAX, taken, hashes);
+    push_items(OP_INTERSECT, final_group, hashes);
+    wanted_kind.push_back(KIND_INTERSECT);
+    wanted_group.push_back(final_group);
+    wait_quiet({label, ": intersect"});
+    info($sformatf("%s: %0d intersect replies of group %0d to the one-hash intersect", label,
+                   count_answers(KIND_INTERSECT, final_group, replies), final_group));
+    if (count_answers(KIND_INTERSECT, final_group, replies) != 1)
+      fail($sformatf("%s: %0d intersect replies of group %0d to one intersect, expected 1", label,
+                     count_answers(KIND_INTERSECT, final_group, replies), final_group));
+    wait_answer(KIND_INTERSECT, final_group, replies, 0, answer);
+    check_reply({label, ": intersect after both resets"}, answer, THETA_MAX, none);
+
+    // Match every reply since the first reset edge with a request
+    unrequested = 0;
+    for (int i = start; i < answers.size(); i++) begin
+      match = -1;
+      foreach (wanted_kind[w]) begin
+        if (wanted_kind[w] == answers[i].kind && wanted_group[w] == answers[i].group) begin
+          match = w;
+          break;
+        end
+      end
+      if (match >= 0) begin
+        wanted_kind.delete(match);
+        wanted_group.delete(match);
+        continue;
+      end
+      unrequested++;
+      fail($sformatf("%s: unrequested reply kind %0d group %0d with %0d items (first %h) after both resets", label,
+                     answers[i].kind, answers[i].group, answers[i].items.size(),
+                     answers[i].items.size() > 0 ? answers[i].items[0] : ALL_ONES));
+    end
+    info($sformatf("%s: %0d replies since the first reset edge, %0d of them unrequested", label, answers.size() - start,
+                   unrequested));
+    figure($sformatf("both_resets_%0d_unrequested", order), unrequested);
+  endtask
+
+  task automatic run_both_resets();
+    bit taken[logic [63:0]];
+    for (int order = 1; order <= 3; order++)
+      both_resets_case(order, taken);
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin
     $timeformat(-9, 2, "", 10);
@@ -1958,6 +2199,7 @@ module engine_faults_tb;
       "rebuild_four_pass": run_rebuild_four_pass();
       "rebuild_third_pass": run_rebuild_third_pass();
       "scan_shift_assert": run_scan_shift_assert();
+      "both_resets": run_both_resets();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet("end of run");

@@ -4,7 +4,7 @@ FAULTS_DIR ?= build/faults
 FAULTS_CHECKOUT ?= .
 FAULTS_PERIOD ?= 1.25
 FAULTS_RUNS := noc_reset_edge noc_reset_backlog noc_reset_short_reply core_reset_overlap core_reset_backlog \
-	rebuild_wait_count rebuild_wait_union rebuild_four_pass scan_shift_assert
+	rebuild_wait_count rebuild_wait_union rebuild_four_pass scan_shift_assert both_resets
 
 # Runs that fail on the present RTL, listed misses outside make bench-faults
 FAULTS_MISSES := rebuild_third_pass
