@@ -40,7 +40,9 @@ passed. `make check-targets` of both revisions ended with 0 failures, its
 open rows on their pending keys (targets-cells, targets-hold-slice,
 targets-hold-engine and targets-repair-engine, and their 830 MHz rows). The
 locked bench passes unchanged with the figures below, and `make
-bench-faults` passes all nine fault runs.
+bench-faults` passed all nine fault runs of that build. The tenth,
+`both_resets`, was added to the bench after the release (feb8b43) and
+passes on the same RTL.
 
 Release 1.3 changes the rebuild's select: its first pass bins the five bits
 from theta's leading one into 32 bins, so that uniform hashes below theta
@@ -146,6 +148,13 @@ Weaknesses that are listed but have no row:
   reached at once) and mutant 24 (no drain of the ingress FIFO during a core
   reset) survive the locked bench. `make bench-faults` kills both, mutant 24
   in `core_reset_backlog`, which was added for it (`runs/engine_faults.rst`).
+* A one-line fault of `cdc_fifo` (the reader's binary pointer set to all
+  ones, not 0, under the clear handshake) passes every other test of CI.
+  `make bench-faults` kills it in `both_resets`, which applies both resets
+  and sees a stale reply leave the block when `core_rst_n` rises first. When
+  `noc_rst_n` rises first, the stale records are dropped inside the block and
+  no output can show the fault (`runs/engine_faults.rst`, Stale record after
+  both resets).
 * `scan_shift_assert` shows only that no assertion fires in 300 shift
   cycles from one busy state, since the simulator stops at the first one.
 * The engine's port margin of 40 ps is a measured figure (29.6 ps between
@@ -301,7 +310,7 @@ the stitched netlist, and `signoff run --early` at both levels.
 | `make ci` | the test command above |
 | `make bench` | the twelve runs of the testbench on the RTL |
 | `make bench-review` | the four runs of the review cases (two also run inside `make bench`) |
-| `make bench-faults` | the nine fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
+| `make bench-faults` | the ten fault runs beside the locked testbench, with assertions on (`runs/engine_faults.rst`) |
 | `make bench-faults-misses` | `rebuild_third_pass`, a fault run that fails on the RTL in the tree, a listed miss |
 | `make bench-intersect-rate` | the four-slice intersect rate, a listed miss |
 | `make bench-rebuild-time` | a rebuild of hashes clustered under a theta of all ones |
